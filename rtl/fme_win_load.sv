@@ -1,0 +1,248 @@
+// ============================================================================
+// fme_win_load.sv
+// Window load port and window macro inputs
+// ============================================================================
+
+module fme_win_load
+  import fme_pkg::LOAD_WINDOW;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             win_valid,
+  output logic             win_ready,
+  input  logic [127:0]     win_data,
+  input  logic             win_last,
+
+  input  logic             due_valid,
+  input  logic             due_slot,
+  input  logic [7:0]       due_tag,
+  input  logic             next_valid,
+  input  logic [7:0]       next_tag,
+  input  logic [1:0]       slot_failed,
+  output logic             pass,
+  output logic             good,
+  output logic             length_fault,
+  output logic             skip_fault,
+
+  output logic             error_valid,
+  output logic [7:0]       error_tag,
+  input  logic             error_accept,
+
+  input  logic             rd_en,
+  input  logic             rd_set,
+  input  logic [7:0]       rd_addr0,
+  input  logic [7:0]       rd_addr1,
+
+  // Macros in the order a0, a1, b0, b1
+  output logic [3:0]       sram_men,
+  output logic [3:0]       sram_wen,
+  output logic [3:0]       sram_ren,
+  output logic [3:0][7:0]  sram_addr,
+  output logic [3:0][63:0] sram_din
+);
+
+  // ==========================================================================
+  // Input buffer
+  // ==========================================================================
+
+  // Two entries let win_ready come straight from a flop and still take a
+  // beat every cycle.
+  logic         buffer_ready;
+  logic [1:0]   entry_valid;
+  logic [128:0] entry0;
+  logic [128:0] entry1;
+  logic         push;
+  logic         pop;
+  logic         load_entry0;
+  logic         load_entry1;
+  logic [1:0]   entry_valid_next;
+
+  assign win_ready = buffer_ready;
+  assign push      = win_valid & buffer_ready;
+
+  assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
+  assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid  <= 2'b00;
+      buffer_ready <= 1'b0;
+    end else begin
+      entry_valid  <= entry_valid_next;
+      buffer_ready <= !entry_valid_next[1];
+    end
+  end
+
+  assign load_entry0 = (push & (!entry_valid[0] | pop)) | (pop & entry_valid[1]);
+  assign load_entry1 = push & entry_valid[0] & !pop;
+
+  always_ff @(posedge clk) begin
+    if (load_entry0)
+      entry0 <= entry_valid[1] ? entry1 : {win_last, win_data};
+    if (load_entry1)
+      entry1 <= {win_last, win_data};
+  end
+
+  // ==========================================================================
+  // Header matching and length check
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    HEADER,
+    LOAD,
+    DISCARD
+  } state_t;
+
+  logic         beat_valid;
+  logic [127:0] beat;
+  logic         beat_last;
+  logic [7:0]   beat_tag;
+
+  assign beat_valid = entry_valid[0];
+  assign beat       = entry0[127:0];
+  assign beat_last  = entry0[128];
+  assign beat_tag   = beat[15:8];
+
+  state_t       state;
+  state_t       state_next;
+  logic [7:0]   beat_count;
+  logic         load_slot;
+  logic         take;
+  logic         stray;
+  logic         write;
+  logic         error_pending;
+
+  always_comb begin
+    state_next   = state;
+    pop          = 1'b0;
+    take         = 1'b0;
+    stray        = 1'b0;
+    pass         = 1'b0;
+    good         = 1'b0;
+    length_fault = 1'b0;
+    skip_fault   = 1'b0;
+    write        = 1'b0;
+
+    if (beat_valid) begin
+      case (state)
+        HEADER: begin
+          if (beat[3:0] != LOAD_WINDOW) begin
+            stray = 1'b1;
+          end else if (due_valid) begin
+            if (beat_tag == due_tag) begin
+              take = 1'b1;
+            end else if (next_valid) begin
+              // The skipped slot is passed first, and the header is matched
+              // again next cycle against the slot that is then due.
+              if (beat_tag == next_tag) begin
+                skip_fault = 1'b1;
+                pass       = 1'b1;
+              end else begin
+                stray = 1'b1;
+              end
+            end
+          end
+
+          if (take) begin
+            pop = 1'b1;
+            if (beat_last) begin
+              length_fault = 1'b1;
+              pass         = 1'b1;
+            end else begin
+              state_next = LOAD;
+            end
+          end
+
+          if (stray && !error_pending) begin
+            pop = 1'b1;
+            if (!beat_last)
+              state_next = DISCARD;
+          end
+        end
+
+        LOAD: begin
+          pop   = 1'b1;
+          write = !slot_failed[load_slot];
+          if (beat_last) begin
+            pass         = 1'b1;
+            good         = beat_count == 8'd255;
+            length_fault = beat_count != 8'd255;
+            state_next   = HEADER;
+          end else if (beat_count == 8'd255) begin
+            pass         = 1'b1;
+            length_fault = 1'b1;
+            state_next   = DISCARD;
+          end
+        end
+
+        default: begin
+          pop = 1'b1;
+          if (beat_last)
+            state_next = HEADER;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state      <= HEADER;
+      beat_count <= 8'd0;
+      load_slot  <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (take) begin
+        beat_count <= 8'd0;
+        load_slot  <= due_slot;
+      end else if (state == LOAD && beat_valid) begin
+        beat_count <= beat_count + 8'd1;
+      end
+    end
+  end
+
+  // Stray load error
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_pending <= 1'b0;
+      error_tag     <= 8'd0;
+    end else if (stray && !error_pending) begin
+      error_pending <= 1'b1;
+      error_tag     <= beat_tag;
+    end else if (error_accept) begin
+      error_pending <= 1'b0;
+    end
+  end
+
+  assign error_valid = error_pending;
+
+  // ==========================================================================
+  // Macro inputs
+  // ==========================================================================
+
+  // The load writes only the set of a slot that the engine is not refining,
+  // so a read and a write never meet in one macro.
+  logic [3:0] read_macro;
+  logic [3:0] write_macro;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      read_macro[index]  = rd_en && rd_set == 1'(index / 2);
+      write_macro[index] = write && load_slot == 1'(index / 2);
+      sram_men[index]    = read_macro[index] | write_macro[index];
+      sram_wen[index]    = write_macro[index];
+      sram_ren[index]    = read_macro[index];
+      if (read_macro[index])
+        sram_addr[index] = (index % 2 == 0) ? rd_addr0 : rd_addr1;
+      else
+        sram_addr[index] = beat_count;
+      sram_din[index] = beat[64 * (index % 2) +: 64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en && write)
+      assert (rd_set != load_slot);
+  end
+
+endmodule
