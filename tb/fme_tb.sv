@@ -1,0 +1,1060 @@
+// ============================================================================
+// fme_tb.sv
+// Self-checking top-level testbench of the fme block
+// ============================================================================
+
+module fme_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  localparam int  CMD_DEPTH     = 4096;
+  localparam int  WIN_DEPTH     = 32768;
+  localparam int  ORG_DEPTH     = 8192;
+  localparam int  RES_DEPTH     = 2048;
+  localparam int  ERR_DEPTH     = 512;
+
+  localparam real FAB_PERIOD_NS = 10.0;
+  localparam real SKEW_NS       = 0.02;
+  localparam real EDGE_GUARD_NS = 0.25;
+
+  localparam int  STALL_CYCLES  = 6000;
+  localparam int  DRAIN_CYCLES  = 400;
+  localparam int  HOLD_MIN      = 16;
+  localparam int  HOLD_MAX      = 1500;
+  localparam int  FAIL_LIMIT    = 4;
+
+  localparam logic [3:0] PKT_MB    = 4'd1;
+  localparam logic [3:0] REC_ERROR = 4'd2;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         fab_clk;
+  logic         fab_rst_n;
+
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [63:0]  cmd_data;
+  logic         cmd_last;
+
+  logic         win_valid;
+  logic         win_ready;
+  logic [127:0] win_data;
+  logic         win_last;
+
+  logic         org_valid;
+  logic         org_ready;
+  logic [63:0]  org_data;
+  logic         org_last;
+
+  logic         res_valid;
+  logic         res_ready;
+  logic [63:0]  res_data;
+  logic         res_last;
+
+  logic         ft_in_valid;
+  logic [127:0] ft_in_data;
+  logic         ft_out_valid;
+  logic [127:0] ft_out_data;
+
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  fme dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fab_clk      (fab_clk),
+    .fab_rst_n    (fab_rst_n),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .cmd_data     (cmd_data),
+    .cmd_last     (cmd_last),
+    .win_valid    (win_valid),
+    .win_ready    (win_ready),
+    .win_data     (win_data),
+    .win_last     (win_last),
+    .org_valid    (org_valid),
+    .org_ready    (org_ready),
+    .org_data     (org_data),
+    .org_last     (org_last),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .res_last     (res_last),
+    .ft_in_valid  (ft_in_valid),
+    .ft_in_data   (ft_in_data),
+    .ft_out_valid (ft_out_valid),
+    .ft_out_data  (ft_out_data),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  assign test_mode = 1'b0;
+  assign scan_en   = 1'b0;
+  assign scan_in   = 8'd0;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string test_name;
+  string case_name;
+  int    seed;
+  real   period_ns;
+  real   fab_offset_ns;
+  bit    throttle;
+  bit    hold_cmd;
+  bit    fabric_start_reset;
+  bit    measure;
+  bit    release_pattern;
+  int    core_resets;
+  int    both_resets;
+  int    fabric_resets;
+  int    max_cycles;
+  bit    setup_done;
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  int fail_count;
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL: %s at %0.3f ns", reason, $realtime);
+    fail_count++;
+    if (fail_count >= FAIL_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d failures", fail_count);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Each stream draws from its own xorshift state, so that a run repeats
+  // exactly whatever order the simulator wakes the processes in.
+  logic [31:0] rng_cmd;
+  logic [31:0] rng_win;
+  logic [31:0] rng_org;
+  logic [31:0] rng_res;
+  logic [31:0] rng_ft;
+  logic [31:0] rng_ctl;
+
+  function automatic int unsigned pick(inout logic [31:0] state, input int unsigned range);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state % range;
+  endfunction
+
+  function automatic logic [31:0] word(inout logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int draw_gap(inout logic [31:0] state);
+    int unsigned roll;
+    roll = pick(state, 1000);
+    if (roll < 600)
+      return 0;
+    if (roll < 900)
+      return 1 + pick(state, 3);
+    if (roll < 990)
+      return 4 + pick(state, 17);
+    return 50 + pick(state, 251);
+  endfunction
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [64:0]  cmd_mem   [CMD_DEPTH];
+  logic [128:0] win_mem   [WIN_DEPTH];
+  logic [64:0]  org_mem   [ORG_DEPTH];
+  logic [64:0]  res_mem   [RES_DEPTH];
+  logic [64:0]  err_mem   [ERR_DEPTH];
+  logic [31:0]  count_mem [5];
+  bit           err_seen  [ERR_DEPTH];
+
+  int cmd_count;
+  int win_count;
+  int org_count;
+  int res_count;
+  int err_count;
+
+  task automatic load_case(input string name);
+    string dir;
+
+    dir = {"tests/cases/", name, "/"};
+    $readmemh({dir, "counts.hex"}, count_mem);
+    cmd_count = int'(count_mem[0]);
+    win_count = int'(count_mem[1]);
+    org_count = int'(count_mem[2]);
+    res_count = int'(count_mem[3]);
+    err_count = int'(count_mem[4]);
+    if (cmd_count > CMD_DEPTH || win_count > WIN_DEPTH || org_count > ORG_DEPTH ||
+        res_count > RES_DEPTH || err_count > ERR_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench arrays", name));
+      $finish;
+    end
+
+    $readmemh({dir, "cmd.hex"}, cmd_mem);
+    $readmemh({dir, "win.hex"}, win_mem);
+    $readmemh({dir, "org.hex"}, org_mem);
+    $readmemh({dir, "res.hex"}, res_mem);
+    $readmemh({dir, "err.hex"}, err_mem);
+    case_name = name;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Ports are sampled SKEW_NS ahead of each rising edge and driven on the
+  // falling edge, so the bench never races the design or its gated clocks.
+  event clk_sample;
+  event fab_sample;
+
+  initial begin
+    clk = 1'b0;
+    wait (setup_done);
+    forever begin
+      #(period_ns / 2.0 - SKEW_NS);
+      -> clk_sample;
+      #(SKEW_NS);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    wait (setup_done);
+    #(fab_offset_ns);
+    forever begin
+      #(FAB_PERIOD_NS / 2.0 - SKEW_NS);
+      -> fab_sample;
+      #(SKEW_NS);
+      fab_clk = 1'b1;
+      #(FAB_PERIOD_NS / 2.0);
+      fab_clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Core reset state
+  // ==========================================================================
+
+  int  core_edges;
+  bit  core_reset_seen;
+  real clk_rise_ns;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+    if (rst_n && core_edges < 1000000)
+      core_edges++;
+  end
+
+  always @(negedge rst_n) begin
+    core_edges      = 0;
+    core_reset_seen = 1'b1;
+  end
+
+  // The ports must stay quiet while rst_n is low and at the first two edges
+  // after its release.
+  function automatic bit core_live();
+    return core_reset_seen && rst_n === 1'b1 && core_edges >= 2;
+  endfunction
+
+  // ==========================================================================
+  // Core stream drivers
+  // ==========================================================================
+
+  bit traffic_on;
+
+  int cmd_idx;
+  int win_idx;
+  int org_idx;
+  int cmd_gap;
+  int win_gap;
+  int org_gap;
+  bit cmd_hold;
+  int hold_cycles;
+  int win_wait;
+  int org_wait;
+  int res_stall;
+  bit res_ready_next;
+
+  int commands_held;
+
+  function automatic bit cmd_at_start(input int index);
+    return index == 0 || cmd_mem[index - 1][64];
+  endfunction
+
+  function automatic bit cmd_at_mb(input int index);
+    return index < cmd_count && cmd_at_start(index) && cmd_mem[index][3:0] == PKT_MB;
+  endfunction
+
+  function automatic bit win_at_start(input int index);
+    return index == 0 || win_mem[index - 1][128];
+  endfunction
+
+  function automatic bit org_at_start(input int index);
+    return index == 0 || org_mem[index - 1][64];
+  endfunction
+
+  function automatic void drive_junk();
+    logic [31:0] bits;
+
+    bits      = word(rng_res);
+    cmd_valid = bits[0];
+    cmd_last  = bits[1];
+    win_valid = bits[2];
+    win_last  = bits[3];
+    org_valid = bits[4];
+    org_last  = bits[5];
+    res_ready = bits[6];
+    cmd_data  = {word(rng_cmd), word(rng_cmd)};
+    win_data  = {word(rng_win), word(rng_win), word(rng_win), word(rng_win)};
+    org_data  = {word(rng_org), word(rng_org)};
+  endfunction
+
+  // Idempotent: called on every falling edge and at each reset release.
+  function automatic void drive_core();
+    cmd_valid = cmd_idx < cmd_count && cmd_gap == 0 && !cmd_hold;
+    {cmd_last, cmd_data} = cmd_idx < cmd_count ? cmd_mem[cmd_idx] : 65'd0;
+    win_valid = win_idx < win_count && win_gap == 0;
+    {win_last, win_data} = win_idx < win_count ? win_mem[win_idx] : 129'd0;
+    org_valid = org_idx < org_count && org_gap == 0;
+    {org_last, org_data} = org_idx < org_count ? org_mem[org_idx] : 65'd0;
+    res_ready = res_ready_next;
+  endfunction
+
+  always @(negedge clk) begin
+    if (traffic_on)
+      drive_core();
+    else
+      drive_junk();
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  bit  exact;
+  int  res_ptr;
+  int  err_matched;
+  int  stream_beats;
+  bit  at_header;
+  bit  in_error;
+  bit  case_complete;
+
+  int  records_checked;
+  int  errors_checked;
+  int  total_records;
+  int  total_errors;
+  int  first_final_cycle;
+  int  last_final_cycle;
+
+  bit          res_pending;
+  logic [64:0] res_held;
+
+  function automatic string part_text(input logic [64:0] beat);
+    return $sformatf("last %0d mv (%0d, %0d) cost %0d p %0d raw %h", beat[64],
+                     $signed(beat[15:0]), $signed(beat[31:16]), beat[55:32], beat[58:56],
+                     beat[63:0]);
+  endfunction
+
+  function automatic void take_error(input logic [64:0] beat);
+    for (int i = 0; i < err_count; i++) begin
+      if (!err_seen[i] && err_mem[i] === beat) begin
+        err_seen[i] = 1'b1;
+        err_matched++;
+        errors_checked++;
+        total_errors++;
+        return;
+      end
+    end
+    fail($sformatf("unexpected error record tag %h code %0d last %0d raw %h in case %s",
+                   beat[15:8], beat[23:16], beat[64], beat[63:0], case_name));
+  endfunction
+
+  function automatic void take_result(input logic [64:0] beat, input int cycle_now);
+    int record;
+    int position;
+    logic [7:0] tag;
+
+    if (res_ptr >= res_count) begin
+      fail($sformatf("extra result beat %s in case %s", part_text(beat), case_name));
+      at_header = beat[64];
+      return;
+    end
+
+    record   = res_ptr / 6;
+    position = res_ptr % 6;
+    tag      = res_mem[record * 6][15:8];
+    if (beat !== res_mem[res_ptr]) begin
+      if (position == 0)
+        fail($sformatf("case %s MB %0d tag %h header: expected %h got last %0d raw %h",
+                       case_name, record, tag, res_mem[res_ptr][63:0], beat[64], beat[63:0]));
+      else
+        fail($sformatf("case %s MB %0d tag %h partition P%0d: expected %s, got %s",
+                       case_name, record, tag, position - 1,
+                       part_text(res_mem[res_ptr]), part_text(beat)));
+    end
+    res_ptr++;
+    at_header = beat[64];
+
+    if (beat[64]) begin
+      records_checked++;
+      total_records++;
+      if (records_checked == 1)
+        first_final_cycle = cycle_now;
+      last_final_cycle = cycle_now;
+    end
+  endfunction
+
+  function automatic void take_beat(input logic [64:0] beat, input int cycle_now);
+    stream_beats++;
+    if (at_header && beat[3:0] == REC_ERROR)
+      take_error(beat);
+    else
+      take_result(beat, cycle_now);
+  endfunction
+
+  task automatic start_case(input string name, input bit exact_match);
+    load_case(name);
+    exact         = exact_match;
+    res_ptr       = 0;
+    err_matched   = 0;
+    stream_beats  = 0;
+    at_header     = 1'b1;
+    case_complete = 1'b0;
+    for (int i = 0; i < ERR_DEPTH; i++)
+      err_seen[i] = 1'b0;
+    cmd_idx     = 0;
+    win_idx     = 0;
+    org_idx     = 0;
+    cmd_gap     = 0;
+    win_gap     = 0;
+    org_gap     = 0;
+    cmd_hold    = hold_cmd && cmd_at_mb(0);
+    hold_cycles = 0;
+    win_wait    = 0;
+    org_wait    = 0;
+    res_stall   = 0;
+  endtask
+
+  // ==========================================================================
+  // Reset triggers
+  // ==========================================================================
+
+  int    trigger_port;
+  int    trigger_beat;
+  bit    trigger_armed;
+  bit    trigger_hit;
+  string trigger_text;
+
+  function automatic void check_trigger(input int port, input int index);
+    if (trigger_armed && trigger_port == port && trigger_beat == index) begin
+      trigger_hit   = 1'b1;
+      trigger_armed = 1'b0;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core sampling
+  // ==========================================================================
+
+  int cycle;
+  int progress_cycle;
+  int traffic_cycle;
+
+  always @(clk_sample) begin
+    cycle++;
+
+    // Reset and unknown checks
+    if (core_reset_seen) begin
+      if ($isunknown({cmd_ready, win_ready, org_ready, res_valid}))
+        fail($sformatf("unknown ready or res_valid: cmd %b win %b org %b res_valid %b",
+                       cmd_ready, win_ready, org_ready, res_valid));
+      else if (!core_live() && (cmd_ready || win_ready || org_ready || res_valid))
+        fail($sformatf("port active %0s: cmd_ready %b win_ready %b org_ready %b res_valid %b",
+                       rst_n ? $sformatf("at edge %0d after reset release", core_edges + 1)
+                             : "while rst_n is low",
+                       cmd_ready, win_ready, org_ready, res_valid));
+    end
+
+    if (core_live()) begin
+      traffic_cycle++;
+      if (trigger_armed && trigger_port == 4 && traffic_cycle >= trigger_beat) begin
+        trigger_hit   = 1'b1;
+        trigger_armed = 1'b0;
+      end
+
+      // Input transfers
+      if (cmd_valid && cmd_ready) begin
+        check_trigger(0, cmd_idx);
+        cmd_idx++;
+        cmd_gap  = throttle ? draw_gap(rng_cmd) : 0;
+        cmd_hold = hold_cmd && cmd_at_mb(cmd_idx);
+        progress_cycle = cycle;
+      end else if (!cmd_valid && cmd_gap > 0) begin
+        cmd_gap--;
+      end
+
+      if (win_valid && win_ready) begin
+        check_trigger(1, win_idx);
+        win_idx++;
+        win_gap  = throttle ? draw_gap(rng_win) : 0;
+        win_wait = 0;
+        progress_cycle = cycle;
+      end else begin
+        if (!win_valid && win_gap > 0)
+          win_gap--;
+        win_wait = (win_valid && win_at_start(win_idx)) ? win_wait + 1 : 0;
+      end
+
+      if (org_valid && org_ready) begin
+        check_trigger(2, org_idx);
+        org_idx++;
+        org_gap  = throttle ? draw_gap(rng_org) : 0;
+        org_wait = 0;
+        progress_cycle = cycle;
+      end else begin
+        if (!org_valid && org_gap > 0)
+          org_gap--;
+        org_wait = (org_valid && org_at_start(org_idx)) ? org_wait + 1 : 0;
+      end
+
+      // Result stream protocol
+      if (res_pending && (res_valid !== 1'b1 || {res_last, res_data} !== res_held))
+        fail($sformatf("res_* changed while valid and not ready: held %h, now valid %b raw %h",
+                       res_held, res_valid, {res_last, res_data}));
+      if (res_valid && $isunknown({res_last, res_data}))
+        fail($sformatf("unknown res_data or res_last while valid: %h", {res_last, res_data}));
+
+      if (res_valid && res_ready) begin
+        check_trigger(3, stream_beats);
+        take_beat({res_last, res_data}, cycle);
+        progress_cycle = cycle;
+      end
+      res_pending = res_valid && !res_ready;
+      res_held    = {res_last, res_data};
+
+      // Commands held back until both loads wait at a header
+      if (cmd_hold && !cmd_valid) begin
+        if ((win_idx >= win_count || win_wait >= HOLD_MIN) &&
+            (org_idx >= org_count || org_wait >= HOLD_MIN)) begin
+          cmd_hold = 1'b0;
+          commands_held++;
+        end else if (hold_cycles >= HOLD_MAX) begin
+          cmd_hold = 1'b0;
+        end
+        hold_cycles = cmd_hold ? hold_cycles + 1 : 0;
+      end
+
+      // Result ready for the next cycle
+      if (!throttle) begin
+        res_ready_next = 1'b1;
+      end else if (res_stall > 0) begin
+        res_stall--;
+        res_ready_next = 1'b0;
+      end else begin
+        res_ready_next = pick(rng_res, 100) >= 25;
+        if (pick(rng_res, 400) == 0)
+          res_stall = 100 + pick(rng_res, 600);
+      end
+
+      // Completion
+      if (traffic_on && cmd_idx >= cmd_count && win_idx >= win_count && org_idx >= org_count &&
+          res_ptr >= res_count && err_matched >= err_count)
+        case_complete = 1'b1;
+
+      // Watchdog
+      if (cycle - progress_cycle > STALL_CYCLES) begin
+        fail($sformatf({"stall: no transfer for %0d cycles in case %s; cmd %0d of %0d, ",
+                        "win %0d of %0d, org %0d of %0d, results %0d of %0d, errors %0d of %0d"},
+                       STALL_CYCLES, case_name, cmd_idx, cmd_count, win_idx, win_count,
+                       org_idx, org_count, res_ptr, res_count, err_matched, err_count));
+        $finish;
+      end
+    end else begin
+      res_pending    = 1'b0;
+      progress_cycle = cycle;
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("run exceeded %0d cycles", max_cycles));
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Feedthrough driver and check
+  // ==========================================================================
+
+  int          fab_edges;
+  int          fab_total;
+  int          fab_driven;
+  bit          fab_check_on;
+  bit          fab_reset_seen;
+  real         fab_rise_ns;
+  logic [3:0]  release_valid;
+  bit          release_forced;
+
+  logic        expect1_valid;
+  logic        expect2_valid;
+  logic [127:0] expect1_data;
+  logic [127:0] expect2_data;
+
+  int ft_checked;
+  int release_dropped;
+  int release_passed;
+
+  always @(posedge fab_clk) begin
+    fab_rise_ns = $realtime;
+    fab_total++;
+    if (fab_rst_n && fab_edges < 1000000)
+      fab_edges++;
+  end
+
+  always @(negedge fab_rst_n) begin
+    fab_edges     = 0;
+    expect1_valid = 1'b0;
+    expect2_valid  = 1'b0;
+    fab_check_on   = 1'b1;
+    fab_reset_seen = 1'b1;
+  end
+
+  // Draws one beat for each fabric edge. A release draws again, with valid
+  // set, and the falling edge after it then keeps that beat.
+  function automatic void drive_ft(input bit at_release);
+    int upcoming;
+
+    if (fab_driven == fab_total + 1 && !at_release)
+      return;
+    fab_driven = fab_total + 1;
+    upcoming   = fab_rst_n ? fab_edges + 1 : 0;
+    if (release_forced && fab_rst_n && upcoming >= 1 && upcoming <= 4)
+      ft_in_valid = release_valid[upcoming - 1];
+    else
+      ft_in_valid = at_release || pick(rng_ft, 8) != 0;
+    ft_in_data = {word(rng_ft), word(rng_ft), word(rng_ft), word(rng_ft)};
+  endfunction
+
+  always @(negedge fab_clk) begin
+    drive_ft(1'b0);
+  end
+
+  always @(fab_sample) begin
+    int upcoming;
+
+    if (!fab_check_on && !fabric_start_reset && fab_total >= 4)
+      fab_check_on = 1'b1;
+
+    if (fab_check_on) begin
+      if (ft_out_valid !== expect2_valid)
+        fail($sformatf("ft_out_valid %b, expected %b (fabric edge %0d after release)",
+                       ft_out_valid, expect2_valid, fab_edges));
+      else if (expect2_valid && ft_out_data !== expect2_data)
+        fail($sformatf("ft_out_data %h, expected %h", ft_out_data, expect2_data));
+      else if (expect2_valid)
+        ft_checked++;
+    end
+
+    // A beat sampled at the third edge after release or later is passed.
+    if (fab_rst_n) begin
+      upcoming = fab_edges + 1;
+      if (fab_reset_seen && upcoming == 2 && ft_in_valid)
+        release_dropped++;
+      if (fab_reset_seen && upcoming == 3 && ft_in_valid)
+        release_passed++;
+      expect2_valid = upcoming >= 3 && expect1_valid;
+      expect2_data  = expect1_data;
+      expect1_valid = upcoming >= 3 && ft_in_valid;
+      expect1_data  = ft_in_data;
+    end
+  end
+
+  // ==========================================================================
+  // Reset pulses
+  // ==========================================================================
+
+  // Offset into a clock cycle that keeps clear of both edges and of the
+  // sampling point.
+  function automatic real edge_clear_offset(inout logic [31:0] state, input real period);
+    real offset;
+
+    offset = EDGE_GUARD_NS + (period - 2.0 * EDGE_GUARD_NS) * real'(pick(state, 1000)) / 1000.0;
+    if (offset > period / 2.0 - 0.1 && offset < period / 2.0 + 0.1)
+      offset = period / 2.0 + 0.2;
+    return offset;
+  endfunction
+
+  // Moves an absolute time off the fabric clock's edges.
+  function automatic real fab_clear_time(input real when_ns);
+    real phase;
+
+    phase = when_ns - fab_rise_ns;
+    phase = phase - FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+    if (phase < EDGE_GUARD_NS)
+      return when_ns + EDGE_GUARD_NS;
+    if (phase > FAB_PERIOD_NS - EDGE_GUARD_NS)
+      return when_ns + 2.0 * EDGE_GUARD_NS;
+    if (phase > FAB_PERIOD_NS / 2.0 - 0.1 && phase < FAB_PERIOD_NS / 2.0 + 0.1)
+      return when_ns + 0.2;
+    return when_ns;
+  endfunction
+
+  function automatic real clk_phase(input real when_ns);
+    return when_ns - clk_rise_ns;
+  endfunction
+
+  function automatic real fab_phase(input real when_ns);
+    real phase;
+
+    phase = when_ns - fab_rise_ns;
+    return phase - FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+  endfunction
+
+  function automatic void core_release();
+    traffic_on     = 1'b1;
+    traffic_cycle  = 0;
+    res_ready_next = 1'b1;
+    drive_core();
+  endfunction
+
+  // rst_n low for exactly its minimum of two clk cycles. The next case is
+  // loaded while it is low, and its first beats are on every port in the
+  // cycle after the release.
+  task automatic core_reset(input real offset, input string next_case, input bit next_exact);
+    #(offset);
+    $display("core reset at %0.3f ns, clk phase %0.3f ns, fab_clk phase %0.3f ns%s",
+             $realtime, clk_phase($realtime), fab_phase($realtime), trigger_text);
+    rst_n      = 1'b0;
+    traffic_on = 1'b0;
+    records_checked = 0;
+    start_case(next_case, next_exact);
+    #(2.0 * period_ns);
+    rst_n = 1'b1;
+    core_release();
+  endtask
+
+  // fab_rst_n low for exactly its minimum of two fab_clk cycles.
+  task automatic fabric_reset(input real delay, input logic [3:0] pattern, input bit forced);
+    #(delay);
+    $display("fabric reset at %0.3f ns, fab_clk phase %0.3f ns, clk phase %0.3f ns",
+             $realtime, fab_phase($realtime), clk_phase($realtime));
+    fab_rst_n      = 1'b0;
+    release_valid  = pattern;
+    release_forced = forced;
+    #(2.0 * FAB_PERIOD_NS);
+    fab_rst_n = 1'b1;
+    drive_ft(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Scenario steps
+  // ==========================================================================
+
+  function automatic int nth_load_edge(input int port, input int load, input bit at_last);
+    int seen;
+
+    seen = 0;
+    if (port == 1) begin
+      for (int i = 0; i < win_count; i++)
+        if (at_last ? win_mem[i][128] : win_at_start(i)) begin
+          if (seen == load)
+            return i;
+          seen++;
+        end
+    end else begin
+      for (int i = 0; i < org_count; i++)
+        if (at_last ? org_mem[i][64] : org_at_start(i)) begin
+          if (seen == load)
+            return i;
+          seen++;
+        end
+    end
+    return 0;
+  endfunction
+
+  function automatic int load_total(input int port);
+    int total;
+
+    total = 0;
+    if (port == 1) begin
+      for (int i = 0; i < win_count; i++)
+        total += int'(win_mem[i][128]);
+    end else begin
+      for (int i = 0; i < org_count; i++)
+        total += int'(org_mem[i][64]);
+    end
+    return total > 0 ? total : 1;
+  endfunction
+
+  // Chooses the transfer after which the next core reset falls: a command
+  // beat, a load header, data or last beat, a result beat, or a cycle count.
+  function automatic void arm_trigger(input int iteration);
+    int kind;
+    int span;
+
+    trigger_port = (iteration + seed) % 5;
+    kind         = int'(pick(rng_ctl, 3));
+    case (trigger_port)
+      0: begin
+        span         = cmd_count > 2 ? cmd_count - 1 : 1;
+        trigger_beat = 1 + int'(pick(rng_ctl, span));
+      end
+      1, 2: begin
+        if (kind == 2)
+          trigger_beat = (trigger_port == 1 ? win_count : org_count) / 4 +
+                         int'(pick(rng_ctl, (trigger_port == 1 ? win_count : org_count) / 2 + 1));
+        else
+          trigger_beat = nth_load_edge(trigger_port,
+                                       int'(pick(rng_ctl, load_total(trigger_port))), kind == 1);
+      end
+      3: begin
+        span         = res_count + err_count;
+        trigger_beat = span > 1 ? int'(pick(rng_ctl, span - 1)) : 0;
+      end
+      default: begin
+        trigger_beat = 50 + int'(pick(rng_ctl, 300 * (res_count / 6 + 1)));
+      end
+    endcase
+    trigger_text = $sformatf(", after %0s %0d",
+                             trigger_port == 0 ? "cmd beat" :
+                             trigger_port == 1 ? "win beat" :
+                             trigger_port == 2 ? "org beat" :
+                             trigger_port == 3 ? "res beat" : "cycle",
+                             trigger_beat);
+    trigger_hit   = 1'b0;
+    trigger_armed = 1'b1;
+  endfunction
+
+  task automatic wait_trigger();
+    wait (trigger_hit || case_complete);
+    trigger_armed = 1'b0;
+    if (!trigger_hit)
+      trigger_text = ", after the case completed";
+    repeat (int'(pick(rng_ctl, 3)))
+      @(clk_sample);
+    @(posedge clk);
+  endtask
+
+  // Core resets, alone or together with a fabric reset, each after a chosen
+  // transfer of reset_a; reset_b follows the last one.
+  task automatic core_reset_series(input int count, input bit with_fabric);
+    real core_offset;
+    real fabric_offset;
+    real start_ns;
+    string next;
+
+    for (int iteration = 0; iteration < count; iteration++) begin
+      arm_trigger(iteration);
+      wait_trigger();
+      next        = iteration == count - 1 ? "reset_b" : "reset_a";
+      core_offset = edge_clear_offset(rng_ctl, period_ns);
+      if (!with_fabric) begin
+        core_reset(core_offset, next, iteration == count - 1);
+      end else begin
+        // Fabric low from 18 ns before to 12 ns after the core goes low, so
+        // the two overlap in either order.
+        start_ns      = $realtime;
+        core_offset   = core_offset + 3.0 * period_ns;
+        fabric_offset = fab_clear_time(start_ns + core_offset +
+                                       real'(pick(rng_ctl, 3001)) / 100.0 - 18.0) - start_ns;
+        fork
+          core_reset(core_offset, next, iteration == count - 1);
+          fabric_reset(fabric_offset, 4'b1111, 1'b1);
+        join
+      end
+    end
+  endtask
+
+  // Fabric resets in mid-traffic while the core runs its case untouched.
+  task automatic fabric_reset_series(input int count, input bit patterns);
+    logic [3:0] pattern;
+
+    for (int iteration = 0; iteration < count && !case_complete; iteration++) begin
+      repeat (patterns ? 12 + int'(pick(rng_ctl, 40)) : 40 + int'(pick(rng_ctl, 200)))
+        @(posedge fab_clk);
+      case (iteration % 3)
+        0: pattern = 4'b0010;
+        1: pattern = 4'b0100;
+        default: pattern = 4'b1111;
+      endcase
+      fabric_reset(edge_clear_offset(rng_ctl, FAB_PERIOD_NS), pattern, patterns);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic configure();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.142;
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 400000;
+
+    rng_cmd = 32'h9e3779b9 ^ seed;
+    rng_win = 32'h85ebca6b ^ (seed << 3);
+    rng_org = 32'hc2b2ae35 ^ (seed << 7);
+    rng_res = 32'h27d4eb2f ^ (seed << 11);
+    rng_ft  = 32'h165667b1 ^ (seed << 15);
+    rng_ctl = 32'hd3a2646c ^ (seed << 19);
+    for (int i = 0; i < 8; i++) begin
+      void'(word(rng_cmd));
+      void'(word(rng_ctl));
+    end
+
+    case_name          = test_name;
+    throttle           = 1'b0;
+    hold_cmd           = 1'b0;
+    fabric_start_reset = 1'b1;
+    measure            = 1'b0;
+    release_pattern    = 1'b0;
+    core_resets        = 0;
+    both_resets        = 0;
+    fabric_resets      = 0;
+    case (test_name)
+      "workload": begin
+        measure = 1'b1;
+      end
+      "mixed", "framing": begin
+        throttle = 1'b1;
+      end
+      "order": begin
+        hold_cmd = 1'b1;
+      end
+      "reset_core": begin
+        case_name          = "reset_a";
+        core_resets        = 4;
+        fabric_start_reset = 1'b0;
+      end
+      "reset_both": begin
+        case_name   = "reset_a";
+        both_resets = 4;
+      end
+      "reset_fabric": begin
+        case_name     = "reset_a";
+        fabric_resets = 12;
+      end
+      "fab_release": begin
+        case_name       = "reset_a";
+        fabric_resets   = 24;
+        release_pattern = 1'b1;
+      end
+      default: ;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if ($test$plusargs("throttle"))
+      throttle = 1'b1;
+
+    fab_offset_ns = edge_clear_offset(rng_ctl, FAB_PERIOD_NS);
+    $display("fme_tb: test %s, case %s, seed %0d, clk %0.3f ns, fab_clk %0.1f ns from %0.3f ns",
+             test_name, case_name, seed, period_ns, FAB_PERIOD_NS, fab_offset_ns);
+  endtask
+
+  task automatic finish_run();
+    int cycles_per_mb;
+
+    repeat (DRAIN_CYCLES)
+      @(clk_sample);
+
+    if (res_ptr != res_count || err_matched != err_count)
+      fail($sformatf("case %s ended with results %0d of %0d and errors %0d of %0d",
+                     case_name, res_ptr, res_count, err_matched, err_count));
+    if (release_pattern && (release_dropped == 0 || release_passed == 0))
+      fail($sformatf("release beats not exercised: edge 2 %0d, edge 3 %0d",
+                     release_dropped, release_passed));
+    if (hold_cmd && commands_held == 0)
+      fail("no command was held back behind its loads");
+
+    $display("result records %0d, error records %0d, feedthrough beats %0d",
+             total_records, total_errors, ft_checked);
+    if (release_pattern)
+      $display("release beats: %0d at edge 2 dropped, %0d at edge 3 passed",
+               release_dropped, release_passed);
+    if (hold_cmd)
+      $display("commands held until both loads waited: %0d", commands_held);
+    if (measure) begin
+      $display("MBs checked %0d", records_checked);
+      if (records_checked < 2) begin
+        fail("too few macroblocks to measure throughput");
+      end else begin
+        cycles_per_mb = (last_final_cycle - first_final_cycle + records_checked - 2) /
+                        (records_checked - 1);
+        $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
+      end
+    end
+
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : control
+    rst_n          = 1'b1;
+    fab_rst_n      = 1'b1;
+    traffic_on     = 1'b0;
+    res_ready_next = 1'b1;
+    configure();
+    drive_junk();
+    setup_done = 1'b1;
+
+    // Fabric from its own random start, or reset near the start
+    if (fabric_start_reset)
+      fork
+        begin
+          repeat (1 + int'(pick(rng_ctl, 4)))
+            @(posedge fab_clk);
+          fabric_reset(edge_clear_offset(rng_ctl, FAB_PERIOD_NS), 4'b1111, 1'b0);
+        end
+      join_none
+
+    // Core reset from a random start with junk on the inputs
+    repeat (3 + int'(pick(rng_ctl, 6)))
+      @(posedge clk);
+    trigger_text = ", at start";
+    core_reset(edge_clear_offset(rng_ctl, period_ns), case_name,
+               core_resets == 0 && both_resets == 0);
+
+    if (core_resets > 0)
+      core_reset_series(core_resets, 1'b0);
+    if (both_resets > 0)
+      core_reset_series(both_resets, 1'b1);
+    if (fabric_resets > 0)
+      fabric_reset_series(fabric_resets, release_pattern);
+
+    wait (case_complete);
+    finish_run();
+  end
+
+endmodule
