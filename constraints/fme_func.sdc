@@ -1,0 +1,65 @@
+# ============================================================================
+# fme_func.sdc
+# Functional mode constraints of fme
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 7.142 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+create_clock -name fab_clk -period 10.0 [get_ports fab_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks fab_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks fab_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Operation holds the test controls low, so the clock gates and reset
+# synchronizers take their functional paths and scan shift is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] fme_ports.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains are stitched through the functional flops, so their ends are
+# timed in operation too. A short budget keeps the first and last flop of
+# every chain beside its pin.
+set clk_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$clk_outside -max 2.0 $clk_scan_in
+set_input_delay  {*}$clk_outside -min 0.0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 2.0 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
+
+set_input_delay  {*}$fab_outside -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$fab_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fab_outside -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fab_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous to clk and only clears the synchronizer, which
+# releases it on clk. Bound the wire to the synchronizer to half a period
+# and drop the hold check, which has no meaning for an asynchronous pin.
+set_max_delay 3.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# fab_rst_n is asynchronous to fab_clk in the same way, with the bound at
+# half the fabric period.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_false_path -hold -from [get_ports fab_rst_n]
