@@ -29,7 +29,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=config",
+      "+test=framing +seed=3 +hold_win_tag=2b",
+      "+test=seeds",
+      "+test=order",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_both +seed=4",
+      "+test=reset_fabric +seed=5",
+      "+test=fab_release +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fme_model.py",

@@ -127,6 +127,7 @@ module fme_tb;
   int    both_resets;
   int    fabric_resets;
   int    max_cycles;
+  int    hold_win_tag;
   bit    setup_done;
 
   // ==========================================================================
@@ -299,6 +300,9 @@ module fme_tb;
   int win_gap;
   int org_gap;
   bit cmd_hold;
+  bit win_hold;
+  bit hold_org_done;
+  int org_load_tag;
   int hold_cycles;
   int win_wait;
   int org_wait;
@@ -317,6 +321,13 @@ module fme_tb;
 
   function automatic bit win_at_start(input int index);
     return index == 0 || win_mem[index - 1][128];
+  endfunction
+
+  // A case may ask for one window load to follow the end of the original
+  // load of the same tag, so that it reaches a macroblock that has failed.
+  function automatic bit win_holds_at(input int index);
+    return hold_win_tag >= 0 && index < win_count && win_at_start(index) &&
+           int'(win_mem[index][15:8]) == hold_win_tag && !hold_org_done;
   endfunction
 
   function automatic bit org_at_start(input int index);
@@ -343,7 +354,7 @@ module fme_tb;
   function automatic void drive_core();
     cmd_valid = cmd_idx < cmd_count && cmd_gap == 0 && !cmd_hold;
     {cmd_last, cmd_data} = cmd_idx < cmd_count ? cmd_mem[cmd_idx] : 65'd0;
-    win_valid = win_idx < win_count && win_gap == 0;
+    win_valid = win_idx < win_count && win_gap == 0 && !win_hold;
     {win_last, win_data} = win_idx < win_count ? win_mem[win_idx] : 129'd0;
     org_valid = org_idx < org_count && org_gap == 0;
     {org_last, org_data} = org_idx < org_count ? org_mem[org_idx] : 65'd0;
@@ -458,7 +469,9 @@ module fme_tb;
     cmd_gap     = 0;
     win_gap     = 0;
     org_gap     = 0;
-    cmd_hold    = hold_cmd && cmd_at_mb(0);
+    cmd_hold      = hold_cmd && cmd_at_mb(0);
+    hold_org_done = 1'b0;
+    win_hold      = win_holds_at(0);
     hold_cycles = 0;
     win_wait    = 0;
     org_wait    = 0;
@@ -528,6 +541,7 @@ module fme_tb;
         win_idx++;
         win_gap  = throttle ? draw_gap(rng_win) : 0;
         win_wait = 0;
+        win_hold = win_holds_at(win_idx);
         progress_cycle = cycle;
       end else begin
         if (!win_valid && win_gap > 0)
@@ -537,6 +551,15 @@ module fme_tb;
 
       if (org_valid && org_ready) begin
         check_trigger(2, org_idx);
+        if (org_at_start(org_idx))
+          org_load_tag = int'(org_data[15:8]);
+        if (org_last && org_load_tag == hold_win_tag && !hold_org_done) begin
+          if (win_hold)
+            $display("window load %h held until its original load ended at %0.3f ns",
+                     hold_win_tag, $realtime);
+          win_hold      = 1'b0;
+          hold_org_done = 1'b1;
+        end
         org_idx++;
         org_gap  = throttle ? draw_gap(rng_org) : 0;
         org_wait = 0;
@@ -593,10 +616,11 @@ module fme_tb;
 
       // Watchdog
       if (cycle - progress_cycle > STALL_CYCLES) begin
-        fail($sformatf({"stall: no transfer for %0d cycles in case %s; cmd %0d of %0d, ",
-                        "win %0d of %0d, org %0d of %0d, results %0d of %0d, errors %0d of %0d"},
-                       STALL_CYCLES, case_name, cmd_idx, cmd_count, win_idx, win_count,
-                       org_idx, org_count, res_ptr, res_count, err_matched, err_count));
+        $display("cmd %0d of %0d, win %0d of %0d, org %0d of %0d beats taken",
+                 cmd_idx, cmd_count, win_idx, win_count, org_idx, org_count);
+        $display("result beats %0d of %0d, error records %0d of %0d",
+                 res_ptr, res_count, err_matched, err_count);
+        fail($sformatf("stall: no transfer for %0d cycles in case %s", STALL_CYCLES, case_name));
         $finish;
       end
     end else begin
@@ -922,6 +946,8 @@ module fme_tb;
       period_ns = 7.142;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 400000;
+    if (!$value$plusargs("hold_win_tag=%h", hold_win_tag))
+      hold_win_tag = -1;
 
     rng_cmd = 32'h9e3779b9 ^ seed;
     rng_win = 32'h85ebca6b ^ (seed << 3);
