@@ -1,0 +1,63 @@
+# ============================================================================
+# tools.mk
+# Tool names, versions and options of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL    ?= gatesyn
+LAYOUT_TOOL   ?= laypnr
+SIM_TOOL      ?= poppy
+EQUIV_TOOL    ?= eqcheck
+PICTURE_TOOL  ?= openroad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_THREADS ?= 8
+
+# run_synth OUT_DIR
+define run_synth
+	DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(1) RTL_FILES="$(RTL_FILES)" \
+	SATD_LANES=$(SATD_LANES) SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SLOW_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	$(SYNTH_TOOL) --run-record $(1)/run_record.json tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# run_reference OUT_FILE
+define run_reference
+	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) -G SATD_LANES=$(SATD_LANES) \
+	  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(SCAN_OUT_PORTS),--remove-port $(port)) \
+	  -o $(1) --findings $(1).findings $(RTL_FILES) > $(1).log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_THREADS ?= 8
+
+# run_layout SCRIPT LOG
+define run_layout
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1
+endef
+
+# run_picture SCRIPT LOG
+define run_picture
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit $(1) > $(2) 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S  ?= 1200
+
+# run_equiv DIR: the job file and inputs lie in DIR
+define run_equiv
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml --threads $(EQUIV_THREADS) > equiv.log 2>&1
+endef
