@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile
+# Build of the fme hard macro
+# ============================================================================
+
+DESIGN_TOP   := fme
+SATD_LANES   ?= 2
+
+BUILD        ?= build/fme
+SYNTH_DIR    := $(BUILD)/synth
+FLOOR_DIR    := $(BUILD)/floorplan
+PDN_DIR      := $(BUILD)/pdn
+SCAN_DIR     := $(BUILD)/scan
+PLACE_DIR    := $(BUILD)/place
+EARLY_DIR    := $(BUILD)/early
+EQUIV_DIR    := $(BUILD)/equiv
+
+FUNC_SDC     := constraints/fme_func.sdc
+SHIFT_SDC    := constraints/fme_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACROS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS   := $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS    := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+include tools/tools.mk
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v
+
+$(SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(call run_synth,$(SYNTH_DIR))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+LAYOUT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+             SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC) \
+             SHIFT_SDC=$(SHIFT_SDC)
+FLOW_TCL   = flow/settings.tcl flow/open.tcl
+
+.PHONY: floorplan pdn scan place
+floorplan: $(FLOOR_DIR)/fme_floorplan.odb
+pdn:       $(PDN_DIR)/fme_pdn.odb
+scan:      $(SCAN_DIR)/fme_scan.odb
+place:     $(PLACE_DIR)/fme_placed.odb
+
+$(FLOOR_DIR)/fme_floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v flow/floorplan.tcl $(FLOW_TCL)
+	mkdir -p $(FLOOR_DIR)
+	$(LAYOUT_ENV) NETLIST=$< OUT_DIR=$(FLOOR_DIR) $(call run_layout,flow/floorplan.tcl,$(FLOOR_DIR)/floorplan.log)
+
+$(SCAN_DIR)/fme_scan.odb: $(FLOOR_DIR)/fme_floorplan.odb flow/scan_swap.tcl $(FLOW_TCL)
+	mkdir -p $(SCAN_DIR)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(SCAN_DIR) $(call run_layout,flow/scan_swap.tcl,$(SCAN_DIR)/scan.log)
+
+$(PDN_DIR)/fme_pdn.odb: $(SCAN_DIR)/fme_scan.odb flow/pdn.tcl $(FLOW_TCL)
+	mkdir -p $(PDN_DIR)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PDN_DIR) $(call run_layout,flow/pdn.tcl,$(PDN_DIR)/pdn.log)
+
+$(PLACE_DIR)/fme_global.odb: $(PDN_DIR)/fme_pdn.odb flow/global_place.tcl $(FLOW_TCL)
+	mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/global_place.tcl,$(PLACE_DIR)/global_place.log)
+
+$(PLACE_DIR)/fme_stitched.odb: $(PLACE_DIR)/fme_global.odb flow/scan_stitch.tcl $(FLOW_TCL)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/scan_stitch.tcl,$(PLACE_DIR)/scan_stitch.log)
+
+$(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl $(FLOW_TCL)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/detail_place.tcl,$(PLACE_DIR)/detail_place.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-place
+check-place: $(PLACE_DIR)/fme_stitched.odb
+	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(FUNC_SDC)  $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_func.log)
+	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_shift.log)

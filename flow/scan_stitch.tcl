@@ -1,0 +1,146 @@
+# ============================================================================
+# scan_stitch.tcl
+# Eight scan chains ordered by placement
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+# ----------------------------------------------------------------------------
+# Flops by clock
+# ----------------------------------------------------------------------------
+
+# Follow the clock pin back through buffers, inverters and clock gates to
+# the port that drives it.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set domains [dict create $core_clock {} $fabric_clock {}]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $domains $port]} {
+        error "[$inst getName] is clocked from '$port'"
+    }
+    dict lappend domains $port $inst
+}
+
+# ----------------------------------------------------------------------------
+# Order by placement
+# ----------------------------------------------------------------------------
+
+# Flops are taken in horizontal bands, west to east and back, so that each
+# chain is a short serpentine.
+set band_pitch 60.0
+proc serpentine {insts} {
+    global dbu band_pitch
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {int($y / ($band_pitch * $dbu))}]
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along [$inst getName] $inst]
+    }
+    lmap item [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] { lindex $item 3 }
+}
+
+# The core flops run south to north, so the chain outputs end near the
+# north edge where their pins are. The fabric chain runs west to east.
+set core_order [serpentine [dict get $domains $core_clock]]
+set fabric_order [lmap item [lsort -index 0 -real [lmap inst [dict get $domains $fabric_clock] {
+    list [lindex [$inst getLocation] 0] $inst
+}]] { lindex $item 1 }]
+
+set core_chains [expr {$scan_chains - 1}]
+set total [llength $core_order]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set length [expr {$total / $core_chains + ($chain < $total % $core_chains ? 1 : 0)}]
+    lappend chains [lrange $core_order $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+lappend chains $fabric_order
+
+# A chain never ends on the first stage of a reset synchronizer, whose
+# output may be metastable when the tester samples it.
+set fixed {}
+foreach flops $chains {
+    set last [lindex $flops end]
+    if {[regexp $sync_first [$last getName]]} {
+        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+    lappend fixed $flops
+}
+set chains $fixed
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set chain 0
+foreach flops $chains {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $net
+    }
+    foreach inst $flops {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+    }
+
+    # The scan output was tied low in synthesis. Its tie cell goes and a
+    # buffer drives the port from the last flop.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set tie [$driver getInst]
+        $driver disconnect
+        if {[llength [lmap iterm [$tie getITerms] { expr {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} ? 1 : [continue]} }]] == 0} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    [$out_buffer findITerm A] connect $net
+    [$out_buffer findITerm X] connect $port_net
+    lassign [[lindex $flops end] getLocation] x y
+    $out_buffer setLocation $x $y
+    $out_buffer setPlacementStatus PLACED
+
+    puts [format "scan chain %d: %5d flops, %s to %s" $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    incr chain
+}
+
+global_connect
+
+write_db  $env(OUT_DIR)/fme_stitched.odb
+write_def $env(OUT_DIR)/fme_stitched.def
+write_verilog $env(OUT_DIR)/fme_stitched.v

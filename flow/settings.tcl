@@ -1,0 +1,107 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of fme, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set design_top      fme
+set place_site      CoreSite
+set sram_wide       RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_narrow     RM_IHPSG13_1P_256x32_c2_bm_bist
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core in um. The core is sized from the synthesized area at 48%
+# utilization and the die keeps a 3:2 outline around it. The margins are
+# whole sites and rows.
+set die_width       2125.92
+set die_height      1417.50
+set core_margin_x   12.00
+set core_margin_y   15.12
+set target_util     48.0
+
+# Row heights from south to north, in um
+set sram_height     118.78
+set channel_height  100.00
+set strip_height    100.00
+
+# Macro instances and their rows
+set row_a_west      u_win_a0
+set row_a_east      u_win_a1
+set row_b_west      u_win_b0
+set row_b_east      u_win_b1
+set row_org_west    u_org0
+set row_org_east    u_org1
+set band_east       u_bres
+
+# Keep-outs in um
+set macro_halo      20.0
+set mouth_width     40.0
+
+# Capture register fences, in um from the halo edge
+set capture_depth   30.0
+
+# Feedthrough stage fences, in um
+set feed_width      200.0
+set feed_height     60.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_ns    Metal2
+set pin_layer_we    Metal3
+set pin_pitch_ns    1.44
+set pin_pitch_we    1.26
+set pin_size_ns     {0.20 1.00}
+set pin_size_we     {1.00 0.20}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width      0.44
+# Each Metal5 strap lies over a Metal1 rail of its own net, or the rail's
+# stacked vias to TopMetal1 would be dropped where the strap crosses them.
+# Half the pitch is five rows, so strap nets alternate as the rails do, and
+# the offset lands the first strap on the VSS rail six rows up.
+set m5_width        2.00
+set m5_pitch        37.80
+set m5_offset       22.68
+set tm1_width       2.20
+set tm1_pitch       75.60
+set tm1_offset      13.60
+set sram_m5_width   2.00
+set sram_m5_pitch   20.00
+set sram_m5_offset  5.00
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers   Metal1-TopMetal1
+set clock_layers    Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     8
+set fabric_chain    7
+set core_clock      clk
+set fabric_clock    fab_clk
+set scan_cells      {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
+set sync_first      {\.stage1(\$|_reg|$)}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.60
+set place_seed      1
