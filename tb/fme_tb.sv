@@ -35,40 +35,40 @@ module fme_tb;
   // Ports
   // ==========================================================================
 
-  logic         clk;
-  logic         rst_n;
-  logic         fab_clk;
-  logic         fab_rst_n;
+  logic clk       = 1'b0;
+  logic rst_n     = 1'b1;
+  logic fab_clk   = 1'b0;
+  logic fab_rst_n = 1'b1;
 
-  logic         cmd_valid;
-  logic         cmd_ready;
-  logic [63:0]  cmd_data;
-  logic         cmd_last;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic [63:0] cmd_data;
+  logic        cmd_last;
 
   logic         win_valid;
   logic         win_ready;
   logic [127:0] win_data;
   logic         win_last;
 
-  logic         org_valid;
-  logic         org_ready;
-  logic [63:0]  org_data;
-  logic         org_last;
+  logic        org_valid;
+  logic        org_ready;
+  logic [63:0] org_data;
+  logic        org_last;
 
-  logic         res_valid;
-  logic         res_ready;
-  logic [63:0]  res_data;
-  logic         res_last;
+  logic        res_valid;
+  logic        res_ready;
+  logic [63:0] res_data;
+  logic        res_last;
 
   logic         ft_in_valid;
   logic [127:0] ft_in_data;
   logic         ft_out_valid;
   logic [127:0] ft_out_data;
 
-  logic         test_mode;
-  logic         scan_en;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
+  logic       test_mode;
+  logic       scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
 
   // ==========================================================================
   // Design under test
@@ -115,26 +115,26 @@ module fme_tb;
 
   string test_name;
   string case_name;
-  int    seed;
-  real   period_ns;
-  real   fab_offset_ns;
-  bit    throttle;
-  bit    hold_cmd;
-  bit    fabric_start_reset;
-  bit    measure;
-  bit    release_pattern;
-  int    core_resets;
-  int    both_resets;
-  int    fabric_resets;
-  int    max_cycles;
-  int    hold_win_tag;
-  bit    setup_done;
+  int    seed               = 0;
+  real   period_ns          = 0;
+  real   fab_offset_ns      = 0;
+  bit    throttle           = 0;
+  bit    hold_cmd           = 0;
+  bit    fabric_start_reset = 0;
+  bit    measure            = 0;
+  bit    release_pattern    = 0;
+  int    core_resets        = 0;
+  int    both_resets        = 0;
+  int    fabric_resets      = 0;
+  int    max_cycles         = 0;
+  int    hold_win_tag       = 0;
+  bit    setup_done         = 0;
 
   // ==========================================================================
   // Failure reporting
   // ==========================================================================
 
-  int fail_count;
+  int fail_count = 0;
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL: %s at %0.3f ns", reason, $realtime);
@@ -151,12 +151,12 @@ module fme_tb;
 
   // Each stream draws from its own xorshift state, so that a run repeats
   // exactly whatever order the simulator wakes the processes in.
-  logic [31:0] rng_cmd;
-  logic [31:0] rng_win;
-  logic [31:0] rng_org;
-  logic [31:0] rng_res;
-  logic [31:0] rng_ft;
-  logic [31:0] rng_ctl;
+  logic [31:0] rng_cmd = 0;
+  logic [31:0] rng_win = 0;
+  logic [31:0] rng_org = 0;
+  logic [31:0] rng_res = 0;
+  logic [31:0] rng_ft  = 0;
+  logic [31:0] rng_ctl = 0;
 
   function automatic int unsigned pick(inout logic [31:0] state, input int unsigned range);
     state = state ^ (state << 13);
@@ -196,11 +196,11 @@ module fme_tb;
   logic [31:0]  count_mem [5];
   bit           err_seen  [ERR_DEPTH];
 
-  int cmd_count;
-  int win_count;
-  int org_count;
-  int res_count;
-  int err_count;
+  int cmd_count = 0;
+  int win_count = 0;
+  int org_count = 0;
+  int res_count = 0;
+  int err_count = 0;
 
   task automatic load_case(input string name);
     string dir;
@@ -266,9 +266,9 @@ module fme_tb;
   // Core reset state
   // ==========================================================================
 
-  int  core_edges;
-  bit  core_reset_seen;
-  real clk_rise_ns;
+  int  core_edges      = 0;
+  bit  core_reset_seen = 0;
+  real clk_rise_ns     = 0;
 
   always @(posedge clk) begin
     clk_rise_ns = $realtime;
@@ -291,25 +291,25 @@ module fme_tb;
   // Core stream drivers
   // ==========================================================================
 
-  bit traffic_on;
+  bit traffic_on = 0;
 
-  int cmd_idx;
-  int win_idx;
-  int org_idx;
-  int cmd_gap;
-  int win_gap;
-  int org_gap;
-  bit cmd_hold;
-  bit win_hold;
-  bit hold_org_done;
-  int org_load_tag;
-  int hold_cycles;
-  int win_wait;
-  int org_wait;
-  int res_stall;
-  bit res_ready_next;
+  int cmd_idx        = 0;
+  int win_idx        = 0;
+  int org_idx        = 0;
+  int cmd_gap        = 0;
+  int win_gap        = 0;
+  int org_gap        = 0;
+  bit cmd_hold       = 0;
+  bit win_hold       = 0;
+  bit hold_org_done  = 0;
+  int org_load_tag   = 0;
+  int hold_cycles    = 0;
+  int win_wait       = 0;
+  int org_wait       = 0;
+  int res_stall      = 0;
+  bit res_ready_next = 0;
 
-  int commands_held;
+  int commands_held = 0;
 
   function automatic bit cmd_at_start(input int index);
     return index == 0 || cmd_mem[index - 1][64];
@@ -372,23 +372,20 @@ module fme_tb;
   // Scoreboard
   // ==========================================================================
 
-  bit  exact;
-  int  res_ptr;
-  int  err_matched;
-  int  stream_beats;
-  bit  at_header;
-  bit  in_error;
-  bit  case_complete;
+  int res_ptr       = 0;
+  int err_matched   = 0;
+  int stream_beats  = 0;
+  bit at_header     = 0;
+  bit case_complete = 0;
 
-  int  records_checked;
-  int  errors_checked;
-  int  total_records;
-  int  total_errors;
-  int  first_final_cycle;
-  int  last_final_cycle;
+  int records_checked   = 0;
+  int total_records     = 0;
+  int total_errors      = 0;
+  int first_final_cycle = 0;
+  int last_final_cycle  = 0;
 
-  bit          res_pending;
-  logic [64:0] res_held;
+  bit          res_pending = 0;
+  logic [64:0] res_held    = 0;
 
   function automatic string part_text(input logic [64:0] beat);
     return $sformatf("last %0d mv (%0d, %0d) cost %0d p %0d raw %h", beat[64],
@@ -401,7 +398,6 @@ module fme_tb;
       if (!err_seen[i] && err_mem[i] === beat) begin
         err_seen[i] = 1'b1;
         err_matched++;
-        errors_checked++;
         total_errors++;
         return;
       end
@@ -453,9 +449,8 @@ module fme_tb;
       take_result(beat, cycle_now);
   endfunction
 
-  task automatic start_case(input string name, input bit exact_match);
+  task automatic start_case(input string name);
     load_case(name);
-    exact         = exact_match;
     res_ptr       = 0;
     err_matched   = 0;
     stream_beats  = 0;
@@ -482,10 +477,10 @@ module fme_tb;
   // Reset triggers
   // ==========================================================================
 
-  int    trigger_port;
-  int    trigger_beat;
-  bit    trigger_armed;
-  bit    trigger_hit;
+  int    trigger_port  = 0;
+  int    trigger_beat  = 0;
+  bit    trigger_armed = 0;
+  bit    trigger_hit   = 0;
   string trigger_text;
 
   function automatic void check_trigger(input int port, input int index);
@@ -499,9 +494,9 @@ module fme_tb;
   // Core sampling
   // ==========================================================================
 
-  int cycle;
-  int progress_cycle;
-  int traffic_cycle;
+  int cycle          = 0;
+  int progress_cycle = 0;
+  int traffic_cycle  = 0;
 
   always @(clk_sample) begin
     cycle++;
@@ -638,23 +633,23 @@ module fme_tb;
   // Feedthrough driver and check
   // ==========================================================================
 
-  int          fab_edges;
-  int          fab_total;
-  int          fab_driven;
-  bit          fab_check_on;
-  bit          fab_reset_seen;
-  real         fab_rise_ns;
-  logic [3:0]  release_valid;
-  bit          release_forced;
+  int         fab_edges      = 0;
+  int         fab_total      = 0;
+  int         fab_driven     = 0;
+  bit         fab_check_on   = 0;
+  bit         fab_reset_seen = 0;
+  real        fab_rise_ns    = 0;
+  logic [3:0] release_valid  = 0;
+  bit         release_forced = 0;
 
-  logic        expect1_valid;
-  logic        expect2_valid;
-  logic [127:0] expect1_data;
-  logic [127:0] expect2_data;
+  logic         expect1_valid = 0;
+  logic         expect2_valid = 0;
+  logic [127:0] expect1_data  = 0;
+  logic [127:0] expect2_data  = 0;
 
-  int ft_checked;
-  int release_dropped;
-  int release_passed;
+  int ft_checked      = 0;
+  int release_dropped = 0;
+  int release_passed  = 0;
 
   always @(posedge fab_clk) begin
     fab_rise_ns = $realtime;
@@ -772,14 +767,14 @@ module fme_tb;
   // rst_n low for exactly its minimum of two clk cycles. The next case is
   // loaded while it is low, and its first beats are on every port in the
   // cycle after the release.
-  task automatic core_reset(input real offset, input string next_case, input bit next_exact);
+  task automatic core_reset(input real offset, input string next_case);
     #(offset);
     $display("core reset at %0.3f ns, clk phase %0.3f ns, fab_clk phase %0.3f ns%s",
              $realtime, clk_phase($realtime), fab_phase($realtime), trigger_text);
     rst_n      = 1'b0;
     traffic_on = 1'b0;
     records_checked = 0;
-    start_case(next_case, next_exact);
+    start_case(next_case);
     #(2.0 * period_ns);
     rst_n = 1'b1;
     core_release();
@@ -901,7 +896,7 @@ module fme_tb;
       next        = iteration == count - 1 ? "reset_b" : "reset_a";
       core_offset = edge_clear_offset(rng_ctl, period_ns);
       if (!with_fabric) begin
-        core_reset(core_offset, next, iteration == count - 1);
+        core_reset(core_offset, next);
       end else begin
         // Fabric low from 18 ns before to 12 ns after the core goes low, so
         // the two overlap in either order.
@@ -910,7 +905,7 @@ module fme_tb;
         fabric_offset = fab_clear_time(start_ns + core_offset +
                                        real'(pick(rng_ctl, 3001)) / 100.0 - 18.0) - start_ns;
         fork
-          core_reset(core_offset, next, iteration == count - 1);
+          core_reset(core_offset, next);
           fabric_reset(fabric_offset, 4'b1111, 1'b1);
         join
       end
@@ -1069,8 +1064,7 @@ module fme_tb;
     repeat (3 + int'(pick(rng_ctl, 6)))
       @(posedge clk);
     trigger_text = ", at start";
-    core_reset(edge_clear_offset(rng_ctl, period_ns), case_name,
-               core_resets == 0 && both_resets == 0);
+    core_reset(edge_clear_offset(rng_ctl, period_ns), case_name);
 
     if (core_resets > 0)
       core_reset_series(core_resets, 1'b0);
