@@ -104,7 +104,10 @@ Each seed is clamped twice, in this order.
 2. To the window: [W.x - 80, W.x + 80] and [W.y - 80, W.y + 80].
 
 The window clamp is last, so every filter tap stays inside the window. A
-command whose window lies more than 20 pels outside the range is not legal.
+command is legal only if, for each seed and each component, the rounded
+shrunk range of step 1 overlaps the window interval of step 2. For an
+illegal command every tap still lies inside the window, but refined vectors
+may leave the range.
 The clamped seeds and all their refined neighbours stay on their grids and
 inside the range.
 

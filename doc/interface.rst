@@ -216,7 +216,9 @@ Length wrong                               The macroblock fails (code 3 or 6); a
 Load for a macroblock that already failed  Taken and discarded without an error record
 ========================================== =====================================================
 
-A macroblock fails at most once and gives exactly one error record. Its
+A macroblock fails at most once and gives exactly one error record. Where
+both ports fault the same macroblock, the record carries the code of the
+fault that is seen first, and which of the two codes it carries is free. Its
 other load is still passed in order, and discarded when it arrives, so every
 later macroblock keeps its own loads. A port that passes a slot moves on to
 the next command's tag.
