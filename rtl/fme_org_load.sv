@@ -83,8 +83,10 @@ module fme_org_load
     end
   end
 
-  assign load_entry0 = (push & (!entry_valid[0] | pop)) | (pop & entry_valid[1]);
-  assign load_entry1 = push & entry_valid[0] & !pop;
+  // The entries load the port whether or not it is valid, which keeps the
+  // late valid input off the enables of the wide data registers.
+  assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
+  assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
 
   always_ff @(posedge clk) begin
     if (load_entry0)
