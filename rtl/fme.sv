@@ -80,7 +80,6 @@ module fme
   logic [1:0]  slot_ready;
   logic [1:0]  slot_org_ready;
   logic [1:0]  slot_release;
-  logic [1:0]  slot_failed;
 
   logic        win_due_valid;
   logic        win_due_slot;
@@ -130,7 +129,6 @@ module fme
     .slot_ready       (slot_ready),
     .slot_org_ready   (slot_org_ready),
     .slot_release     (slot_release),
-    .slot_failed      (slot_failed),
     .win_due_valid    (win_due_valid),
     .win_due_slot     (win_due_slot),
     .win_due_tag      (win_due_tag),
@@ -188,7 +186,6 @@ module fme
     .due_tag      (win_due_tag),
     .next_valid   (win_next_valid),
     .next_tag     (win_next_tag),
-    .slot_failed  (slot_failed),
     .pass         (win_pass),
     .good         (win_good),
     .length_fault (win_length_fault),
@@ -283,7 +280,6 @@ module fme
     .due_tag      (org_due_tag),
     .next_valid   (org_next_valid),
     .next_tag     (org_next_tag),
-    .slot_failed  (slot_failed),
     .pass         (org_pass),
     .good         (org_good),
     .length_fault (org_length_fault),

@@ -26,7 +26,6 @@ module fme_cmd
   output logic [1:0]  slot_ready,
   output logic [1:0]  slot_org_ready,
   output logic [1:0]  slot_release,
-  output logic [1:0]  slot_failed,
 
   output logic        win_due_valid,
   output logic        win_due_slot,
@@ -437,7 +436,6 @@ module fme_cmd
   end
 
   assign slot        = slot_q;
-  assign slot_failed = failed;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin

@@ -19,7 +19,6 @@ module fme_org_load
   input  logic [7:0]       due_tag,
   input  logic             next_valid,
   input  logic [7:0]       next_tag,
-  input  logic [1:0]       slot_failed,
   output logic             pass,
   output logic             good,
   output logic             length_fault,
@@ -133,16 +132,14 @@ module fme_org_load
 
   assign residual_beat = beat_count[5];
   assign luma_macro    = beat_count[2];
-  assign store         = state == LOAD && beat_valid && !slot_failed[load_slot];
+  assign store         = state == LOAD && beat_valid;
 
   // The engine's read wins the macro, and the write waits for a free cycle.
   assign luma_write     = store && !residual_beat && !rd_en[luma_macro];
   assign residual_write = store && residual_beat && !bres_rd_en;
 
   always_comb begin
-    if (!store)
-      beat_done = 1'b1;
-    else if (residual_beat)
+    if (residual_beat)
       beat_done = residual_write && second_half;
     else
       beat_done = luma_write;

@@ -48,8 +48,6 @@ module fme_result
 
   logic        record_active;
   logic [2:0]  part_index;
-  logic        prefer_result;
-  logic [1:0]  last_grant;
 
   logic [2:0]  error_request;
   logic [2:0]  error_grant;
@@ -61,35 +59,16 @@ module fme_result
 
   assign error_request = {org_error_valid, win_error_valid, cmd_error_valid};
 
-  // Round robin over the error sources, starting after the last grant
+  // Fixed priority over the error sources. Every source stalls its own
+  // port while its error waits, so none is lost.
   always_comb begin
     error_grant = 3'b000;
-    case (last_grant)
-      2'd0: begin
-        if (error_request[1])
-          error_grant = 3'b010;
-        else if (error_request[2])
-          error_grant = 3'b100;
-        else if (error_request[0])
-          error_grant = 3'b001;
-      end
-      2'd1: begin
-        if (error_request[2])
-          error_grant = 3'b100;
-        else if (error_request[0])
-          error_grant = 3'b001;
-        else if (error_request[1])
-          error_grant = 3'b010;
-      end
-      default: begin
-        if (error_request[0])
-          error_grant = 3'b001;
-        else if (error_request[1])
-          error_grant = 3'b010;
-        else if (error_request[2])
-          error_grant = 3'b100;
-      end
-    endcase
+    if (error_request[0])
+      error_grant = 3'b001;
+    else if (error_request[1])
+      error_grant = 3'b010;
+    else if (error_request[2])
+      error_grant = 3'b100;
   end
 
   always_comb begin
@@ -104,8 +83,9 @@ module fme_result
     end
   end
 
-  // Results and errors take turns when both wait.
-  assign start_result = space && !record_active && result_valid && (prefer_result || !(|error_request));
+  // A result goes first, because the engine gives at most one for each
+  // macroblock time and an error waits for no more than one record.
+  assign start_result = space && !record_active && result_valid;
   assign send_error   = space && !record_active && !start_result && (|error_request);
 
   assign cmd_error_accept = send_error & error_grant[0];
@@ -130,27 +110,14 @@ module fme_result
     if (!rst_n) begin
       record_active <= 1'b0;
       part_index    <= 3'd0;
-      prefer_result <= 1'b0;
-      last_grant    <= 2'd2;
     end else begin
       if (start_result) begin
         record_active <= 1'b1;
         part_index    <= 3'd0;
-        prefer_result <= 1'b0;
       end else if (result_accept) begin
         record_active <= 1'b0;
       end else if (space && record_active) begin
         part_index <= part_index + 3'd1;
-      end
-
-      if (send_error) begin
-        prefer_result <= 1'b1;
-        if (error_grant[0])
-          last_grant <= 2'd0;
-        else if (error_grant[1])
-          last_grant <= 2'd1;
-        else
-          last_grant <= 2'd2;
       end
     end
   end

@@ -19,7 +19,6 @@ module fme_win_load
   input  logic [7:0]       due_tag,
   input  logic             next_valid,
   input  logic [7:0]       next_tag,
-  input  logic [1:0]       slot_failed,
   output logic             pass,
   output logic             good,
   output logic             length_fault,
@@ -165,7 +164,7 @@ module fme_win_load
 
         LOAD: begin
           pop   = 1'b1;
-          write = !slot_failed[load_slot];
+          write = 1'b1;
           if (beat_last) begin
             pass         = 1'b1;
             good         = beat_count == 8'd255;
