@@ -57,7 +57,13 @@ endef
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S  ?= 1200
 
-# run_equiv DIR: the job file and inputs lie in DIR
+# run_equiv DIR NETLIST STAGES REFERENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with the netlist copy one level below.
 define run_equiv
-	cd $(1) && $(EQUIV_TOOL) --config job.yaml --threads $(EQUIV_THREADS) > equiv.log 2>&1
+	python3 tools/equiv_job.py --folder $(1) --netlist $(2) --stages $(3) --reference $(4) \
+	  --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach port,$(SCAN_OUT_PORTS),--remove-port $(port)) \
+	  $(foreach hold,$(EQUIV_HOLD),--hold $(hold)) --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
 endef
