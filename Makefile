@@ -55,6 +55,8 @@ LAYOUT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)
              SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC) \
              SHIFT_SDC=$(SHIFT_SDC)
 FLOW_TCL   = flow/settings.tcl flow/open.tcl
+CHECKED_DB ?= $(PLACE_DIR)/fme_stitched.odb
+CHECKED_STAGE ?= global
 
 .PHONY: floorplan pdn scan place
 floorplan: $(FLOOR_DIR)/fme_floorplan.odb
@@ -84,6 +86,12 @@ $(PLACE_DIR)/fme_stitched.odb: $(PLACE_DIR)/fme_global.odb flow/scan_stitch.tcl 
 $(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl $(FLOW_TCL)
 	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/detail_place.tcl,$(PLACE_DIR)/detail_place.log)
 
+$(PLACE_DIR)/fme_placed.png: $(PLACE_DIR)/fme_placed.odb flow/picture.tcl
+	$(LAYOUT_ENV) IN_DEF=$(PLACE_DIR)/fme_placed.def IMAGE=$@ $(call run_picture,flow/picture.tcl,$(PLACE_DIR)/picture.log)
+
+.PHONY: picture
+picture: $(PLACE_DIR)/fme_placed.png
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -92,3 +100,36 @@ $(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl
 check-place: $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(FUNC_SDC)  $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_func.log)
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_shift.log)
+
+.PHONY: check-floorplan
+check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
+	$(LAYOUT_ENV) IN_DB=$(FLOOR_DIR)/fme_floorplan.odb CHECK_STAGE=floorplan \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(FLOOR_DIR)/check_floorplan.log)
+	$(LAYOUT_ENV) IN_DB=$(CHECKED_DB) CHECK_STAGE=$(CHECKED_STAGE) \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off before routing
+# ----------------------------------------------------------------------------
+
+EARLY_DEF ?= $(PLACE_DIR)/fme_placed.def
+
+.PHONY: early
+early: $(EARLY_DEF)
+	signoff run signoff/fme.toml --early $(EARLY_DEF) --out $(EARLY_DIR)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_NETLIST  ?= $(PLACE_DIR)/fme_stitched.v
+EQUIV_CLOCKS   := clk fab_clk
+EQUIV_HOLD     := scan_en=0
+SCAN_OUT_PORTS := scan_out
+
+.PHONY: eqcheck
+eqcheck: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref
+	$(call run_reference,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
+	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
