@@ -1,0 +1,512 @@
+// ============================================================================
+// fme_cost.sv
+// Partition cost accumulation, rate and best-candidate update
+// ============================================================================
+
+module fme_cost
+  import fme_pkg::*;
+#(
+  parameter int SATD_LANES = 2
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+
+  // Macroblock
+  input  logic                      mb_start,
+  input  logic [7:0]                lambda,
+  input  vec_t [4:0]                mvp,
+
+  // Pass description, written when the lanes start a pass
+  input  logic                      pass_write,
+  input  logic                      pass_parity,
+  input  vec_t                      pass_centre,
+  input  logic [2:0]                pass_partition,
+  input  logic                      pass_base,
+  input  logic                      pass_quarter,
+  input  logic                      pass_wide,
+  input  logic                      pass_last,
+
+  // Block tags at issue
+  input  logic [SATD_LANES-1:0]     issue_valid,
+  input  logic [4*SATD_LANES-1:0]   issue_candidate,
+  input  logic [2*SATD_LANES-1:0]   issue_column,
+  input  logic [1:0]                issue_block_row,
+  input  logic                      issue_parity,
+
+  // Lane results
+  input  logic [SATD_LANES-1:0]     satd_valid,
+  input  logic [18*SATD_LANES-1:0]  satd,
+
+  output logic [4:0]                decided,
+  output logic                      mb_done,
+  output part_result_t [4:0]        best
+);
+
+  localparam int DEPTH = 5;
+  localparam int SPAN  = (SATD_LANES == 2) ? 1 : 2;
+
+  localparam logic [1:0] GROUP_SINGLE = 2'd0;
+  localparam logic [1:0] GROUP_MIDDLE = 2'd1;
+  localparam logic [1:0] GROUP_END    = 2'd2;
+
+  // Candidate offsets in evaluation order, x then y
+  function automatic logic signed [1:0] offset_x(input logic [3:0] index);
+    case (index)
+      4'd1, 4'd4, 4'd6: return -2'sd1;
+      4'd3, 4'd5, 4'd8: return 2'sd1;
+      default:          return 2'sd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [1:0] offset_y(input logic [3:0] index);
+    case (index)
+      4'd1, 4'd2, 4'd3: return -2'sd1;
+      4'd6, 4'd7, 4'd8: return 2'sd1;
+      default:          return 2'sd0;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] bit_length(input logic signed [16:0] value);
+    logic [16:0] magnitude;
+    magnitude = value[16] ? 17'(-value) : 17'(value);
+    for (int b = 16; b >= 0; b--) begin
+      if (magnitude[b]) begin
+        return 5'(b + 1);
+      end
+    end
+    return 5'd0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pass descriptions
+  // --------------------------------------------------------------------------
+
+  vec_t       centres    [2];
+  logic [2:0] partitions [2];
+  logic       bases      [2];
+  logic       quarters   [2];
+  logic       wides     [2];
+  logic       lasts      [2];
+
+  logic pass_clk;
+
+  fme_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_write),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    centres[pass_parity]    <= pass_centre;
+    partitions[pass_parity] <= pass_partition;
+    bases[pass_parity]      <= pass_base;
+    quarters[pass_parity]   <= pass_quarter;
+    wides[pass_parity]     <= pass_wide;
+    lasts[pass_parity]      <= pass_last;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tag delay to the lane outputs
+  // --------------------------------------------------------------------------
+
+  logic [SATD_LANES-1:0]   tag_valid     [DEPTH];
+  logic [4*SATD_LANES-1:0] tag_candidate [DEPTH];
+  logic [2*SATD_LANES-1:0] tag_column    [DEPTH];
+  logic [1:0]              tag_row       [DEPTH];
+  logic                    tag_parity    [DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < DEPTH; d++) begin
+        tag_valid[d] <= '0;
+      end
+    end else begin
+      tag_valid[0] <= issue_valid;
+      for (int d = 1; d < DEPTH; d++) begin
+        tag_valid[d] <= tag_valid[d - 1];
+      end
+    end
+  end
+
+  for (genvar d = 0; d < DEPTH; d++) begin : g_tag
+    logic tag_clk;
+
+    fme_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      ((d == 0) ? (|issue_valid) : (|tag_valid[d - 1])),
+      .test_enable (test_mode),
+      .gated_clk   (tag_clk)
+    );
+
+    if (d == 0) begin : g_first
+      always_ff @(posedge tag_clk) begin
+        tag_candidate[0] <= issue_candidate;
+        tag_column[0]    <= issue_column;
+        tag_row[0]       <= issue_block_row;
+        tag_parity[0]    <= issue_parity;
+      end
+    end else begin : g_next
+      always_ff @(posedge tag_clk) begin
+        tag_candidate[d] <= tag_candidate[d - 1];
+        tag_column[d]    <= tag_column[d - 1];
+        tag_row[d]       <= tag_row[d - 1];
+        tag_parity[d]    <= tag_parity[d - 1];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulate
+  // --------------------------------------------------------------------------
+
+  logic [20:0] total  [9];
+  logic [19:0] halves [9][2];
+
+  logic [SATD_LANES-1:0]   valid;
+  logic [1:0]              block_row;
+  logic                    parity;
+  logic                    wide;
+  logic                    base;
+  logic [3:0]              first_candidate;
+
+  assign valid           = tag_valid[DEPTH-1] & satd_valid;
+  assign block_row       = tag_row[DEPTH-1];
+  assign parity          = tag_parity[DEPTH-1];
+  assign wide           = wides[parity];
+  assign base            = bases[parity];
+  assign first_candidate = tag_candidate[DEPTH-1][3:0];
+
+  logic [20:0] total_next  [SPAN];
+  logic [19:0] halves_next [SPAN][2];
+  logic        complete;
+  logic [3:0]  complete_candidate;
+  logic        complete_span;
+
+  always_comb begin
+    complete           = 1'b0;
+    complete_candidate = 4'd0;
+    complete_span      = 1'b0;
+    for (int j = 0; j < SPAN; j++) begin
+      logic [20:0] total_sum;
+      logic [19:0] half_sum [2];
+      logic        total_init;
+      logic        half_init [2];
+      total_sum    = 21'd0;
+      half_sum[0]  = 20'd0;
+      half_sum[1]  = 20'd0;
+      total_init   = 1'b0;
+      half_init[0] = 1'b0;
+      half_init[1] = 1'b0;
+      for (int l = 0; l < SATD_LANES; l++) begin
+        logic [3:0] candidate;
+        logic [1:0] column;
+        logic       half;
+        candidate = tag_candidate[DEPTH-1][4*l +: 4];
+        column    = tag_column[DEPTH-1][2*l +: 2];
+        half      = wide & column[1];
+        if (valid[l] && candidate == first_candidate + 4'(j)) begin
+          total_sum      = total_sum + 21'(satd[18*l +: 18]);
+          half_sum[half] = half_sum[half] + 20'(satd[18*l +: 18]);
+          if (block_row == 2'd0 && column == 2'd0) begin
+            total_init = 1'b1;
+          end
+          if ((block_row == 2'd0 || (base && block_row == 2'd2)) && column[0] == 1'b0 && (column[1] == 1'b0 || wide)) begin
+            half_init[half] = 1'b1;
+          end
+        end
+      end
+      total_next[j]     = (total_init ? 21'd0 : total[first_candidate + 4'(j)]) + total_sum;
+      halves_next[j][0] = (half_init[0] ? 20'd0 : halves[first_candidate + 4'(j)][0]) + half_sum[0];
+      halves_next[j][1] = (half_init[1] ? 20'd0 : halves[first_candidate + 4'(j)][1]) + half_sum[1];
+    end
+    for (int l = 0; l < SATD_LANES; l++) begin
+      logic [1:0] column;
+      logic       decision_row;
+      column       = tag_column[DEPTH-1][2*l +: 2];
+      decision_row = base ? block_row[0] : (block_row == (wide ? 2'd3 : 2'd1));
+      if (valid[l] && column == (wide ? 2'd3 : 2'd1) && decision_row) begin
+        complete           = 1'b1;
+        complete_candidate = tag_candidate[DEPTH-1][4*l +: 4];
+        complete_span      = complete_candidate != first_candidate;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 9; c++) begin : g_accumulator
+    logic accumulator_clk;
+    logic hit;
+    logic hit_span;
+
+    assign hit      = (|valid) && (5'(c) >= {1'b0, first_candidate}) && (5'(c) < {1'b0, first_candidate} + 5'(SPAN));
+    assign hit_span = (SPAN > 1) && (c != first_candidate);
+
+    fme_clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (hit),
+      .test_enable (test_mode),
+      .gated_clk   (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      total[c]     <= total_next[hit_span];
+      halves[c][0] <= halves_next[hit_span][0];
+      halves[c][1] <= halves_next[hit_span][1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Candidate vector of the completing block
+  // --------------------------------------------------------------------------
+
+  vec_t vector_next;
+
+  always_comb begin
+    logic [3:0]          index;
+    logic signed [15:0]  step_x;
+    logic signed [15:0]  step_y;
+    index  = quarters[parity] ? complete_candidate + 4'd1 : complete_candidate;
+    step_x = 16'(offset_x(index));
+    step_y = 16'(offset_y(index));
+    if (!quarters[parity]) begin
+      step_x = step_x <<< 1;
+      step_y = step_y <<< 1;
+    end
+    vector_next.x = centres[parity].x + step_x;
+    vector_next.y = centres[parity].y + step_y;
+  end
+
+  // --------------------------------------------------------------------------
+  // Event register
+  // --------------------------------------------------------------------------
+
+  logic        event_valid;
+  vec_t        event_vector;
+  logic [20:0] event_total;
+  logic [19:0] event_first;
+  logic [19:0] event_second;
+  logic [1:0]  event_group;
+  logic [2:0]  event_partition;
+  logic        event_half_done;
+  logic        event_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= complete;
+    end
+  end
+
+  logic event_clk;
+
+  fme_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (test_mode),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_vector    <= vector_next;
+    event_total     <= total_next[complete_span];
+    event_first     <= halves_next[complete_span][0];
+    event_second    <= halves_next[complete_span][1];
+    event_group     <= !base ? GROUP_SINGLE : (block_row == 2'd1 ? GROUP_MIDDLE : GROUP_END);
+    event_partition <= partitions[parity];
+    event_half_done <= !base && !quarters[parity] && complete_candidate == 4'd8;
+    event_done      <= lasts[parity] && complete_candidate == (quarters[parity] ? 4'd7 : 4'd8);
+  end
+
+  // --------------------------------------------------------------------------
+  // Rate
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  rate_valid;
+  logic [2:0]  rate_partition [3];
+  logic [20:0] rate_satd      [3];
+  logic [6:0]  rate_bits      [3];
+  logic        rate_half_done;
+  logic        rate_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_valid <= '0;
+    end else if (!event_valid) begin
+      rate_valid <= '0;
+    end else begin
+      case (event_group)
+        GROUP_SINGLE: rate_valid <= 3'b001;
+        GROUP_MIDDLE: rate_valid <= 3'b011;
+        default:      rate_valid <= 3'b111;
+      endcase
+    end
+  end
+
+  logic rate_clk;
+
+  fme_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (event_valid),
+    .test_enable (test_mode),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    logic [2:0]  partition [3];
+    logic [20:0] cost      [3];
+    case (event_group)
+      GROUP_SINGLE: begin
+        partition[0] = event_partition;
+        cost[0]      = event_total;
+        partition[1] = 3'd0;
+        cost[1]      = 21'd0;
+        partition[2] = 3'd0;
+        cost[2]      = 21'd0;
+      end
+      GROUP_MIDDLE: begin
+        partition[0] = 3'd1;
+        cost[0]      = 21'(event_first);
+        partition[1] = 3'd2;
+        cost[1]      = 21'(event_second);
+        partition[2] = 3'd0;
+        cost[2]      = 21'd0;
+      end
+      default: begin
+        partition[0] = 3'd3;
+        cost[0]      = 21'(event_first);
+        partition[1] = 3'd4;
+        cost[1]      = 21'(event_second);
+        partition[2] = 3'd0;
+        cost[2]      = event_total;
+      end
+    endcase
+    for (int k = 0; k < 3; k++) begin
+      logic signed [16:0] difference_x;
+      logic signed [16:0] difference_y;
+      difference_x      = 17'(event_vector.x) - 17'(mvp[partition[k]].x);
+      difference_y      = 17'(event_vector.y) - 17'(mvp[partition[k]].y);
+      rate_partition[k] <= partition[k];
+      rate_satd[k]      <= cost[k];
+      rate_bits[k]      <= {1'b0, bit_length(difference_x), 1'b0} + {1'b0, bit_length(difference_y), 1'b0} + 7'd2;
+    end
+    rate_half_done <= event_half_done;
+    rate_done      <= event_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Cost
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  cost_valid;
+  logic [2:0]  cost_partition [3];
+  logic [23:0] cost_value     [3];
+  logic        cost_half_done;
+  logic        cost_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cost_valid <= '0;
+    end else begin
+      cost_valid <= rate_valid;
+    end
+  end
+
+  logic cost_clk;
+
+  fme_clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (|rate_valid),
+    .test_enable (test_mode),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      cost_partition[k] <= rate_partition[k];
+      cost_value[k]     <= 24'(rate_satd[k]) + 24'(lambda * rate_bits[k]);
+    end
+    cost_half_done <= rate_half_done;
+    cost_done      <= rate_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Compare and update
+  // --------------------------------------------------------------------------
+
+  logic [4:0]  best_valid;
+  vec_t        cost_vector;
+  vec_t        rate_vector;
+
+  logic vector_clk;
+
+  fme_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (event_valid | (|rate_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    rate_vector <= event_vector;
+    cost_vector <= rate_vector;
+  end
+
+  for (genvar p = 0; p < 5; p++) begin : g_best
+    logic        take;
+    logic [23:0] candidate_cost;
+
+    always_comb begin
+      take           = 1'b0;
+      candidate_cost = 24'd0;
+      for (int k = 0; k < 3; k++) begin
+        if (cost_valid[k] && cost_partition[k] == 3'(p)) begin
+          candidate_cost = cost_value[k];
+          take           = !best_valid[p] || cost_value[k] < best[p].cost;
+        end
+      end
+    end
+
+    logic best_clk;
+
+    fme_clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (test_mode),
+      .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      best[p].mvx  <= cost_vector.x;
+      best[p].mvy  <= cost_vector.y;
+      best[p].cost <= candidate_cost;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        best_valid[p] <= 1'b0;
+        decided[p]    <= 1'b0;
+      end else if (mb_start) begin
+        best_valid[p] <= 1'b0;
+        decided[p]    <= 1'b0;
+      end else begin
+        if (take) begin
+          best_valid[p] <= 1'b1;
+        end
+        if (cost_valid[0] && cost_half_done && cost_partition[0] == 3'(p)) begin
+          decided[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mb_done <= 1'b0;
+    end else begin
+      mb_done <= cost_valid[0] && cost_done;
+    end
+  end
+
+endmodule

@@ -1,0 +1,343 @@
+// ============================================================================
+// fme_engine.sv
+// Fractional motion refinement engine
+// ============================================================================
+
+module fme_engine
+  import fme_pkg::*;
+#(
+  parameter int SATD_LANES = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+
+  // Command slots
+  input  slot_t [1:0]         slot,
+  input  logic [1:0]          slot_ready,
+  input  logic [1:0]          slot_org_ready,
+  input  logic [1:0]          slot_release,
+
+  // Window macros
+  output logic                win_rd_en,
+  output logic                win_rd_set,
+  output logic [7:0]          win_rd_addr0,
+  output logic [7:0]          win_rd_addr1,
+  input  logic [63:0]         win_a0_dout,
+  input  logic [63:0]         win_a1_dout,
+  input  logic [63:0]         win_b0_dout,
+  input  logic [63:0]         win_b1_dout,
+
+  // Original and residual macros
+  output logic [1:0]          org_rd_en,
+  output logic [7:0]          org_rd_addr0,
+  output logic [7:0]          org_rd_addr1,
+  input  logic [63:0]         org0_dout,
+  input  logic [63:0]         org1_dout,
+  output logic                bres_rd_en,
+  output logic [7:0]          bres_rd_addr,
+  input  logic [31:0]         bres_dout,
+
+  // Result
+  output logic                result_valid,
+  output logic                result_slot,
+  output logic [7:0]          result_tag,
+  output part_result_t [4:0]  result,
+  input  logic                result_accept
+);
+
+  localparam int L = SATD_LANES;
+
+  // --------------------------------------------------------------------------
+  // Current slot
+  // --------------------------------------------------------------------------
+
+  logic  slot_select;
+  slot_t current;
+
+  assign current = slot[slot_select];
+
+  // --------------------------------------------------------------------------
+  // Scheduler
+  // --------------------------------------------------------------------------
+
+  logic                mb_start;
+  logic                mb_done;
+  logic [4:0]          decided;
+  part_result_t [4:0]  best;
+  logic                rd_second;
+  logic                rd_swap;
+  logic [2:0]          rd_rotate;
+  logic [4:0]          rd_row;
+  logic                rd_px;
+  logic                rd_py;
+  logic                rd_block_last;
+  logic [3:0]          pair_count;
+  logic                pair_written;
+  logic [15:0]         row_ready;
+  logic                shift_four;
+  logic                shift_five;
+  logic [L-1:0]        issue_valid;
+  logic                issue_first;
+  logic [2*L-1:0]      issue_column;
+  logic [4*L-1:0]      issue_candidate;
+  logic [2*L-1:0]      issue_first_x;
+  logic [2*L-1:0]      issue_first_y;
+  logic [2*L-1:0]      issue_second_x;
+  logic [2*L-1:0]      issue_second_y;
+  logic [1:0]          issue_block_row;
+  logic [1:0]          issue_row_block;
+  logic [2*L-1:0]      issue_column_block;
+  logic                issue_parity;
+  logic                pass_write;
+  vec_t                pass_centre;
+  logic [2:0]          pass_partition;
+  logic                pass_base;
+  logic                pass_quarter;
+  logic                pass_wide;
+  logic                pass_last;
+
+  fme_sched #(
+    .SATD_LANES (L)
+  ) u_sched (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .current            (current),
+    .slot_ready         (slot_ready),
+    .slot_release       (slot_release),
+    .slot_select        (slot_select),
+    .mb_start           (mb_start),
+    .mb_done            (mb_done),
+    .result_valid       (result_valid),
+    .result_accept      (result_accept),
+    .decided            (decided),
+    .best               (best),
+    .rd_valid           (win_rd_en),
+    .rd_second          (rd_second),
+    .rd_set             (win_rd_set),
+    .rd_addr0           (win_rd_addr0),
+    .rd_addr1           (win_rd_addr1),
+    .rd_swap            (rd_swap),
+    .rd_rotate          (rd_rotate),
+    .rd_row             (rd_row),
+    .rd_px              (rd_px),
+    .rd_py              (rd_py),
+    .rd_block_last      (rd_block_last),
+    .pair_count         (pair_count),
+    .row_ready          (row_ready),
+    .shift_four         (shift_four),
+    .shift_five         (shift_five),
+    .issue_valid        (issue_valid),
+    .issue_first        (issue_first),
+    .issue_column       (issue_column),
+    .issue_candidate    (issue_candidate),
+    .issue_first_x      (issue_first_x),
+    .issue_first_y      (issue_first_y),
+    .issue_second_x     (issue_second_x),
+    .issue_second_y     (issue_second_y),
+    .issue_block_row    (issue_block_row),
+    .issue_row_block    (issue_row_block),
+    .issue_column_block (issue_column_block),
+    .issue_parity       (issue_parity),
+    .pass_write         (pass_write),
+    .pass_centre        (pass_centre),
+    .pass_partition     (pass_partition),
+    .pass_base          (pass_base),
+    .pass_quarter       (pass_quarter),
+    .pass_wide          (pass_wide),
+    .pass_last          (pass_last)
+  );
+
+  assign result_slot = slot_select;
+  assign result_tag  = current.tag;
+  assign result      = best;
+
+  // --------------------------------------------------------------------------
+  // Window aligner and interpolator
+  // --------------------------------------------------------------------------
+
+  logic          row_valid;
+  logic [175:0]  row_pixels;
+  logic [4:0]    row_index;
+  logic          row_px;
+  logic          row_py;
+  logic [2375:0] lines;
+
+  fme_align u_align (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rd_valid    (win_rd_en),
+    .rd_second   (rd_second),
+    .rd_set      (win_rd_set),
+    .rd_swap     (rd_swap),
+    .rd_rotate   (rd_rotate),
+    .rd_row      (rd_row),
+    .rd_px       (rd_px),
+    .rd_py       (rd_py),
+    .win_a0_dout (win_a0_dout),
+    .win_a1_dout (win_a1_dout),
+    .win_b0_dout (win_b0_dout),
+    .win_b1_dout (win_b1_dout),
+    .row_valid   (row_valid),
+    .row_pixels  (row_pixels),
+    .row_index   (row_index),
+    .row_px      (row_px),
+    .row_py      (row_py)
+  );
+
+  fme_interp u_interp (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .row_valid    (row_valid),
+    .row_pixels   (row_pixels),
+    .row_index    (row_index),
+    .row_px       (row_px),
+    .row_py       (row_py),
+    .shift_four   (shift_four),
+    .shift_five   (shift_five),
+    .lines        (lines),
+    .pair_count   (pair_count),
+    .pair_written (pair_written)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bilinear stage and residual former
+  // --------------------------------------------------------------------------
+
+  logic [L-1:0]     pred_valid;
+  logic [128*L-1:0] pred;
+  logic             upsample_valid;
+  logic             upsample_even;
+  logic             upsample_bt8;
+  logic [71:0]      base_first;
+  logic [71:0]      base_second;
+  logic [143:0]     upsampled;
+  logic [L-1:0]     residual_valid;
+  logic [160*L-1:0] residual;
+
+  fme_bilin #(
+    .SATD_LANES (L)
+  ) u_bilin (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .lines          (lines),
+    .issue_valid    (issue_valid),
+    .issue_column   (issue_column),
+    .issue_first_x  (issue_first_x),
+    .issue_first_y  (issue_first_y),
+    .issue_second_x (issue_second_x),
+    .issue_second_y (issue_second_y),
+    .pred_valid     (pred_valid),
+    .pred           (pred),
+    .upsample_valid (upsample_valid),
+    .upsample_even  (upsample_even),
+    .upsample_bt8   (upsample_bt8),
+    .base_first     (base_first),
+    .base_second    (base_second),
+    .upsampled      (upsampled)
+  );
+
+  fme_former #(
+    .SATD_LANES (L)
+  ) u_former (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .mb_start           (mb_start),
+    .mb_slot            (slot_select),
+    .mb_rp              (current.rp),
+    .mb_bt8             (current.bt8),
+    .org_rd_en          (org_rd_en),
+    .org_rd_addr0       (org_rd_addr0),
+    .org_rd_addr1       (org_rd_addr1),
+    .org0_dout          (org0_dout),
+    .org1_dout          (org1_dout),
+    .bres_rd_en         (bres_rd_en),
+    .bres_rd_addr       (bres_rd_addr),
+    .bres_dout          (bres_dout),
+    .upsample_valid     (upsample_valid),
+    .upsample_even      (upsample_even),
+    .upsample_bt8       (upsample_bt8),
+    .base_first         (base_first),
+    .base_second        (base_second),
+    .upsampled          (upsampled),
+    .row_ready          (row_ready),
+    .issue_valid        (issue_valid),
+    .issue_row_block    (issue_row_block),
+    .issue_column_block (issue_column_block),
+    .pred_valid         (pred_valid),
+    .pred               (pred),
+    .residual_valid     (residual_valid),
+    .residual           (residual)
+  );
+
+  // --------------------------------------------------------------------------
+  // SATD lanes
+  // --------------------------------------------------------------------------
+
+  logic [L-1:0]    satd_valid;
+  logic [18*L-1:0] satd;
+
+  for (genvar lane = 0; lane < L; lane++) begin : g_lane
+    fme_satd_lane u_lane (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_mode      (test_mode),
+      .residual_valid (residual_valid[lane]),
+      .residual       (residual[160*lane +: 160]),
+      .satd_valid     (satd_valid[lane]),
+      .satd           (satd[18*lane +: 18])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Cost and decision
+  // --------------------------------------------------------------------------
+
+  fme_cost #(
+    .SATD_LANES (L)
+  ) u_cost (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .mb_start        (mb_start),
+    .lambda          (current.lambda),
+    .mvp             (current.mvp),
+    .pass_write      (pass_write),
+    .pass_parity     (issue_parity),
+    .pass_centre     (pass_centre),
+    .pass_partition  (pass_partition),
+    .pass_base       (pass_base),
+    .pass_quarter    (pass_quarter),
+    .pass_wide       (pass_wide),
+    .pass_last       (pass_last),
+    .issue_valid     (issue_valid),
+    .issue_candidate (issue_candidate),
+    .issue_column    (issue_column),
+    .issue_block_row (issue_block_row),
+    .issue_parity    (issue_parity),
+    .satd_valid      (satd_valid),
+    .satd            (satd),
+    .decided         (decided),
+    .mb_done         (mb_done),
+    .best            (best)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A block row issued in the cycle after its last pair is written has no
+  // wait, and its blocks must reach the accumulators ten cycles after the
+  // window read that completed the pair.
+  logic issue_no_wait;
+
+  assign issue_no_wait = issue_first && pair_written && pair_count == 4'd5;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(issue_no_wait, 5) |-> satd_valid[0] && $past(rd_block_last, 10));
+
+endmodule

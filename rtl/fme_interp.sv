@@ -1,0 +1,251 @@
+// ============================================================================
+// fme_interp.sv
+// Six-tap half-pel interpolator and phase buffer
+// ============================================================================
+
+module fme_interp (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_mode,
+
+  // Aligned rows
+  input  logic            row_valid,
+  input  logic [175:0]    row_pixels,
+  input  logic [4:0]      row_index,
+  input  logic            row_px,
+  input  logic            row_py,
+
+  // Block row release
+  input  logic            shift_four,
+  input  logic            shift_five,
+
+  // Half-lines 0 to 8 of the current block row
+  output logic [2375:0]   lines,
+  output logic [3:0]      pair_count,
+  output logic            pair_written
+);
+
+  localparam int COLUMNS = 22;
+  localparam int SAMPLES = 17;
+  localparam int LATTICE = 33;
+
+  // --------------------------------------------------------------------------
+  // Arithmetic
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [15:0] tap_pixels(input logic [7:0] e, input logic [7:0] f,
+                                                    input logic [7:0] g, input logic [7:0] h,
+                                                    input logic [7:0] i, input logic [7:0] j);
+    logic signed [15:0] outer;
+    logic signed [15:0] inner;
+    logic signed [15:0] centre;
+    outer  = $signed({8'd0, e}) + $signed({8'd0, j});
+    inner  = $signed({8'd0, f}) + $signed({8'd0, i});
+    centre = $signed({8'd0, g}) + $signed({8'd0, h});
+    return outer - (inner <<< 2) - inner + (centre <<< 4) + (centre <<< 2);
+  endfunction
+
+  function automatic logic signed [20:0] tap_half(input logic signed [14:0] e, input logic signed [14:0] f,
+                                                  input logic signed [14:0] g, input logic signed [14:0] h,
+                                                  input logic signed [14:0] i, input logic signed [14:0] j);
+    logic signed [20:0] outer;
+    logic signed [20:0] inner;
+    logic signed [20:0] centre;
+    outer  = 21'(e) + 21'(j);
+    inner  = 21'(f) + 21'(i);
+    centre = 21'(g) + 21'(h);
+    return outer - (inner <<< 2) - inner + (centre <<< 4) + (centre <<< 2);
+  endfunction
+
+  function automatic logic [7:0] clip_pixel(input logic signed [15:0] value);
+    if (value < 0) begin
+      return 8'd0;
+    end else if (value > 255) begin
+      return 8'd255;
+    end
+    return value[7:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Line buffer
+  // --------------------------------------------------------------------------
+
+  logic [175:0] line_rows [5];
+  logic         line_clk;
+
+  fme_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (row_valid),
+    .test_enable (test_mode),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      line_rows[r] <= line_rows[r + 1];
+    end
+    line_rows[4] <= row_pixels;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage A: vertical six-tap
+  // --------------------------------------------------------------------------
+
+  logic                    vertical_valid;
+  logic                    vertical_px;
+  logic                    vertical_py;
+  logic [175:0]            centre_row;
+  logic signed [14:0]      vertical_sum [COLUMNS];
+  logic                    produce;
+
+  assign produce = row_valid & (row_index >= 5'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vertical_valid <= 1'b0;
+    end else begin
+      vertical_valid <= produce;
+    end
+  end
+
+  logic vertical_clk;
+
+  fme_clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (produce),
+    .test_enable (test_mode),
+    .gated_clk   (vertical_clk)
+  );
+
+  // With py set the pair is the h/j line of sample row r followed by the
+  // G/b line of row r + 1, so the integer row comes one row later.
+  always_ff @(posedge vertical_clk) begin
+    vertical_px <= row_px;
+    vertical_py <= row_py;
+    centre_row  <= row_py ? line_rows[3] : line_rows[2];
+    for (int c = 0; c < COLUMNS; c++) begin
+      vertical_sum[c] <= 15'(tap_pixels(line_rows[0][8*c +: 8], line_rows[1][8*c +: 8],
+                                        line_rows[2][8*c +: 8], line_rows[3][8*c +: 8],
+                                        line_rows[4][8*c +: 8], row_pixels[8*c +: 8]));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage B: horizontal six-tap, centre phase and lattice lines
+  // --------------------------------------------------------------------------
+
+  logic [8*2*SAMPLES-1:0]  integer_line;
+  logic [8*2*SAMPLES-1:0]  vertical_line;
+  logic [8*LATTICE-1:0]    new_first;
+  logic [8*LATTICE-1:0]    new_second;
+
+  always_comb begin
+    for (int s = 0; s < SAMPLES; s++) begin
+      logic signed [15:0] b_sum;
+      logic signed [20:0] j_sum;
+      logic signed [15:0] h_round;
+      logic signed [15:0] b_round;
+      logic signed [15:0] j_round;
+      b_sum = tap_pixels(centre_row[8*s +: 8], centre_row[8*(s+1) +: 8], centre_row[8*(s+2) +: 8],
+                         centre_row[8*(s+3) +: 8], centre_row[8*(s+4) +: 8], centre_row[8*(s+5) +: 8]);
+      j_sum = tap_half(vertical_sum[s], vertical_sum[s+1], vertical_sum[s+2],
+                       vertical_sum[s+3], vertical_sum[s+4], vertical_sum[s+5]);
+      b_round = (b_sum + 16'sd16) >>> 5;
+      h_round = (16'(vertical_sum[s+2]) + 16'sd16) >>> 5;
+      j_round = 16'((j_sum + 21'sd512) >>> 10);
+      integer_line[16*s +: 8]       = centre_row[8*(s+2) +: 8];
+      integer_line[16*s + 8 +: 8]   = clip_pixel(b_round);
+      vertical_line[16*s +: 8]      = clip_pixel(h_round);
+      vertical_line[16*s + 8 +: 8]  = clip_pixel(j_round);
+    end
+  end
+
+  // Start the lattice one value later when px is set
+  always_comb begin
+    logic [8*LATTICE-1:0] integer_shifted;
+    logic [8*LATTICE-1:0] vertical_shifted;
+    integer_shifted  = vertical_px ? integer_line[8 +: 8*LATTICE]  : integer_line[0 +: 8*LATTICE];
+    vertical_shifted = vertical_px ? vertical_line[8 +: 8*LATTICE] : vertical_line[0 +: 8*LATTICE];
+    new_first  = vertical_py ? vertical_shifted : integer_shifted;
+    new_second = vertical_py ? integer_shifted  : vertical_shifted;
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase buffer
+  // --------------------------------------------------------------------------
+
+  // Nine pairs of half-lines. The lanes read pairs 0 to 4. A finished block
+  // row moves the buffer down by four pairs, or by five at the end of a pass
+  // because pass boundaries share no half-line.
+  logic [2*LATTICE*8-1:0]  pairs [9];
+  logic [3:0]              count;
+  logic [3:0]              shift;
+  logic [3:0]              write_slot;
+
+  assign shift      = shift_five ? 4'd5 : (shift_four ? 4'd4 : 4'd0);
+  assign write_slot = count - shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count        <= 4'd0;
+      pair_written <= 1'b0;
+    end else begin
+      count        <= count - shift + {3'd0, vertical_valid};
+      pair_written <= vertical_valid;
+    end
+  end
+
+  for (genvar i = 0; i < 9; i++) begin : g_pair
+    logic                   write_here;
+    logic                   shift_here;
+    logic                   pair_clk;
+    logic [2*LATTICE*8-1:0] stored;
+
+    assign pairs[i] = stored;
+
+    assign write_here = vertical_valid & (write_slot == 4'(i));
+    assign shift_here = (shift == 4'd4 && i + 4 < 9) || (shift == 4'd5 && i + 5 < 9);
+
+    fme_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (write_here | shift_here),
+      .test_enable (test_mode),
+      .gated_clk   (pair_clk)
+    );
+
+    if (i + 5 < 9) begin : g_both
+      always_ff @(posedge pair_clk) begin
+        if (write_here) begin
+          stored <= {new_second, new_first};
+        end else if (shift == 4'd5) begin
+          stored <= pairs[i + 5];
+        end else begin
+          stored <= pairs[i + 4];
+        end
+      end
+    end else if (i + 4 < 9) begin : g_four
+      always_ff @(posedge pair_clk) begin
+        if (write_here) begin
+          stored <= {new_second, new_first};
+        end else begin
+          stored <= pairs[i + 4];
+        end
+      end
+    end else begin : g_write
+      always_ff @(posedge pair_clk) begin
+        stored <= {new_second, new_first};
+      end
+    end
+  end
+
+  assign pair_count = count;
+
+  for (genvar l = 0; l < 9; l++) begin : g_line
+    assign lines[l*8*LATTICE +: 8*LATTICE] = pairs[l/2][(l%2)*8*LATTICE +: 8*LATTICE];
+  end
+
+  always_comb begin
+    assert (!rst_n || count <= 4'd9);
+  end
+
+endmodule
