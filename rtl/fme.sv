@@ -50,6 +50,7 @@ module fme
   // ==========================================================================
 
   logic core_rst_n;
+  logic port_rst_n;
   logic fabric_rst_n;
 
   fme_reset_sync u_core_reset (
@@ -57,6 +58,13 @@ module fme
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  fme_reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n)
   );
 
   fme_reset_sync u_fabric_reset (
@@ -121,6 +129,8 @@ module fme
   fme_cmd u_cmd (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
+    .test_mode        (test_mode),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_data         (cmd_data),
@@ -177,6 +187,8 @@ module fme
   fme_win_load u_win_load (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
+    .test_mode    (test_mode),
     .win_valid    (win_valid),
     .win_ready    (win_ready),
     .win_data     (win_data),
@@ -271,6 +283,8 @@ module fme
   fme_org_load u_org_load (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
+    .test_mode    (test_mode),
     .org_valid    (org_valid),
     .org_ready    (org_ready),
     .org_data     (org_data),
@@ -378,6 +392,8 @@ module fme
   fme_result u_result (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
+    .test_mode        (test_mode),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .res_data         (res_data),

@@ -16,6 +16,8 @@ module fme_cmd
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
+  input  logic        test_mode,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -72,7 +74,10 @@ module fme_cmd
   logic        load_entry1;
   logic [1:0]  entry_valid_next;
 
-  assign cmd_ready = buffer_ready;
+  // The ready is also gated by its own copy of the synchronized reset. Its
+  // short net reaches the port ahead of the reset tree, and a simulation
+  // that starts with the reset already low still holds the port quiet.
+  assign cmd_ready = buffer_ready & port_rst_n;
   assign push      = cmd_valid & buffer_ready;
 
   assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
@@ -93,12 +98,28 @@ module fme_cmd
   assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
   assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
 
-  always_ff @(posedge clk) begin
-    if (load_entry0)
-      entry0 <= entry_valid[1] ? entry1 : {cmd_last, cmd_data};
-    if (load_entry1)
-      entry1 <= {cmd_last, cmd_data};
-  end
+  logic entry0_clk;
+  logic entry1_clk;
+
+  fme_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (load_entry0),
+    .test_enable (test_mode),
+    .gated_clk   (entry0_clk)
+  );
+
+  fme_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (load_entry1),
+    .test_enable (test_mode),
+    .gated_clk   (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk)
+    entry0 <= entry_valid[1] ? entry1 : {cmd_last, cmd_data};
+
+  always_ff @(posedge entry1_clk)
+    entry1 <= {cmd_last, cmd_data};
 
   // ==========================================================================
   // Packet decoder
@@ -241,22 +262,43 @@ module fme_cmd
   end
 
   // Header and body staging
-  always_ff @(posedge clk) begin
-    if (store_header) begin
-      header_tag  <= beat[15:8];
-      header_tid  <= beat[18:16];
-      header_rp   <= beat[20];
-      header_bt8  <= beat[21];
-      header_s1en <= beat[32];
-      header_qen  <= beat[33];
-    end
-    for (int index = 1; index <= 5; index++) begin
-      if (store_body && beat_index == 3'(index))
-        body[index] <= beat;
-    end
+  logic header_clk;
+
+  fme_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (store_header),
+    .test_enable (test_mode),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_tag  <= beat[15:8];
+    header_tid  <= beat[18:16];
+    header_rp   <= beat[20];
+    header_bt8  <= beat[21];
+    header_s1en <= beat[32];
+    header_qen  <= beat[33];
   end
 
-  // Configuration registers
+  for (genvar index = 1; index <= 5; index++) begin : g_body
+    logic        body_clk;
+    logic [63:0] stored;
+
+    fme_clock_gate u_body_gate (
+      .clk         (clk),
+      .enable      (store_body && beat_index == 3'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (body_clk)
+    );
+
+    always_ff @(posedge body_clk)
+      stored <= beat;
+
+    assign body[index] = stored;
+  end
+
+  // Configuration registers stay on the free-running clock, so their reset
+  // acts even when no negative edge of the reset reaches them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda_table <= 64'd0;
@@ -296,7 +338,7 @@ module fme_cmd
   // Command slots
   // ==========================================================================
 
-  slot_t [1:0] slot_q;
+  slot_t       slot_q [2];
   logic [1:0]  slot_valid;
   logic [1:0]  win_loaded;
   logic [1:0]  org_loaded;
@@ -344,11 +386,21 @@ module fme_cmd
     slot_new.mvp[4] = beat[63:32];
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (alloc_slot && alloc_pointer == 1'(s))
-        slot_q[s] <= slot_new;
-    end
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic  slot_clk;
+    slot_t contents;
+
+    fme_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (alloc_slot && alloc_pointer == 1'(s)),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      contents <= slot_new;
+
+    assign slot_q[s] = contents;
   end
 
   // Load port faults on their due slot
@@ -435,7 +487,7 @@ module fme_cmd
     end
   end
 
-  assign slot        = slot_q;
+  assign slot        = {slot_q[1], slot_q[0]};
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin

@@ -12,6 +12,8 @@ module fme_result
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
+  input  logic               test_mode,
 
   output logic               res_valid,
   input  logic               res_ready,
@@ -151,13 +153,32 @@ module fme_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_out0)
-      res_data <= out_valid[1] ? out_entry1[63:0] : beat_data;
-    if (load_out1)
-      out_entry1 <= {beat_last, beat_data};
-  end
+  logic out0_clk;
+  logic out1_clk;
 
-  assign res_valid = out_valid[0];
+  fme_clock_gate u_out0_gate (
+    .clk         (clk),
+    .enable      (load_out0),
+    .test_enable (test_mode),
+    .gated_clk   (out0_clk)
+  );
+
+  fme_clock_gate u_out1_gate (
+    .clk         (clk),
+    .enable      (load_out1),
+    .test_enable (test_mode),
+    .gated_clk   (out1_clk)
+  );
+
+  always_ff @(posedge out0_clk)
+    res_data <= out_valid[1] ? out_entry1[63:0] : beat_data;
+
+  always_ff @(posedge out1_clk)
+    out_entry1 <= {beat_last, beat_data};
+
+  // The valid is also gated by its own copy of the synchronized reset. Its
+  // short net reaches the port ahead of the reset tree, and a simulation
+  // that starts with the reset already low still holds the port quiet.
+  assign res_valid = out_valid[0] & port_rst_n;
 
 endmodule

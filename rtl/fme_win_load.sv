@@ -8,6 +8,8 @@ module fme_win_load
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
+  input  logic             test_mode,
 
   input  logic             win_valid,
   output logic             win_ready,
@@ -57,7 +59,10 @@ module fme_win_load
   logic         load_entry1;
   logic [1:0]   entry_valid_next;
 
-  assign win_ready = buffer_ready;
+  // The ready is also gated by its own copy of the synchronized reset. Its
+  // short net reaches the port ahead of the reset tree, and a simulation
+  // that starts with the reset already low still holds the port quiet.
+  assign win_ready = buffer_ready & port_rst_n;
   assign push      = win_valid & buffer_ready;
 
   assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
@@ -78,12 +83,28 @@ module fme_win_load
   assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
   assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
 
-  always_ff @(posedge clk) begin
-    if (load_entry0)
-      entry0 <= entry_valid[1] ? entry1 : {win_last, win_data};
-    if (load_entry1)
-      entry1 <= {win_last, win_data};
-  end
+  logic entry0_clk;
+  logic entry1_clk;
+
+  fme_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (load_entry0),
+    .test_enable (test_mode),
+    .gated_clk   (entry0_clk)
+  );
+
+  fme_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (load_entry1),
+    .test_enable (test_mode),
+    .gated_clk   (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk)
+    entry0 <= entry_valid[1] ? entry1 : {win_last, win_data};
+
+  always_ff @(posedge entry1_clk)
+    entry1 <= {win_last, win_data};
 
   // ==========================================================================
   // Header matching and length check
