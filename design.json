@@ -11,6 +11,13 @@
     "rtl/fme_org_load.sv",
     "rtl/fme_result.sv",
     "rtl/fme_feedthrough.sv",
+    "rtl/fme_sched.sv",
+    "rtl/fme_align.sv",
+    "rtl/fme_interp.sv",
+    "rtl/fme_bilin.sv",
+    "rtl/fme_former.sv",
+    "rtl/fme_satd_lane.sv",
+    "rtl/fme_cost.sv",
     "rtl/fme_engine.sv",
     "rtl/fme.sv"
   ],
