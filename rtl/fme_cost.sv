@@ -161,8 +161,18 @@ module fme_cost
   // Accumulate
   // --------------------------------------------------------------------------
 
-  logic [20:0] total  [9];
-  logic [19:0] halves [9][2];
+  logic [20:0] total       [9];
+  logic [19:0] halves      [9][2];
+  logic [20:0] total_read  [16];
+  logic [19:0] halves_read [16][2];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      total_read[c]     = (c < 9) ? total[c] : 21'd0;
+      halves_read[c][0] = (c < 9) ? halves[c][0] : 20'd0;
+      halves_read[c][1] = (c < 9) ? halves[c][1] : 20'd0;
+    end
+  end
 
   logic [SATD_LANES-1:0]   valid;
   logic [1:0]              block_row;
@@ -217,9 +227,9 @@ module fme_cost
           end
         end
       end
-      total_next[j]     = (total_init ? 21'd0 : total[first_candidate + 4'(j)]) + total_sum;
-      halves_next[j][0] = (half_init[0] ? 20'd0 : halves[first_candidate + 4'(j)][0]) + half_sum[0];
-      halves_next[j][1] = (half_init[1] ? 20'd0 : halves[first_candidate + 4'(j)][1]) + half_sum[1];
+      total_next[j]     = (total_init ? 21'd0 : total_read[first_candidate + 4'(j)]) + total_sum;
+      halves_next[j][0] = (half_init[0] ? 20'd0 : halves_read[first_candidate + 4'(j)][0]) + half_sum[0];
+      halves_next[j][1] = (half_init[1] ? 20'd0 : halves_read[first_candidate + 4'(j)][1]) + half_sum[1];
     end
     for (int l = 0; l < SATD_LANES; l++) begin
       logic [1:0] column;
@@ -249,10 +259,18 @@ module fme_cost
       .gated_clk   (accumulator_clk)
     );
 
-    always_ff @(posedge accumulator_clk) begin
-      total[c]     <= total_next[hit_span];
-      halves[c][0] <= halves_next[hit_span][0];
-      halves[c][1] <= halves_next[hit_span][1];
+    if (SPAN > 1) begin : g_two
+      always_ff @(posedge accumulator_clk) begin
+        total[c]     <= total_next[hit_span];
+        halves[c][0] <= halves_next[hit_span][0];
+        halves[c][1] <= halves_next[hit_span][1];
+      end
+    end else begin : g_one
+      always_ff @(posedge accumulator_clk) begin
+        total[c]     <= total_next[0];
+        halves[c][0] <= halves_next[0][0];
+        halves[c][1] <= halves_next[0][1];
+      end
     end
   end
 
@@ -299,7 +317,10 @@ module fme_cost
     end
   end
 
+  int   complete_index;
   logic event_clk;
+
+  assign complete_index = (SPAN > 1 && complete_span) ? SPAN - 1 : 0;
 
   fme_clock_gate u_event_gate (
     .clk         (clk),
@@ -310,9 +331,9 @@ module fme_cost
 
   always_ff @(posedge event_clk) begin
     event_vector    <= vector_next;
-    event_total     <= total_next[complete_span];
-    event_first     <= halves_next[complete_span][0];
-    event_second    <= halves_next[complete_span][1];
+    event_total     <= total_next[complete_index];
+    event_first     <= halves_next[complete_index][0];
+    event_second    <= halves_next[complete_index][1];
     event_group     <= !base ? GROUP_SINGLE : (block_row == 2'd1 ? GROUP_MIDDLE : GROUP_END);
     event_partition <= partitions[parity];
     event_half_done <= !base && !quarters[parity] && complete_candidate == 4'd8;
@@ -323,12 +344,15 @@ module fme_cost
   // Rate
   // --------------------------------------------------------------------------
 
+  vec_t [7:0]  predictors;
   logic [2:0]  rate_valid;
   logic [2:0]  rate_partition [3];
   logic [20:0] rate_satd      [3];
   logic [6:0]  rate_bits      [3];
   logic        rate_half_done;
   logic        rate_done;
+
+  assign predictors = {96'd0, mvp};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -385,14 +409,52 @@ module fme_cost
     for (int k = 0; k < 3; k++) begin
       logic signed [16:0] difference_x;
       logic signed [16:0] difference_y;
-      difference_x      = 17'(event_vector.x) - 17'(mvp[partition[k]].x);
-      difference_y      = 17'(event_vector.y) - 17'(mvp[partition[k]].y);
+      difference_x      = 17'(event_vector.x) - 17'(predictors[partition[k]].x);
+      difference_y      = 17'(event_vector.y) - 17'(predictors[partition[k]].y);
       rate_partition[k] <= partition[k];
       rate_satd[k]      <= cost[k];
       rate_bits[k]      <= {1'b0, bit_length(difference_x), 1'b0} + {1'b0, bit_length(difference_y), 1'b0} + 7'd2;
     end
     rate_half_done <= event_half_done;
     rate_done      <= event_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rate weight
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  weight_valid;
+  logic [2:0]  weight_partition [3];
+  logic [20:0] weight_satd      [3];
+  logic [14:0] weight_product   [3];
+  logic        weight_half_done;
+  logic        weight_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_valid <= '0;
+    end else begin
+      weight_valid <= rate_valid;
+    end
+  end
+
+  logic weight_clk;
+
+  fme_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (|rate_valid),
+    .test_enable (test_mode),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      weight_partition[k] <= rate_partition[k];
+      weight_satd[k]      <= rate_satd[k];
+      weight_product[k]   <= 15'(lambda * rate_bits[k]);
+    end
+    weight_half_done <= rate_half_done;
+    weight_done      <= rate_done;
   end
 
   // --------------------------------------------------------------------------
@@ -409,7 +471,7 @@ module fme_cost
     if (!rst_n) begin
       cost_valid <= '0;
     end else begin
-      cost_valid <= rate_valid;
+      cost_valid <= weight_valid;
     end
   end
 
@@ -417,18 +479,18 @@ module fme_cost
 
   fme_clock_gate u_cost_gate (
     .clk         (clk),
-    .enable      (|rate_valid),
+    .enable      (|weight_valid),
     .test_enable (test_mode),
     .gated_clk   (cost_clk)
   );
 
   always_ff @(posedge cost_clk) begin
     for (int k = 0; k < 3; k++) begin
-      cost_partition[k] <= rate_partition[k];
-      cost_value[k]     <= 24'(rate_satd[k]) + 24'(lambda * rate_bits[k]);
+      cost_partition[k] <= weight_partition[k];
+      cost_value[k]     <= 24'(weight_satd[k]) + 24'(weight_product[k]);
     end
-    cost_half_done <= rate_half_done;
-    cost_done      <= rate_done;
+    cost_half_done <= weight_half_done;
+    cost_done      <= weight_done;
   end
 
   // --------------------------------------------------------------------------
@@ -436,21 +498,23 @@ module fme_cost
   // --------------------------------------------------------------------------
 
   logic [4:0]  best_valid;
-  vec_t        cost_vector;
   vec_t        rate_vector;
+  vec_t        weight_vector;
+  vec_t        cost_vector;
 
   logic vector_clk;
 
   fme_clock_gate u_vector_gate (
     .clk         (clk),
-    .enable      (event_valid | (|rate_valid)),
+    .enable      (event_valid | (|rate_valid) | (|weight_valid)),
     .test_enable (test_mode),
     .gated_clk   (vector_clk)
   );
 
   always_ff @(posedge vector_clk) begin
-    rate_vector <= event_vector;
-    cost_vector <= rate_vector;
+    rate_vector   <= event_vector;
+    weight_vector <= rate_vector;
+    cost_vector   <= weight_vector;
   end
 
   for (genvar p = 0; p < 5; p++) begin : g_best

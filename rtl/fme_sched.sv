@@ -162,6 +162,7 @@ module fme_sched
     READ_IDLE,
     READ_NEXT,
     READ_CLAMP,
+    READ_WINDOW,
     READ_PLACE,
     READ_ROWS
   } read_state_t;
@@ -187,6 +188,14 @@ module fme_sched
   logic               py;
   logic               fifo_full;
 
+  vec_t [7:0]         seeds;
+  part_result_t [7:0] bests;
+  logic [7:0]         decisions;
+
+  assign seeds     = {96'd0, current.s0};
+  assign bests     = {168'd0, best};
+  assign decisions = {3'd0, decided};
+
   assign entry           = pass_entry(pass_index);
   assign entry_base      = entry[5];
   assign entry_quarter   = entry[4];
@@ -207,6 +216,16 @@ module fme_sched
   endfunction
 
   vec_t clamped;
+  vec_t windowed;
+
+  always_comb begin
+    logic signed [18:0] window_x;
+    logic signed [18:0] window_y_centre;
+    window_x        = 19'(current.wc.x) <<< 2;
+    window_y_centre = 19'(current.wc.y) <<< 2;
+    windowed.x      = 16'(clamp(19'(centre.x), window_x - 19'sd80, window_x + 19'sd80));
+    windowed.y      = 16'(clamp(19'(centre.y), window_y_centre - 19'sd80, window_y_centre + 19'sd80));
+  end
 
   always_comb begin
     logic signed [18:0] seed_x;
@@ -215,8 +234,6 @@ module fme_sched
     logic signed [18:0] high_x;
     logic signed [18:0] low_y;
     logic signed [18:0] high_y;
-    logic signed [18:0] window_x;
-    logic signed [18:0] window_y_centre;
     if (entry_base) begin
       seed_x = 19'(current.vb.x) <<< 1;
       seed_y = 19'(current.vb.y) <<< 1;
@@ -225,20 +242,18 @@ module fme_sched
       low_y  = (19'(current.ymin) + 19'sd4) & ~19'sd1;
       high_y = (19'(current.ymax) - 19'sd3) & ~19'sd1;
     end else begin
-      seed_x = 19'(current.s0[entry_partition].x) <<< 2;
-      seed_y = 19'(current.s0[entry_partition].y) <<< 2;
+      seed_x = 19'(seeds[entry_partition].x) <<< 2;
+      seed_y = 19'(seeds[entry_partition].y) <<< 2;
       low_x  = (19'(current.xmin) + 19'sd6) & ~19'sd3;
       high_x = (19'(current.xmax) - 19'sd3) & ~19'sd3;
       low_y  = (19'(current.ymin) + 19'sd6) & ~19'sd3;
       high_y = (19'(current.ymax) - 19'sd3) & ~19'sd3;
     end
-    window_x        = 19'(current.wc.x) <<< 2;
-    window_y_centre = 19'(current.wc.y) <<< 2;
-    seed_x = clamp(clamp(seed_x, low_x, high_x), window_x - 19'sd80, window_x + 19'sd80);
-    seed_y = clamp(clamp(seed_y, low_y, high_y), window_y_centre - 19'sd80, window_y_centre + 19'sd80);
+    seed_x = clamp(seed_x, low_x, high_x);
+    seed_y = clamp(seed_y, low_y, high_y);
     if (entry_quarter) begin
-      clamped.x = best[entry_partition].mvx;
-      clamped.y = best[entry_partition].mvy;
+      clamped.x = bests[entry_partition].mvx;
+      clamped.y = bests[entry_partition].mvy;
     end else begin
       clamped.x = 16'(seed_x);
       clamped.y = 16'(seed_y);
@@ -300,12 +315,18 @@ module fme_sched
             read_state <= READ_IDLE;
           end else if (!entry_enabled) begin
             pass_index <= pass_index + 4'd1;
-          end else if ((!entry_quarter || decided[entry_partition]) && !fifo_full) begin
+          end else if ((!entry_quarter || decisions[entry_partition]) && !fifo_full) begin
             read_state <= READ_CLAMP;
           end
         end
         READ_CLAMP: begin
           centre     <= clamped;
+          read_state <= READ_WINDOW;
+        end
+        READ_WINDOW: begin
+          if (!entry_quarter) begin
+            centre <= windowed;
+          end
           read_state <= READ_PLACE;
         end
         READ_PLACE: begin
