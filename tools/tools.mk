@@ -40,9 +40,11 @@ endef
 
 LAYOUT_THREADS ?= 8
 
+LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl
+
 # run_layout SCRIPT LOG
 define run_layout
-	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1
+	$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1
 endef
 
 # run_picture SCRIPT LOG
