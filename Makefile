@@ -101,6 +101,9 @@ check-place: $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(FUNC_SDC)  $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_func.log)
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_shift.log)
 
+.PHONY: ci-flow
+ci-flow: check-place check-floorplan eqcheck
+
 .PHONY: check-floorplan
 check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$(FLOOR_DIR)/fme_floorplan.odb CHECK_STAGE=floorplan \

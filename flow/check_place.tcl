@@ -4,6 +4,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists env(FLOW_SETTINGS)]} {
+    source $env(FLOW_SETTINGS)
+}
 
 # ----------------------------------------------------------------------------
 # Design and one mode

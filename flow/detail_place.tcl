@@ -13,7 +13,15 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 buffer_ports
-repair_design -case_ports
+repair_design
+
+# Hooks of the layout tool, such as buffering ports under case analysis
+if {[info exists env(REPAIR_HOOK)]} {
+    source $env(REPAIR_HOOK)
+}
+
+estimate_parasitics -placement
+repair_timing -setup
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -33,11 +41,8 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-foreach clock [list $core_clock $fabric_clock] {
-    puts "worst setup path of $clock"
-    report_checks -path_delay max -to [all_registers -clock $clock -data_pins] -format full_clock_expanded -digits 3
-}
-report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {fanout cap} -digits 3
+report_checks -path_delay max -group_path_count 20 -format end -digits 3
 
 write_db      $env(OUT_DIR)/fme_placed.odb
 write_def     $env(OUT_DIR)/fme_placed.def

@@ -89,7 +89,7 @@ foreach inst $macros {
     set lly [expr {max($core_lly, [$box yMin] / double($dbu) - $macro_halo)}]
     set urx [expr {min($core_urx, [$box xMax] / double($dbu) + $macro_halo)}]
     set ury [expr {min($core_ury, [$box yMax] / double($dbu) + $macro_halo)}]
-    create_blockage -region [list $llx $lly $urx $ury]
+    odb::dbBlockage_create $block {*}[lmap value [list $llx $lly $urx $ury] { expr {round($value * $dbu)} }]
 }
 
 # Soft blockages where the window channel and the north strip open onto the
@@ -99,9 +99,14 @@ set spine_urx [expr {$east_x - $macro_halo}]
 set channel_lly [expr {$row_a_y + $sram_height + $macro_halo}]
 set channel_ury [expr {$row_b_y - $macro_halo}]
 set strip_lly   [expr {$row_org_y + $sram_height + $macro_halo}]
+proc soft_blockage {box} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box { expr {round($value * $dbu)} }]]
+    $blockage setSoft
+}
 foreach {lly ury} [list $channel_lly $channel_ury $strip_lly $core_ury] {
-    create_blockage -soft -region [list $spine_llx $lly [expr {$spine_llx + $mouth_width}] $ury]
-    create_blockage -soft -region [list [expr {$spine_urx - $mouth_width}] $lly $spine_urx $ury]
+    soft_blockage [list $spine_llx $lly [expr {$spine_llx + $mouth_width}] $ury]
+    soft_blockage [list [expr {$spine_urx - $mouth_width}] $lly $spine_urx $ury]
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -density $place_density -random_seed $place_seed -skip_io
+global_placement -density $place_density -skip_io
 
 estimate_parasitics -placement
 report_design_area

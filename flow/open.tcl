@@ -5,6 +5,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Trial settings on top of the committed ones
+if {[info exists env(FLOW_SETTINGS)]} {
+    source $env(FLOW_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

@@ -4,6 +4,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists env(FLOW_SETTINGS)]} {
+    source $env(FLOW_SETTINGS)
+}
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
@@ -289,9 +292,10 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 proc is_scan_flop {inst} { string match sg13g2_sdf* [[$inst getMaster] getName] }
-proc is_buffer {inst} { regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] }
 
-# Scan data inputs and output ports that a net reaches through buffers
+# Scan data inputs and output ports that a net reaches through buffers and
+# inverters, which repair may put on a scan path
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -301,9 +305,10 @@ proc scan_loads {net} {
         if {[is_scan_flop $inst] && $pin eq "SCD"} {
             lappend found $inst
         } elseif {[is_buffer $inst]} {
-            set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL"} {
-                lappend found {*}[scan_loads $next]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet]]
+                }
             }
         }
     }

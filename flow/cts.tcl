@@ -1,0 +1,259 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, early SRAM branch and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $env(IN_DB)
+read_sdc $env(FUNC_SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+file mkdir $env(OUT_DIR)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Places on the floorplan
+# ----------------------------------------------------------------------------
+
+proc macro_under {wrapper} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string first "$wrapper." [$inst getName]] == 0} {
+            return $inst
+        }
+    }
+    error "no macro under $wrapper"
+}
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+set core     [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set band_lly [microns [[[macro_under $row_b_west] getBBox] yMax]]
+set band_ury [microns [[[macro_under $row_org_west] getBBox] yMin]]
+set centre_y [expr {($band_lly + $band_ury) / 2}]
+
+set srams {}
+foreach wrapper [list $row_a_west $row_a_east $row_b_west $row_b_east $row_org_west $row_org_east $band_east] {
+    lappend srams [macro_under $wrapper]
+}
+
+# ----------------------------------------------------------------------------
+# Core clock root
+# ----------------------------------------------------------------------------
+
+# The pin is on the north edge, so the root buffer is put at the centre of
+# the datapath band by hand. The tree is then built below it.
+set root_cell  sg13g2_buf_16
+set root_inst  [insert_buffer -buffer_cell $root_cell -net $core_clock \
+                    -location [list $centre_x $centre_y] -buffer_name clk_root -net_name clk_root]
+set root_inst  [$block findInst [get_full_name $root_inst]]
+
+# The SRAM clock pins leave the register tree and get a branch of their own
+# after it is built.
+set sram_net [odb::dbNet_create $block sram_clk]
+foreach macro $srams {
+    set pin [$macro findITerm A_CLK]
+    $pin disconnect
+    $pin connect $sram_net
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The kit limits every output to a fanout of 8, clock cells included.
+set leaf_fanout 8
+set max_skew    0.15
+
+clock_tree_synthesis -root_buf $root_cell -sink_clustering_size $leaf_fanout \
+    -max_skew $max_skew -apply_ndr half
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early SRAM branch
+# ----------------------------------------------------------------------------
+
+proc add_clock_buffer {name cell x y input_net} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Each leaf sits just outside the halo in front of its macro's clock pin,
+# inside the capture fence there, which it joins so that legalizing keeps it.
+proc leaf_place {macro halo} {
+    set box [$macro getBBox]
+    lassign [[$macro findITerm A_CLK] getAvgXY] found x y
+    if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+        set y [expr {[microns [$box yMax]] + $halo + 2.0}]
+    } else {
+        set y [expr {[microns [$box yMin]] - $halo - 2.0}]
+    }
+    list [microns $x] $y
+}
+
+# The trunk shares the root buffer's input, which saves a stage ahead of
+# the register tree.
+set root_in   [[$root_inst findITerm A] getNet]
+set channel_y [expr {([microns [[[macro_under $row_a_west] getBBox] yMax]] + [microns [[[macro_under $row_b_west] getBBox] yMin]]) / 2}]
+set north_y   [expr {$band_ury - $macro_halo - 2.0}]
+
+set trunk [add_clock_buffer sram_clk_trunk sg13g2_buf_16 $centre_x [expr {$centre_y + 4.0}] $root_in]
+set south [add_clock_buffer sram_clk_south sg13g2_buf_16 $centre_x $channel_y $trunk]
+set north [add_clock_buffer sram_clk_north sg13g2_buf_16 $centre_x $north_y $trunk]
+
+set sram_hub [dict create \
+    $row_a_west $south $row_a_east $south $row_b_west $south $row_b_east $south \
+    $row_org_west $north $row_org_east $north $band_east $trunk]
+foreach wrapper [dict keys $sram_hub] {
+    set macro [macro_under $wrapper]
+    set leaf [add_clock_buffer sram_clk_$wrapper sg13g2_buf_8 {*}[leaf_place $macro $macro_halo] [dict get $sram_hub $wrapper]]
+    set fence [$block findGroup capture_$wrapper]
+    if {$fence ne "NULL"} {
+        $fence addInst [$block findInst sram_clk_$wrapper]
+    }
+    set pin [$macro findITerm A_CLK]
+    $pin disconnect
+    $pin connect $leaf
+}
+odb::dbNet_destroy $sram_net
+estimate_parasitics -placement
+
+# Mean arrival at the registers of clk, and the latest SRAM clock pin
+proc clock_arrivals {clock srams} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq $clock} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    set latest 0.0
+    foreach macro $srams {
+        set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    list [expr {$sum / $count}] $latest $count
+}
+
+# Delay cells go in front of the trunk while the branch runs more than
+# 0.1 ns ahead of its aim. A branch that comes late is left for the report.
+set sram_lead   0.50
+set delay_cell  sg13g2_dlygate4sd1_1
+set delay_count 0
+while 1 {
+    lassign [clock_arrivals $core_clock $srams] register_mean sram_latest register_count
+    set lead [expr {$register_mean - $sram_latest}]
+    puts [format "sram branch: %d registers at %.3f ns mean, srams at %.3f ns, %.3f ns ahead" \
+        $register_count $register_mean $sram_latest $lead]
+    if {$lead < $sram_lead + 0.1 || $delay_count >= 4} {
+        break
+    }
+    set trunk_inst [$block findInst sram_clk_trunk]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins sram_clk_trunk/A] \
+        -location [list $centre_x [expr {$centre_y + 8.0 + 4.0 * $delay_count}]] \
+        -buffer_name sram_clk_delay -net_name sram_clk_delay
+    incr delay_count
+    estimate_parasitics -placement
+}
+
+set branch_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sram_clk_*]
+set_dont_touch $branch_insts
+set_dont_touch [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] sram_clk*]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers once the tree
+# exists, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# scan_en is left free so that the shift paths through the scan inputs get
+# hold repair too. Sign-off holds it in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Hold into the SRAMs is 1.05 ns at the slow corner and the early branch
+# covers only part of it, so hold is repaired with 0.1 ns in hand.
+set setup_margin 0.05
+set hold_margin  0.10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_clock_latency -clocks [list $core_clock $fabric_clock] -corner $corner
+}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach clock [list $core_clock $fabric_clock] {
+    foreach corner {slow fast} {
+        puts "worst setup and hold of $clock at $corner"
+        report_checks -path_delay max -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+        report_checks -path_delay min -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+    }
+}
+report_checks -path_delay min -corner slow -to [get_pins -of_objects [get_cells [lmap macro $srams {$macro getName}]] -filter "direction == input"] -format end -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+write_db  $env(OUT_DIR)/fme_cts.odb
+write_def $env(OUT_DIR)/fme_cts.def
+write_sdc $env(OUT_DIR)/fme_cts.sdc

@@ -1,0 +1,141 @@
+# ============================================================================
+# route.tcl
+# Global route, antenna repair and detailed route
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+
+# scan_en stays free so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+file mkdir $env(OUT_DIR)
+
+proc report_stage {stage} {
+    puts "timing at $stage"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    foreach clock [list $::core_clock $::fabric_clock] {
+        foreach corner {slow fast} {
+            puts "worst setup and hold of $clock at $corner"
+            report_checks -path_delay max -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+            report_checks -path_delay min -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+        }
+    }
+    report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Nothing goes on TopMetal2, which is left to the chip.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Metal1 holds the rails and pins, and a full Metal2 slows the detailed
+# router most, so the lower layers keep spare tracks.
+set_global_routing_layer_adjustment Metal1    0.80
+set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# An overflow stops the stage, with the congestion report and a database to
+# look at.
+if {[catch {global_route -guide_file $env(OUT_DIR)/fme_route.guide \
+                -congestion_report_file $env(OUT_DIR)/congestion.rpt -verbose} message]} {
+    write_db  $env(OUT_DIR)/fme_grt_failed.odb
+    write_def $env(OUT_DIR)/fme_grt_failed.def
+    error "global route: $message"
+}
+write_global_route_segments $env(OUT_DIR)/fme_grt.segments
+
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+set setup_margin 0.0
+set hold_margin  0.05
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage "global route after repair"
+
+write_db  $env(OUT_DIR)/fme_grt.odb
+write_def $env(OUT_DIR)/fme_grt.def
+
+# Detailed routing starts only from timing that is nearly met.
+set route_wns_limit -0.10
+set worst [sta::worst_slack -max]
+if {$worst < $route_wns_limit} {
+    error [format "setup misses by %.3f ns at global route, so detailed routing is not started" $worst]
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set diode_cell sg13g2_antennanp
+repair_antennas $diode_cell -ratio_margin 30
+detailed_placement
+check_placement -verbose
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $env(OUT_DIR)/fme_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_route_antenna.rpt]
+puts "router violations $router_violations, antenna violations $antenna_violations"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db  $env(OUT_DIR)/fme_route.odb
+write_def $env(OUT_DIR)/fme_route.def
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+report_stage "detailed route"
