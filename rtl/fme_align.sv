@@ -24,7 +24,7 @@ module fme_align (
   input  logic [63:0]   win_b0_dout,
   input  logic [63:0]   win_b1_dout,
 
-  // Aligned row, 22 pixels from the pass's left column
+  // Rotated row, 22 pixels from the pass's left column
   output logic          row_valid,
   output logic [175:0]  row_pixels,
   output logic [4:0]    row_index,
@@ -131,7 +131,6 @@ module fme_align (
   assign rotated     = both_pixels >> {tag_rotate, 3'b000};
 
   logic first_clk;
-  logic row_clk;
 
   fme_clock_gate u_first_gate (
     .clk         (clk),
@@ -140,30 +139,16 @@ module fme_align (
     .gated_clk   (first_clk)
   );
 
-  fme_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (tag_valid & tag_second),
-    .test_enable (test_mode),
-    .gated_clk   (row_clk)
-  );
-
   always_ff @(posedge first_clk) begin
     first_pixels <= read_pixels;
   end
 
-  always_ff @(posedge row_clk) begin
-    row_pixels <= rotated[175:0];
-    row_index  <= tag_row;
-    row_px     <= tag_px;
-    row_py     <= tag_py;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_valid <= 1'b0;
-    end else begin
-      row_valid <= tag_valid & tag_second;
-    end
-  end
+  // The rotated row goes to the interpolator's line buffer and vertical
+  // filter in the same cycle
+  assign row_valid  = tag_valid & tag_second;
+  assign row_pixels = rotated[175:0];
+  assign row_index  = tag_row;
+  assign row_px     = tag_px;
+  assign row_py     = tag_py;
 
 endmodule

@@ -131,7 +131,53 @@ module fme_interp (
   end
 
   // --------------------------------------------------------------------------
-  // Stage B: horizontal six-tap, centre phase and lattice lines
+  // Stage B: horizontal six-tap and centre phase, rounded
+  // --------------------------------------------------------------------------
+
+  logic                 horizontal_valid;
+  logic                 horizontal_px;
+  logic                 horizontal_py;
+  logic [7:0]           integer_value [SAMPLES];
+  logic [7:0]           vertical_value [SAMPLES];
+  logic signed [9:0]    half_value [SAMPLES];
+  logic signed [9:0]    centre_value [SAMPLES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizontal_valid <= 1'b0;
+    end else begin
+      horizontal_valid <= vertical_valid;
+    end
+  end
+
+  logic horizontal_clk;
+
+  fme_clock_gate u_horizontal_gate (
+    .clk         (clk),
+    .enable      (vertical_valid),
+    .test_enable (test_mode),
+    .gated_clk   (horizontal_clk)
+  );
+
+  always_ff @(posedge horizontal_clk) begin
+    horizontal_px <= vertical_px;
+    horizontal_py <= vertical_py;
+    for (int s = 0; s < SAMPLES; s++) begin
+      logic signed [15:0] b_sum;
+      logic signed [20:0] j_sum;
+      b_sum = tap_pixels(centre_row[8*s +: 8], centre_row[8*(s+1) +: 8], centre_row[8*(s+2) +: 8],
+                         centre_row[8*(s+3) +: 8], centre_row[8*(s+4) +: 8], centre_row[8*(s+5) +: 8]);
+      j_sum = tap_half(vertical_sum[s], vertical_sum[s+1], vertical_sum[s+2],
+                       vertical_sum[s+3], vertical_sum[s+4], vertical_sum[s+5]);
+      integer_value[s]  <= centre_row[8*(s+2) +: 8];
+      vertical_value[s] <= clip_pixel((16'(vertical_sum[s+2]) + 16'sd16) >>> 5);
+      half_value[s]     <= 10'((b_sum + 16'sd16) >>> 5);
+      centre_value[s]   <= 10'((j_sum + 21'sd512) >>> 10);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage C: clip and lattice lines
   // --------------------------------------------------------------------------
 
   logic [8*2*SAMPLES-1:0]  integer_line;
@@ -141,22 +187,10 @@ module fme_interp (
 
   always_comb begin
     for (int s = 0; s < SAMPLES; s++) begin
-      logic signed [15:0] b_sum;
-      logic signed [20:0] j_sum;
-      logic signed [15:0] h_round;
-      logic signed [15:0] b_round;
-      logic signed [15:0] j_round;
-      b_sum = tap_pixels(centre_row[8*s +: 8], centre_row[8*(s+1) +: 8], centre_row[8*(s+2) +: 8],
-                         centre_row[8*(s+3) +: 8], centre_row[8*(s+4) +: 8], centre_row[8*(s+5) +: 8]);
-      j_sum = tap_half(vertical_sum[s], vertical_sum[s+1], vertical_sum[s+2],
-                       vertical_sum[s+3], vertical_sum[s+4], vertical_sum[s+5]);
-      b_round = (b_sum + 16'sd16) >>> 5;
-      h_round = (16'(vertical_sum[s+2]) + 16'sd16) >>> 5;
-      j_round = 16'((j_sum + 21'sd512) >>> 10);
-      integer_line[16*s +: 8]       = centre_row[8*(s+2) +: 8];
-      integer_line[16*s + 8 +: 8]   = clip_pixel(b_round);
-      vertical_line[16*s +: 8]      = clip_pixel(h_round);
-      vertical_line[16*s + 8 +: 8]  = clip_pixel(j_round);
+      integer_line[16*s +: 8]      = integer_value[s];
+      integer_line[16*s + 8 +: 8]  = clip_pixel(16'(half_value[s]));
+      vertical_line[16*s +: 8]     = vertical_value[s];
+      vertical_line[16*s + 8 +: 8] = clip_pixel(16'(centre_value[s]));
     end
   end
 
@@ -164,10 +198,10 @@ module fme_interp (
   always_comb begin
     logic [8*LATTICE-1:0] integer_shifted;
     logic [8*LATTICE-1:0] vertical_shifted;
-    integer_shifted  = vertical_px ? integer_line[8 +: 8*LATTICE]  : integer_line[0 +: 8*LATTICE];
-    vertical_shifted = vertical_px ? vertical_line[8 +: 8*LATTICE] : vertical_line[0 +: 8*LATTICE];
-    new_first  = vertical_py ? vertical_shifted : integer_shifted;
-    new_second = vertical_py ? integer_shifted  : vertical_shifted;
+    integer_shifted  = horizontal_px ? integer_line[8 +: 8*LATTICE]  : integer_line[0 +: 8*LATTICE];
+    vertical_shifted = horizontal_px ? vertical_line[8 +: 8*LATTICE] : vertical_line[0 +: 8*LATTICE];
+    new_first  = horizontal_py ? vertical_shifted : integer_shifted;
+    new_second = horizontal_py ? integer_shifted  : vertical_shifted;
   end
 
   // --------------------------------------------------------------------------
@@ -190,8 +224,8 @@ module fme_interp (
       count        <= 4'd0;
       pair_written <= 1'b0;
     end else begin
-      count        <= count - shift + {3'd0, vertical_valid};
-      pair_written <= vertical_valid;
+      count        <= count - shift + {3'd0, horizontal_valid};
+      pair_written <= horizontal_valid;
     end
   end
 
@@ -203,7 +237,7 @@ module fme_interp (
 
     assign pairs[i] = stored;
 
-    assign write_here = vertical_valid & (write_slot == 4'(i));
+    assign write_here = horizontal_valid & (write_slot == 4'(i));
     assign shift_here = (shift == 4'd4 && i + 4 < 9) || (shift == 4'd5 && i + 5 < 9);
 
     fme_clock_gate u_pair_gate (
