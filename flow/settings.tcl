@@ -20,8 +20,8 @@ set dont_use_cells  {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
 # Die and core in um. The core is sized from the synthesized area at 48%
 # utilization and the die keeps a 3:2 outline around it. The margins are
 # whole sites and rows.
-set die_width       2568.48
-set die_height      1712.34
+set die_width       2580.00
+set die_height      1719.90
 set core_margin_x   12.00
 set core_margin_y   15.12
 set target_util     48.0
