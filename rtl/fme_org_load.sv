@@ -52,39 +52,67 @@ module fme_org_load
 );
 
   // ==========================================================================
-  // Input buffer
+  // Port and data buffer
   // ==========================================================================
 
-  // Two entries let org_ready come straight from a flop and still take a
-  // beat every cycle. They are also the write buffer while the engine
-  // holds a macro.
-  logic        buffer_ready;
-  logic [1:0]  entry_valid;
+  // A load header waits on the port with org_ready low until it can be
+  // matched, as the interface requires, so only data beats enter the
+  // buffer. Two entries let org_ready come straight from a flop and still
+  // take a data beat every cycle.
+  logic         buffer_ready;
+  logic         at_header;
+  logic         header_go;
+  logic         transfer;
+  logic         at_header_next;
+  logic [1:0]   entry_valid;
   logic [64:0] entry0;
   logic [64:0] entry1;
-  logic        push;
-  logic        pop;
-  logic        load_entry0;
-  logic        load_entry1;
-  logic [1:0]  entry_valid_next;
+  logic         push;
+  logic         pop;
+  logic         load_entry0;
+  logic         load_entry1;
+  logic [1:0]   entry_valid_next;
 
   // The ready is also gated by its own copy of the synchronized reset. Its
   // short net reaches the port ahead of the reset tree, and a simulation
   // that starts with the reset already low still holds the port quiet.
   assign org_ready = buffer_ready & port_rst_n;
-  assign push      = org_valid & buffer_ready;
+  assign transfer  = org_valid & buffer_ready;
+  assign push      = transfer & !at_header;
 
+  assign at_header_next      = transfer ? org_last : at_header;
   assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
   assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      at_header    <= 1'b1;
       entry_valid  <= 2'b00;
       buffer_ready <= 1'b0;
     end else begin
+      at_header    <= at_header_next;
       entry_valid  <= entry_valid_next;
-      buffer_ready <= !entry_valid_next[1];
+      buffer_ready <= at_header_next ? header_go : !entry_valid_next[1];
     end
+  end
+
+  // Header fields sampled while the header waits
+  logic       peek_valid;
+  logic [3:0] peek_type;
+  logic [7:0] peek_tag;
+  logic       peek_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      peek_valid <= 1'b0;
+    else
+      peek_valid <= org_valid & !transfer;
+  end
+
+  always_ff @(posedge clk) begin
+    peek_type <= org_data[3:0];
+    peek_tag  <= org_data[15:8];
+    peek_last <= org_last;
   end
 
   // The entries load the port whether or not it is valid, which keeps the
@@ -120,7 +148,7 @@ module fme_org_load
   // ==========================================================================
 
   typedef enum logic [1:0] {
-    HEADER,
+    IDLE,
     LOAD,
     DISCARD
   } state_t;
@@ -128,12 +156,10 @@ module fme_org_load
   logic        beat_valid;
   logic [63:0] beat;
   logic        beat_last;
-  logic [7:0]  beat_tag;
 
   assign beat_valid = entry_valid[0];
   assign beat       = entry0[63:0];
   assign beat_last  = entry0[64];
-  assign beat_tag   = beat[15:8];
 
   state_t      state;
   state_t      state_next;
@@ -175,51 +201,53 @@ module fme_org_load
     good         = 1'b0;
     length_fault = 1'b0;
     skip_fault   = 1'b0;
+    header_go    = 1'b0;
+
+    // Header decision, once the previous load has left the buffer
+    if (at_header && peek_valid && !buffer_ready && state == IDLE) begin
+      if (peek_type != LOAD_ORIGINAL) begin
+        stray = 1'b1;
+      end else if (due_valid) begin
+        if (peek_tag == due_tag) begin
+          take = 1'b1;
+        end else if (next_valid) begin
+          // The skipped slot is passed first, and the header is matched
+          // again next cycle against the slot that is then due.
+          if (peek_tag == next_tag) begin
+            skip_fault = 1'b1;
+            pass       = 1'b1;
+          end else begin
+            stray = 1'b1;
+          end
+        end
+      end
+
+      if (take) begin
+        header_go = 1'b1;
+        if (peek_last) begin
+          length_fault = 1'b1;
+          pass         = 1'b1;
+        end else begin
+          state_next = LOAD;
+        end
+      end
+
+      if (stray && !error_pending) begin
+        header_go = 1'b1;
+        if (!peek_last)
+          state_next = DISCARD;
+      end
+    end
 
     if (beat_valid) begin
       case (state)
-        HEADER: begin
-          if (beat[3:0] != LOAD_ORIGINAL) begin
-            stray = 1'b1;
-          end else if (due_valid) begin
-            if (beat_tag == due_tag) begin
-              take = 1'b1;
-            end else if (next_valid) begin
-              // The skipped slot is passed first, and the header is matched
-              // again next cycle against the slot that is then due.
-              if (beat_tag == next_tag) begin
-                skip_fault = 1'b1;
-                pass       = 1'b1;
-              end else begin
-                stray = 1'b1;
-              end
-            end
-          end
-
-          if (take) begin
-            pop = 1'b1;
-            if (beat_last) begin
-              length_fault = 1'b1;
-              pass         = 1'b1;
-            end else begin
-              state_next = LOAD;
-            end
-          end
-
-          if (stray && !error_pending) begin
-            pop = 1'b1;
-            if (!beat_last)
-              state_next = DISCARD;
-          end
-        end
-
         LOAD: begin
           pop = beat_done;
           if (beat_done && beat_last) begin
             pass         = 1'b1;
             good         = beat_count == 6'd47;
             length_fault = beat_count != 6'd47;
-            state_next   = HEADER;
+            state_next   = IDLE;
           end else if (beat_done && beat_count == 6'd47) begin
             pass         = 1'b1;
             length_fault = 1'b1;
@@ -227,18 +255,20 @@ module fme_org_load
           end
         end
 
-        default: begin
+        DISCARD: begin
           pop = 1'b1;
           if (beat_last)
-            state_next = HEADER;
+            state_next = IDLE;
         end
+
+        default: ;
       endcase
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= HEADER;
+      state       <= IDLE;
       beat_count  <= 6'd0;
       second_half <= 1'b0;
       load_slot   <= 1'b0;
@@ -264,7 +294,7 @@ module fme_org_load
       error_tag     <= 8'd0;
     end else if (stray && !error_pending) begin
       error_pending <= 1'b1;
-      error_tag     <= beat_tag;
+      error_tag     <= peek_tag;
     end else if (error_accept) begin
       error_pending <= 1'b0;
     end
