@@ -20,6 +20,7 @@ module fme_tb;
 
   localparam real FAB_PERIOD_NS = 10.0;
   localparam real SKEW_NS       = 0.02;
+  localparam real DRIVE_NS      = 1.0;
   localparam real EDGE_GUARD_NS = 0.25;
 
   localparam int  STALL_CYCLES  = 6000;
@@ -151,37 +152,41 @@ module fme_tb;
 
   // Each stream draws from its own xorshift state, so that a run repeats
   // exactly whatever order the simulator wakes the processes in.
-  logic [31:0] rng_cmd = 0;
-  logic [31:0] rng_win = 0;
-  logic [31:0] rng_org = 0;
-  logic [31:0] rng_res = 0;
-  logic [31:0] rng_ft  = 0;
-  logic [31:0] rng_ctl = 0;
+  localparam int RNG_CMD = 0;
+  localparam int RNG_WIN = 1;
+  localparam int RNG_ORG = 2;
+  localparam int RNG_RES = 3;
+  localparam int RNG_FT  = 4;
+  localparam int RNG_CTL = 5;
 
-  function automatic int unsigned pick(inout logic [31:0] state, input int unsigned range);
+  logic [31:0] rng_state [6] = '{default: 32'd0};
+
+  function automatic logic [31:0] word(input int stream);
+    logic [31:0] state;
+
+    state = rng_state[stream];
     state = state ^ (state << 13);
     state = state ^ (state >> 17);
     state = state ^ (state << 5);
-    return state % range;
-  endfunction
-
-  function automatic logic [31:0] word(inout logic [31:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
+    rng_state[stream] = state;
     return state;
   endfunction
 
-  function automatic int draw_gap(inout logic [31:0] state);
+  function automatic int unsigned pick(input int stream, input int unsigned range);
+    return word(stream) % range;
+  endfunction
+
+  function automatic int draw_gap(input int stream);
     int unsigned roll;
-    roll = pick(state, 1000);
+
+    roll = pick(stream, 1000);
     if (roll < 600)
       return 0;
     if (roll < 900)
-      return 1 + pick(state, 3);
+      return 1 + int'(pick(stream, 3));
     if (roll < 990)
-      return 4 + pick(state, 17);
-    return 50 + pick(state, 251);
+      return 4 + int'(pick(stream, 17));
+    return 50 + int'(pick(stream, 251));
   endfunction
 
   // ==========================================================================
@@ -230,10 +235,13 @@ module fme_tb;
   // Clocks
   // ==========================================================================
 
-  // Ports are sampled SKEW_NS ahead of each rising edge and driven on the
-  // falling edge, so the bench never races the design or its gated clocks.
+  // Ports are sampled SKEW_NS ahead of each rising edge and driven DRIVE_NS
+  // after it. Inputs that changed on the falling edge raced the clock gate
+  // latches in the simulator and hung throttled runs.
   event clk_sample;
+  event clk_drive;
   event fab_sample;
+  event fab_drive;
 
   initial begin
     clk = 1'b0;
@@ -243,7 +251,9 @@ module fme_tb;
       -> clk_sample;
       #(SKEW_NS);
       clk = 1'b1;
-      #(period_ns / 2.0);
+      #(DRIVE_NS);
+      -> clk_drive;
+      #(period_ns / 2.0 - DRIVE_NS);
       clk = 1'b0;
     end
   end
@@ -257,7 +267,9 @@ module fme_tb;
       -> fab_sample;
       #(SKEW_NS);
       fab_clk = 1'b1;
-      #(FAB_PERIOD_NS / 2.0);
+      #(DRIVE_NS);
+      -> fab_drive;
+      #(FAB_PERIOD_NS / 2.0 - DRIVE_NS);
       fab_clk = 1'b0;
     end
   end
@@ -311,6 +323,20 @@ module fme_tb;
 
   int commands_held = 0;
 
+  // In a case without faults every load passes exactly one command slot, so
+  // load header n may only be taken once command n has been taken.
+  int packet_start    = 0;
+  int commands_taken  = 0;
+  int commands_before = 0;
+  int win_headers     = 0;
+  int org_headers     = 0;
+
+  function automatic void check_header(input string port, input int count, input logic [7:0] tag);
+    if (err_count == 0 && count >= commands_before)
+      fail($sformatf("%s header %0d (tag %h) taken before its command in case %s",
+                     port, count, tag, case_name));
+  endfunction
+
   function automatic bit cmd_at_start(input int index);
     return index == 0 || cmd_mem[index - 1][64];
   endfunction
@@ -337,7 +363,7 @@ module fme_tb;
   function automatic void drive_junk();
     logic [31:0] bits;
 
-    bits      = word(rng_res);
+    bits      = word(RNG_RES);
     cmd_valid = bits[0];
     cmd_last  = bits[1];
     win_valid = bits[2];
@@ -345,12 +371,15 @@ module fme_tb;
     org_valid = bits[4];
     org_last  = bits[5];
     res_ready = bits[6];
-    cmd_data  = {word(rng_cmd), word(rng_cmd)};
-    win_data  = {word(rng_win), word(rng_win), word(rng_win), word(rng_win)};
-    org_data  = {word(rng_org), word(rng_org)};
+    for (int i = 0; i < 2; i++) begin
+      cmd_data[32 * i +: 32] = word(RNG_CMD);
+      org_data[32 * i +: 32] = word(RNG_ORG);
+    end
+    for (int i = 0; i < 4; i++)
+      win_data[32 * i +: 32] = word(RNG_WIN);
   endfunction
 
-  // Idempotent: called on every falling edge and at each reset release.
+  // Idempotent: called once a cycle and at each reset release.
   function automatic void drive_core();
     cmd_valid = cmd_idx < cmd_count && cmd_gap == 0 && !cmd_hold;
     {cmd_last, cmd_data} = cmd_idx < cmd_count ? cmd_mem[cmd_idx] : 65'd0;
@@ -361,7 +390,7 @@ module fme_tb;
     res_ready = res_ready_next;
   endfunction
 
-  always @(negedge clk) begin
+  always @(clk_drive) begin
     if (traffic_on)
       drive_core();
     else
@@ -451,26 +480,31 @@ module fme_tb;
 
   task automatic start_case(input string name);
     load_case(name);
-    res_ptr       = 0;
-    err_matched   = 0;
-    stream_beats  = 0;
-    at_header     = 1'b1;
-    case_complete = 1'b0;
+    res_ptr        = 0;
+    err_matched    = 0;
+    stream_beats   = 0;
+    at_header      = 1'b1;
+    case_complete  = 1'b0;
     for (int i = 0; i < ERR_DEPTH; i++)
       err_seen[i] = 1'b0;
-    cmd_idx     = 0;
-    win_idx     = 0;
-    org_idx     = 0;
-    cmd_gap     = 0;
-    win_gap     = 0;
-    org_gap     = 0;
-    cmd_hold      = hold_cmd && cmd_at_mb(0);
-    hold_org_done = 1'b0;
-    win_hold      = win_holds_at(0);
-    hold_cycles = 0;
-    win_wait    = 0;
-    org_wait    = 0;
-    res_stall   = 0;
+
+    cmd_idx        = 0;
+    win_idx        = 0;
+    org_idx        = 0;
+    cmd_gap        = 0;
+    win_gap        = 0;
+    org_gap        = 0;
+    cmd_hold       = hold_cmd && cmd_at_mb(0);
+    hold_org_done  = 1'b0;
+    win_hold       = win_holds_at(0);
+    hold_cycles    = 0;
+    packet_start   = 0;
+    commands_taken = 0;
+    win_headers    = 0;
+    org_headers    = 0;
+    win_wait       = 0;
+    org_wait       = 0;
+    res_stall      = 0;
   endtask
 
   // ==========================================================================
@@ -500,6 +534,7 @@ module fme_tb;
 
   always @(clk_sample) begin
     cycle++;
+    commands_before = commands_taken;
 
     // Reset and unknown checks
     if (core_reset_seen) begin
@@ -523,8 +558,12 @@ module fme_tb;
       // Input transfers
       if (cmd_valid && cmd_ready) begin
         check_trigger(0, cmd_idx);
+        if (cmd_at_start(cmd_idx))
+          packet_start = cmd_idx;
+        if (cmd_last && cmd_mem[packet_start][3:0] == PKT_MB && cmd_idx - packet_start == 6)
+          commands_taken++;
         cmd_idx++;
-        cmd_gap  = throttle ? draw_gap(rng_cmd) : 0;
+        cmd_gap  = throttle ? draw_gap(RNG_CMD) : 0;
         cmd_hold = hold_cmd && cmd_at_mb(cmd_idx);
         progress_cycle = cycle;
       end else if (!cmd_valid && cmd_gap > 0) begin
@@ -533,8 +572,12 @@ module fme_tb;
 
       if (win_valid && win_ready) begin
         check_trigger(1, win_idx);
+        if (win_at_start(win_idx)) begin
+          check_header("window", win_headers, win_data[15:8]);
+          win_headers++;
+        end
         win_idx++;
-        win_gap  = throttle ? draw_gap(rng_win) : 0;
+        win_gap  = throttle ? draw_gap(RNG_WIN) : 0;
         win_wait = 0;
         win_hold = win_holds_at(win_idx);
         progress_cycle = cycle;
@@ -546,6 +589,10 @@ module fme_tb;
 
       if (org_valid && org_ready) begin
         check_trigger(2, org_idx);
+        if (org_at_start(org_idx)) begin
+          check_header("original", org_headers, org_data[15:8]);
+          org_headers++;
+        end
         if (org_at_start(org_idx))
           org_load_tag = int'(org_data[15:8]);
         if (org_last && org_load_tag == hold_win_tag && !hold_org_done) begin
@@ -556,7 +603,7 @@ module fme_tb;
           hold_org_done = 1'b1;
         end
         org_idx++;
-        org_gap  = throttle ? draw_gap(rng_org) : 0;
+        org_gap  = throttle ? draw_gap(RNG_ORG) : 0;
         org_wait = 0;
         progress_cycle = cycle;
       end else begin
@@ -599,9 +646,9 @@ module fme_tb;
         res_stall--;
         res_ready_next = 1'b0;
       end else begin
-        res_ready_next = pick(rng_res, 100) >= 25;
-        if (pick(rng_res, 400) == 0)
-          res_stall = 100 + pick(rng_res, 600);
+        res_ready_next = pick(RNG_RES, 100) >= 25;
+        if (pick(RNG_RES, 400) == 0)
+          res_stall = 100 + pick(RNG_RES, 600);
       end
 
       // Completion
@@ -667,7 +714,7 @@ module fme_tb;
   end
 
   // Draws one beat for each fabric edge. A release draws again, with valid
-  // set, and the falling edge after it then keeps that beat.
+  // set, and a drive point before the next edge then keeps that beat.
   function automatic void drive_ft(input bit at_release);
     int upcoming;
 
@@ -678,11 +725,12 @@ module fme_tb;
     if (release_forced && fab_rst_n && upcoming >= 1 && upcoming <= 4)
       ft_in_valid = release_valid[upcoming - 1];
     else
-      ft_in_valid = at_release || pick(rng_ft, 8) != 0;
-    ft_in_data = {word(rng_ft), word(rng_ft), word(rng_ft), word(rng_ft)};
+      ft_in_valid = at_release || pick(RNG_FT, 8) != 0;
+    for (int i = 0; i < 4; i++)
+      ft_in_data[32 * i +: 32] = word(RNG_FT);
   endfunction
 
-  always @(negedge fab_clk) begin
+  always @(fab_drive) begin
     drive_ft(1'b0);
   end
 
@@ -720,18 +768,20 @@ module fme_tb;
   // Reset pulses
   // ==========================================================================
 
-  // Offset into a clock cycle that keeps clear of both edges and of the
-  // sampling point.
-  function automatic real edge_clear_offset(inout logic [31:0] state, input real period);
+  // Offset into a clock cycle that keeps clear of both edges, the sampling
+  // point and the drive point.
+  function automatic real edge_clear_offset(input int stream, input real period);
     real offset;
 
-    offset = EDGE_GUARD_NS + (period - 2.0 * EDGE_GUARD_NS) * real'(pick(state, 1000)) / 1000.0;
+    offset = EDGE_GUARD_NS + (period - 2.0 * EDGE_GUARD_NS) * real'(pick(stream, 1000)) / 1000.0;
     if (offset > period / 2.0 - 0.1 && offset < period / 2.0 + 0.1)
       offset = period / 2.0 + 0.2;
+    if (offset > DRIVE_NS - 0.1 && offset < DRIVE_NS + 0.1)
+      offset = DRIVE_NS + 0.2;
     return offset;
   endfunction
 
-  // Moves an absolute time off the fabric clock's edges.
+  // Moves an absolute time off the fabric clock's edges and drive point.
   function automatic real fab_clear_time(input real when_ns);
     real phase;
 
@@ -742,6 +792,8 @@ module fme_tb;
     if (phase > FAB_PERIOD_NS - EDGE_GUARD_NS)
       return when_ns + 2.0 * EDGE_GUARD_NS;
     if (phase > FAB_PERIOD_NS / 2.0 - 0.1 && phase < FAB_PERIOD_NS / 2.0 + 0.1)
+      return when_ns + 0.2;
+    if (phase > DRIVE_NS - 0.1 && phase < DRIVE_NS + 0.1)
       return when_ns + 0.2;
     return when_ns;
   endfunction
@@ -840,26 +892,26 @@ module fme_tb;
     int span;
 
     trigger_port = (iteration + seed) % 5;
-    kind         = int'(pick(rng_ctl, 3));
+    kind         = int'(pick(RNG_CTL, 3));
     case (trigger_port)
       0: begin
         span         = cmd_count > 2 ? cmd_count - 1 : 1;
-        trigger_beat = 1 + int'(pick(rng_ctl, span));
+        trigger_beat = 1 + int'(pick(RNG_CTL, span));
       end
       1, 2: begin
         if (kind == 2)
           trigger_beat = (trigger_port == 1 ? win_count : org_count) / 4 +
-                         int'(pick(rng_ctl, (trigger_port == 1 ? win_count : org_count) / 2 + 1));
+                         int'(pick(RNG_CTL, (trigger_port == 1 ? win_count : org_count) / 2 + 1));
         else
           trigger_beat = nth_load_edge(trigger_port,
-                                       int'(pick(rng_ctl, load_total(trigger_port))), kind == 1);
+                                       int'(pick(RNG_CTL, load_total(trigger_port))), kind == 1);
       end
       3: begin
         span         = res_count + err_count;
-        trigger_beat = span > 1 ? int'(pick(rng_ctl, span - 1)) : 0;
+        trigger_beat = span > 1 ? int'(pick(RNG_CTL, span - 1)) : 0;
       end
       default: begin
-        trigger_beat = 50 + int'(pick(rng_ctl, 300 * (res_count / 6 + 1)));
+        trigger_beat = 50 + int'(pick(RNG_CTL, 300 * (res_count / 6 + 1)));
       end
     endcase
     trigger_text = $sformatf(", after %0s %0d",
@@ -877,7 +929,7 @@ module fme_tb;
     trigger_armed = 1'b0;
     if (!trigger_hit)
       trigger_text = ", after the case completed";
-    repeat (int'(pick(rng_ctl, 3)))
+    repeat (int'(pick(RNG_CTL, 3)))
       @(clk_sample);
     @(posedge clk);
   endtask
@@ -894,7 +946,7 @@ module fme_tb;
       arm_trigger(iteration);
       wait_trigger();
       next        = iteration == count - 1 ? "reset_b" : "reset_a";
-      core_offset = edge_clear_offset(rng_ctl, period_ns);
+      core_offset = edge_clear_offset(RNG_CTL, period_ns);
       if (!with_fabric) begin
         core_reset(core_offset, next);
       end else begin
@@ -903,7 +955,7 @@ module fme_tb;
         start_ns      = $realtime;
         core_offset   = core_offset + 3.0 * period_ns;
         fabric_offset = fab_clear_time(start_ns + core_offset +
-                                       real'(pick(rng_ctl, 3001)) / 100.0 - 18.0) - start_ns;
+                                       real'(pick(RNG_CTL, 3001)) / 100.0 - 18.0) - start_ns;
         fork
           core_reset(core_offset, next);
           fabric_reset(fabric_offset, 4'b1111, 1'b1);
@@ -917,14 +969,14 @@ module fme_tb;
     logic [3:0] pattern;
 
     for (int iteration = 0; iteration < count && !case_complete; iteration++) begin
-      repeat (patterns ? 12 + int'(pick(rng_ctl, 40)) : 40 + int'(pick(rng_ctl, 200)))
+      repeat (patterns ? 12 + int'(pick(RNG_CTL, 40)) : 40 + int'(pick(RNG_CTL, 200)))
         @(posedge fab_clk);
       case (iteration % 3)
         0: pattern = 4'b0010;
         1: pattern = 4'b0100;
         default: pattern = 4'b1111;
       endcase
-      fabric_reset(edge_clear_offset(rng_ctl, FAB_PERIOD_NS), pattern, patterns);
+      fabric_reset(edge_clear_offset(RNG_CTL, FAB_PERIOD_NS), pattern, patterns);
     end
   endtask
 
@@ -944,15 +996,15 @@ module fme_tb;
     if (!$value$plusargs("hold_win_tag=%h", hold_win_tag))
       hold_win_tag = -1;
 
-    rng_cmd = 32'h9e3779b9 ^ seed;
-    rng_win = 32'h85ebca6b ^ (seed << 3);
-    rng_org = 32'hc2b2ae35 ^ (seed << 7);
-    rng_res = 32'h27d4eb2f ^ (seed << 11);
-    rng_ft  = 32'h165667b1 ^ (seed << 15);
-    rng_ctl = 32'hd3a2646c ^ (seed << 19);
+    rng_state[RNG_CMD] = 32'h9e3779b9 ^ seed;
+    rng_state[RNG_WIN] = 32'h85ebca6b ^ (seed << 3);
+    rng_state[RNG_ORG] = 32'hc2b2ae35 ^ (seed << 7);
+    rng_state[RNG_RES] = 32'h27d4eb2f ^ (seed << 11);
+    rng_state[RNG_FT]  = 32'h165667b1 ^ (seed << 15);
+    rng_state[RNG_CTL] = 32'hd3a2646c ^ (seed << 19);
     for (int i = 0; i < 8; i++) begin
-      void'(word(rng_cmd));
-      void'(word(rng_ctl));
+      void'(word(RNG_CMD));
+      void'(word(RNG_CTL));
     end
 
     case_name          = test_name;
@@ -998,7 +1050,7 @@ module fme_tb;
     if ($test$plusargs("throttle"))
       throttle = 1'b1;
 
-    fab_offset_ns = edge_clear_offset(rng_ctl, FAB_PERIOD_NS);
+    fab_offset_ns = edge_clear_offset(RNG_CTL, FAB_PERIOD_NS);
     $display("fme_tb: test %s, case %s, seed %0d, clk %0.3f ns, fab_clk %0.1f ns from %0.3f ns",
              test_name, case_name, seed, period_ns, FAB_PERIOD_NS, fab_offset_ns);
   endtask
@@ -1054,17 +1106,17 @@ module fme_tb;
     if (fabric_start_reset)
       fork
         begin
-          repeat (1 + int'(pick(rng_ctl, 4)))
+          repeat (1 + int'(pick(RNG_CTL, 4)))
             @(posedge fab_clk);
-          fabric_reset(edge_clear_offset(rng_ctl, FAB_PERIOD_NS), 4'b1111, 1'b0);
+          fabric_reset(edge_clear_offset(RNG_CTL, FAB_PERIOD_NS), 4'b1111, 1'b0);
         end
       join_none
 
     // Core reset from a random start with junk on the inputs
-    repeat (3 + int'(pick(rng_ctl, 6)))
+    repeat (3 + int'(pick(RNG_CTL, 6)))
       @(posedge clk);
     trigger_text = ", at start";
-    core_reset(edge_clear_offset(rng_ctl, period_ns), case_name);
+    core_reset(edge_clear_offset(RNG_CTL, period_ns), case_name);
 
     if (core_resets > 0)
       core_reset_series(core_resets, 1'b0);
