@@ -101,9 +101,6 @@ check-place: $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(FUNC_SDC)  $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_func.log)
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_shift.log)
 
-.PHONY: ci-flow
-ci-flow: check-place check-floorplan eqcheck
-
 .PHONY: check-floorplan
 check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$(FLOOR_DIR)/fme_floorplan.odb CHECK_STAGE=floorplan \
@@ -112,26 +109,35 @@ check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
 	  $(call run_layout,scripts/check_floorplan.tcl,$(PLACE_DIR)/check_floorplan.log)
 
 # ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci-flow
+ci-flow: check-place check-floorplan eqcheck
+
+# ----------------------------------------------------------------------------
 # Sign-off before routing
 # ----------------------------------------------------------------------------
 
-EARLY_DEF ?= $(PLACE_DIR)/fme_placed.def
+# CI judges the stitched stage, a full run the placed one.
+EARLY_STAGE ?= placed
 
 .PHONY: early
-early: $(EARLY_DEF)
-	signoff run signoff/fme.toml --early $(EARLY_DEF) --out $(EARLY_DIR)
+early: $(PLACE_DIR)/fme_$(EARLY_STAGE).odb
+	signoff run signoff/fme.toml --early $(PLACE_DIR)/fme_$(EARLY_STAGE).def --out $(EARLY_DIR)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_NETLIST  ?= $(PLACE_DIR)/fme_stitched.v
+EQUIV_STAGE    ?= stitched
+EQUIV_NETLIST  := $(PLACE_DIR)/fme_$(EQUIV_STAGE).v
 EQUIV_CLOCKS   := clk fab_clk
 EQUIV_HOLD     := scan_en=0
 SCAN_OUT_PORTS := scan_out
 
 .PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST)
+eqcheck: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call run_reference,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
