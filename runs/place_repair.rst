@@ -23,8 +23,8 @@ outline was derived from it as follows.
   and a die of 2,568.48 x 1,712.34 um (ratio 1.49998).
 
 With three macro rows of 118.78 um, a window channel and a north strip of
-100 um each, the datapath band is 1,144.66 um high and the spine between
-the macros of a row is 963.52 um wide.
+100 um each, the datapath band is 1,125.76 um high and the spine between
+the macros of a row is 975.20 um wide.
 
 Timing is at slow_1p08V_125C with scan flops, ideal clocks, 5% derates and
 the specification's uncertainty, on placement parasitics. The engine
