@@ -35,7 +35,7 @@
     "files": ["tb/fme_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=mixed +seed=1",

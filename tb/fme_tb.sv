@@ -1028,12 +1028,12 @@ module fme_tb;
       end
       "reset_core": begin
         case_name          = "reset_a";
-        core_resets        = 4;
+        core_resets        = 6;
         fabric_start_reset = 1'b0;
       end
       "reset_both": begin
         case_name   = "reset_a";
-        both_resets = 4;
+        both_resets = 6;
       end
       "reset_fabric": begin
         case_name     = "reset_a";
