@@ -239,30 +239,25 @@ module fme_org_load
       end
     end
 
+    // Data beats, which only arrive in LOAD and DISCARD
     if (beat_valid) begin
-      case (state)
-        LOAD: begin
-          pop = beat_done;
-          if (beat_done && beat_last) begin
-            pass         = 1'b1;
-            good         = beat_count == 6'd47;
-            length_fault = beat_count != 6'd47;
-            state_next   = IDLE;
-          end else if (beat_done && beat_count == 6'd47) begin
-            pass         = 1'b1;
-            length_fault = 1'b1;
-            state_next   = DISCARD;
-          end
+      if (state == LOAD) begin
+        pop = beat_done;
+        if (beat_done && beat_last) begin
+          pass         = 1'b1;
+          good         = beat_count == 6'd47;
+          length_fault = beat_count != 6'd47;
+          state_next   = IDLE;
+        end else if (beat_done && beat_count == 6'd47) begin
+          pass         = 1'b1;
+          length_fault = 1'b1;
+          state_next   = DISCARD;
         end
-
-        DISCARD: begin
-          pop = 1'b1;
-          if (beat_last)
-            state_next = IDLE;
-        end
-
-        default: ;
-      endcase
+      end else begin
+        pop = 1'b1;
+        if (beat_last)
+          state_next = IDLE;
+      end
     end
   end
 

@@ -48,22 +48,18 @@ module fme_win_load
   // ==========================================================================
 
   // A load header waits on the port with win_ready low until it can be
-  // matched, as the interface requires, so only data beats enter the
-  // buffer. Two entries let win_ready come straight from a flop and still
-  // take a data beat every cycle.
+  // matched, as the interface requires, so only data beats enter the input
+  // register. Window writes never wait, so one entry is enough and the
+  // ready stays high for the whole load.
   logic         buffer_ready;
   logic         at_header;
   logic         header_go;
   logic         transfer;
   logic         at_header_next;
-  logic [1:0]   entry_valid;
-  logic [128:0] entry0;
-  logic [128:0] entry1;
+  logic         entry_valid;
+  logic [128:0] entry;
   logic         push;
-  logic         pop;
-  logic         load_entry0;
-  logic         load_entry1;
-  logic [1:0]   entry_valid_next;
+  logic         entry_clk;
 
   // The ready is also gated by its own copy of the synchronized reset. Its
   // short net reaches the port ahead of the reset tree, and a simulation
@@ -72,21 +68,29 @@ module fme_win_load
   assign transfer  = win_valid & buffer_ready;
   assign push      = transfer & !at_header;
 
-  assign at_header_next      = transfer ? win_last : at_header;
-  assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
-  assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
+  assign at_header_next = transfer ? win_last : at_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       at_header    <= 1'b1;
-      entry_valid  <= 2'b00;
+      entry_valid  <= 1'b0;
       buffer_ready <= 1'b0;
     end else begin
       at_header    <= at_header_next;
-      entry_valid  <= entry_valid_next;
-      buffer_ready <= at_header_next ? header_go : !entry_valid_next[1];
+      entry_valid  <= push;
+      buffer_ready <= at_header_next ? header_go : 1'b1;
     end
   end
+
+  fme_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk)
+    entry <= {win_last, win_data};
 
   // Header fields sampled while the header waits
   logic       peek_valid;
@@ -107,34 +111,6 @@ module fme_win_load
     peek_last <= win_last;
   end
 
-  // The entries load the port whether or not it is valid, which keeps the
-  // late valid input off the enables of the wide data registers.
-  assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
-  assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
-
-  logic entry0_clk;
-  logic entry1_clk;
-
-  fme_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (load_entry0),
-    .test_enable (test_mode),
-    .gated_clk   (entry0_clk)
-  );
-
-  fme_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (load_entry1),
-    .test_enable (test_mode),
-    .gated_clk   (entry1_clk)
-  );
-
-  always_ff @(posedge entry0_clk)
-    entry0 <= entry_valid[1] ? entry1 : {win_last, win_data};
-
-  always_ff @(posedge entry1_clk)
-    entry1 <= {win_last, win_data};
-
   // ==========================================================================
   // Header matching and length check
   // ==========================================================================
@@ -149,9 +125,9 @@ module fme_win_load
   logic [127:0] beat;
   logic         beat_last;
 
-  assign beat_valid = entry_valid[0];
-  assign beat       = entry0[127:0];
-  assign beat_last  = entry0[128];
+  assign beat_valid = entry_valid;
+  assign beat       = entry[127:0];
+  assign beat_last  = entry[128];
 
   state_t       state;
   state_t       state_next;
@@ -164,7 +140,6 @@ module fme_win_load
 
   always_comb begin
     state_next   = state;
-    pop          = 1'b0;
     take         = 1'b0;
     stray        = 1'b0;
     pass         = 1'b0;
@@ -210,31 +185,23 @@ module fme_win_load
       end
     end
 
+    // Data beats, which only arrive in LOAD and DISCARD
     if (beat_valid) begin
-      case (state)
-        LOAD: begin
-          pop   = 1'b1;
-          write = 1'b1;
-          if (beat_last) begin
-            pass         = 1'b1;
-            good         = beat_count == 8'd255;
-            length_fault = beat_count != 8'd255;
-            state_next   = IDLE;
-          end else if (beat_count == 8'd255) begin
-            pass         = 1'b1;
-            length_fault = 1'b1;
-            state_next   = DISCARD;
-          end
+      if (state == LOAD) begin
+        write = 1'b1;
+        if (beat_last) begin
+          pass         = 1'b1;
+          good         = beat_count == 8'd255;
+          length_fault = beat_count != 8'd255;
+          state_next   = IDLE;
+        end else if (beat_count == 8'd255) begin
+          pass         = 1'b1;
+          length_fault = 1'b1;
+          state_next   = DISCARD;
         end
-
-        DISCARD: begin
-          pop = 1'b1;
-          if (beat_last)
-            state_next = IDLE;
-        end
-
-        default: ;
-      endcase
+      end else if (beat_last) begin
+        state_next = IDLE;
+      end
     end
   end
 
