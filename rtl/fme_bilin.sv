@@ -7,21 +7,18 @@ module fme_bilin #(
   parameter int SATD_LANES = 2
 ) (
   input  logic                      clk,
-  input  logic                      rst_n,
   input  logic                      test_mode,
 
   // Half-lines of the current block row
   input  logic [2375:0]             lines,
 
   // One candidate block per lane
-  input  logic [SATD_LANES-1:0]     issue_valid,
   input  logic [2*SATD_LANES-1:0]   issue_column,
   input  logic [2*SATD_LANES-1:0]   issue_first_x,
   input  logic [2*SATD_LANES-1:0]   issue_first_y,
   input  logic [2*SATD_LANES-1:0]   issue_second_x,
   input  logic [2*SATD_LANES-1:0]   issue_second_y,
 
-  output logic [SATD_LANES-1:0]     pred_valid,
   output logic [128*SATD_LANES-1:0] pred,
 
   // Base residual rows for one enhancement row
@@ -65,22 +62,12 @@ module fme_bilin #(
     endcase
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pred_valid <= '0;
-    end else begin
-      pred_valid <= issue_valid;
-    end
-  end
-
   for (genvar lane = 0; lane < SATD_LANES; lane++) begin : g_lane
     logic [7:0]   patch [9][9];
-    logic [127:0] average;
     logic [1:0]   column;
-    logic         lane_clk;
-    logic [127:0] lane_pred;
+    logic [127:0] average;
 
-    assign pred[128*lane +: 128] = lane_pred;
+    assign pred[128*lane +: 128] = average;
 
     assign column = issue_column[2*lane +: 2];
 
@@ -107,17 +94,6 @@ module fme_bilin #(
           average[8*(4*j + i) +: 8] = sum[8:1];
         end
       end
-    end
-
-    fme_clock_gate u_lane_gate (
-      .clk         (clk),
-      .enable      (issue_valid[lane]),
-      .test_enable (test_mode),
-      .gated_clk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      lane_pred <= average;
     end
   end
 

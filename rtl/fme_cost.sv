@@ -43,7 +43,7 @@ module fme_cost
   output part_result_t [4:0]        best
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 4;
   localparam int SPAN  = (SATD_LANES == 2) ? 1 : 2;
 
   localparam logic [1:0] GROUP_SINGLE = 2'd0;

@@ -206,7 +206,6 @@ module fme_engine
   // Bilinear stage and residual former
   // --------------------------------------------------------------------------
 
-  logic [L-1:0]     pred_valid;
   logic [128*L-1:0] pred;
   logic             upsample_valid;
   logic             upsample_even;
@@ -221,16 +220,13 @@ module fme_engine
     .SATD_LANES (L)
   ) u_bilin (
     .clk            (clk),
-    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .lines          (lines),
-    .issue_valid    (issue_valid),
     .issue_column   (issue_column),
     .issue_first_x  (issue_first_x),
     .issue_first_y  (issue_first_y),
     .issue_second_x (issue_second_x),
     .issue_second_y (issue_second_y),
-    .pred_valid     (pred_valid),
     .pred           (pred),
     .upsample_valid (upsample_valid),
     .upsample_even  (upsample_even),
@@ -268,7 +264,6 @@ module fme_engine
     .issue_valid        (issue_valid),
     .issue_row_block    (issue_row_block),
     .issue_column_block (issue_column_block),
-    .pred_valid         (pred_valid),
     .pred               (pred),
     .residual_valid     (residual_valid),
     .residual           (residual)
@@ -339,7 +334,7 @@ module fme_engine
   assign issue_no_wait = issue_first && pair_written && pair_count == 4'd5;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   $past(issue_no_wait, 5) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+                   $past(issue_no_wait, 4) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
                    && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7)
                    && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
                    |-> satd_valid[0] && $past(rd_block_last, 10));

@@ -36,11 +36,10 @@ module fme_former #(
 
   output logic [15:0]               row_ready,
 
-  // Block position at issue, prediction one cycle later
+  // Block position and prediction at issue
   input  logic [SATD_LANES-1:0]     issue_valid,
   input  logic [1:0]                issue_row_block,
   input  logic [2*SATD_LANES-1:0]   issue_column_block,
-  input  logic [SATD_LANES-1:0]     pred_valid,
   input  logic [128*SATD_LANES-1:0] pred,
 
   output logic [SATD_LANES-1:0]     residual_valid,
@@ -198,29 +197,42 @@ module fme_former #(
   // Upsampling request
   // --------------------------------------------------------------------------
 
-  // Rows across a base transform block edge fall back to the centre row
+  // Rows across a base transform block edge fall back to the centre row.
+  // The rows are chosen a step ahead to keep the selection out of the
+  // upsampler's cycle.
+  logic [5:0] next_step;
+  logic [3:0] next_row;
   logic [2:0] centre_row;
+  logic [2:0] first_next;
+  logic [2:0] second_next;
   logic [2:0] first_row;
   logic [2:0] second_row;
 
-  assign centre_row = upsample_row[3:1];
+  assign next_step  = step - 6'd7;
+  assign next_row   = next_step[4:1];
+  assign centre_row = next_row[3:1];
 
   always_comb begin
-    if (!upsample_row[0]) begin
-      second_row = centre_row;
+    if (!next_row[0]) begin
+      second_next = centre_row;
       if (centre_row == 3'd0 || (!bt8 && centre_row == 3'd4)) begin
-        first_row = centre_row;
+        first_next = centre_row;
       end else begin
-        first_row = centre_row - 3'd1;
+        first_next = centre_row - 3'd1;
       end
     end else begin
-      first_row = centre_row;
+      first_next = centre_row;
       if (centre_row == 3'd7 || (!bt8 && centre_row == 3'd3)) begin
-        second_row = centre_row;
+        second_next = centre_row;
       end else begin
-        second_row = centre_row + 3'd1;
+        second_next = centre_row + 3'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first_row  <= first_next;
+    second_row <= second_next;
   end
 
   assign upsample_valid = loading & (step >= 6'd8) & ~upsample_step[0] & (step < 6'd40);
@@ -303,19 +315,8 @@ module fme_former #(
   logic [2*SATD_LANES-1:0] column_block;
   logic [639:0]            block_row;
 
-  logic position_clk;
-
-  fme_clock_gate u_position_gate (
-    .clk         (clk),
-    .enable      (|issue_valid),
-    .test_enable (test_mode),
-    .gated_clk   (position_clk)
-  );
-
-  always_ff @(posedge position_clk) begin
-    row_block    <= issue_row_block;
-    column_block <= issue_column_block;
-  end
+  assign row_block    = issue_row_block;
+  assign column_block = issue_column_block;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -327,7 +328,7 @@ module fme_former #(
     if (!rst_n) begin
       residual_valid <= '0;
     end else begin
-      residual_valid <= pred_valid;
+      residual_valid <= issue_valid;
     end
   end
 
@@ -352,7 +353,7 @@ module fme_former #(
 
     fme_clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (pred_valid[lane]),
+      .enable      (issue_valid[lane]),
       .test_enable (test_mode),
       .gated_clk   (lane_clk)
     );
@@ -370,8 +371,8 @@ module fme_former #(
   // its block row
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(store_write && (|pred_valid) && row_block == store_row[3:2]));
-      assert (!(|pred_valid) || (&row_ready[{row_block, 2'b00} +: 4]));
+      assert (!(store_write && (|issue_valid) && row_block == store_row[3:2]));
+      assert (!(|issue_valid) || (&row_ready[{row_block, 2'b00} +: 4]));
     end
   end
 

@@ -131,48 +131,97 @@ module fme_interp (
   end
 
   // --------------------------------------------------------------------------
-  // Stage B: horizontal six-tap and centre phase, rounded
+  // Stage B: horizontal six-tap and centre phase, in two halves
   // --------------------------------------------------------------------------
 
-  logic                 horizontal_valid;
+  // A row arrives at most every other cycle, so one set of filters takes
+  // samples 0 to 8 in the first cycle and 9 to 16 in the second.
+  localparam int HALF = 9;
+
+  logic                 second_half;
+  logic                 lattice_valid;
   logic                 horizontal_px;
   logic                 horizontal_py;
-  logic [7:0]           integer_value [SAMPLES];
+  logic [7:0]           integer_value  [SAMPLES];
   logic [7:0]           vertical_value [SAMPLES];
-  logic signed [9:0]    half_value [SAMPLES];
-  logic signed [9:0]    centre_value [SAMPLES];
+  logic signed [9:0]    half_value     [SAMPLES];
+  logic signed [9:0]    centre_value   [SAMPLES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      horizontal_valid <= 1'b0;
+      second_half   <= 1'b0;
+      lattice_valid <= 1'b0;
     end else begin
-      horizontal_valid <= vertical_valid;
+      second_half   <= vertical_valid;
+      lattice_valid <= second_half;
     end
   end
 
-  logic horizontal_clk;
+  logic [7:0]           half_pixels [HALF + 5];
+  logic signed [14:0]   half_sums   [HALF + 5];
+  logic [7:0]           integer_next  [HALF];
+  logic [7:0]           vertical_next [HALF];
+  logic signed [9:0]    half_next     [HALF];
+  logic signed [9:0]    centre_next   [HALF];
 
-  fme_clock_gate u_horizontal_gate (
+  always_comb begin
+    for (int c = 0; c < HALF + 5; c++) begin
+      if (second_half && c + HALF < COLUMNS) begin
+        half_pixels[c] = centre_row[8*(c + HALF) +: 8];
+        half_sums[c]   = vertical_sum[c + HALF];
+      end else begin
+        half_pixels[c] = centre_row[8*c +: 8];
+        half_sums[c]   = vertical_sum[c];
+      end
+    end
+    for (int s = 0; s < HALF; s++) begin
+      logic signed [15:0] b_sum;
+      logic signed [20:0] j_sum;
+      b_sum = tap_pixels(half_pixels[s], half_pixels[s+1], half_pixels[s+2],
+                         half_pixels[s+3], half_pixels[s+4], half_pixels[s+5]);
+      j_sum = tap_half(half_sums[s], half_sums[s+1], half_sums[s+2],
+                       half_sums[s+3], half_sums[s+4], half_sums[s+5]);
+      integer_next[s]  = half_pixels[s+2];
+      vertical_next[s] = clip_pixel((16'(half_sums[s+2]) + 16'sd16) >>> 5);
+      half_next[s]     = 10'((b_sum + 16'sd16) >>> 5);
+      centre_next[s]   = 10'((j_sum + 21'sd512) >>> 10);
+    end
+  end
+
+  logic first_half_clk;
+  logic second_half_clk;
+
+  fme_clock_gate u_first_half_gate (
     .clk         (clk),
     .enable      (vertical_valid),
     .test_enable (test_mode),
-    .gated_clk   (horizontal_clk)
+    .gated_clk   (first_half_clk)
   );
 
-  always_ff @(posedge horizontal_clk) begin
+  fme_clock_gate u_second_half_gate (
+    .clk         (clk),
+    .enable      (second_half),
+    .test_enable (test_mode),
+    .gated_clk   (second_half_clk)
+  );
+
+  always_ff @(posedge first_half_clk) begin
     horizontal_px <= vertical_px;
     horizontal_py <= vertical_py;
-    for (int s = 0; s < SAMPLES; s++) begin
-      logic signed [15:0] b_sum;
-      logic signed [20:0] j_sum;
-      b_sum = tap_pixels(centre_row[8*s +: 8], centre_row[8*(s+1) +: 8], centre_row[8*(s+2) +: 8],
-                         centre_row[8*(s+3) +: 8], centre_row[8*(s+4) +: 8], centre_row[8*(s+5) +: 8]);
-      j_sum = tap_half(vertical_sum[s], vertical_sum[s+1], vertical_sum[s+2],
-                       vertical_sum[s+3], vertical_sum[s+4], vertical_sum[s+5]);
-      integer_value[s]  <= centre_row[8*(s+2) +: 8];
-      vertical_value[s] <= clip_pixel((16'(vertical_sum[s+2]) + 16'sd16) >>> 5);
-      half_value[s]     <= 10'((b_sum + 16'sd16) >>> 5);
-      centre_value[s]   <= 10'((j_sum + 21'sd512) >>> 10);
+    for (int s = 0; s < HALF; s++) begin
+      integer_value[s]  <= integer_next[s];
+      vertical_value[s] <= vertical_next[s];
+      half_value[s]     <= half_next[s];
+      centre_value[s]   <= centre_next[s];
+    end
+  end
+
+  always_ff @(posedge second_half_clk) begin
+    for (int s = HALF; s < SAMPLES; s++) begin
+      integer_value[s]  <= integer_next[s - HALF];
+      vertical_value[s] <= vertical_next[s - HALF];
+      half_value[s]     <= half_next[s - HALF];
+      centre_value[s]   <= centre_next[s - HALF];
     end
   end
 
@@ -224,8 +273,8 @@ module fme_interp (
       count        <= 4'd0;
       pair_written <= 1'b0;
     end else begin
-      count        <= count - shift + {3'd0, horizontal_valid};
-      pair_written <= horizontal_valid;
+      count        <= count - shift + {3'd0, lattice_valid};
+      pair_written <= lattice_valid;
     end
   end
 
@@ -237,7 +286,7 @@ module fme_interp (
 
     assign pairs[i] = stored;
 
-    assign write_here = horizontal_valid & (write_slot == 4'(i));
+    assign write_here = lattice_valid & (write_slot == 4'(i));
     assign shift_here = (shift == 4'd4 && i + 4 < 9) || (shift == 4'd5 && i + 5 < 9);
 
     fme_clock_gate u_pair_gate (

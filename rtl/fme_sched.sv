@@ -453,7 +453,7 @@ module fme_sched
   assign pop            = issue && group_last && block_row == last_block_row;
   assign shift_four     = issue && group_last && block_row != last_block_row;
   assign shift_five     = pop;
-  assign issue_first    = issue && task_base == 6'd0;
+  assign issue_first    = issue && select_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,6 +502,68 @@ module fme_sched
     endcase
   endfunction
 
+  // Next group, whose selects are registered ahead of its issue
+  logic [5:0]  task_base_next;
+  logic [1:0]  block_row_next;
+  logic        head_next;
+  logic [46:0] descriptor_next;
+
+  always_comb begin
+    task_base_next = task_base;
+    block_row_next = block_row;
+    head_next      = queue_head;
+    if (issue) begin
+      if (group_last) begin
+        task_base_next = 6'd0;
+        if (block_row == last_block_row) begin
+          block_row_next = 2'd0;
+          head_next      = ~queue_head;
+        end else begin
+          block_row_next = block_row + 2'd1;
+        end
+      end else begin
+        task_base_next = task_base + 6'(lanes_used);
+      end
+    end
+    descriptor_next = (push && head_next == queue_tail) ? push_data : queue[head_next];
+  end
+
+  logic [3:0] next_candidates;
+  logic       next_quarter;
+  logic       next_wide;
+  logic       next_px;
+  logic       next_py;
+  logic       next_right;
+  logic       next_lower;
+  logic [5:0] next_task_count;
+  logic [1:0] next_lanes_used;
+
+  assign next_quarter    = descriptor_next[10];
+  assign next_wide       = descriptor_next[9];
+  assign next_px         = descriptor_next[7];
+  assign next_py         = descriptor_next[6];
+  assign next_candidates = descriptor_next[5:2];
+  assign next_right      = descriptor_next[1];
+  assign next_lower      = descriptor_next[0];
+  assign next_task_count = next_wide ? {next_candidates, 2'b00} : {1'b0, next_candidates, 1'b0};
+  assign next_lanes_used = next_wide ? 2'(SATD_LANES) : 2'd2;
+
+  logic                    select_first;
+  logic [SATD_LANES-1:0]   select_valid;
+  logic [2*SATD_LANES-1:0] select_column;
+  logic [4*SATD_LANES-1:0] select_candidate;
+  logic [2*SATD_LANES-1:0] select_first_x;
+  logic [2*SATD_LANES-1:0] select_first_y;
+  logic [2*SATD_LANES-1:0] select_second_x;
+  logic [2*SATD_LANES-1:0] select_second_y;
+  logic [2*SATD_LANES-1:0] select_column_block;
+  logic [1:0]              select_row_block;
+
+  always_ff @(posedge clk) begin
+    select_first     <= task_base_next == 6'd0;
+    select_row_block <= block_row_next + {next_lower, 1'b0};
+  end
+
   for (genvar lane = 0; lane < SATD_LANES; lane++) begin : g_issue
     logic [5:0] task_index;
     logic [3:0] candidate;
@@ -514,10 +576,10 @@ module fme_sched
     logic [1:0] second_x;
     logic [1:0] second_y;
 
-    assign task_index = task_base + 6'(lane);
-    assign candidate  = lane_wide ? task_index[5:2] : task_index[4:1];
-    assign column     = lane_wide ? task_index[1:0] : {1'b0, task_index[0]};
-    assign index      = lane_quarter ? candidate + 4'd1 : candidate;
+    assign task_index = task_base_next + 6'(lane);
+    assign candidate  = next_wide ? task_index[5:2] : task_index[4:1];
+    assign column     = next_wide ? task_index[1:0] : {1'b0, task_index[0]};
+    assign index      = next_quarter ? candidate + 4'd1 : candidate;
     assign quarter_x  = {1'b0, offset_x(index)} + 3'd1;
     assign quarter_y  = {1'b0, offset_y(index)} + 3'd1;
 
@@ -529,7 +591,7 @@ module fme_sched
       logic [1:0] low_y;
       low_x = quarter_x[2:1];
       low_y = quarter_y[2:1];
-      if (!lane_quarter) begin
+      if (!next_quarter) begin
         first_x  = offset_x(index);
         first_y  = offset_y(index);
         second_x = first_x;
@@ -544,7 +606,7 @@ module fme_sched
         second_x = low_x;
         first_y  = low_y;
         second_y = low_y + 2'd1;
-      end else if ((low_x[0] ^ low_y[0] ^ lane_px ^ lane_py) == 1'b0) begin
+      end else if ((low_x[0] ^ low_y[0] ^ next_px ^ next_py) == 1'b0) begin
         first_x  = low_x + 2'd1;
         first_y  = low_y;
         second_x = low_x;
@@ -557,18 +619,29 @@ module fme_sched
       end
     end
 
-    assign issue_valid[lane]                  = issue && (2'(lane) < lanes_used) && (task_index < task_count);
-    assign issue_column[2*lane +: 2]          = column;
-    assign issue_candidate[4*lane +: 4]       = candidate;
-    assign issue_first_x[2*lane +: 2]         = first_x;
-    assign issue_first_y[2*lane +: 2]         = first_y;
-    assign issue_second_x[2*lane +: 2]        = second_x;
-    assign issue_second_y[2*lane +: 2]        = second_y;
-    assign issue_column_block[2*lane +: 2]    = column + {lane_right, 1'b0};
+    always_ff @(posedge clk) begin
+      select_valid[lane]                 <= (2'(lane) < next_lanes_used) && (task_index < next_task_count);
+      select_column[2*lane +: 2]         <= column;
+      select_candidate[4*lane +: 4]      <= candidate;
+      select_first_x[2*lane +: 2]        <= first_x;
+      select_first_y[2*lane +: 2]        <= first_y;
+      select_second_x[2*lane +: 2]       <= second_x;
+      select_second_y[2*lane +: 2]       <= second_y;
+      select_column_block[2*lane +: 2]   <= column + {next_right, 1'b0};
+    end
   end
 
+  assign issue_valid        = issue ? select_valid : '0;
+  assign issue_column       = select_column;
+  assign issue_candidate    = select_candidate;
+  assign issue_first_x      = select_first_x;
+  assign issue_first_y      = select_first_y;
+  assign issue_second_x     = select_second_x;
+  assign issue_second_y     = select_second_y;
+  assign issue_column_block = select_column_block;
+
   assign issue_block_row = block_row;
-  assign issue_row_block = row_block;
+  assign issue_row_block = select_row_block;
   assign issue_parity    = parity;
 
   assign pass_write     = issue_first && block_row == 2'd0;
