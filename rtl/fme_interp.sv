@@ -28,6 +28,7 @@ module fme_interp (
   localparam int COLUMNS = 22;
   localparam int SAMPLES = 17;
   localparam int LATTICE = 33;
+  localparam int LEFT    = 14;
 
   // --------------------------------------------------------------------------
   // Arithmetic
@@ -80,22 +81,31 @@ module fme_interp (
     .gated_clk   (line_clk)
   );
 
+  // The right columns of the row that leaves the buffer are kept for the
+  // second cycle of the vertical filter
+  logic [8*(COLUMNS-LEFT)-1:0] leaving_row;
+
   always_ff @(posedge line_clk) begin
     for (int r = 0; r < 4; r++) begin
       line_rows[r] <= line_rows[r + 1];
     end
     line_rows[4] <= row_pixels;
+    leaving_row  <= line_rows[0][8*LEFT +: 8*(COLUMNS-LEFT)];
   end
 
   // --------------------------------------------------------------------------
-  // Stage A: vertical six-tap
+  // Stage A: vertical six-tap, in two parts
   // --------------------------------------------------------------------------
 
+  // Columns 0 to 13 are filtered as the row arrives and columns 14 to 21 in
+  // the next cycle, from the shifted buffer, by the same filters. The first
+  // half of stage B needs only the left part.
   logic                    vertical_valid;
   logic                    vertical_px;
   logic                    vertical_py;
   logic [175:0]            centre_row;
   logic signed [14:0]      vertical_sum [COLUMNS];
+  logic signed [14:0]      column_sum [LEFT];
   logic                    produce;
 
   assign produce = row_valid & (row_index >= 5'd5);
@@ -108,25 +118,51 @@ module fme_interp (
     end
   end
 
-  logic vertical_clk;
+  always_comb begin
+    for (int c = 0; c < LEFT; c++) begin
+      if (vertical_valid && c < COLUMNS - LEFT) begin
+        column_sum[c] = 15'(tap_pixels(leaving_row[8*c +: 8], line_rows[0][8*(c+LEFT) +: 8],
+                                          line_rows[1][8*(c+LEFT) +: 8], line_rows[2][8*(c+LEFT) +: 8],
+                                          line_rows[3][8*(c+LEFT) +: 8], line_rows[4][8*(c+LEFT) +: 8]));
+      end else begin
+        column_sum[c] = 15'(tap_pixels(line_rows[0][8*c +: 8], line_rows[1][8*c +: 8],
+                                          line_rows[2][8*c +: 8], line_rows[3][8*c +: 8],
+                                          line_rows[4][8*c +: 8], row_pixels[8*c +: 8]));
+      end
+    end
+  end
 
-  fme_clock_gate u_vertical_gate (
+  logic left_clk;
+  logic right_clk;
+
+  fme_clock_gate u_left_gate (
     .clk         (clk),
     .enable      (produce),
     .test_enable (test_mode),
-    .gated_clk   (vertical_clk)
+    .gated_clk   (left_clk)
+  );
+
+  fme_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (vertical_valid),
+    .test_enable (test_mode),
+    .gated_clk   (right_clk)
   );
 
   // With py set the pair is the h/j line of sample row r followed by the
   // G/b line of row r + 1, so the integer row comes one row later.
-  always_ff @(posedge vertical_clk) begin
+  always_ff @(posedge left_clk) begin
     vertical_px <= row_px;
     vertical_py <= row_py;
     centre_row  <= row_py ? line_rows[3] : line_rows[2];
-    for (int c = 0; c < COLUMNS; c++) begin
-      vertical_sum[c] <= 15'(tap_pixels(line_rows[0][8*c +: 8], line_rows[1][8*c +: 8],
-                                        line_rows[2][8*c +: 8], line_rows[3][8*c +: 8],
-                                        line_rows[4][8*c +: 8], row_pixels[8*c +: 8]));
+    for (int c = 0; c < LEFT; c++) begin
+      vertical_sum[c] <= column_sum[c];
+    end
+  end
+
+  always_ff @(posedge right_clk) begin
+    for (int c = LEFT; c < COLUMNS; c++) begin
+      vertical_sum[c] <= column_sum[c - LEFT];
     end
   end
 
