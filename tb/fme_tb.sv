@@ -575,6 +575,9 @@ module fme_tb;
         if (win_at_start(win_idx)) begin
           check_header("window", win_headers, win_data[15:8]);
           win_headers++;
+          if (int'(win_data[15:8]) == hold_win_tag)
+            $display("window load %h taken at %0.3f ns, original load %0s",
+                     win_data[15:8], $realtime, hold_org_done ? "ended" : "not ended");
         end
         win_idx++;
         win_gap  = throttle ? draw_gap(RNG_WIN) : 0;
