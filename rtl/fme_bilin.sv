@@ -87,11 +87,9 @@ module fme_bilin #(
     always_comb begin
       for (int j = 0; j < 4; j++) begin
         for (int i = 0; i < 4; i++) begin
-          logic [8:0] sum;
-          sum = {1'b0, pick(patch, 2*j, 2*i, issue_first_x[2*lane +: 2], issue_first_y[2*lane +: 2])}
-              + {1'b0, pick(patch, 2*j, 2*i, issue_second_x[2*lane +: 2], issue_second_y[2*lane +: 2])}
-              + 9'd1;
-          average[8*(4*j + i) +: 8] = sum[8:1];
+          average[8*(4*j + i) +: 8] = 8'(({1'b0, pick(patch, 2*j, 2*i, issue_first_x[2*lane +: 2], issue_first_y[2*lane +: 2])}
+                                         + {1'b0, pick(patch, 2*j, 2*i, issue_second_x[2*lane +: 2], issue_second_y[2*lane +: 2])}
+                                         + 9'd1) >> 1);
         end
       end
     end

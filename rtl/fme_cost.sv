@@ -161,6 +161,11 @@ module fme_cost
   // Accumulate
   // --------------------------------------------------------------------------
 
+  // Each candidate has a total and a sum for the left and the right half of
+  // the block row. The base layer pass decides P1 and P2 from the halves
+  // after block row 1, restarts them, and decides P3, P4 and P0 after block
+  // row 3. A group of three lanes can span two candidates.
+
   logic [20:0] total       [9];
   logic [19:0] halves      [9][2];
   logic [20:0] total_read  [16];
@@ -247,10 +252,8 @@ module fme_cost
   for (genvar c = 0; c < 9; c++) begin : g_accumulator
     logic accumulator_clk;
     logic hit;
-    logic hit_span;
 
-    assign hit      = (|valid) && (5'(c) >= {1'b0, first_candidate}) && (5'(c) < {1'b0, first_candidate} + 5'(SPAN));
-    assign hit_span = (SPAN > 1) && (c != first_candidate);
+    assign hit = (|valid) && (5'(c) >= {1'b0, first_candidate}) && (5'(c) < {1'b0, first_candidate} + 5'(SPAN));
 
     fme_clock_gate u_accumulator_gate (
       .clk         (clk),
@@ -260,6 +263,10 @@ module fme_cost
     );
 
     if (SPAN > 1) begin : g_two
+      logic hit_span;
+
+      assign hit_span = c != first_candidate;
+
       always_ff @(posedge accumulator_clk) begin
         total[c]     <= total_next[hit_span];
         halves[c][0] <= halves_next[hit_span][0];
@@ -317,10 +324,10 @@ module fme_cost
     end
   end
 
-  int   complete_index;
+  logic complete_index;
   logic event_clk;
 
-  assign complete_index = (SPAN > 1 && complete_span) ? SPAN - 1 : 0;
+  assign complete_index = (SPAN > 1) && complete_span;
 
   fme_clock_gate u_event_gate (
     .clk         (clk),

@@ -245,6 +245,10 @@ module fme_former #(
   // Store of original minus upsampled residual
   // --------------------------------------------------------------------------
 
+  // The store takes the difference rather than the residual alone, so the
+  // passes never read the original macros and each block needs one
+  // subtraction.
+
   logic [63:0]  original_first;
   logic [63:0]  original_selected;
   logic         store_write;

@@ -8,7 +8,7 @@ module fme_interp (
   input  logic            rst_n,
   input  logic            test_mode,
 
-  // Aligned rows
+  // Rotated rows
   input  logic            row_valid,
   input  logic [175:0]    row_pixels,
   input  logic [4:0]      row_index,

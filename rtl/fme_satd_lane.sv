@@ -106,7 +106,11 @@ module fme_satd_lane (
   // Hadamard columns
   // --------------------------------------------------------------------------
 
-  logic [223:0] column_transform;
+  // Negative coefficients are stored inverted, with their signs, and the
+  // missing ones are added as a count in the next stage. This keeps the
+  // negation out of the adder tree.
+  logic [207:0] column_magnitude;
+  logic [15:0]  column_sign;
 
   always_ff @(posedge column_clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -116,7 +120,10 @@ module fme_satd_lane (
                                 14'($signed(row_transform[96 + 12*i +: 12])),
                                 14'($signed(row_transform[144 + 12*i +: 12])));
       for (int j = 0; j < 4; j++) begin
-        column_transform[56*j + 14*i +: 14] <= column[14*j +: 14];
+        logic [13:0] coefficient;
+        coefficient                         = column[14*j +: 14];
+        column_magnitude[13*(4*j + i) +: 13] <= coefficient[13] ? ~coefficient[12:0] : coefficient[12:0];
+        column_sign[4*j + i]                 <= coefficient[13];
       end
     end
   end
@@ -125,8 +132,6 @@ module fme_satd_lane (
   // Absolute sum
   // --------------------------------------------------------------------------
 
-  // Negative coefficients are inverted here and their missing ones added as
-  // a count, which keeps the negation out of the adder tree.
   logic [17:0] absolute_total;
 
   always_comb begin
@@ -135,10 +140,8 @@ module fme_satd_lane (
     total     = 18'd0;
     negatives = 5'd0;
     for (int k = 0; k < 16; k++) begin
-      logic [13:0] coefficient;
-      coefficient = column_transform[14*k +: 14];
-      total       = total + {4'd0, coefficient[13] ? ~coefficient : coefficient};
-      negatives   = negatives + {4'd0, coefficient[13]};
+      total     = total + {5'd0, column_magnitude[13*k +: 13]};
+      negatives = negatives + {4'd0, column_sign[k]};
     end
     absolute_total = total + {13'd0, negatives};
   end
