@@ -972,7 +972,7 @@ module fme_tb;
     logic [3:0] pattern;
 
     for (int iteration = 0; iteration < count && !case_complete; iteration++) begin
-      repeat (patterns ? 12 + int'(pick(RNG_CTL, 40)) : 40 + int'(pick(RNG_CTL, 200)))
+      repeat (patterns ? 12 + int'(pick(RNG_CTL, 40)) : 20 + int'(pick(RNG_CTL, 120)))
         @(posedge fab_clk);
       case (iteration % 3)
         0: pattern = 4'b0010;
