@@ -10,7 +10,10 @@ pipeline latencies of the RTL, and prints the cycles per macroblock that a
 back-to-back stream reaches with residual prediction, the base layer seed and
 quarter-pel refinement all on.
 
-    python3 model/cycle_model.py [--lanes N] [--accept CYCLES] [--trace]
+    python3 model/cycle_model.py [--lanes N] [--accept CYCLES] [--passes]
+
+With --passes it lists, for one macroblock, the cycles of each pass's first
+and last window read and first and last lane issue, counted from the start.
 """
 
 import argparse
@@ -44,7 +47,7 @@ def row_ready_cycle(row):
     return 2 * row + 11
 
 
-def simulate(lanes, accept, macroblocks, trace=False):
+def simulate(lanes, accept, macroblocks, passes=None):
     cycle = 0
     starts = []
     finishes = []
@@ -69,7 +72,7 @@ def simulate(lanes, accept, macroblocks, trace=False):
         decided = [False] * 5
         decision_events = []     # (cycle, partition)
         done_cycle = None
-        issue_cycles = 0
+        lane_pass = 0
 
         t = start + 1
         while done_cycle is None or t < done_cycle:
@@ -88,7 +91,8 @@ def simulate(lanes, accept, macroblocks, trace=False):
                 row_block = block_row + (2 if lower else 0)
                 ready = all(t - start >= row_ready_cycle(4 * row_block + j) for j in range(4))
                 if ready:
-                    issue_cycles += 1
+                    if passes is not None and len(starts) == 1:
+                        passes.setdefault(lane_pass, {}).setdefault("issue", [t - start, t - start])[1] = t - start
                     candidates = 8 if quarter else 9
                     columns = 4 if wide else 2
                     used = lanes if wide else 2
@@ -100,6 +104,7 @@ def simulate(lanes, accept, macroblocks, trace=False):
                             shift = 5
                             block_row = 0
                             queue.pop(0)
+                            lane_pass += 1
                             if not base and not quarter:
                                 decision_events.append((t + ISSUE_TO_DECIDED, partition))
                             if pass_index > len(PASSES) - 1 and not queue:
@@ -129,6 +134,8 @@ def simulate(lanes, accept, macroblocks, trace=False):
                     second = False
             elif read_state == "rows":
                 wide = PASSES[pass_index][3]
+                if passes is not None and len(starts) == 1:
+                    passes.setdefault(pass_index, {}).setdefault("read", [t - start, t - start])[1] = t - start
                 if not second:
                     if row < 5 or committed < PAIRS:
                         start_row = True
@@ -143,8 +150,6 @@ def simulate(lanes, accept, macroblocks, trace=False):
                         read_state = "next"
             committed += (1 if start_row and row >= 5 else 0) - shift
             pair_count -= shift
-            if trace and shift:
-                print(f"{t - start:4d} shift {shift} pairs {pair_count}")
             t += 1
 
         finishes.append(done_cycle)
@@ -158,9 +163,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--accept", type=int, default=1, help="cycles from result valid to accept")
-    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--passes", action="store_true")
     args = parser.parse_args()
-    latency, interval = simulate(args.lanes, args.accept, 4, args.trace)
+    passes = {} if args.passes else None
+    latency, interval = simulate(args.lanes, args.accept, 4, passes)
+    if passes is not None:
+        print("pass  kind     reads      issues")
+        for index, (base, quarter, partition, wide) in enumerate(PASSES):
+            kind = "S1 all" if base else ("Q  P%d" % partition if quarter else "S0 P%d" % partition)
+            read = passes[index]["read"]
+            issue = passes[index]["issue"]
+            print(f"{index:4d}  {kind:7s} {read[0]:4d}-{read[1]:<4d} {issue[0]:4d}-{issue[1]:<4d}")
     print(f"lanes {args.lanes}: {interval} cycles per macroblock, {latency} from start to result")
 
 
