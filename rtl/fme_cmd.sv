@@ -83,13 +83,36 @@ module fme_cmd
   assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
   assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
 
+  // Packet framing at the port. Once the final beat of a well-formed
+  // macroblock command is in, cmd_ready stays low until the command has a
+  // slot, so no later beat is taken while it waits.
+  logic [2:0] port_index;
+  logic       port_mb;
+  logic       command_in;
+  logic       command_wait;
+  logic       command_wait_next;
+  logic       commit_mb;
+
+  assign command_in        = push & cmd_last & port_mb & (port_index == 3'd6);
+  assign command_wait_next = (command_wait | command_in) & !commit_mb;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_index   <= 3'd0;
+      port_mb      <= 1'b0;
+      command_wait <= 1'b0;
       entry_valid  <= 2'b00;
       buffer_ready <= 1'b0;
     end else begin
+      if (push && cmd_last)
+        port_index <= 3'd0;
+      else if (push && port_index != 3'd7)
+        port_index <= port_index + 3'd1;
+      if (push && port_index == 3'd0)
+        port_mb <= cmd_data[3:0] == PKT_MB;
+      command_wait <= command_wait_next;
       entry_valid  <= entry_valid_next;
-      buffer_ready <= !entry_valid_next[1];
+      buffer_ready <= !entry_valid_next[1] & !command_wait_next;
     end
   end
 
@@ -173,7 +196,6 @@ module fme_cmd
   logic        fault;
   logic        fault_type;
   logic [7:0]  fault_tag;
-  logic        commit_mb;
   logic        commit_config;
   logic        store_header;
   logic        store_body;
