@@ -38,6 +38,7 @@ module fme_former #(
 
   // Block position and prediction at issue
   input  logic [SATD_LANES-1:0]     issue_valid,
+  input  logic                      issue_mb,
   input  logic [1:0]                issue_row_block,
   input  logic [2*SATD_LANES-1:0]   issue_column_block,
   input  logic [128*SATD_LANES-1:0] pred,
@@ -371,10 +372,21 @@ module fme_former #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // A store row is written once per macroblock, and never while a lane reads
-  // its block row
+  // A store row is written once per macroblock, never while a lane reads its
+  // block row, and never read for another macroblock than the one it holds
+  logic store_mb;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_mb <= 1'b0;
+    end else if (mb_start) begin
+      store_mb <= ~store_mb;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(|issue_valid) || issue_mb == store_mb);
       assert (!(store_write && (|issue_valid) && row_block == store_row[3:2]));
       assert (!(|issue_valid) || (&row_ready[{row_block, 2'b00} +: 4]));
     end

@@ -59,6 +59,7 @@ module fme_sched
   output logic [1:0]                issue_row_block,
   output logic [2*SATD_LANES-1:0]   issue_column_block,
   output logic                      issue_parity,
+  output logic                      issue_mb,
 
   // Pass description for the cost unit
   output logic                      pass_write,
@@ -107,6 +108,7 @@ module fme_sched
 
   mb_state_t mb_state;
   logic      pointer;
+  logic      mb_parity;
 
   assign slot_select = pointer;
 
@@ -114,10 +116,14 @@ module fme_sched
     if (!rst_n) begin
       mb_state     <= MB_IDLE;
       pointer      <= 1'b0;
+      mb_parity    <= 1'b0;
       mb_start     <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       mb_start <= 1'b0;
+      if (mb_start) begin
+        mb_parity <= ~mb_parity;
+      end
       case (mb_state)
         MB_IDLE: begin
           if (slot_release[pointer]) begin
@@ -287,7 +293,7 @@ module fme_sched
 
   // Pass description queue towards the lanes
   logic        push;
-  logic [46:0] push_data;
+  logic [47:0] push_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,7 +363,7 @@ module fme_sched
   end
 
   assign push      = read_state == READ_PLACE;
-  assign push_data = {centre, entry_partition, entry_base, entry_quarter, entry_wide, pass_index == last_index,
+  assign push_data = {mb_parity, centre, entry_partition, entry_base, entry_quarter, entry_wide, pass_index == last_index,
                       ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9, (entry_partition == 3'd2 || entry_partition == 3'd4),
                       (entry_partition == 3'd3 || entry_partition == 3'd4)};
 
@@ -383,7 +389,7 @@ module fme_sched
   // Pass description queue
   // --------------------------------------------------------------------------
 
-  logic [46:0] queue [2];
+  logic [47:0] queue [2];
   logic        queue_head;
   logic        queue_tail;
   logic [1:0]  queue_count;
@@ -430,7 +436,7 @@ module fme_sched
   logic       lane_lower;
 
   assign {lane_centre, lane_partition, lane_base, lane_quarter, lane_wide, lane_last, lane_px, lane_py,
-          lane_candidates, lane_right, lane_lower} = queue[queue_head];
+          lane_candidates, lane_right, lane_lower} = queue[queue_head][46:0];
 
   logic [1:0] block_row;
   logic [5:0] task_base;
@@ -506,7 +512,7 @@ module fme_sched
   logic [5:0]  task_base_next;
   logic [1:0]  block_row_next;
   logic        head_next;
-  logic [46:0] descriptor_next;
+  logic [47:0] descriptor_next;
 
   always_comb begin
     task_base_next = task_base;
@@ -548,6 +554,7 @@ module fme_sched
   assign next_task_count = next_wide ? {next_candidates, 2'b00} : {1'b0, next_candidates, 1'b0};
   assign next_lanes_used = next_wide ? 2'(SATD_LANES) : 2'd2;
 
+  logic                    select_mb;
   logic                    select_first;
   logic [SATD_LANES-1:0]   select_valid;
   logic [2*SATD_LANES-1:0] select_column;
@@ -560,6 +567,7 @@ module fme_sched
   logic [1:0]              select_row_block;
 
   always_ff @(posedge clk) begin
+    select_mb        <= descriptor_next[47];
     select_first     <= task_base_next == 6'd0;
     select_row_block <= block_row_next + {next_lower, 1'b0};
   end
@@ -643,6 +651,7 @@ module fme_sched
   assign issue_block_row = block_row;
   assign issue_row_block = select_row_block;
   assign issue_parity    = parity;
+  assign issue_mb        = select_mb;
 
   assign pass_write     = issue_first && block_row == 2'd0;
   assign pass_centre    = lane_centre;
