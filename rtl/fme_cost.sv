@@ -131,7 +131,16 @@ module fme_cost
   end
 
   for (genvar d = 0; d < DEPTH; d++) begin : g_tag
-    logic tag_clk;
+    logic                    tag_clk;
+    logic [4*SATD_LANES-1:0] stage_candidate;
+    logic [2*SATD_LANES-1:0] stage_column;
+    logic [1:0]              stage_row;
+    logic                    stage_parity;
+
+    assign tag_candidate[d] = stage_candidate;
+    assign tag_column[d]    = stage_column;
+    assign tag_row[d]       = stage_row;
+    assign tag_parity[d]    = stage_parity;
 
     fme_clock_gate u_tag_gate (
       .clk         (clk),
@@ -142,17 +151,17 @@ module fme_cost
 
     if (d == 0) begin : g_first
       always_ff @(posedge tag_clk) begin
-        tag_candidate[0] <= issue_candidate;
-        tag_column[0]    <= issue_column;
-        tag_row[0]       <= issue_block_row;
-        tag_parity[0]    <= issue_parity;
+        stage_candidate <= issue_candidate;
+        stage_column    <= issue_column;
+        stage_row       <= issue_block_row;
+        stage_parity    <= issue_parity;
       end
     end else begin : g_next
       always_ff @(posedge tag_clk) begin
-        tag_candidate[d] <= tag_candidate[d - 1];
-        tag_column[d]    <= tag_column[d - 1];
-        tag_row[d]       <= tag_row[d - 1];
-        tag_parity[d]    <= tag_parity[d - 1];
+        stage_candidate <= tag_candidate[d - 1];
+        stage_column    <= tag_column[d - 1];
+        stage_row       <= tag_row[d - 1];
+        stage_parity    <= tag_parity[d - 1];
       end
     end
   end
@@ -262,21 +271,29 @@ module fme_cost
       .gated_clk   (accumulator_clk)
     );
 
+    logic [20:0] stored_total;
+    logic [19:0] stored_left;
+    logic [19:0] stored_right;
+
+    assign total[c]     = stored_total;
+    assign halves[c][0] = stored_left;
+    assign halves[c][1] = stored_right;
+
     if (SPAN > 1) begin : g_two
       logic hit_span;
 
       assign hit_span = c != first_candidate;
 
       always_ff @(posedge accumulator_clk) begin
-        total[c]     <= total_next[hit_span];
-        halves[c][0] <= halves_next[hit_span][0];
-        halves[c][1] <= halves_next[hit_span][1];
+        stored_total <= total_next[hit_span];
+        stored_left  <= halves_next[hit_span][0];
+        stored_right <= halves_next[hit_span][1];
       end
     end else begin : g_one
       always_ff @(posedge accumulator_clk) begin
-        total[c]     <= total_next[0];
-        halves[c][0] <= halves_next[0][0];
-        halves[c][1] <= halves_next[0][1];
+        stored_total <= total_next[0];
+        stored_left  <= halves_next[0][0];
+        stored_right <= halves_next[0][1];
       end
     end
   end
@@ -548,10 +565,14 @@ module fme_cost
       .gated_clk   (best_clk)
     );
 
+    part_result_t stored_best;
+
+    assign best[p] = stored_best;
+
     always_ff @(posedge best_clk) begin
-      best[p].mvx  <= cost_vector.x;
-      best[p].mvy  <= cost_vector.y;
-      best[p].cost <= candidate_cost;
+      stored_best.mvx  <= cost_vector.x;
+      stored_best.mvy  <= cost_vector.y;
+      stored_best.cost <= candidate_cost;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -105,6 +105,8 @@ module fme_interp (
   logic                    vertical_py;
   logic [175:0]            centre_row;
   logic signed [14:0]      vertical_sum [COLUMNS];
+  logic signed [14:0]      left_sum [LEFT];
+  logic signed [14:0]      right_sum [COLUMNS-LEFT];
   logic signed [14:0]      column_sum [LEFT];
   logic                    produce;
 
@@ -156,13 +158,19 @@ module fme_interp (
     vertical_py <= row_py;
     centre_row  <= row_py ? line_rows[3] : line_rows[2];
     for (int c = 0; c < LEFT; c++) begin
-      vertical_sum[c] <= column_sum[c];
+      left_sum[c] <= column_sum[c];
     end
   end
 
   always_ff @(posedge right_clk) begin
-    for (int c = LEFT; c < COLUMNS; c++) begin
-      vertical_sum[c] <= column_sum[c - LEFT];
+    for (int c = 0; c < COLUMNS - LEFT; c++) begin
+      right_sum[c] <= column_sum[c];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      vertical_sum[c] = (c < LEFT) ? left_sum[c] : right_sum[c - LEFT];
     end
   end
 
@@ -182,6 +190,14 @@ module fme_interp (
   logic [7:0]           vertical_value [SAMPLES];
   logic signed [9:0]    half_value     [SAMPLES];
   logic signed [9:0]    centre_value   [SAMPLES];
+  logic [7:0]           integer_first  [HALF];
+  logic [7:0]           vertical_first [HALF];
+  logic signed [9:0]    half_first     [HALF];
+  logic signed [9:0]    centre_first   [HALF];
+  logic [7:0]           integer_second  [SAMPLES-HALF];
+  logic [7:0]           vertical_second [SAMPLES-HALF];
+  logic signed [9:0]    half_second     [SAMPLES-HALF];
+  logic signed [9:0]    centre_second   [SAMPLES-HALF];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,19 +261,35 @@ module fme_interp (
     horizontal_px <= vertical_px;
     horizontal_py <= vertical_py;
     for (int s = 0; s < HALF; s++) begin
-      integer_value[s]  <= integer_next[s];
-      vertical_value[s] <= vertical_next[s];
-      half_value[s]     <= half_next[s];
-      centre_value[s]   <= centre_next[s];
+      integer_first[s]  <= integer_next[s];
+      vertical_first[s] <= vertical_next[s];
+      half_first[s]     <= half_next[s];
+      centre_first[s]   <= centre_next[s];
     end
   end
 
   always_ff @(posedge second_half_clk) begin
-    for (int s = HALF; s < SAMPLES; s++) begin
-      integer_value[s]  <= integer_next[s - HALF];
-      vertical_value[s] <= vertical_next[s - HALF];
-      half_value[s]     <= half_next[s - HALF];
-      centre_value[s]   <= centre_next[s - HALF];
+    for (int s = 0; s < SAMPLES - HALF; s++) begin
+      integer_second[s]  <= integer_next[s];
+      vertical_second[s] <= vertical_next[s];
+      half_second[s]     <= half_next[s];
+      centre_second[s]   <= centre_next[s];
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SAMPLES; s++) begin
+      if (s < HALF) begin
+        integer_value[s]  = integer_first[s];
+        vertical_value[s] = vertical_first[s];
+        half_value[s]     = half_first[s];
+        centre_value[s]   = centre_first[s];
+      end else begin
+        integer_value[s]  = integer_second[s - HALF];
+        vertical_value[s] = vertical_second[s - HALF];
+        half_value[s]     = half_second[s - HALF];
+        centre_value[s]   = centre_second[s - HALF];
+      end
     end
   end
 

@@ -438,6 +438,8 @@ module fme_sched
   assign {lane_centre, lane_partition, lane_base, lane_quarter, lane_wide, lane_last, lane_px, lane_py,
           lane_candidates, lane_right, lane_lower} = queue[queue_head][46:0];
 
+  logic       select_mb;
+  logic       select_first;
   logic [1:0] block_row;
   logic [5:0] task_base;
   logic       parity;
@@ -554,8 +556,6 @@ module fme_sched
   assign next_task_count = next_wide ? {next_candidates, 2'b00} : {1'b0, next_candidates, 1'b0};
   assign next_lanes_used = next_wide ? 2'(SATD_LANES) : 2'd2;
 
-  logic                    select_mb;
-  logic                    select_first;
   logic [SATD_LANES-1:0]   select_valid;
   logic [2*SATD_LANES-1:0] select_column;
   logic [4*SATD_LANES-1:0] select_candidate;
