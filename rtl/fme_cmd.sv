@@ -62,26 +62,21 @@ module fme_cmd
   // Input buffer
   // ==========================================================================
 
-  // Two entries let cmd_ready come straight from a flop and still take a
-  // beat every cycle.
+  // The decoder takes one beat a cycle and stalls only on a command that
+  // waits for a slot or on a fault while an error record waits. The ready
+  // is dropped ahead of both, so one registered entry is enough.
   logic        buffer_ready;
-  logic [1:0]  entry_valid;
-  logic [64:0] entry0;
-  logic [64:0] entry1;
+  logic        entry_valid;
+  logic [64:0] entry;
+  logic        entry_clk;
   logic        push;
   logic        pop;
-  logic        load_entry0;
-  logic        load_entry1;
-  logic [1:0]  entry_valid_next;
 
   // The ready is also gated by its own copy of the synchronized reset. Its
   // short net reaches the port ahead of the reset tree, and a simulation
   // that starts with the reset already low still holds the port quiet.
   assign cmd_ready = buffer_ready & port_rst_n;
   assign push      = cmd_valid & buffer_ready;
-
-  assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
-  assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
 
   // Packet framing at the port. Once the final beat of a well-formed
   // macroblock command is in, cmd_ready stays low until the command has a
@@ -92,6 +87,7 @@ module fme_cmd
   logic       command_wait;
   logic       command_wait_next;
   logic       commit_mb;
+  logic       framing_pending_next;
 
   assign command_in        = push & cmd_last & port_mb & (port_index == 3'd6);
   assign command_wait_next = (command_wait | command_in) & !commit_mb;
@@ -101,7 +97,7 @@ module fme_cmd
       port_index   <= 3'd0;
       port_mb      <= 1'b0;
       command_wait <= 1'b0;
-      entry_valid  <= 2'b00;
+      entry_valid  <= 1'b0;
       buffer_ready <= 1'b0;
     end else begin
       if (push && cmd_last)
@@ -111,38 +107,20 @@ module fme_cmd
       if (push && port_index == 3'd0)
         port_mb <= cmd_data[3:0] == PKT_MB;
       command_wait <= command_wait_next;
-      entry_valid  <= entry_valid_next;
-      buffer_ready <= !entry_valid_next[1] & !command_wait_next;
+      entry_valid  <= push | (entry_valid & !pop);
+      buffer_ready <= !command_wait_next & !framing_pending_next;
     end
   end
 
-  // The entries load the port whether or not it is valid, which keeps the
-  // late valid input off the enables of the wide data registers.
-  assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
-  assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
-
-  logic entry0_clk;
-  logic entry1_clk;
-
-  fme_clock_gate u_entry0_gate (
+  fme_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (load_entry0),
+    .enable      (push),
     .test_enable (test_mode),
-    .gated_clk   (entry0_clk)
+    .gated_clk   (entry_clk)
   );
 
-  fme_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (load_entry1),
-    .test_enable (test_mode),
-    .gated_clk   (entry1_clk)
-  );
-
-  always_ff @(posedge entry0_clk)
-    entry0 <= entry_valid[1] ? entry1 : {cmd_last, cmd_data};
-
-  always_ff @(posedge entry1_clk)
-    entry1 <= {cmd_last, cmd_data};
+  always_ff @(posedge entry_clk)
+    entry <= {cmd_last, cmd_data};
 
   // ==========================================================================
   // Packet decoder
@@ -158,9 +136,9 @@ module fme_cmd
   logic [63:0] beat;
   logic        beat_last;
 
-  assign beat_valid = entry_valid[0];
-  assign beat       = entry0[63:0];
-  assign beat_last  = entry0[64];
+  assign beat_valid = entry_valid;
+  assign beat       = entry[63:0];
+  assign beat_last  = entry[64];
 
   state_t      state;
   state_t      state_next;
@@ -342,6 +320,8 @@ module fme_cmd
   end
 
   // Framing error register
+  assign framing_pending_next = (fault && pop) || (framing_pending && !framing_accept);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_pending <= 1'b0;
@@ -574,6 +554,8 @@ module fme_cmd
   // ==========================================================================
 
   always_ff @(posedge clk) begin
+    if (push && entry_valid)
+      assert (pop);
     if (result_accept)
       assert (result_slot == head_pointer && slot_valid[head_pointer] && !failed[head_pointer]);
   end
