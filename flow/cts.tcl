@@ -29,8 +29,6 @@ source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $env(OUT_DIR)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -185,7 +183,6 @@ while 1 {
     if {$lead < $sram_lead + 0.1 || $delay_count >= 4} {
         break
     }
-    set trunk_inst [$block findInst sram_clk_trunk]
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins sram_clk_trunk/A] \
         -location [list $centre_x [expr {$centre_y + 8.0 + 4.0 * $delay_count}]] \
         -buffer_name sram_clk_delay -net_name sram_clk_delay
@@ -207,8 +204,8 @@ set ::clock_tree_built 1
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# scan_en is left free so that the shift paths through the scan inputs get
-# hold repair too. Sign-off holds it in each mode by case analysis.
+# scan_en is left free so that the shift paths get hold repair too.
+# Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
@@ -222,6 +219,11 @@ set hold_margin  0.10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_design
+
+# Hooks of the layout tool, such as buffering ports under case analysis
+if {[info exists env(REPAIR_HOOK)]} {
+    source $env(REPAIR_HOOK)
+}
 
 detailed_placement
 check_placement -verbose
@@ -256,4 +258,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db  $env(OUT_DIR)/fme_cts.odb
 write_def $env(OUT_DIR)/fme_cts.def
-write_sdc $env(OUT_DIR)/fme_cts.sdc
