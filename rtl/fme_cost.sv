@@ -365,43 +365,44 @@ module fme_cost
   end
 
   // --------------------------------------------------------------------------
-  // Rate
+  // Vector difference
   // --------------------------------------------------------------------------
 
-  vec_t [7:0]  predictors;
-  logic [2:0]  rate_valid;
-  logic [2:0]  rate_partition [3];
-  logic [20:0] rate_satd      [3];
-  logic [6:0]  rate_bits      [3];
-  logic        rate_half_done;
-  logic        rate_done;
+  vec_t [7:0]          predictors;
+  logic [2:0]          difference_valid;
+  logic [2:0]          difference_partition [3];
+  logic [20:0]         difference_satd      [3];
+  logic signed [16:0]  difference_x         [3];
+  logic signed [16:0]  difference_y         [3];
+  logic                difference_half_done;
+  logic                difference_done;
 
   assign predictors = {96'd0, mvp};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rate_valid <= '0;
+      difference_valid <= '0;
     end else if (!event_valid) begin
-      rate_valid <= '0;
+      difference_valid <= '0;
     end else begin
       case (event_group)
-        GROUP_SINGLE: rate_valid <= 3'b001;
-        GROUP_MIDDLE: rate_valid <= 3'b011;
-        default:      rate_valid <= 3'b111;
+        GROUP_SINGLE: difference_valid <= 3'b001;
+        GROUP_MIDDLE: difference_valid <= 3'b011;
+        default:      difference_valid <= 3'b111;
       endcase
     end
   end
 
-  logic rate_clk;
+  logic difference_clk;
 
-  fme_clock_gate u_rate_gate (
+  fme_clock_gate u_difference_gate (
     .clk         (clk),
     .enable      (event_valid),
     .test_enable (test_mode),
-    .gated_clk   (rate_clk)
+    .gated_clk   (difference_clk)
   );
 
-  always_ff @(posedge rate_clk) begin
+  always_ff @(posedge difference_clk) begin
     logic [2:0]  partition [3];
     logic [20:0] cost      [3];
     case (event_group)
@@ -431,16 +432,51 @@ module fme_cost
       end
     endcase
     for (int k = 0; k < 3; k++) begin
-      logic signed [16:0] difference_x;
-      logic signed [16:0] difference_y;
-      difference_x      = 17'(event_vector.x) - 17'(predictors[partition[k]].x);
-      difference_y      = 17'(event_vector.y) - 17'(predictors[partition[k]].y);
-      rate_partition[k] <= partition[k];
-      rate_satd[k]      <= cost[k];
-      rate_bits[k]      <= {1'b0, bit_length(difference_x), 1'b0} + {1'b0, bit_length(difference_y), 1'b0} + 7'd2;
+      difference_partition[k] <= partition[k];
+      difference_satd[k]      <= cost[k];
+      difference_x[k]         <= 17'(event_vector.x) - 17'(predictors[partition[k]].x);
+      difference_y[k]         <= 17'(event_vector.y) - 17'(predictors[partition[k]].y);
     end
-    rate_half_done <= event_half_done;
-    rate_done      <= event_done;
+    difference_half_done <= event_half_done;
+    difference_done      <= event_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rate
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  rate_valid;
+  logic [2:0]  rate_partition [3];
+  logic [20:0] rate_satd      [3];
+  logic [6:0]  rate_bits      [3];
+  logic        rate_half_done;
+  logic        rate_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_valid <= '0;
+    end else begin
+      rate_valid <= difference_valid;
+    end
+  end
+
+  logic rate_clk;
+
+  fme_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (|difference_valid),
+    .test_enable (test_mode),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rate_partition[k] <= difference_partition[k];
+      rate_satd[k]      <= difference_satd[k];
+      rate_bits[k]      <= {1'b0, bit_length(difference_x[k]), 1'b0} + {1'b0, bit_length(difference_y[k]), 1'b0} + 7'd2;
+    end
+    rate_half_done <= difference_half_done;
+    rate_done      <= difference_done;
   end
 
   // --------------------------------------------------------------------------
@@ -522,6 +558,7 @@ module fme_cost
   // --------------------------------------------------------------------------
 
   logic [4:0]  best_valid;
+  vec_t        difference_vector;
   vec_t        rate_vector;
   vec_t        weight_vector;
   vec_t        cost_vector;
@@ -530,15 +567,16 @@ module fme_cost
 
   fme_clock_gate u_vector_gate (
     .clk         (clk),
-    .enable      (event_valid | (|rate_valid) | (|weight_valid)),
+    .enable      (event_valid | (|difference_valid) | (|rate_valid) | (|weight_valid)),
     .test_enable (test_mode),
     .gated_clk   (vector_clk)
   );
 
   always_ff @(posedge vector_clk) begin
-    rate_vector   <= event_vector;
-    weight_vector <= rate_vector;
-    cost_vector   <= weight_vector;
+    difference_vector <= event_vector;
+    rate_vector       <= difference_vector;
+    weight_vector     <= rate_vector;
+    cost_vector       <= weight_vector;
   end
 
   for (genvar p = 0; p < 5; p++) begin : g_best

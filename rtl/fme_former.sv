@@ -51,9 +51,9 @@ module fme_former #(
   // Preload sequence
   // --------------------------------------------------------------------------
 
-  // Step n reads residual word n (0 to 31), original row y half h at
-  // n = 2y + 6 + h, and upsamples row y at n = 2y + 8. Row y then needs
-  // residual rows up to (y + 1) / 2, which are in by then.
+  // Step n reads residual word n (0 to 31) and original row y half h at
+  // n = 2y + 7 + h. Row y takes its two residual rows at n = 2y + 8, when
+  // rows up to (y + 1) / 2 are in, and is upsampled at n = 2y + 9.
   logic [5:0]  step;
   logic        loading;
   logic        slot;
@@ -88,11 +88,11 @@ module fme_former #(
   logic [3:0]  upsample_row;
 
   assign residual_read = loading & (step < 6'd32);
-  assign original_step = step - 6'd6;
-  assign original_read = loading & (step >= 6'd6) & (step < 6'd38);
+  assign original_step = step - 6'd7;
+  assign original_read = loading & (step >= 6'd7) & (step < 6'd39);
   assign original_row  = original_step[4:1];
   assign original_half = original_step[0];
-  assign upsample_step = step - 6'd8;
+  assign upsample_step = step - 6'd9;
   assign upsample_row  = upsample_step[4:1];
 
   assign bres_rd_en    = residual_read;
@@ -199,48 +199,56 @@ module fme_former #(
   // --------------------------------------------------------------------------
 
   // Rows across a base transform block edge fall back to the centre row.
-  // The rows are chosen a step ahead to keep the selection out of the
-  // upsampler's cycle.
-  logic [5:0] next_step;
-  logic [3:0] next_row;
-  logic [2:0] centre_row;
-  logic [2:0] first_next;
-  logic [2:0] second_next;
-  logic [2:0] first_row;
-  logic [2:0] second_row;
+  // The two rows are registered a step ahead of the upsampler.
+  logic [5:0]  select_step;
+  logic [3:0]  select_row;
+  logic [2:0]  centre_row;
+  logic [2:0]  first_row;
+  logic [2:0]  second_row;
+  logic [71:0] first_selected;
+  logic [71:0] second_selected;
 
-  assign next_step  = step - 6'd7;
-  assign next_row   = next_step[4:1];
-  assign centre_row = next_row[3:1];
+  assign select_step = step - 6'd8;
+  assign select_row  = select_step[4:1];
+  assign centre_row  = select_row[3:1];
 
   always_comb begin
-    if (!next_row[0]) begin
-      second_next = centre_row;
+    if (!select_row[0]) begin
+      second_row = centre_row;
       if (centre_row == 3'd0 || (!bt8 && centre_row == 3'd4)) begin
-        first_next = centre_row;
+        first_row = centre_row;
       end else begin
-        first_next = centre_row - 3'd1;
+        first_row = centre_row - 3'd1;
       end
     end else begin
-      first_next = centre_row;
+      first_row = centre_row;
       if (centre_row == 3'd7 || (!bt8 && centre_row == 3'd3)) begin
-        second_next = centre_row;
+        second_row = centre_row;
       end else begin
-        second_next = centre_row + 3'd1;
+        second_row = centre_row + 3'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    first_row  <= first_next;
-    second_row <= second_next;
+  logic select_clk;
+
+  fme_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (loading & (step >= 6'd8) & ~select_step[0]),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    first_selected  <= base_rows[first_row];
+    second_selected <= base_rows[second_row];
   end
 
-  assign upsample_valid = loading & (step >= 6'd8) & ~upsample_step[0] & (step < 6'd40);
+  assign upsample_valid = loading & (step >= 6'd9) & ~upsample_step[0];
   assign upsample_even  = ~upsample_row[0];
   assign upsample_bt8   = bt8;
-  assign base_first     = base_rows[first_row];
-  assign base_second    = base_rows[second_row];
+  assign base_first     = first_selected;
+  assign base_second    = second_selected;
 
   // --------------------------------------------------------------------------
   // Store of original minus upsampled residual
