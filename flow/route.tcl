@@ -30,7 +30,7 @@ set_propagated_clock [all_clocks]
 source $env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 
-# scan_en stays free so that shift paths keep their hold repair.
+# scan_en stays free, as in the clock tree stage.
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
@@ -61,11 +61,11 @@ proc report_stage {stage} {
 # Nothing goes on TopMetal2, which is left to the chip.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Metal1 holds the rails and pins, and a full Metal2 slows the detailed
-# router most, so the lower layers keep spare tracks.
-set_global_routing_layer_adjustment Metal1    0.80
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
+# Metal1 holds the rails and the cells' pins, so it keeps more of its
+# tracks spare than the layers above.
+set_global_routing_layer_adjustment Metal1    0.30
+set_global_routing_layer_adjustment Metal2    0.15
+set_global_routing_layer_adjustment Metal3    0.15
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
@@ -74,11 +74,17 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # look at.
 if {[catch {global_route -guide_file $env(OUT_DIR)/fme_route.guide \
                 -congestion_report_file $env(OUT_DIR)/congestion.rpt -verbose} message]} {
-    write_db  $env(OUT_DIR)/fme_grt_failed.odb
-    write_def $env(OUT_DIR)/fme_grt_failed.def
+    write_db  $env(OUT_DIR)/fme_grt.odb
+    write_def $env(OUT_DIR)/fme_grt.def
     error "global route: $message"
 }
-write_global_route_segments $env(OUT_DIR)/fme_grt.segments
+
+# The router may end with gcells over their adjusted capacity that still
+# have free tracks. Those count as overflow here too.
+set report [open $env(OUT_DIR)/congestion.rpt]
+set overflow_gcells [regexp -all {bbox =} [read $report]]
+close $report
+puts "global route: $overflow_gcells gcells over capacity"
 
 estimate_parasitics -global_routing
 report_stage "global route"
@@ -87,9 +93,18 @@ report_stage "global route"
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# Extraction reads the long SRAM input nets slower than the estimate from
+# global routes, so slew keeps a fifth of its limit in hand.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+
+# Hooks of the layout tool, such as buffering ports under case analysis
+if {[info exists env(REPAIR_HOOK)]} {
+    source $env(REPAIR_HOOK)
+}
+
 set setup_margin 0.0
 set hold_margin  0.05
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -101,6 +116,10 @@ report_stage "global route after repair"
 
 write_db  $env(OUT_DIR)/fme_grt.odb
 write_def $env(OUT_DIR)/fme_grt.def
+
+if {$overflow_gcells > 0} {
+    error "global route leaves $overflow_gcells gcells over capacity, so detailed routing is not started"
+}
 
 # Detailed routing starts only from timing that is nearly met.
 set route_wns_limit -0.10
