@@ -1,0 +1,58 @@
+# ============================================================================
+# views.tcl
+# Abstract and timing view of one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Each corner is written in a session of its own. With several corners
+# loaded, the fast view takes the slow clock-to-output and hides hold
+# misses at the top.
+set corner $env(VIEW_CORNER)
+
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib $env(VIEW_LIBS) {
+    read_liberty $lib
+}
+
+read_db $env(IN_DB)
+set block [ord::get_db_block]
+file mkdir $env(OUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Constraints without the input driver
+# ----------------------------------------------------------------------------
+
+# The driving cell would be counted into every arc of the model, the clock
+# port's too, so the view is written from copies of the constraints without
+# set_driving_cell.
+set sdc_dir [file join $env(OUT_DIR) sdc_$corner]
+file mkdir $sdc_dir
+foreach source [glob [file join [file dirname $env(FUNC_SDC)] *.sdc]] {
+    set file [open $source]
+    set lines [split [read $file] \n]
+    close $file
+    set file [open [file join $sdc_dir [file tail $source]] w]
+    puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+    close $file
+}
+
+set ::clock_tree_built 1
+read_sdc [file join $sdc_dir [file tail $env(FUNC_SDC)]]
+set_propagated_clock [all_clocks]
+read_spef $env(VIEW_SPEF)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -library_name fme_$corner -cell_name fme $env(OUT_DIR)/fme_$corner.lib
+
+# The abstract is the same at every corner, so the slow session writes it.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $env(OUT_DIR)/fme.lef
+}
