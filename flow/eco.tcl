@@ -1,0 +1,134 @@
+# ============================================================================
+# eco.tcl
+# Timing and electrical ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+file mkdir $env(OUT_DIR)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] 1]
+
+proc extract_and_report {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(OUT_DIR)/$name.spef
+    read_spef $::env(OUT_DIR)/$name.spef
+    puts "timing on $name"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    report_checks -path_delay max -group_path_count 5 -format end -digits 3
+    report_checks -path_delay min -group_path_count 5 -format end -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Every net's pins, with each instance's cell and place, so that the nets
+# which the repair touches can be found afterwards.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing before
+# ----------------------------------------------------------------------------
+
+extract_and_report fme_route
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [net_signatures]
+
+global_route -start_incremental
+repair_design
+
+# Hooks of the layout tool, such as buffering ports under case analysis
+if {[info exists env(REPAIR_HOOK)]} {
+    source $env(REPAIR_HOOK)
+}
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# The wires of nets whose pins changed or moved are taken off, so that the
+# router connects them afresh. Wires of other nets stay.
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "eco: $touched nets touched"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route again
+# ----------------------------------------------------------------------------
+
+set diode_cell sg13g2_antennanp
+repair_antennas $diode_cell -ratio_margin 30
+detailed_placement
+check_placement -verbose
+
+detailed_route -output_drc $env(OUT_DIR)/fme_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_eco_antenna.rpt]
+puts "router violations $router_violations, antenna violations $antenna_violations"
+
+write_db  $env(OUT_DIR)/fme_eco.odb
+write_def $env(OUT_DIR)/fme_eco.def
+
+# ----------------------------------------------------------------------------
+# Extracted timing after
+# ----------------------------------------------------------------------------
+
+extract_and_report fme_eco
+report_design_area
