@@ -1,0 +1,127 @@
+# ============================================================================
+# finish.tcl
+# Fill, final checks, views and pictures
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# The picture step runs in OpenROAD on DEF files alone, since OpenROAD
+# cannot read the layout tool's database.
+set step [expr {[info exists env(FINISH_STEP)] ? $env(FINISH_STEP) : "layout"}]
+
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+if {$step eq "picture"} {
+    read_def $env(PICTURE_DEF)
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$tech getDbUnitsPerMicron]
+
+    # TopMetal2 carries nothing in this block, so each gcell over capacity
+    # is drawn there as an obstruction and stands out alone on that layer.
+    if {[info exists env(PICTURE_CONGESTION)]} {
+        set layer [$tech findLayer TopMetal2]
+        set report [open $env(PICTURE_CONGESTION)]
+        set count 0
+        while {[gets $report line] >= 0} {
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> llx lly urx ury]} {
+                odb::dbObstruction_create $block $layer {*}[lmap value [list $llx $lly $urx $ury] {expr {round($value * $dbu)}}]
+                incr count
+            }
+        }
+        close $report
+        puts "congestion map: $count gcells over capacity"
+        set options {}
+        foreach routing_layer [$tech getLayers] {
+            if {[$routing_layer getType] in {ROUTING CUT}} {
+                lappend options -display_option [list "Layers/[$routing_layer getName]" [expr {[$routing_layer getName] eq "TopMetal2"}]]
+            }
+        }
+        save_image -resolution 1 {*}$options $env(PICTURE_OUT)
+    } else {
+        save_image -resolution 1 $env(PICTURE_OUT)
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+file mkdir $env(OUT_DIR)
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_final_antenna.rpt]
+drt::check_drc -output_file $env(OUT_DIR)/fme_final_drc.rpt
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $env(OUT_DIR)/fme_final_grid_$net.rpt
+}
+report_design_area
+puts "antenna violations $antenna_violations"
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches.
+write_db      $env(OUT_DIR)/fme_final.odb
+write_def     $env(OUT_DIR)/fme_final.def
+write_verilog $env(OUT_DIR)/fme_final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $env(OUT_DIR)/fme_final_pg.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(OUT_DIR)/fme_final.spef
+read_spef $env(OUT_DIR)/fme_final.spef
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach clock [list $core_clock $fabric_clock] {
+    foreach corner {slow fast} {
+        puts "worst setup and hold of $clock at $corner"
+        report_checks -path_delay max -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+        report_checks -path_delay min -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
