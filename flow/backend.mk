@@ -1,0 +1,102 @@
+# ============================================================================
+# backend.mk
+# Layout stages from clock tree to GDS and views
+# ============================================================================
+
+CTS_DIR      := $(BUILD)/cts
+ROUTE_DIR    := $(BUILD)/route
+ECO_DIR      := $(BUILD)/eco
+FINAL_DIR    := $(BUILD)/final
+VIEWS_DIR    := $(BUILD)/views
+
+KLAYOUT_STREAM ?= strm2gds
+
+# ----------------------------------------------------------------------------
+# Corners and layouts of the kit
+# ----------------------------------------------------------------------------
+
+FAST_LIBS    := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS     := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typ  := $(TYP_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+VIEW_CORNERS := slow typ fast
+
+CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS    := $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
+
+comma        := ,
+space        := $(empty) $(empty)
+
+BACKEND_ENV   = $(LAYOUT_ENV) FAST_LIBS="$(FAST_LIBS)"
+BACKEND_TCL   = flow/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route eco final gds views congestion
+cts:   $(CTS_DIR)/fme_cts.odb
+route: $(ROUTE_DIR)/fme_route.odb
+eco:   $(ECO_DIR)/fme_eco.odb
+final: $(FINAL_DIR)/fme_final.def
+gds:   $(FINAL_DIR)/fme_final.gds
+views: $(VIEWS_DIR)/fme.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fme_$(corner).lib)
+
+$(CTS_DIR)/fme_cts.odb: $(PLACE_DIR)/fme_placed.odb flow/cts.tcl $(BACKEND_TCL)
+	mkdir -p $(CTS_DIR)
+	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(CTS_DIR) $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# The congestion map is drawn whether or not the stage passes.
+$(ROUTE_DIR)/fme_route.odb: $(CTS_DIR)/fme_cts.odb flow/route.tcl $(BACKEND_TCL)
+	mkdir -p $(ROUTE_DIR)
+	rm -f $(ROUTE_DIR)/fme_grt.def $(ROUTE_DIR)/congestion.rpt
+	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(ROUTE_DIR) $(call run_layout,flow/route.tcl,$(ROUTE_DIR)/route.log); \
+	  status=$$?; $(draw_congestion); exit $$status
+
+$(ECO_DIR)/fme_eco.odb: $(ROUTE_DIR)/fme_route.odb flow/eco.tcl $(BACKEND_TCL)
+	mkdir -p $(ECO_DIR)
+	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(ECO_DIR) $(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+$(FINAL_DIR)/fme_final.def: $(ECO_DIR)/fme_eco.odb flow/finish.tcl $(BACKEND_TCL)
+	mkdir -p $(FINAL_DIR)
+	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(FINAL_DIR) $(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# ----------------------------------------------------------------------------
+# GDS and pictures
+# ----------------------------------------------------------------------------
+
+# The cells' and SRAMs' own layouts replace their LEF views, and the kit's
+# map puts pins on datatype 2 with their labels on 25.
+$(FINAL_DIR)/fme_final.gds: $(FINAL_DIR)/fme_final.def
+	$(KLAYOUT_STREAM) $< $@ \
+	  --lefdef-map=$(LAYER_MAP) \
+	  --lefdef-lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
+	  --lefdef-macro-resolution-mode=2 \
+	  --lefdef-lef-layouts=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
+	  > $(FINAL_DIR)/gds.log 2>&1
+	$(BACKEND_ENV) FINISH_STEP=picture PICTURE_DEF=$< PICTURE_OUT=$(abspath $(FINAL_DIR))/fme_final.png \
+	  $(call run_picture,flow/finish.tcl,$(FINAL_DIR)/picture.log)
+
+draw_congestion = $(BACKEND_ENV) FINISH_STEP=picture PICTURE_DEF=$(ROUTE_DIR)/fme_grt.def \
+                  PICTURE_CONGESTION=$(ROUTE_DIR)/congestion.rpt PICTURE_OUT=$(abspath $(ROUTE_DIR))/fme_congestion.png \
+                  $(call run_picture,flow/finish.tcl,$(ROUTE_DIR)/congestion.log)
+
+congestion:
+	$(draw_congestion)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# One session for each corner
+$(VIEWS_DIR)/fme_%.lib: $(FINAL_DIR)/fme_final.def flow/views.tcl $(BACKEND_TCL)
+	mkdir -p $(VIEWS_DIR)
+	$(BACKEND_ENV) IN_DB=$(FINAL_DIR)/fme_final.odb VIEW_SPEF=$(FINAL_DIR)/fme_final.spef \
+	  VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" OUT_DIR=$(VIEWS_DIR) \
+	  $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+$(VIEWS_DIR)/fme.lef: $(VIEWS_DIR)/fme_slow.lib
