@@ -55,10 +55,11 @@ def simulate(lanes, accept, macroblocks, passes=None):
         start = cycle
         starts.append(start)
 
-        # read side
-        read_state = "next"
+        # read side: the setup of the next pass runs beside the current rows
+        setup_state = "next"
         pass_index = 0
         setup_left = 0
+        reading = None
         row = 0
         second = False
         committed = 0
@@ -107,7 +108,7 @@ def simulate(lanes, accept, macroblocks, passes=None):
                             lane_pass += 1
                             if not base and not quarter:
                                 decision_events.append((t + ISSUE_TO_DECIDED, partition))
-                            if pass_index > len(PASSES) - 1 and not queue:
+                            if setup_state == "idle" and reading is None and not queue:
                                 done_cycle = t + ISSUE_TO_DONE
                         else:
                             shift = 4
@@ -117,28 +118,16 @@ def simulate(lanes, accept, macroblocks, passes=None):
 
             # read side
             start_row = False
-            if read_state == "next":
-                if pass_index >= len(PASSES):
-                    read_state = "idle"
-                else:
-                    base, quarter, partition, wide = PASSES[pass_index]
-                    if (not quarter or decided[partition]) and len(queue) < 2:
-                        read_state = "setup"
-                        setup_left = SETUP
-            elif read_state == "setup":
-                setup_left -= 1
-                if setup_left == 0:
-                    queue.append(PASSES[pass_index])
-                    read_state = "rows"
-                    row = 0
-                    second = False
-            elif read_state == "rows":
-                wide = PASSES[pass_index][3]
+            read_last = False
+            pair_row = False
+            if reading is not None:
+                wide = PASSES[reading][3]
                 if passes is not None and len(starts) == 1:
-                    passes.setdefault(pass_index, {}).setdefault("read", [t - start, t - start])[1] = t - start
+                    passes.setdefault(reading, {}).setdefault("read", [t - start, t - start])[1] = t - start
                 if not second:
                     if row < 5 or committed < PAIRS:
                         start_row = True
+                        pair_row = row >= 5
                         second = True
                 else:
                     if row >= 5:
@@ -146,9 +135,30 @@ def simulate(lanes, accept, macroblocks, passes=None):
                     second = False
                     row += 1
                     if row == (22 if wide else 14):
-                        pass_index += 1
-                        read_state = "next"
-            committed += (1 if start_row and row >= 5 else 0) - shift
+                        read_last = True
+                        reading = None
+
+            if setup_state == "next":
+                if pass_index >= len(PASSES):
+                    setup_state = "idle"
+                else:
+                    base, quarter, partition, wide = PASSES[pass_index]
+                    if not quarter or decided[partition]:
+                        setup_state = "setup"
+                        setup_left = SETUP
+            elif setup_state == "setup":
+                setup_left -= 1
+                if setup_left == 0:
+                    setup_state = "ready"
+            elif setup_state == "ready":
+                if len(queue) < 2 and (reading is None or read_last):
+                    queue.append(PASSES[pass_index])
+                    reading = pass_index
+                    row = 0
+                    second = False
+                    pass_index += 1
+                    setup_state = "next"
+            committed += (1 if pair_row else 0) - shift
             pair_count -= shift
             t += 1
 

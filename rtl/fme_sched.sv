@@ -164,16 +164,18 @@ module fme_sched
   // Read side
   // --------------------------------------------------------------------------
 
+  // The next pass is set up while the current one reads its rows
   typedef enum logic [2:0] {
-    READ_IDLE,
-    READ_NEXT,
-    READ_CLAMP,
-    READ_WINDOW,
-    READ_PLACE,
-    READ_ROWS
-  } read_state_t;
+    SETUP_IDLE,
+    SETUP_NEXT,
+    SETUP_CLAMP,
+    SETUP_WINDOW,
+    SETUP_PLACE,
+    SETUP_READY
+  } setup_state_t;
 
-  read_state_t        read_state;
+  setup_state_t       setup_state;
+  logic               reading;
   logic [3:0]         pass_index;
   logic [5:0]         entry;
   logic               entry_base;
@@ -192,6 +194,13 @@ module fme_sched
   logic [2:0]         rotate;
   logic               px;
   logic               py;
+  logic [4:0]         staged_row_count;
+  logic [5:0]         staged_window_y;
+  logic [2:0]         staged_group;
+  logic [2:0]         staged_rotate;
+  logic               staged_px;
+  logic               staged_py;
+  logic [47:0]        staged_push;
   logic               fifo_full;
 
   vec_t [7:0]         seeds;
@@ -286,10 +295,14 @@ module fme_sched
   logic       read_row_start;
   logic       read_issue;
   logic       read_pair_row;
+  logic       read_last;
+  logic       take;
 
   assign read_pair_row  = row >= 5'd5;
-  assign read_row_start = (read_state == READ_ROWS) && !second && (!read_pair_row || committed < 4'd9);
-  assign read_issue     = read_row_start || ((read_state == READ_ROWS) && second);
+  assign read_row_start = reading && !second && (!read_pair_row || committed < 4'd9);
+  assign read_issue     = read_row_start || (reading && second);
+  assign read_last      = reading && second && (row + 5'd1 == row_count);
+  assign take           = (setup_state == SETUP_READY) && !fifo_full && (!reading || read_last);
 
   // Pass description queue towards the lanes
   logic        push;
@@ -297,75 +310,100 @@ module fme_sched
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_state <= READ_IDLE;
-      pass_index <= 4'd0;
-      centre     <= '0;
-      row        <= 5'd0;
-      second     <= 1'b0;
-      row_count  <= 5'd0;
-      window_y   <= 6'd0;
-      group      <= 3'd0;
-      rotate     <= 3'd0;
-      px         <= 1'b0;
-      py         <= 1'b0;
+      setup_state      <= SETUP_IDLE;
+      pass_index       <= 4'd0;
+      centre           <= '0;
+      staged_row_count <= 5'd0;
+      staged_window_y  <= 6'd0;
+      staged_group     <= 3'd0;
+      staged_rotate    <= 3'd0;
+      staged_px        <= 1'b0;
+      staged_py        <= 1'b0;
+      staged_push      <= '0;
     end else begin
-      case (read_state)
-        READ_IDLE: begin
+      case (setup_state)
+        SETUP_IDLE: begin
           if (mb_start) begin
-            pass_index <= 4'd0;
-            read_state <= READ_NEXT;
+            pass_index  <= 4'd0;
+            setup_state <= SETUP_NEXT;
           end
         end
-        READ_NEXT: begin
+        SETUP_NEXT: begin
           if (pass_index > last_index) begin
-            read_state <= READ_IDLE;
+            setup_state <= SETUP_IDLE;
           end else if (!entry_enabled) begin
             pass_index <= pass_index + 4'd1;
-          end else if ((!entry_quarter || decisions[entry_partition]) && !fifo_full) begin
-            read_state <= READ_CLAMP;
+          end else if (!entry_quarter || decisions[entry_partition]) begin
+            setup_state <= SETUP_CLAMP;
           end
         end
-        READ_CLAMP: begin
-          centre     <= clamped;
-          read_state <= READ_WINDOW;
+        SETUP_CLAMP: begin
+          centre      <= clamped;
+          setup_state <= SETUP_WINDOW;
         end
-        READ_WINDOW: begin
+        SETUP_WINDOW: begin
           if (!entry_quarter) begin
             centre <= windowed;
           end
-          read_state <= READ_PLACE;
+          setup_state <= SETUP_PLACE;
         end
-        READ_PLACE: begin
-          window_y   <= 6'(top);
-          group      <= left[5:3];
-          rotate     <= left[2:0];
-          px         <= ~place_x[1];
-          py         <= ~place_y[1];
-          row        <= 5'd0;
-          second     <= 1'b0;
-          row_count  <= entry_wide ? 5'd22 : 5'd14;
-          read_state <= READ_ROWS;
+        SETUP_PLACE: begin
+          staged_window_y  <= 6'(top);
+          staged_group     <= left[5:3];
+          staged_rotate    <= left[2:0];
+          staged_px        <= ~place_x[1];
+          staged_py        <= ~place_y[1];
+          staged_row_count <= entry_wide ? 5'd22 : 5'd14;
+          staged_push      <= {mb_parity, centre, entry_partition, entry_base, entry_quarter, entry_wide,
+                               pass_index == last_index, ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9,
+                               (entry_partition == 3'd2 || entry_partition == 3'd4),
+                               (entry_partition == 3'd3 || entry_partition == 3'd4)};
+          setup_state      <= SETUP_READY;
         end
         default: begin
-          if (read_row_start) begin
-            second <= 1'b1;
-          end else if (second) begin
-            second <= 1'b0;
-            row    <= row + 5'd1;
-            if (row + 5'd1 == row_count) begin
-              pass_index <= pass_index + 4'd1;
-              read_state <= READ_NEXT;
-            end
+          if (take) begin
+            pass_index  <= pass_index + 4'd1;
+            setup_state <= SETUP_NEXT;
           end
         end
       endcase
     end
   end
 
-  assign push      = read_state == READ_PLACE;
-  assign push_data = {mb_parity, centre, entry_partition, entry_base, entry_quarter, entry_wide, pass_index == last_index,
-                      ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9, (entry_partition == 3'd2 || entry_partition == 3'd4),
-                      (entry_partition == 3'd3 || entry_partition == 3'd4)};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading   <= 1'b0;
+      row       <= 5'd0;
+      second    <= 1'b0;
+      row_count <= 5'd0;
+      window_y  <= 6'd0;
+      group     <= 3'd0;
+      rotate    <= 3'd0;
+      px        <= 1'b0;
+      py        <= 1'b0;
+    end else if (take) begin
+      reading   <= 1'b1;
+      row       <= 5'd0;
+      second    <= 1'b0;
+      row_count <= staged_row_count;
+      window_y  <= staged_window_y;
+      group     <= staged_group;
+      rotate    <= staged_rotate;
+      px        <= staged_px;
+      py        <= staged_py;
+    end else if (read_row_start) begin
+      second <= 1'b1;
+    end else if (reading && second) begin
+      second <= 1'b0;
+      row    <= row + 5'd1;
+      if (read_last) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  assign push      = take;
+  assign push_data = staged_push;
 
   // Window addresses: bank 0 holds even column groups, bank 1 odd ones
   logic [2:0] read_group;
