@@ -103,6 +103,7 @@ module fme_engine
   ) u_sched (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .current            (current),
     .slot_ready         (slot_ready),
     .slot_release       (slot_release),

@@ -132,7 +132,16 @@ module fme_former #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic tag_clk;
+
+  fme_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (loading | residual_capture | original_capture),
+    .test_enable (test_mode),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     residual_word       <= step[4:0];
     residual_write_word <= residual_word;
     original_tag        <= {original_row, original_half};

@@ -10,6 +10,7 @@ module fme_sched
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // Command slots
   input  slot_t                     current,
@@ -451,9 +452,21 @@ module fme_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= push_data;
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic        entry_clk;
+    logic [47:0] stored;
+
+    assign queue[i] = stored;
+
+    fme_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && queue_tail == 1'(i)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
   end
 
@@ -604,7 +617,16 @@ module fme_sched
   logic [2*SATD_LANES-1:0] select_column_block;
   logic [1:0]              select_row_block;
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  fme_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((queue_count != 2'd0) || push),
+    .test_enable (test_mode),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     select_mb        <= descriptor_next[47];
     select_first     <= task_base_next == 6'd0;
     select_row_block <= block_row_next + {next_lower, 1'b0};
@@ -665,7 +687,7 @@ module fme_sched
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       select_valid[lane]                 <= (2'(lane) < next_lanes_used) && (task_index < next_task_count);
       select_column[2*lane +: 2]         <= column;
       select_candidate[4*lane +: 4]      <= candidate;
