@@ -96,6 +96,81 @@ clock_tree_synthesis -root_buf $root_cell -sink_clustering_size $leaf_fanout \
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+# Slew repair at placement strings the synchronized resets through chains of
+# up to 19 buffers, which miss recovery once wires are routed. Each reset
+# net that drives more than 64 pins loses its buffers and gets a balanced
+# tree from the clock tree builder. None of these nets is a clock to the
+# timer, so their paths stay data paths.
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    expr {[string match sg13g2_buf_* [$master getName]]}
+}
+
+proc reset_root {iterm} {
+    while 1 {
+        set driver {}
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            return [$iterm getNet]
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+proc tree_buffers {net} {
+    set found {}
+    set loads 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            if {[is_buffer $inst]} {
+                lappend found [$inst getName]
+                lappend queue [[$inst findITerm X] getNet]
+            } else {
+                incr loads
+            }
+        }
+    }
+    list $found $loads
+}
+
+set reset_fanout 64
+set reset_roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend reset_roots [reset_root $pin]
+    }
+}
+set reset_nets {}
+foreach net [lsort -unique $reset_roots] {
+    lassign [tree_buffers $net] buffers loads
+    if {$loads > $reset_fanout} {
+        puts "reset tree [$net getName]: $loads loads, [llength $buffers] buffers removed"
+        if {[llength $buffers]} {
+            remove_buffers $buffers
+        }
+        lappend reset_nets [$net getName]
+    }
+}
+estimate_parasitics -placement
+if {[llength $reset_nets]} {
+    clock_tree_synthesis -clk_nets $reset_nets -sink_clustering_size $leaf_fanout
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Early SRAM branch
 # ----------------------------------------------------------------------------
 
