@@ -157,4 +157,6 @@ write_db  $env(OUT_DIR)/fme_route.odb
 write_def $env(OUT_DIR)/fme_route.def
 
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(OUT_DIR)/fme_route.spef
+read_spef $env(OUT_DIR)/fme_route.spef
 report_stage "detailed route"
