@@ -36,8 +36,8 @@ PASSES = (
 # Latencies in cycles, counted from the cycle in which a request or an issue
 # is presented to the cycle in which its result can be used
 READ_TO_PAIR = 6          # window read to phase buffer pair visible
-ISSUE_TO_DECIDED = 10     # lane issue to best vector visible
-ISSUE_TO_DONE = 11        # lane issue to result valid
+ISSUE_TO_DECIDED = 6      # lane issue to best vector visible
+ISSUE_TO_DONE = 7         # lane issue to result valid
 PAIRS = 9                 # phase buffer depth in half-line pairs
 SETUP = 3                 # clamp, window clamp and placement of a pass
 

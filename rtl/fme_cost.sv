@@ -299,37 +299,219 @@ module fme_cost
   end
 
   // --------------------------------------------------------------------------
-  // Candidate vector of the completing block
+  // Rate of the completing candidate
   // --------------------------------------------------------------------------
 
-  vec_t vector_next;
+  // A group completes at most one candidate, and which one is known at
+  // issue. Its rate is worked out while its blocks pass the lanes and meets
+  // their sum at the event register.
+  logic       issue_complete;
+  logic [3:0] issue_complete_candidate;
 
   always_comb begin
+    logic issue_wide;
+    logic issue_base;
+    issue_wide               = wides[issue_parity];
+    issue_base               = bases[issue_parity];
+    issue_complete           = 1'b0;
+    issue_complete_candidate = 4'd0;
+    for (int l = 0; l < SATD_LANES; l++) begin
+      logic decision_row;
+      decision_row = issue_base ? issue_block_row[0] : (issue_block_row == (issue_wide ? 2'd3 : 2'd1));
+      if (issue_valid[l] && issue_column[2*l +: 2] == (issue_wide ? 2'd3 : 2'd1) && decision_row) begin
+        issue_complete           = 1'b1;
+        issue_complete_candidate = issue_candidate[4*l +: 4];
+      end
+    end
+  end
+
+  // Stage 1: candidate
+  logic       pick_valid;
+  logic [3:0] pick_candidate;
+  logic       pick_parity;
+  logic       pick_middle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= issue_complete;
+    end
+  end
+
+  logic pick_clk;
+
+  fme_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (issue_complete),
+    .test_enable (test_mode),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_candidate <= issue_complete_candidate;
+    pick_parity    <= issue_parity;
+    pick_middle    <= issue_block_row == 2'd1;
+  end
+
+  // Stage 2: vector and partitions
+  logic        vector_valid;
+  vec_t        vector;
+  logic [1:0]  vector_group;
+  logic [2:0]  vector_partition [3];
+  logic [2:0]  vector_slots;
+  logic        vector_half_done;
+  logic        vector_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_valid <= 1'b0;
+    end else begin
+      vector_valid <= pick_valid;
+    end
+  end
+
+  logic vector_clk;
+
+  fme_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (pick_valid),
+    .test_enable (test_mode),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     logic [3:0]          index;
     logic signed [15:0]  step_x;
     logic signed [15:0]  step_y;
-    index  = quarters[parity] ? complete_candidate + 4'd1 : complete_candidate;
-    step_x = 16'(offset_x(index));
-    step_y = 16'(offset_y(index));
-    if (!quarters[parity]) begin
+    logic                quarter;
+    quarter = quarters[pick_parity];
+    index   = quarter ? pick_candidate + 4'd1 : pick_candidate;
+    step_x  = 16'(offset_x(index));
+    step_y  = 16'(offset_y(index));
+    if (!quarter) begin
       step_x = step_x <<< 1;
       step_y = step_y <<< 1;
     end
-    vector_next.x = centres[parity].x + step_x;
-    vector_next.y = centres[parity].y + step_y;
+    vector.x <= centres[pick_parity].x + step_x;
+    vector.y <= centres[pick_parity].y + step_y;
+    if (!bases[pick_parity]) begin
+      vector_group        <= GROUP_SINGLE;
+      vector_partition[0] <= partitions[pick_parity];
+      vector_partition[1] <= 3'd0;
+      vector_partition[2] <= 3'd0;
+      vector_slots        <= 3'b001;
+    end else if (pick_middle) begin
+      vector_group        <= GROUP_MIDDLE;
+      vector_partition[0] <= 3'd1;
+      vector_partition[1] <= 3'd2;
+      vector_partition[2] <= 3'd0;
+      vector_slots        <= 3'b011;
+    end else begin
+      vector_group        <= GROUP_END;
+      vector_partition[0] <= 3'd3;
+      vector_partition[1] <= 3'd4;
+      vector_partition[2] <= 3'd0;
+      vector_slots        <= 3'b111;
+    end
+    vector_half_done <= !bases[pick_parity] && !quarter && pick_candidate == 4'd8;
+    vector_done      <= lasts[pick_parity] && pick_candidate == (quarter ? 4'd7 : 4'd8);
+  end
+
+  // Stage 3: differences to the predictors
+  vec_t [7:0]          predictors;
+  logic                difference_valid;
+  vec_t                difference_vector;
+  logic [1:0]          difference_group;
+  logic [2:0]          difference_partition [3];
+  logic [2:0]          difference_slots;
+  logic signed [16:0]  difference_x         [3];
+  logic signed [16:0]  difference_y         [3];
+  logic                difference_half_done;
+  logic                difference_done;
+
+  assign predictors = {96'd0, mvp};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+    end else begin
+      difference_valid <= vector_valid;
+    end
+  end
+
+  logic difference_clk;
+
+  fme_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (vector_valid),
+    .test_enable (test_mode),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      difference_partition[k] <= vector_partition[k];
+      difference_x[k]         <= 17'(vector.x) - 17'(predictors[vector_partition[k]].x);
+      difference_y[k]         <= 17'(vector.y) - 17'(predictors[vector_partition[k]].y);
+    end
+    difference_vector    <= vector;
+    difference_group     <= vector_group;
+    difference_slots     <= vector_slots;
+    difference_half_done <= vector_half_done;
+    difference_done      <= vector_done;
+  end
+
+  // Stage 4: code lengths
+  logic        rate_valid;
+  vec_t        rate_vector;
+  logic [1:0]  rate_group;
+  logic [2:0]  rate_partition [3];
+  logic [2:0]  rate_slots;
+  logic [6:0]  rate_bits      [3];
+  logic        rate_half_done;
+  logic        rate_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_valid <= 1'b0;
+    end else begin
+      rate_valid <= difference_valid;
+    end
+  end
+
+  logic rate_clk;
+
+  fme_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (difference_valid),
+    .test_enable (test_mode),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rate_partition[k] <= difference_partition[k];
+      rate_bits[k]      <= {1'b0, bit_length(difference_x[k]), 1'b0} + {1'b0, bit_length(difference_y[k]), 1'b0} + 7'd2;
+    end
+    rate_vector    <= difference_vector;
+    rate_group     <= difference_group;
+    rate_slots     <= difference_slots;
+    rate_half_done <= difference_half_done;
+    rate_done      <= difference_done;
   end
 
   // --------------------------------------------------------------------------
   // Event register
   // --------------------------------------------------------------------------
 
+  // The partition sums of the completed candidate and its weighted rate
   logic        event_valid;
   vec_t        event_vector;
-  logic [20:0] event_total;
-  logic [19:0] event_first;
-  logic [19:0] event_second;
-  logic [1:0]  event_group;
-  logic [2:0]  event_partition;
+  logic [2:0]  event_slots;
+  logic [2:0]  event_partition [3];
+  logic [20:0] event_satd      [3];
+  logic [14:0] event_weight    [3];
   logic        event_half_done;
   logic        event_done;
 
@@ -354,203 +536,26 @@ module fme_cost
   );
 
   always_ff @(posedge event_clk) begin
-    event_vector    <= vector_next;
-    event_total     <= total_next[complete_index];
-    event_first     <= halves_next[complete_index][0];
-    event_second    <= halves_next[complete_index][1];
-    event_group     <= !base ? GROUP_SINGLE : (block_row == 2'd1 ? GROUP_MIDDLE : GROUP_END);
-    event_partition <= partitions[parity];
-    event_half_done <= !base && !quarters[parity] && complete_candidate == 4'd8;
-    event_done      <= lasts[parity] && complete_candidate == (quarters[parity] ? 4'd7 : 4'd8);
-  end
-
-  // --------------------------------------------------------------------------
-  // Vector difference
-  // --------------------------------------------------------------------------
-
-  vec_t [7:0]          predictors;
-  logic [2:0]          difference_valid;
-  logic [2:0]          difference_partition [3];
-  logic [20:0]         difference_satd      [3];
-  logic signed [16:0]  difference_x         [3];
-  logic signed [16:0]  difference_y         [3];
-  logic                difference_half_done;
-  logic                difference_done;
-
-  assign predictors = {96'd0, mvp};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference_valid <= '0;
-    end else if (!event_valid) begin
-      difference_valid <= '0;
-    end else begin
-      case (event_group)
-        GROUP_SINGLE: difference_valid <= 3'b001;
-        GROUP_MIDDLE: difference_valid <= 3'b011;
-        default:      difference_valid <= 3'b111;
-      endcase
-    end
-  end
-
-  logic difference_clk;
-
-  fme_clock_gate u_difference_gate (
-    .clk         (clk),
-    .enable      (event_valid),
-    .test_enable (test_mode),
-    .gated_clk   (difference_clk)
-  );
-
-  always_ff @(posedge difference_clk) begin
-    logic [2:0]  partition [3];
-    logic [20:0] cost      [3];
-    case (event_group)
+    case (rate_group)
       GROUP_SINGLE: begin
-        partition[0] = event_partition;
-        cost[0]      = event_total;
-        partition[1] = 3'd0;
-        cost[1]      = 21'd0;
-        partition[2] = 3'd0;
-        cost[2]      = 21'd0;
-      end
-      GROUP_MIDDLE: begin
-        partition[0] = 3'd1;
-        cost[0]      = 21'(event_first);
-        partition[1] = 3'd2;
-        cost[1]      = 21'(event_second);
-        partition[2] = 3'd0;
-        cost[2]      = 21'd0;
+        event_satd[0] <= total_next[complete_index];
+        event_satd[1] <= 21'd0;
+        event_satd[2] <= 21'd0;
       end
       default: begin
-        partition[0] = 3'd3;
-        cost[0]      = 21'(event_first);
-        partition[1] = 3'd4;
-        cost[1]      = 21'(event_second);
-        partition[2] = 3'd0;
-        cost[2]      = event_total;
+        event_satd[0] <= 21'(halves_next[complete_index][0]);
+        event_satd[1] <= 21'(halves_next[complete_index][1]);
+        event_satd[2] <= total_next[complete_index];
       end
     endcase
     for (int k = 0; k < 3; k++) begin
-      difference_partition[k] <= partition[k];
-      difference_satd[k]      <= cost[k];
-      difference_x[k]         <= 17'(event_vector.x) - 17'(predictors[partition[k]].x);
-      difference_y[k]         <= 17'(event_vector.y) - 17'(predictors[partition[k]].y);
+      event_partition[k] <= rate_partition[k];
+      event_weight[k]    <= 15'(lambda * rate_bits[k]);
     end
-    difference_half_done <= event_half_done;
-    difference_done      <= event_done;
-  end
-
-  // --------------------------------------------------------------------------
-  // Rate
-  // --------------------------------------------------------------------------
-
-  logic [2:0]  rate_valid;
-  logic [2:0]  rate_partition [3];
-  logic [20:0] rate_satd      [3];
-  logic [6:0]  rate_bits      [3];
-  logic        rate_half_done;
-  logic        rate_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rate_valid <= '0;
-    end else begin
-      rate_valid <= difference_valid;
-    end
-  end
-
-  logic rate_clk;
-
-  fme_clock_gate u_rate_gate (
-    .clk         (clk),
-    .enable      (|difference_valid),
-    .test_enable (test_mode),
-    .gated_clk   (rate_clk)
-  );
-
-  always_ff @(posedge rate_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      rate_partition[k] <= difference_partition[k];
-      rate_satd[k]      <= difference_satd[k];
-      rate_bits[k]      <= {1'b0, bit_length(difference_x[k]), 1'b0} + {1'b0, bit_length(difference_y[k]), 1'b0} + 7'd2;
-    end
-    rate_half_done <= difference_half_done;
-    rate_done      <= difference_done;
-  end
-
-  // --------------------------------------------------------------------------
-  // Rate weight
-  // --------------------------------------------------------------------------
-
-  logic [2:0]  weight_valid;
-  logic [2:0]  weight_partition [3];
-  logic [20:0] weight_satd      [3];
-  logic [14:0] weight_product   [3];
-  logic        weight_half_done;
-  logic        weight_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_valid <= '0;
-    end else begin
-      weight_valid <= rate_valid;
-    end
-  end
-
-  logic weight_clk;
-
-  fme_clock_gate u_weight_gate (
-    .clk         (clk),
-    .enable      (|rate_valid),
-    .test_enable (test_mode),
-    .gated_clk   (weight_clk)
-  );
-
-  always_ff @(posedge weight_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      weight_partition[k] <= rate_partition[k];
-      weight_satd[k]      <= rate_satd[k];
-      weight_product[k]   <= 15'(lambda * rate_bits[k]);
-    end
-    weight_half_done <= rate_half_done;
-    weight_done      <= rate_done;
-  end
-
-  // --------------------------------------------------------------------------
-  // Cost
-  // --------------------------------------------------------------------------
-
-  logic [2:0]  cost_valid;
-  logic [2:0]  cost_partition [3];
-  logic [23:0] cost_value     [3];
-  logic        cost_half_done;
-  logic        cost_done;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cost_valid <= '0;
-    end else begin
-      cost_valid <= weight_valid;
-    end
-  end
-
-  logic cost_clk;
-
-  fme_clock_gate u_cost_gate (
-    .clk         (clk),
-    .enable      (|weight_valid),
-    .test_enable (test_mode),
-    .gated_clk   (cost_clk)
-  );
-
-  always_ff @(posedge cost_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      cost_partition[k] <= weight_partition[k];
-      cost_value[k]     <= 24'(weight_satd[k]) + 24'(weight_product[k]);
-    end
-    cost_half_done <= weight_half_done;
-    cost_done      <= weight_done;
+    event_vector    <= rate_vector;
+    event_slots     <= rate_slots;
+    event_half_done <= rate_half_done;
+    event_done      <= rate_done;
   end
 
   // --------------------------------------------------------------------------
@@ -558,25 +563,12 @@ module fme_cost
   // --------------------------------------------------------------------------
 
   logic [4:0]  best_valid;
-  vec_t        difference_vector;
-  vec_t        rate_vector;
-  vec_t        weight_vector;
-  vec_t        cost_vector;
+  logic [23:0] cost_value [3];
 
-  logic vector_clk;
-
-  fme_clock_gate u_vector_gate (
-    .clk         (clk),
-    .enable      (event_valid | (|difference_valid) | (|rate_valid) | (|weight_valid)),
-    .test_enable (test_mode),
-    .gated_clk   (vector_clk)
-  );
-
-  always_ff @(posedge vector_clk) begin
-    difference_vector <= event_vector;
-    rate_vector       <= difference_vector;
-    weight_vector     <= rate_vector;
-    cost_vector       <= weight_vector;
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      cost_value[k] = 24'(event_satd[k]) + 24'(event_weight[k]);
+    end
   end
 
   for (genvar p = 0; p < 5; p++) begin : g_best
@@ -587,7 +579,7 @@ module fme_cost
       take           = 1'b0;
       candidate_cost = 24'd0;
       for (int k = 0; k < 3; k++) begin
-        if (cost_valid[k] && cost_partition[k] == 3'(p)) begin
+        if (event_valid && event_slots[k] && event_partition[k] == 3'(p)) begin
           candidate_cost = cost_value[k];
           take           = !best_valid[p] || cost_value[k] < best[p].cost;
         end
@@ -608,8 +600,8 @@ module fme_cost
     assign best[p] = stored_best;
 
     always_ff @(posedge best_clk) begin
-      stored_best.mvx  <= cost_vector.x;
-      stored_best.mvy  <= cost_vector.y;
+      stored_best.mvx  <= event_vector.x;
+      stored_best.mvy  <= event_vector.y;
       stored_best.cost <= candidate_cost;
     end
 
@@ -624,7 +616,7 @@ module fme_cost
         if (take) begin
           best_valid[p] <= 1'b1;
         end
-        if (cost_valid[0] && cost_half_done && cost_partition[0] == 3'(p)) begin
+        if (event_valid && event_half_done && event_partition[0] == 3'(p)) begin
           decided[p] <= 1'b1;
         end
       end
@@ -635,7 +627,18 @@ module fme_cost
     if (!rst_n) begin
       mb_done <= 1'b0;
     end else begin
-      mb_done <= cost_valid[0] && cost_done;
+      mb_done <= event_valid && event_done;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The rate found at issue belongs to the candidate that the sums complete
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (complete == rate_valid);
     end
   end
 
