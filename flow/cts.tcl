@@ -288,9 +288,15 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Hold into the SRAMs is 1.05 ns at the slow corner and the early branch
-# covers only part of it, so hold is repaired with 0.1 ns in hand.
+# covers only part of it, so their inputs keep 0.1 ns in hand. A margin that
+# large everywhere put 4,100 cells on the scan paths of the first full
+# netlist, so the other ends keep 0.05 ns and the SRAM clock pins get the
+# rest as extra hold uncertainty in this session only.
 set setup_margin 0.05
-set hold_margin  0.10
+set hold_margin  0.05
+set sram_hold_extra 0.05
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] \
+    [get_pins [lmap macro $srams {string cat [$macro getName] /A_CLK}]]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_design
