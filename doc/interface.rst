@@ -226,8 +226,8 @@ the next command's tag.
 A window load writes the window set of its slot (set A for slot 0, set B for
 slot 1). The engine reads only the set of the macroblock that it is
 refining, so a window load never meets an engine read in one set. Original
-and residual writes share their macros with the engine's reads of the other
-slot; the engine's read always wins the cycle, and the write waits, holding
+and residual writes share their macros with the engine's reads; the
+engine's read always wins the cycle, and the write waits, holding
 ``org_ready`` low when its buffer is full. The order of the two is
 therefore free and does not change any result.
 

@@ -72,9 +72,12 @@ result_accept         in    The result unit took the result this cycle
 The engine keeps its own pointer to the slot that it refines next. It starts
 that slot when ``slot_ready`` is set for it, and moves the pointer on when
 the slot's ``slot_release`` pulses, whether the macroblock completed or
-failed. ``result_valid`` stays high with the payload stable until
+failed. ``fme_cmd`` releases slots in allocation order, one a cycle, and
+never releases the slot that the engine is refining before its result is
+accepted. ``result_valid`` stays high with the payload stable until
 ``result_accept``; ``fme_cmd`` releases the slot in that cycle. The engine
-may read the residual of the other slot once its ``slot_org_ready`` is set.
+reads the original and base residual of the slot that it refines, at the
+start of the macroblock, so it does not use ``slot_org_ready``.
 
 SRAM reads take effect at the rising edge at which the request is presented;
 the macro's output is valid after that edge and is captured by the engine's
