@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--reset-cycles", default="4")
     parser.add_argument("--wall", default="1200")
     parser.add_argument("--threads", default="8")
     args = parser.parse_args()
@@ -47,6 +49,7 @@ def main():
     (inputs / "net.v").write_text(text)
 
     constants = ", ".join(f"{name.split('=')[0]}: {name.split('=')[1]}" for name in args.hold)
+    resets = ", ".join(f"{name.split('=')[0]}: {name.split('=')[1]}" for name in args.reset)
     libs = ", ".join(f"'{Path(lib).resolve()}'" for lib in args.lib)
     clocks = ", ".join(f"'{clock}'" for clock in args.clock)
     reference = Path(args.reference).resolve()
@@ -63,6 +66,8 @@ coarse_cells: true
 clock: [{clocks}]
 control_rule: off
 constants: {{{constants}}}
+reset: {{{resets}}}
+reset_cycles: {args.reset_cycles}
 hints: ['{stages}']
 budget_wall_s: {args.wall}
 threads: {args.threads}
