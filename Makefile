@@ -134,6 +134,7 @@ EQUIV_STAGE    ?= stitched
 EQUIV_NETLIST  := $(PLACE_DIR)/fme_$(EQUIV_STAGE).v
 EQUIV_CLOCKS   := clk fab_clk
 EQUIV_HOLD     := scan_en=0
+EQUIV_RESET    := rst_n=0 fab_rst_n=0
 SCAN_OUT_PORTS := scan_out
 
 .PHONY: eqcheck
