@@ -3,3 +3,9 @@ grid_rails,1675582,pdn (failed),,,,,,
 place_no_repair,1675582,detailed placement,-2.48,-2549.59,-0.35,0.0955,,2388210
 place_repair,f00efbd,detailed placement,0.20,0.00,-0.34,0.0955,,2407976
 place_head,54d51eb,detailed placement,0.30,0.00,-0.49,0.0953,,2414527
+cts_head,03257d4,clock tree,0.24,0.00,0.10,,,2507608
+route_head,03257d4,global route (stopped),-2.57,-65.93,0.08,575,,
+cts_head_reset,6a53eb6,clock tree,0.17,0.00,0.10,,,2507644
+route_head_reset,6a53eb6,global route (stopped),-1.56,-123.89,0.08,670,,2521749
+cts_head_hold,161a68f,clock tree,0.25,0.00,0.05,,,2474969
+route_head_hold,161a68f,global route (stopped),-1.29,-61.43,0.01,548,,2501348
