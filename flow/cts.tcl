@@ -93,6 +93,25 @@ set max_skew    0.15
 clock_tree_synthesis -root_buf $root_cell -sink_clustering_size $leaf_fanout \
     -max_skew $max_skew -apply_ndr half
 
+# Clock buffers join no fence, so the leaves of the capture and feedthrough
+# registers would stay outside their fences with long wires to the clock
+# pins. Each leaf joins the fence of the registers it drives.
+set joined 0
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        foreach pin [[$clock_pin getNet] getITerms] {
+            set leaf [$pin getInst]
+            if {[$pin isOutputSignal] && [$leaf getGroup] eq "NULL" && ![[$leaf getMaster] isSequential]} {
+                $group addInst $leaf
+                incr joined
+            }
+        }
+    }
+}
+puts "clock leaves joined to fences: $joined"
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
