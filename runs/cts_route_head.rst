@@ -20,7 +20,7 @@ and ``scan_en`` left free. Timing below is on placement estimates after the
 clock tree and on global-route estimates after routing. Each stage ran on
 four threads pinned to four cores.
 
-The clock tree stage was run three times on the same placement, each time
+The clock tree stage was run four times on the same placement, each time
 with a change that the previous run had called for. The routing stage
 stopped at its gate every time, so detailed routing was not started.
 
@@ -42,7 +42,7 @@ The first line is the branch as built, the second after one delay cell in
 front of its trunk. SRAM input hold at the slow corner was +0.245 ns or
 more after repair.
 
-Two faults came out of the first run.
+Three faults came out of these runs.
 
 * The synchronized core reset ``_016457_`` reaches 386 registers through a
   chain of 19 buffers left by slew repair at placement. Its recovery check
@@ -53,19 +53,29 @@ Two faults came out of the first run.
   hold cells, 4,100 of them on the scan inputs of flops. The margin is now
   0.05 ns, and the SRAM clock pins carry 0.05 ns of extra hold uncertainty
   during the repair only.
+* The leaf buffers of the tree join no fence, so the capture and
+  feedthrough registers were clocked from outside their fences. 184
+  register clock pins had over 150 ps of slew at the slow corner, up to
+  404 ps at ``u_engine.u_align.capture_a1[32]``. With the 88 leaves moved
+  into the fences, the worst is 113 ps and none is over 150 ps.
 
-The table gives the stage's results in the three runs.
+The table gives the stage's results in the four runs.
 
-=================================== ============ ============ ============
-Figure                              03257d4      6a53eb6      161a68f
-=================================== ============ ============ ============
-Setup WNS after repair (ns)         +0.240       +0.167       +0.247
-Hold WNS after repair (ns)          +0.096       +0.097       +0.050
-Hold cells                          4,340        4,340        512
-Cell area (um2)                     2,507,608    2,507,644    2,474,969
-Utilization                         58%          58%          57%
-Runtime (s)                         32           33           24
-=================================== ============ ============ ============
+=================================== ========== ========== ========== ==========
+Figure                              03257d4    6a53eb6    161a68f    0d07689
+=================================== ========== ========== ========== ==========
+Setup WNS after repair (ns)         +0.240     +0.167     +0.247     +0.235
+Hold WNS after repair (ns)          +0.096     +0.097     +0.050     +0.050
+Hold cells                          4,340      4,340      512        522
+Worst clock pin slew, slow (ps)     404        not read   404        113
+Cell area (um2)                     2,507,608  2,507,644  2,474,969  2,475,234
+Utilization                         58%        58%        57%        57%
+Runtime (s)                         32         33         24         31
+=================================== ========== ========== ========== ==========
+
+In the last run clk met setup by 0.235 ns at the slow corner and hold by
+0.050 ns at the fast one. fab_clk met setup by 3.30 ns and hold by
+0.16 ns.
 
 3. Global Route
 ===============
@@ -120,15 +130,18 @@ repair buffer of these nets are placed above row B. The capture registers
 then drive long wires across the macros, where only TopMetal1 is free, or
 along the channel to its mouths. A repair cannot place a buffer next to a
 capture register or an SRAM input, since other cells are kept out of the
-fences. The cure lies in the floorplan: room in the channel for the aligner
-and for buffers, or fences that follow each register's own pin.
+fences. A trial that moved those buffers into the fences pulled some of
+them 463 um and left setup at -1.83 ns, so it was not kept. The cure lies
+in the floorplan: room in the channel for the aligner and for buffers, or
+fences that follow each register's own pin.
 
 4. Not Run
 ==========
 
 Detailed routing, antenna repair, the ECO stage, fill, the GDS and the
 views were not run on this netlist, so there are no router, antenna or DRC
-counts and no sign-off figures. Hold after global route took 2,712 more
-cells, 1,969 of them again on scan inputs, which points at chain links
-between branches of the clock tree that are skewed apart. This was not
+counts and no sign-off figures. Hold after global route took 2,135 to 2,712
+more cells, about three quarters of them again on scan inputs. The tree
+builder left 387 ps of skew on the core tree against its limit of 150 ps,
+so chain links between branches of the tree need hold cells. This was not
 followed further.

@@ -9,3 +9,5 @@ cts_head_reset,6a53eb6,clock tree,0.17,0.00,0.10,,,2507644
 route_head_reset,6a53eb6,global route (stopped),-1.56,-123.89,0.08,670,,2521749
 cts_head_hold,161a68f,clock tree,0.25,0.00,0.05,,,2474969
 route_head_hold,161a68f,global route (stopped),-1.29,-61.43,0.01,548,,2501348
+cts_head_leaves,0d07689,clock tree,0.24,0.00,0.05,,,2475234
+route_head_leaves,0d07689,global route (stopped),-2.42,-50.36,0.07,629,,2502210
