@@ -128,7 +128,8 @@ proc is_buffer {inst} {
     expr {[string match sg13g2_buf_* [$master getName]]}
 }
 
-proc reset_root {iterm} {
+# The first driver of a reset pin that is not a buffer
+proc reset_driver {iterm} {
     while 1 {
         set driver {}
         foreach pin [[$iterm getNet] getITerms] {
@@ -137,7 +138,7 @@ proc reset_root {iterm} {
             }
         }
         if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-            return [$iterm getNet]
+            return $driver
         }
         set iterm [[$driver getInst] findITerm A]
     }
@@ -165,22 +166,28 @@ proc tree_buffers {net} {
 }
 
 set reset_fanout 64
-set reset_roots {}
+set reset_drivers {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm RESET_B]
     if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-        lappend reset_roots [reset_root $pin]
+        set driver [reset_driver $pin]
+        if {$driver ne ""} {
+            lappend reset_drivers $driver
+        }
     }
 }
+
+# Removing the buffers can merge the root net into another, so the net is
+# looked up again from its driver afterwards.
 set reset_nets {}
-foreach net [lsort -unique $reset_roots] {
-    lassign [tree_buffers $net] buffers loads
+foreach driver [lsort -unique $reset_drivers] {
+    lassign [tree_buffers [$driver getNet]] buffers loads
     if {$loads > $reset_fanout} {
-        puts "reset tree [$net getName]: $loads loads, [llength $buffers] buffers removed"
+        puts "reset tree [[$driver getInst] getName]: $loads loads, [llength $buffers] buffers removed"
         if {[llength $buffers]} {
             remove_buffers $buffers
         }
-        lappend reset_nets [$net getName]
+        lappend reset_nets [[$driver getNet] getName]
     }
 }
 estimate_parasitics -placement
