@@ -124,8 +124,7 @@ estimate_parasitics -placement
 # tree from the clock tree builder. None of these nets is a clock to the
 # timer, so their paths stay data paths.
 proc is_buffer {inst} {
-    set master [$inst getMaster]
-    expr {[string match sg13g2_buf_* [$master getName]]}
+    string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
 # The first driver of a reset pin that is not a buffer
@@ -317,7 +316,8 @@ report_worst_slack -min -digits 3
 # covers only part of it, so their inputs keep 0.1 ns in hand. A margin that
 # large everywhere put 4,100 cells on the scan paths of the first full
 # netlist, so the other ends keep 0.05 ns and the SRAM clock pins get the
-# rest as extra hold uncertainty in this session only.
+# rest as hold uncertainty on top of the clock's own 0.05 ns, in this
+# session only.
 set setup_margin 0.05
 set hold_margin  0.05
 set sram_hold_extra 0.05
