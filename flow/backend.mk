@@ -71,17 +71,17 @@ $(FINAL_DIR)/fme_final.def: $(ECO_DIR)/fme_eco.odb flow/finish.tcl $(BACKEND_TCL
 
 # The cells' and SRAMs' own layouts replace their LEF views, and the kit's
 # map puts pins on datatype 2 with their labels on 25.
-$(FINAL_DIR)/fme_final.gds: $(FINAL_DIR)/fme_final.def
+$(FINAL_DIR)/fme_final.gds: $(FINAL_DIR)/fme_final.def flow/picture.tcl
 	$(KLAYOUT_STREAM) $< $@ \
 	  --lefdef-map=$(LAYER_MAP) \
 	  --lefdef-lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
 	  --lefdef-macro-resolution-mode=2 \
 	  --lefdef-lef-layouts=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
 	  > $(FINAL_DIR)/gds.log 2>&1
-	$(BACKEND_ENV) FINISH_STEP=picture PICTURE_DEF=$< PICTURE_OUT=$(abspath $(FINAL_DIR))/fme_final.png \
-	  $(call run_picture,flow/finish.tcl,$(FINAL_DIR)/picture.log)
+	$(LAYOUT_ENV) IN_DEF=$< IMAGE=$(FINAL_DIR)/fme_final.png \
+	  $(call run_picture,flow/picture.tcl,$(FINAL_DIR)/picture.log)
 
-draw_congestion = $(BACKEND_ENV) FINISH_STEP=picture PICTURE_DEF=$(ROUTE_DIR)/fme_grt.def \
+draw_congestion = $(BACKEND_ENV) FINISH_STEP=congestion PICTURE_DEF=$(ROUTE_DIR)/fme_grt.def \
                   PICTURE_CONGESTION=$(ROUTE_DIR)/congestion.rpt PICTURE_OUT=$(abspath $(ROUTE_DIR))/fme_congestion.png \
                   $(call run_picture,flow/finish.tcl,$(ROUTE_DIR)/congestion.log)
 
