@@ -3,11 +3,11 @@
 # Layout stages from clock tree to GDS and views
 # ============================================================================
 
-CTS_DIR      := $(BUILD)/cts
-ROUTE_DIR    := $(BUILD)/route
-ECO_DIR      := $(BUILD)/eco
-FINAL_DIR    := $(BUILD)/final
-VIEWS_DIR    := $(BUILD)/views
+CTS_DIR        := $(BUILD)/cts
+ROUTE_DIR      := $(BUILD)/route
+ECO_DIR        := $(BUILD)/eco
+FINAL_DIR      := $(BUILD)/final
+VIEWS_DIR      := $(BUILD)/views
 
 KLAYOUT_STREAM ?= strm2gds
 
@@ -15,24 +15,24 @@ KLAYOUT_STREAM ?= strm2gds
 # Corners and layouts of the kit
 # ----------------------------------------------------------------------------
 
-FAST_LIBS    := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-TYP_LIBS     := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+FAST_LIBS      := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS       := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_typ  := $(TYP_LIBS)
 VIEW_LIBS_fast := $(FAST_LIBS)
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS   := slow typ fast
 
-CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
-MACRO_GDS    := $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
-LAYER_MAP    := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS       := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS      := $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+LAYER_MAP      := $(PLATFORM_DIR)/sg13g2.map
 
-comma        := ,
-space        := $(empty) $(empty)
+comma          := ,
+space          := $(empty) $(empty)
 
-BACKEND_ENV   = $(LAYOUT_ENV) FAST_LIBS="$(FAST_LIBS)"
-BACKEND_TCL   = flow/settings.tcl
+BACKEND_ENV    = $(LAYOUT_ENV) FAST_LIBS="$(FAST_LIBS)"
+BACKEND_TCL    = flow/settings.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
