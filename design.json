@@ -41,7 +41,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=config",
-      "+test=framing +seed=3 +hold_win_tag=2b",
+      "+test=framing +seed=3 +hold_win_tag=2b +block_res_tag=ea",
       "+test=seeds",
       "+test=order",
       "+test=reset_core +seed=1",

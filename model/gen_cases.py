@@ -535,6 +535,72 @@ def case_framing():
     for _ in range(3):
         cur = good(i); c.mb(*cur); i += 1                       # m28..m30
     step("m28, m29, m30 good")
+
+    # 16. header-only packets on the command stream
+    c.cmd += [(fm.PKT_MB | 0x83 << 8, 1)]
+    c.cmd += [(fm.PKT_CONFIG, 1)]
+    c.cmd += [(6 | 0x86 << 8, 1)]
+    step("header-only packets, cmd_last on the first beat: MB command tag "
+         "0x83, error 1 (0x83); configuration with s1en = qen = 0, error 1 "
+         "(0x00); type 6 with tag field 0x86, error 2 (0x86)")
+    cmd, win, org, resid = good(i); i += 1                      # m31
+    c.mb(cmd, win, org, resid)
+    cleared = fm.Config(lambdas=cfg.lambdas, s1en=0, qen=0)
+    assert results_under(cmd, cleared, win, org, resid) != \
+        results_under(cmd, cfg, win, org, resid)
+    step("m31 good, and its result shows s1en = qen = 1")
+
+    # 17. header-only loads for a queued MB
+    cmd, win, org, resid = good(i); i += 1                      # m32
+    c.command(cmd)
+    c.win += [(fm.LOAD_WINDOW | cmd.tag << 8, 1)]
+    c.original(cmd.tag, org, resid)
+    step(f"m32 ({cmd.tag:#04x}) window load is its header alone, win_last "
+         f"set: error 3; its good original load is discarded")
+    cur = good(i); c.mb(*cur); i += 1                           # m33
+    step("m33 good")
+    cmd, win, org, resid = good(i); i += 1                      # m34
+    c.command(cmd)
+    c.window(cmd.tag, win)
+    c.org += [(fm.LOAD_ORIGINAL | cmd.tag << 8, 1)]
+    step(f"m34 ({cmd.tag:#04x}) original load is its header alone, org_last "
+         f"set: error 6; its good window load is discarded")
+    cur = good(i); c.mb(*cur); i += 1                           # m35
+    step("m35 good")
+
+    # 18. header-only stray loads, right tag type and wrong
+    cmd, win, org, resid = good(i); i += 1                      # m36
+    c.command(cmd)
+    c.win += [(fm.LOAD_WINDOW | 0xE6 << 8, 1), (fm.LOAD_ORIGINAL | 0xE8 << 8, 1)]
+    c.window(cmd.tag, win)
+    c.org += [(fm.LOAD_ORIGINAL | 0xE7 << 8, 1), (fm.LOAD_WINDOW | 0xE9 << 8, 1)]
+    c.original(cmd.tag, org, resid)
+    step("before m36's own loads, header-only loads: window tag 0xe6 and a "
+         "type-4 header 0xe8 on the window port, errors 4 (0xe6, 0xe8); "
+         "original tag 0xe7 and a type-3 header 0xe9 on the original port, "
+         "errors 7 (0xe7, 0xe9); m36 good")
+
+    # 19. stray loads while the port's error record waits
+    cmd, win, org, resid = good(i); i += 1                      # m37
+    c.command(cmd)
+    c.win += [(fm.LOAD_WINDOW | 0xEA << 8, 1)]
+    c.window(0xEC, tex.window(60, 60, (2, 1)))
+    c.win += [(fm.LOAD_WINDOW | 0xED << 8, 1)]
+    c.window(cmd.tag, win)
+    c.org += [(fm.LOAD_ORIGINAL | 0xEA << 8, 1)]
+    c.original(0xEB, tex.moved(60, 60, [(2, 1)] * 4), [[-3] * 8] * 8)
+    c.original(0xEE, tex.moved(70, 60, [(1, 2)] * 4), [[4] * 8] * 8)
+    c.original(cmd.tag, org, resid)
+    step("before m37's own loads, back to back on each port: a header-only "
+         "load 0xea, a stray load with all its data beats (window 0xec, "
+         "original 0xeb) and a third stray (window 0xed header-only, "
+         "original 0xee with data): errors 4 (0xea, 0xec, 0xed) and 7 (0xea, "
+         "0xeb, 0xee); the run holds res_ready low once 0xea is taken, so "
+         "the later stray headers meet their port's error records still "
+         "waiting; m37 good")
+    for _ in range(2):
+        cur = good(i); c.mb(*cur); i += 1                       # m38, m39
+    step("m38, m39 good")
     c.note("MB mn has tag 0x10 + n. A configuration packet first "
            "(lambda 3), then in stream order:")
     c.items = log

@@ -27,6 +27,7 @@ module fme_tb;
   localparam int  DRAIN_CYCLES  = 400;
   localparam int  HOLD_MIN      = 16;
   localparam int  HOLD_MAX      = 1500;
+  localparam int  RES_BLOCK     = 400;
   localparam int  FAIL_LIMIT    = 4;
 
   localparam logic [3:0] PKT_MB    = 4'd1;
@@ -129,6 +130,7 @@ module fme_tb;
   int    fabric_resets      = 0;
   int    max_cycles         = 0;
   int    hold_win_tag       = 0;
+  int    block_res_tag      = 0;
   bit    setup_done         = 0;
 
   // ==========================================================================
@@ -319,6 +321,7 @@ module fme_tb;
   int win_wait       = 0;
   int org_wait       = 0;
   int res_stall      = 0;
+  int res_block      = 0;
   bit res_ready_next = 0;
 
   int commands_held = 0;
@@ -505,6 +508,7 @@ module fme_tb;
     win_wait       = 0;
     org_wait       = 0;
     res_stall      = 0;
+    res_block      = 0;
   endtask
 
   // ==========================================================================
@@ -522,6 +526,18 @@ module fme_tb;
       trigger_hit   = 1'b1;
       trigger_armed = 1'b0;
     end
+  endfunction
+
+  // A load header of the chosen tag holds res_ready low for RES_BLOCK cycles
+  // and both load ports send without gaps meanwhile, so the next load header
+  // on that port meets the port's own error record still waiting.
+  int blocks_done = 0;
+
+  function automatic void block_results(input string port, input logic [7:0] tag);
+    $display("%0s load %h taken at %0.3f ns: res_ready low for %0d cycles",
+             port, tag, $realtime, RES_BLOCK);
+    res_block = RES_BLOCK;
+    blocks_done++;
   endfunction
 
   // ==========================================================================
@@ -578,9 +594,11 @@ module fme_tb;
           if (int'(win_data[15:8]) == hold_win_tag)
             $display("window load %h taken at %0.3f ns, original load %0s",
                      win_data[15:8], $realtime, hold_org_done ? "ended" : "not ended");
+          if (int'(win_data[15:8]) == block_res_tag)
+            block_results("window", win_data[15:8]);
         end
         win_idx++;
-        win_gap  = throttle ? draw_gap(RNG_WIN) : 0;
+        win_gap  = throttle && res_block == 0 ? draw_gap(RNG_WIN) : 0;
         win_wait = 0;
         win_hold = win_holds_at(win_idx);
         progress_cycle = cycle;
@@ -596,8 +614,11 @@ module fme_tb;
           check_header("original", org_headers, org_data[15:8]);
           org_headers++;
         end
-        if (org_at_start(org_idx))
+        if (org_at_start(org_idx)) begin
           org_load_tag = int'(org_data[15:8]);
+          if (org_load_tag == block_res_tag)
+            block_results("original", org_data[15:8]);
+        end
         if (org_last && org_load_tag == hold_win_tag && !hold_org_done) begin
           if (win_hold)
             $display("window load %h held until its original load ended at %0.3f ns",
@@ -606,7 +627,7 @@ module fme_tb;
           hold_org_done = 1'b1;
         end
         org_idx++;
-        org_gap  = throttle ? draw_gap(RNG_ORG) : 0;
+        org_gap  = throttle && res_block == 0 ? draw_gap(RNG_ORG) : 0;
         org_wait = 0;
         progress_cycle = cycle;
       end else begin
@@ -643,7 +664,10 @@ module fme_tb;
       end
 
       // Result ready for the next cycle
-      if (!throttle) begin
+      if (res_block > 0) begin
+        res_block--;
+        res_ready_next = 1'b0;
+      end else if (!throttle) begin
         res_ready_next = 1'b1;
       end else if (res_stall > 0) begin
         res_stall--;
@@ -998,6 +1022,8 @@ module fme_tb;
       max_cycles = 400000;
     if (!$value$plusargs("hold_win_tag=%h", hold_win_tag))
       hold_win_tag = -1;
+    if (!$value$plusargs("block_res_tag=%h", block_res_tag))
+      block_res_tag = -1;
 
     rng_state[RNG_CMD] = 32'h9e3779b9 ^ seed;
     rng_state[RNG_WIN] = 32'h85ebca6b ^ (seed << 3);
@@ -1072,6 +1098,8 @@ module fme_tb;
                      release_dropped, release_passed));
     if (hold_cmd && commands_held == 0)
       fail("no command was held back behind its loads");
+    if (block_res_tag >= 0 && blocks_done == 0)
+      fail($sformatf("no load header of tag %h held back the results", block_res_tag));
 
     $display("result records %0d, error records %0d, feedthrough beats %0d",
              total_records, total_errors, ft_checked);
