@@ -272,15 +272,15 @@ proc clock_arrivals {clock srams} {
 
 # Delay cells go in front of the trunk while the branch runs more than
 # 0.1 ns ahead of its aim. A branch that comes late is left for the report.
-set sram_lead   0.50
+set sram_advance   0.50
 set delay_cell  sg13g2_dlygate4sd1_1
 set delay_count 0
 while 1 {
     lassign [clock_arrivals $core_clock $srams] register_mean sram_latest register_count
-    set lead [expr {$register_mean - $sram_latest}]
+    set advance [expr {$register_mean - $sram_latest}]
     puts [format "sram branch: %d registers at %.3f ns mean, srams at %.3f ns, %.3f ns ahead" \
-        $register_count $register_mean $sram_latest $lead]
-    if {$lead < $sram_lead + 0.1 || $delay_count >= 4} {
+        $register_count $register_mean $sram_latest $advance]
+    if {$advance < $sram_advance + 0.1 || $delay_count >= 4} {
         break
     }
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins sram_clk_trunk/A] \
