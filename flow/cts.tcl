@@ -272,9 +272,9 @@ proc clock_arrivals {clock srams} {
 
 # Delay cells go in front of the trunk while the branch runs more than
 # 0.1 ns ahead of its aim. A branch that comes late is left for the report.
-set sram_advance   0.50
-set delay_cell  sg13g2_dlygate4sd1_1
-set delay_count 0
+set sram_advance 0.50
+set delay_cell   sg13g2_dlygate4sd1_1
+set delay_count  0
 while 1 {
     lassign [clock_arrivals $core_clock $srams] register_mean sram_latest register_count
     set advance [expr {$register_mean - $sram_latest}]
