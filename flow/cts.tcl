@@ -318,8 +318,8 @@ report_worst_slack -min -digits 3
 # netlist, so the other ends keep 0.05 ns and the SRAM clock pins get the
 # rest as hold uncertainty on top of the clock's own 0.05 ns, in this
 # session only.
-set setup_margin 0.05
-set hold_margin  0.05
+set setup_margin    0.05
+set hold_margin     0.05
 set sram_hold_extra 0.05
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] \
     [get_pins [lmap macro $srams {string cat [$macro getName] /A_CLK}]]
