@@ -20,8 +20,8 @@ set dont_use_cells  {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
 # Die and core in um. The core is sized from the synthesized area at 48%
 # utilization and the die keeps a 3:2 outline around it. The margins are
 # whole sites and rows.
-set die_width       2580.00
-set die_height      1719.90
+set die_width       2523.36
+set die_height      1682.10
 set core_margin_x   12.00
 set core_margin_y   15.12
 set target_util     48.0
@@ -44,8 +44,10 @@ set band_east       u_bres
 set macro_halo      20.0
 set mouth_width     40.0
 
-# Capture register fences, in um from the halo edge
-set capture_depth   30.0
+# Capture register fences, in um from the halo edge. Fences of 30 um filled
+# the window channel and left 629 gcells over capacity, so they leave the
+# middle 30 um of the channel to routes and the aligner.
+set capture_depth   15.0
 
 # Feedthrough stage fences, in um
 set feed_width      200.0
