@@ -14,3 +14,4 @@ route_head_leaves,0d07689,global route (stopped),-2.42,-50.36,0.07,629,,2502210
 cts_fences15,9bdc7d9,clock tree (trial fences of 15 um),0.30,0.00,0.05,,,2477600
 route_fences15,9bdc7d9,final (trial fences of 15 um),0.23,0.00,0.09,2,0,2497740
 equiv_full,54d51eb,equivalence (no verdict),,,,,,
+place_outline_fences,e2b99fc,detailed placement,0.39,0.00,-0.63,0.0968,,2320224
