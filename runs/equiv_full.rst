@@ -49,6 +49,11 @@ removed six register bits that nothing uses: ``u_cmd.config_xmin[0]``,
 ``u_cmd.g_slot[*].contents``. The bits 15 to 9 and 31 to 25 of
 ``u_engine.u_former.bres_captured`` are also never read.
 
+The paired job on the stitched netlist of commit e2b99fc ended in 67 s with
+ten such bits: the six above, ``u_engine.u_sched.mb_parity[0]``, bit 47 of
+``u_engine.u_sched.staged_push`` and bit 47 of both
+``u_engine.u_sched.g_queue[*].stored``.
+
 3. Open
 =======
 
