@@ -143,3 +143,34 @@ eqcheck: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call run_reference,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
+
+# ----------------------------------------------------------------------------
+# Stages after placement
+# ----------------------------------------------------------------------------
+
+include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS := ci-function ci-flow ci-early
+
+.PHONY: ci ci-function ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "CI step $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
+
+ci-early:
+	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
