@@ -35,6 +35,16 @@ define run_reference
 endef
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_THREADS   ?= 4
+
+# Four states and zero delay, with the kit's cell models and the SRAMs'
+# functional models. The checks add -f FILE_LIST --top BENCH.
+SIM_COMMAND    = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS)
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
