@@ -174,3 +174,77 @@ ci-function:
 
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR   := $(BUILD)/signoff
+CHECKS_DIR    := $(BUILD)/checks
+FINAL_NETLIST := $(FINAL_DIR)/fme_final.v
+FINAL_DEF     := $(FINAL_DIR)/fme_final.def
+FINAL_SPEF    := $(FINAL_DIR)/fme_final.spef
+FINAL_GDS     := $(FINAL_DIR)/fme_final.gds
+
+# Zero-delay models of the cells and SRAMs
+SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
+                 $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew
+
+# Every check runs, whatever came before it, and the target fails at the end
+# if any of them did.
+.PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
+signoff: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v $(FINAL_GDS)
+	@failed=""; \
+	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	echo "sign-off and its checks passed"
+
+signoff-run:
+	signoff run signoff/fme.toml --record --out $(SIGNOFF_DIR)
+
+signoff-scan:
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --top $(DESIGN_TOP) \
+	  --liberty $(word 1,$(SLOW_LIBS)) --bench tb/scan/fme_scan_tb.sv --models $(SIM_MODELS) \
+	  --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/scan
+
+signoff-reset:
+	mkdir -p $(CHECKS_DIR)/reset
+	python3 scripts/reset_unknowns.py --label rtl --sources $(SIM_MODELS) $(RTL_FILES) \
+	  --bench tb/gate/fme_reset_tb.sv --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/reset
+	python3 scripts/reset_unknowns.py --label netlist --sources $(SIM_MODELS) $(FINAL_NETLIST) \
+	  --bench tb/gate/fme_reset_tb.sv --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/reset
+
+signoff-clocks:
+	mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) \
+	  $(call run_layout,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log); \
+	  status=$$?; grep -E '^(clock|clk|fab_clk|  u_|utilization)' $(CHECKS_DIR)/clock_tree.log; exit $$status
+
+signoff-topmetal:
+	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(DESIGN_TOP)
+
+# Each mode at each corner in a session of its own
+SLEW_LIBS_slow := $(SLOW_LIBS)
+SLEW_LIBS_typ  := $(TYP_LIBS)
+SLEW_LIBS_fast := $(FAST_LIBS)
+
+signoff-slew:
+	mkdir -p $(CHECKS_DIR)
+	@for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(SLEW_LIBS_slow)";; typ) libs="$(SLEW_LIBS_typ)";; fast) libs="$(SLEW_LIBS_fast)";; esac; \
+	    log=$(CHECKS_DIR)/clock_slew_$${mode}_$$corner.log; \
+	    $(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_SDC=constraints/fme_$$mode.sdc CHECK_LIBS="$$libs" \
+	      $(call run_layout,scripts/check_clock_slew.tcl,$$log); \
+	    status=$$?; grep -E '^(clock slew|mode|func|shift)' $$log; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	  done; \
+	done
