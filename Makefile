@@ -237,7 +237,8 @@ SLEW_LIBS_fast := $(FAST_LIBS)
 
 signoff-slew:
 	mkdir -p $(CHECKS_DIR)
-	@for mode in func shift; do \
+	@failed=0; \
+	for mode in func shift; do \
 	  for corner in slow typ fast; do \
 	    case $$corner in slow) libs="$(SLEW_LIBS_slow)";; typ) libs="$(SLEW_LIBS_typ)";; fast) libs="$(SLEW_LIBS_fast)";; esac; \
 	    log=$(CHECKS_DIR)/clock_slew_$${mode}_$$corner.log; \
@@ -245,6 +246,7 @@ signoff-slew:
 	      CHECK_SDC=constraints/fme_$$mode.sdc CHECK_LIBS="$$libs" \
 	      $(call run_layout,scripts/check_clock_slew.tcl,$$log); \
 	    status=$$?; grep -E '^(clock slew|mode|func|shift)' $$log; \
-	    [ $$status -eq 0 ] || exit $$status; \
+	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
-	done
+	done; \
+	exit $$failed

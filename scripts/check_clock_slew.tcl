@@ -24,6 +24,13 @@ proc read_text {path} {
     return $text
 }
 
+# The layout must be there even where no limit applies.
+foreach path [list $env(IN_DEF) $env(IN_SPEF)] {
+    if {![file exists $path] || [file size $path] == 0} {
+        stop FAIL "$path is missing or empty"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Clock-path limits in the constraints
 # ----------------------------------------------------------------------------
@@ -70,12 +77,6 @@ if {[llength $mode_limits] == 0} {
 # ----------------------------------------------------------------------------
 # Layout, corner and parasitics
 # ----------------------------------------------------------------------------
-
-foreach path [list $env(IN_DEF) $env(IN_SPEF)] {
-    if {![file exists $path] || [file size $path] == 0} {
-        stop FAIL "$path is missing or empty"
-    }
-}
 
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
