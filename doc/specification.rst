@@ -1,0 +1,338 @@
+..
+   ===========================================================================
+   specification.rst
+   Datasheet of the fme fractional motion refinement block
+   ===========================================================================
+
+=========================================
+fme Fractional Motion Refinement Engine
+=========================================
+
+1. Description
+==============
+
+The fme block refines the integer motion vectors of one enhancement-layer
+macroblock of a scalable H.264 encoder to quarter-pel precision. For each of
+the five partitions of the macroblock (P0 is the 16x16 block, P1 to P4 are
+its 8x8 quadrants in raster order) it returns the best quarter-pel vector and
+its cost. The seeds are the motion search vectors S0(p) and the base layer
+vector scaled by two (S1), which is common to all partitions. The cost is the
+Hadamard SATD of the residual after prediction and residual prediction from
+the upsampled base layer residual, plus lambda times the Exp-Golomb length of
+the vector difference.
+
+The block is one flat hard macro on IHP SG13G2 with seven single-port SRAM
+macros. Its core clock ``clk`` runs at 140 MHz. The fabric clock ``fab_clk``
+runs at 100 MHz and clocks only the two-stage feedthrough of the deblocking
+filter's bus, which crosses the block from west to east. There are no paths
+between the two clocks.
+
+The main figures are given in the following table.
+
+============================== =================================================
+Figure                         Value
+============================== =================================================
+Core clock                     140 MHz (7.142 ns)
+Fabric clock                   100 MHz (10.0 ns)
+Throughput                     one macroblock per 560 cycles or fewer, sustained
+Macroblock rate at 140 MHz     250,000 per second or more (244,800 required)
+Window                         64 x 64 integer pixels per macroblock
+SATD lanes                     ``SATD_LANES``, 2 or 3
+Datapath depth                 10 stages from window read to partition cost
+SRAM macros                    six 256 x 64 and one 256 x 32
+Scan                           full scan, eight chains
+============================== =================================================
+
+The ports, packets and records are specified in the fme Interface
+Description. The arithmetic is specified in the fme Function Definition, and
+the unit boundaries and memory maps in the fme Units and Memories
+description.
+
+2. Function
+===========
+
+2.1 Candidates
+--------------
+
+Each partition is decided over the candidates listed below, in this order.
+The cost of each candidate is J = SATD + lambda[tid] R, and a candidate
+replaces the best so far only if its cost is strictly lower.
+
+=================== ================================= ===========================================
+Group               Candidates                        Shared
+=================== ================================= ===========================================
+S1 half-pel         S1 and its 8 half-pel neighbours  one pass for all five partitions, by 4x4 block
+S0 half-pel         S0(p) and its 8 half-pel          per partition
+                    neighbours
+Quarter-pel         the 8 quarter-pel neighbours of   per partition
+                    h*(p), the best of the 18 above
+=================== ================================= ===========================================
+
+Prediction uses the six-tap half-pel filter and the bilinear quarter-pel
+average of ITU-T H.264, clause 8.4.2.2.1. The base residual is upsampled by
+the dyadic residual resampling of ITU-T H.264 Annex G, clause G.8.6.3, which
+does not filter across base transform block edges. The rate is the signed
+Exp-Golomb length of clause 9.1.1. The exact arithmetic, the clamping of the
+seeds and the tie-break order are given in the fme Function Definition.
+
+2.2 Seed clamping
+-----------------
+
+Seeds are clamped first to the configured vector range shrunk by 3/4 pel and
+rounded inward to the seed's own grid (whole pels for S0, half pels for S1),
+then to the window centre plus or minus 20 pels. The seed therefore stays on
+the grid that its pass can evaluate, every refined vector stays inside the
+range, and every filter tap lies inside the 64 x 64 window.
+
+2.3 Configuration
+-----------------
+
+The lambda table (eight entries by temporal layer), the enables and the
+vector range are set by configuration packets. Each macroblock command
+copies its lambda entry, the enables and the range into its command slot
+when it is decoded, so a configuration packet takes effect from the next
+command on and never inside a macroblock.
+
+3. Units
+========
+
+The block is built from the units below, one RTL module each. The port
+units, their slot handling and the engine boundary are described in the fme
+Units and Memories description.
+
+================== ==============================================================
+Module             Job
+================== ==============================================================
+fme_cmd            Command and configuration packets, lambda table, enables,
+                   vector range, two command slots, slot failure and release
+fme_win_load       Window load into the idle window set, window macro port mux
+fme_org_load       Original and residual load, written in cycles that the
+                   engine does not read
+fme_result         Result and error records
+fme_feedthrough    Two ``fab_clk`` stages of the 128-bit bus and its valid
+fme_engine         Refinement of one macroblock, containing the units below
+fme_sched          Pass order, seed clamping, read and issue sequencing, clock
+                   gate enables
+fme_align          SRAM capture registers, set select, rotation of a row
+fme_interp         Six-tap H, V and HV filters, six-row line buffer, phase
+                   buffer of nine half-line pairs
+fme_bilin          Quarter-pel averages, base residual upsampling
+fme_former         Store of original minus upsampled residual (256 x 10 bits),
+                   candidate residual blocks, one a lane a cycle
+fme_satd_lane      4x4 Hadamard and absolute sum, ``SATD_LANES`` copies
+fme_cost           Partition accumulation, rate term, compare-and-update
+fme_sram_256x64,   SRAM wrappers (bit masks tied high, BIST tied off, A_DLY
+fme_sram_256x32    tied to 1)
+fme_clock_gate     Clock gate with test enable (sg13g2_slgcp_1)
+fme_reset_sync     Reset synchronizer with test bypass
+================== ==============================================================
+
+``SATD_LANES`` is 2. With three lanes the engine alone synthesizes to
+89,709 cells, which would put the block above the cell limit, so two lanes
+come nearest the planned size (section 8).
+
+4. Memories
+===========
+
+Seven single-port macros of the kit are used. The word layouts are given in
+the fme Units and Memories description, section 4.
+
+=========================== ================================= =================================
+Instance                    Macro                             Contents
+=========================== ================================= =================================
+u_win_a0, u_win_a1          RM_IHPSG13_1P_256x64_c2_bm_bist   window set A, column banks 0 and 1
+u_win_b0, u_win_b1          RM_IHPSG13_1P_256x64_c2_bm_bist   window set B, column banks 0 and 1
+u_org0, u_org1              RM_IHPSG13_1P_256x64_c2_bm_bist   original luma, split by row pair,
+                                                              two slots
+u_bres                      RM_IHPSG13_1P_256x32_c2_bm_bist   raw base residual, two slots
+=========================== ================================= =================================
+
+The engine reads one window set while the window port writes the other.
+Original and residual writes go into cycles in which the engine does not
+read that macro. The macro's clock-to-output is 5.15 to 5.45 ns at the slow
+corner, so every read output is captured in a register beside the macro with
+no logic before it.
+
+The engine reads the original and the raw residual of the macroblock that it
+refines at the start of that macroblock, over 40 cycles that overlap its
+first pass. The upsampled residual is subtracted from the original as it is
+stored, so the former holds 256 words of 10 bits and forms each candidate's
+residual with one subtraction. This departs from the plan, which staged the
+next macroblock's raw residual during the current one; the store covers the
+whole macroblock in both cases, so the quarter-pel passes always have a
+residual source (design review DR-3).
+
+5. Throughput
+=============
+
+5.1 Schedule
+------------
+
+One window read returns 16 pixels and each lane takes one 4x4 block a
+cycle. A 16x16 pass reads 22 rows of two reads and an 8x8 pass 14 rows of
+two reads, since the window origin follows the half-pel phase of the pass
+centre. The engine runs eleven passes a macroblock, interleaved so that a
+quarter-pel pass of one partition follows the half-pel pass of the next, and
+only the last partition's decision turnaround shows.
+
+The cycle model of the schedule (``model/cycle_model.py``) steps the
+scheduler's state machines with the pipeline latencies of the RTL. Its pass
+table for two lanes is given below, in cycles from macroblock start.
+
+===== ============= =========== ===========
+Pass  Kind          Reads       Lane issues
+===== ============= =========== ===========
+0     S1, all       6 to 74     31 to 102
+1     S0, P0        75 to 153   110 to 181
+2     S0, P1        154 to 191  189 to 206
+3     Quarter, P0   192 to 256  217 to 280
+4     S0, P2        257 to 290  288 to 305
+5     Quarter, P1   291 to 318  316 to 331
+6     S0, P3        319 to 346  344 to 361
+7     Quarter, P2   347 to 374  372 to 387
+8     S0, P4        375 to 402  400 to 417
+9     Quarter, P3   403 to 430  428 to 443
+10    Quarter, P4   431 to 458  456 to 471
+===== ============= =========== ===========
+
+The model gives 481 cycles a macroblock back to back with two lanes, and 421
+with three. The budget of the requirement is 560, and the plan's target 525.
+
+5.2 Latency
+-----------
+
+The datapath has ten pipeline stages from a window read to the updated
+partition cost. The stages are listed below, in cycles after the read, for a
+block that is issued to a lane with no wait.
+
+===== ==============================================================
+Cycle Stage
+===== ==============================================================
+0     Window read
+1     Capture beside the macro
+2     Set select, rotation, vertical six-tap of columns 0 to 13
+3     Vertical six-tap of columns 14 to 21, horizontal b and j filters
+4     Horizontal b and j filters, second half
+5     Clip, lattice lines, phase buffer write
+6     Candidate select, bilinear average, residual
+7     Hadamard rows
+8     Hadamard columns
+9     Absolute sum
+10    Partition accumulation
+11    Compare-and-update of the partition's best vector and cost
+===== ==============================================================
+
+Compare-and-update takes one cycle for each partition. All nine candidates
+of a block row are formed from the same reads, so a block that waits in the
+phase buffer for a lane adds its wait to this latency. In a 16x16 pass the
+last block of a block row waits up to 18 cycles. No schedule with two or
+three lanes and 16-pixel reads keeps every sample within ten cycles of its
+read and also meets 560 cycles a macroblock (design review DR-2). The block
+therefore meets the ten-cycle latency for every block that is issued
+without a wait, which an RTL assertion checks in every run, and the
+interleave of partitions hides the longer decision turnaround of queued
+blocks.
+
+6. Clocks, Resets and Scan
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. There are no paths between
+them, so no exception joins or separates them.
+
+========= ============ ============= ============= ====================================
+Clock     Period (ns)  Setup unc.    Hold unc.     Loads
+========= ============ ============= ============= ====================================
+clk       7.142        0.21 ns       0.05 ns       every register but the feedthrough,
+                                                   the seven SRAM macros
+fab_clk   10.0         0.3 ns        0.05 ns       the feedthrough stages and their
+                                                   reset synchronizer
+========= ============ ============= ============= ====================================
+
+Both clocks run at 40 ns in the scan shift mode. Timing is closed at
+slow_1p08V_125C for setup and at slow_1p08V_125C and fast_1p32V_m40C for
+hold, with 5% early and late derates on cells and nets. The ``clk`` pin sits
+at the centre of the north edge and the ``fab_clk`` pin on the west edge.
+The SRAM clock pins hang on an early branch of the ``clk`` tree, about
+0.5 ns ahead of the register tree, which gives the read path its time. The
+remaining SRAM input hold is met by delay cells in the channels (design
+review DR-11).
+
+Clock gates (``fme_clock_gate`` on sg13g2_slgcp_1) sit at every pipeline
+stage group of the engine and at the wide port registers. They are enabled
+by the scheduler and the port units, and their test enable is ``test_mode``,
+so every gated register is clocked while scan shifts.
+
+6.2 Resets
+----------
+
+``rst_n`` and ``fab_rst_n`` are asynchronous, act at once when they fall, and
+are released through two-stage synchronizers in their own clock domains.
+Each reset alone leaves the other domain alone. The effect of each reset and
+its minimum length are given in the fme Interface Description, section 8,
+and the feedthrough's release latency of three ``fab_clk`` edges in its
+section 7. The minimum of two clock cycles covers the synchronizer's two
+stages. Every pipeline valid and handshake flop has an asynchronous reset,
+so a reset clears them without a clock, and the port readies and
+``res_valid`` are held low from the synchronizer's output until the logic
+behind them is out of reset.
+
+6.3 Scan
+--------
+
+The block has full scan in eight chains. Plain flip-flops are swapped for
+scan flip-flops after the floorplan and stitched by placement after global
+placement. Chain 7 holds only the ``fab_clk`` flops, and chains 0 to 6 share
+the ``clk`` flops within one flop of each other. No chain ends on a
+synchronizer's first stage. The scan modes are set by ``test_mode`` and
+``scan_en``, which are both 1 in the shift mode. In test modes the reset
+synchronizers pass the reset pins straight through and the clock gates pass
+the clock.
+
+7. Power Grid
+=============
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which carry the block's supply pins. Metal5 straps cross every SRAM
+macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 is left to
+the chip, and carries no shape of the block. The static drop limit is 3% of
+the supply on each rail.
+
+8. Clock Tree Targets
+=====================
+
+The clock trees are held to the targets in the following table. Each figure
+is read on the final layout at slow_1p08V_125C in the functional mode, with
+the extracted parasitics and propagated clocks but without the 5% derates,
+so that it describes the tree as built.
+
+================================ ================= =================
+Target                           ``clk``           ``fab_clk``
+================================ ================= =================
+Insertion delay                  2.5 ns at most    1.5 ns at most
+Skew at the registers            0.40 ns at most   0.20 ns at most
+SRAM clock advance               0.3 to 0.7 ns     no SRAM
+================================ ================= =================
+
+The insertion delay is the latest arrival of the rising clock edge at a
+register clock pin, measured from the clock port. The skew is the latest
+less the earliest of these arrivals. The SRAM clock pins are left out of the
+``clk`` skew, since their branch is meant to run about 0.5 ns early (section
+6.1). Instead, each SRAM clock pin must arrive ahead of the mean register
+arrival by the advance given.
+
+The derates of section 6.1 add to each check about 10% of the clock path
+that its launch and capture registers do not share. At the insertion limits
+this is at most 0.25 ns on ``clk``, 3.5% of its period, and 0.15 ns on
+``fab_clk``. The fabric clock drives only the 260 feedthrough and
+synchronizer registers, so its tree is shallow and its targets are tighter.
+
+The floorplan is sized for 48% utilization. The buffers, hold delay cells
+and clock trees that placement and routing add must leave the final
+utilization at 70% or less. It is the area of the standard cells and SRAM
+macros over the core area, with fill cells left out.
+
+The constraints set no transition limit on the clock paths, so the clock
+slews are bounded only by the library limits that apply to every net.
