@@ -205,8 +205,12 @@ signoff: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v $(FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and its checks passed"
 
+# Only SIGNOFF PASS counts here. OPEN and PARTIAL end with exit 0.
 signoff-run:
-	signoff run signoff/fme.toml --record --out $(SIGNOFF_DIR)
+	mkdir -p $(BUILD)
+	signoff run signoff/fme.toml --record --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|figures|SIGNOFF)' $(BUILD)/signoff.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff-scan:
 	mkdir -p $(CHECKS_DIR)/scan
