@@ -89,6 +89,37 @@ foreach flops $chains {
 }
 set chains $fixed
 
+# A chain ends on a flop that the reset clears, so that each scan output is
+# known after reset while scan_en is low. Flops without a reset have their
+# reset pin on a tie cell.
+proc reset_driven {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 1
+    }
+    return [expr {![string match "*tie*" [[[$driver getInst] getMaster] getName]]}]
+}
+
+set fixed {}
+foreach flops $chains {
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $flops $index]
+        if {[reset_driven $candidate] && ![regexp $sync_first [$candidate getName]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "no flop with a reset for the end of a scan chain"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    lappend fixed $flops
+}
+set chains $fixed
+
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
