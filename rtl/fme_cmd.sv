@@ -158,9 +158,9 @@ module fme_cmd
   logic [63:0]        lambda_table;
   logic               config_s1en;
   logic               config_qen;
-  logic signed [15:0] config_xmin;
+  logic signed [15:1] config_xmin;
   logic signed [15:0] config_xmax;
-  logic signed [15:0] config_ymin;
+  logic signed [15:1] config_ymin;
   logic signed [15:0] config_ymax;
 
   // Framing error waiting for the result stream
@@ -304,17 +304,17 @@ module fme_cmd
       lambda_table <= 64'd0;
       config_s1en  <= 1'b1;
       config_qen   <= 1'b1;
-      config_xmin  <= -16'sd8192;
+      config_xmin  <= 15'(-16'sd8192 >>> 1);
       config_xmax  <= 16'sd8191;
-      config_ymin  <= -16'sd2048;
+      config_ymin  <= 15'(-16'sd2048 >>> 1);
       config_ymax  <= 16'sd2047;
     end else if (commit_config) begin
       lambda_table <= body[1];
       config_s1en  <= header_s1en;
       config_qen   <= header_qen;
-      config_xmin  <= beat[15:0];
+      config_xmin  <= beat[15:1];
       config_xmax  <= beat[31:16];
-      config_ymin  <= beat[47:32];
+      config_ymin  <= beat[47:33];
       config_ymax  <= beat[63:48];
     end
   end

@@ -89,7 +89,6 @@ module fme_engine
   logic [1:0]          issue_row_block;
   logic [2*L-1:0]      issue_column_block;
   logic                issue_parity;
-  logic                issue_mb;
   logic                pass_write;
   vec_t                pass_centre;
   logic [2:0]          pass_partition;
@@ -141,7 +140,6 @@ module fme_engine
     .issue_row_block    (issue_row_block),
     .issue_column_block (issue_column_block),
     .issue_parity       (issue_parity),
-    .issue_mb           (issue_mb),
     .pass_write         (pass_write),
     .pass_centre        (pass_centre),
     .pass_partition     (pass_partition),
@@ -265,7 +263,6 @@ module fme_engine
     .upsampled          (upsampled),
     .row_ready          (row_ready),
     .issue_valid        (issue_valid),
-    .issue_mb           (issue_mb),
     .issue_row_block    (issue_row_block),
     .issue_column_block (issue_column_block),
     .pred               (pred),

@@ -38,7 +38,6 @@ module fme_former #(
 
   // Block position and prediction at issue
   input  logic [SATD_LANES-1:0]     issue_valid,
-  input  logic                      issue_mb,
   input  logic [1:0]                issue_row_block,
   input  logic [2*SATD_LANES-1:0]   issue_column_block,
   input  logic [128*SATD_LANES-1:0] pred,
@@ -114,7 +113,7 @@ module fme_former #(
   logic [4:0]  original_tag;
   logic        original_write;
   logic [4:0]  original_write_tag;
-  logic [31:0] bres_captured;
+  logic [17:0] bres_captured;
   logic [63:0] org0_captured;
   logic [63:0] org1_captured;
 
@@ -165,8 +164,10 @@ module fme_former #(
     .gated_clk   (org_capture_clk)
   );
 
+  // Each residual sample is a sign-extended 9-bit value, so only its low
+  // nine bits are captured.
   always_ff @(posedge bres_capture_clk) begin
-    bres_captured <= bres_dout;
+    bres_captured <= {bres_dout[24:16], bres_dout[8:0]};
   end
 
   always_ff @(posedge org_capture_clk) begin
@@ -197,7 +198,7 @@ module fme_former #(
       for (int c = 0; c < 4; c++) begin
         if (residual_write_word[1:0] == 2'(c)) begin
           base_row[9*(2*c) +: 9]     <= bres_captured[8:0];
-          base_row[9*(2*c + 1) +: 9] <= bres_captured[24:16];
+          base_row[9*(2*c + 1) +: 9] <= bres_captured[17:9];
         end
       end
     end
@@ -389,21 +390,10 @@ module fme_former #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // A store row is written once per macroblock, never while a lane reads its
-  // block row, and never read for another macroblock than the one it holds
-  logic store_mb;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_mb <= 1'b0;
-    end else if (mb_start) begin
-      store_mb <= ~store_mb;
-    end
-  end
-
+  // A store row is written once per macroblock and never while a lane reads
+  // its block row
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(|issue_valid) || issue_mb == store_mb);
       assert (!(store_write && (|issue_valid) && row_block == store_row[3:2]));
       assert (!(|issue_valid) || (&row_ready[{row_block, 2'b00} +: 4]));
     end

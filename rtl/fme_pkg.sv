@@ -11,7 +11,9 @@ package fme_pkg;
     logic signed [15:0] x;
   } vec_t;
 
-  // Command slot contents
+  // Command slot contents. The lower range bounds keep bits 15:1 alone,
+  // because the clamp rounds them up to an even or a multiple of four and
+  // bit 0 never reaches the result.
   typedef struct packed {
     logic [7:0]          tag;
     logic                rp;
@@ -19,9 +21,9 @@ package fme_pkg;
     logic                s1en;
     logic                qen;
     logic [7:0]          lambda;
-    logic signed [15:0]  xmin;
+    logic signed [15:1]  xmin;
     logic signed [15:0]  xmax;
-    logic signed [15:0]  ymin;
+    logic signed [15:1]  ymin;
     logic signed [15:0]  ymax;
     vec_t                wc;
     vec_t                vb;

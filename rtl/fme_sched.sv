@@ -60,7 +60,6 @@ module fme_sched
   output logic [1:0]                issue_row_block,
   output logic [2*SATD_LANES-1:0]   issue_column_block,
   output logic                      issue_parity,
-  output logic                      issue_mb,
 
   // Pass description for the cost unit
   output logic                      pass_write,
@@ -109,7 +108,6 @@ module fme_sched
 
   mb_state_t mb_state;
   logic      pointer;
-  logic      mb_parity;
 
   assign slot_select = pointer;
 
@@ -117,14 +115,10 @@ module fme_sched
     if (!rst_n) begin
       mb_state     <= MB_IDLE;
       pointer      <= 1'b0;
-      mb_parity    <= 1'b0;
       mb_start     <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       mb_start <= 1'b0;
-      if (mb_start) begin
-        mb_parity <= ~mb_parity;
-      end
       case (mb_state)
         MB_IDLE: begin
           if (slot_release[pointer]) begin
@@ -201,7 +195,7 @@ module fme_sched
   logic [2:0]         staged_rotate;
   logic               staged_px;
   logic               staged_py;
-  logic [47:0]        staged_push;
+  logic [46:0]        staged_push;
   logic               fifo_full;
 
   vec_t [7:0]         seeds;
@@ -253,16 +247,16 @@ module fme_sched
     if (entry_base) begin
       seed_x = 19'(current.vb.x) <<< 1;
       seed_y = 19'(current.vb.y) <<< 1;
-      low_x  = (19'(current.xmin) + 19'sd4) & ~19'sd1;
+      low_x  = (19'(current.xmin) + 19'sd2) <<< 1;
       high_x = (19'(current.xmax) - 19'sd3) & ~19'sd1;
-      low_y  = (19'(current.ymin) + 19'sd4) & ~19'sd1;
+      low_y  = (19'(current.ymin) + 19'sd2) <<< 1;
       high_y = (19'(current.ymax) - 19'sd3) & ~19'sd1;
     end else begin
       seed_x = 19'(seeds[entry_partition].x) <<< 2;
       seed_y = 19'(seeds[entry_partition].y) <<< 2;
-      low_x  = (19'(current.xmin) + 19'sd6) & ~19'sd3;
+      low_x  = ((19'(current.xmin) + 19'sd3) >>> 1) <<< 2;
       high_x = (19'(current.xmax) - 19'sd3) & ~19'sd3;
-      low_y  = (19'(current.ymin) + 19'sd6) & ~19'sd3;
+      low_y  = ((19'(current.ymin) + 19'sd3) >>> 1) <<< 2;
       high_y = (19'(current.ymax) - 19'sd3) & ~19'sd3;
     end
     seed_x = clamp(seed_x, low_x, high_x);
@@ -307,7 +301,7 @@ module fme_sched
 
   // Pass description queue towards the lanes
   logic        push;
-  logic [47:0] push_data;
+  logic [46:0] push_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,7 +349,7 @@ module fme_sched
           staged_px        <= ~place_x[1];
           staged_py        <= ~place_y[1];
           staged_row_count <= entry_wide ? 5'd22 : 5'd14;
-          staged_push      <= {mb_parity, centre, entry_partition, entry_base, entry_quarter, entry_wide,
+          staged_push      <= {centre, entry_partition, entry_base, entry_quarter, entry_wide,
                                pass_index == last_index, ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9,
                                (entry_partition == 3'd2 || entry_partition == 3'd4),
                                (entry_partition == 3'd3 || entry_partition == 3'd4)};
@@ -428,7 +422,7 @@ module fme_sched
   // Pass description queue
   // --------------------------------------------------------------------------
 
-  logic [47:0] queue [2];
+  logic [46:0] queue [2];
   logic        queue_head;
   logic        queue_tail;
   logic [1:0]  queue_count;
@@ -454,7 +448,7 @@ module fme_sched
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic        entry_clk;
-    logic [47:0] stored;
+    logic [46:0] stored;
 
     assign queue[i] = stored;
 
@@ -487,9 +481,8 @@ module fme_sched
   logic       lane_lower;
 
   assign {lane_centre, lane_partition, lane_base, lane_quarter, lane_wide, lane_last, lane_px, lane_py,
-          lane_candidates, lane_right, lane_lower} = queue[queue_head][46:0];
+          lane_candidates, lane_right, lane_lower} = queue[queue_head];
 
-  logic       select_mb;
   logic       select_first;
   logic [1:0] block_row;
   logic [5:0] task_base;
@@ -565,7 +558,7 @@ module fme_sched
   logic [5:0]  task_base_next;
   logic [1:0]  block_row_next;
   logic        head_next;
-  logic [47:0] descriptor_next;
+  logic [46:0] descriptor_next;
 
   always_comb begin
     task_base_next = task_base;
@@ -627,7 +620,6 @@ module fme_sched
   );
 
   always_ff @(posedge select_clk) begin
-    select_mb        <= descriptor_next[47];
     select_first     <= task_base_next == 6'd0;
     select_row_block <= block_row_next + {next_lower, 1'b0};
   end
@@ -711,7 +703,6 @@ module fme_sched
   assign issue_block_row = block_row;
   assign issue_row_block = select_row_block;
   assign issue_parity    = parity;
-  assign issue_mb        = select_mb;
 
   assign pass_write     = issue_first && block_row == 2'd0;
   assign pass_centre    = lane_centre;
@@ -725,11 +716,14 @@ module fme_sched
   // Checks
   // --------------------------------------------------------------------------
 
+  // A macroblock starts only once every pass of the one before has issued,
+  // so the lanes never read the residual store of another macroblock.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && fifo_full));
       assert (committed <= 4'd9);
       assert (!(mb_state == MB_RUN && slot_release[pointer]));
+      assert (!(mb_start && (queue_count != {1'b0, pop} || setup_state != SETUP_IDLE)));
     end
   end
 
