@@ -155,7 +155,11 @@ module fme_cmd
   logic [63:0] body [1:5];
 
   // Configuration
+  localparam logic [63:0] CONFIG_DEFAULT = {1'b1, 1'b1, 15'(-16'sd8192 >>> 1), 16'sd8191,
+                                            15'(-16'sd2048 >>> 1), 16'sd2047};
+
   logic [63:0]        lambda_table;
+  logic [63:0]        config_flips;
   logic               config_s1en;
   logic               config_qen;
   logic signed [15:1] config_xmin;
@@ -302,22 +306,20 @@ module fme_cmd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda_table <= 64'd0;
-      config_s1en  <= 1'b1;
-      config_qen   <= 1'b1;
-      config_xmin  <= 15'(-16'sd8192 >>> 1);
-      config_xmax  <= 16'sd8191;
-      config_ymin  <= 15'(-16'sd2048 >>> 1);
-      config_ymax  <= 16'sd2047;
+      config_flips <= 64'd0;
     end else if (commit_config) begin
       lambda_table <= body[1];
-      config_s1en  <= header_s1en;
-      config_qen   <= header_qen;
-      config_xmin  <= beat[15:1];
-      config_xmax  <= beat[31:16];
-      config_ymin  <= beat[47:33];
-      config_ymax  <= beat[63:48];
+      config_flips <= {header_s1en, header_qen, beat[15:1], beat[31:16], beat[47:33], beat[63:48]}
+                    ^ CONFIG_DEFAULT;
     end
   end
+
+  // The flags and range bounds are stored as their difference from the
+  // defaults, so every flop clears to 0. The library has no plain flop with a
+  // set pin, and a flop that stores the complement fails the
+  // register-by-register equivalence check.
+  assign {config_s1en, config_qen, config_xmin, config_xmax, config_ymin, config_ymax} =
+      config_flips ^ CONFIG_DEFAULT;
 
   // Framing error register
   assign framing_pending_next = (fault && pop) || (framing_pending && !framing_accept);

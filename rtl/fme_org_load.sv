@@ -61,6 +61,7 @@ module fme_org_load
   // take a data beat every cycle.
   logic         buffer_ready;
   logic         at_header;
+  logic         in_data;
   logic         header_go;
   logic         transfer;
   logic         at_header_next;
@@ -80,17 +81,22 @@ module fme_org_load
   assign transfer  = org_valid & buffer_ready;
   assign push      = transfer & !at_header;
 
+  // The library has no plain flop with a set pin, so the flag that resets to
+  // 1 is held as its complement. A flop storing the complement in its place
+  // fails the register-by-register equivalence check.
+  assign at_header = !in_data;
+
   assign at_header_next      = transfer ? org_last : at_header;
   assign entry_valid_next[0] = entry_valid[1] | push | (entry_valid[0] & !pop);
   assign entry_valid_next[1] = (entry_valid[1] & !pop) | (entry_valid[0] & push & !pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      at_header    <= 1'b1;
+      in_data      <= 1'b0;
       entry_valid  <= 2'b00;
       buffer_ready <= 1'b0;
     end else begin
-      at_header    <= at_header_next;
+      in_data      <= !at_header_next;
       entry_valid  <= entry_valid_next;
       buffer_ready <= at_header_next ? header_go : !entry_valid_next[1];
     end

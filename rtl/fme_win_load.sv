@@ -53,6 +53,7 @@ module fme_win_load
   // ready stays high for the whole load.
   logic         buffer_ready;
   logic         at_header;
+  logic         in_data;
   logic         header_go;
   logic         transfer;
   logic         at_header_next;
@@ -68,15 +69,20 @@ module fme_win_load
   assign transfer  = win_valid & buffer_ready;
   assign push      = transfer & !at_header;
 
+  // The library has no plain flop with a set pin, so the flag that resets to
+  // 1 is held as its complement. A flop storing the complement in its place
+  // fails the register-by-register equivalence check.
+  assign at_header = !in_data;
+
   assign at_header_next = transfer ? win_last : at_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      at_header    <= 1'b1;
+      in_data      <= 1'b0;
       entry_valid  <= 1'b0;
       buffer_ready <= 1'b0;
     end else begin
-      at_header    <= at_header_next;
+      in_data      <= !at_header_next;
       entry_valid  <= push;
       buffer_ready <= at_header_next ? header_go : 1'b1;
     end
