@@ -94,7 +94,9 @@ module fme_result
   assign win_error_accept = send_error & error_grant[1];
   assign org_error_accept = send_error & error_grant[2];
 
-  assign part          = result[part_index];
+  // Indices 5 to 7 never occur. They read partition 4 rather than past the
+  // end, so that the read has a value the equivalence check can compare.
+  assign part          = part_index[2] ? result[4] : result[part_index[1:0]];
   assign result_accept = space && record_active && part_index == 3'd4;
 
   always_comb begin
