@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[])
     parser.add_argument("--reset", action="append", default=[])
     parser.add_argument("--reset-cycles", default="4")
+    parser.add_argument("--registers", choices=["paired", "free"], default="paired")
     parser.add_argument("--wall", default="1200")
     parser.add_argument("--threads", default="8")
     args = parser.parse_args()
@@ -54,20 +55,24 @@ def main():
     clocks = ", ".join(f"'{clock}'" for clock in args.clock)
     reference = Path(args.reference).resolve()
     stages = Path(args.stages).resolve()
+    # Paired registers are compared from the first frame, so the reset and
+    # its mode only go into a job with free registers.
+    if args.registers == "paired":
+        claim = "registers: paired\n"
+    else:
+        claim = f"mode: replace\nreset: {{{resets}}}\nreset_cycles: {args.reset_cycles}\n"
+
     job = f"""input_paths:
   - ['{reference}', '{reference}.boxes']
   - ['in/net.v', '{reference}.boxes']
 verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
-mode: replace
-golden_x: free
+{claim}golden_x: free
 coarse_cells: true
 clock: [{clocks}]
 control_rule: off
 constants: {{{constants}}}
-reset: {{{resets}}}
-reset_cycles: {args.reset_cycles}
 hints: ['{stages}']
 budget_wall_s: {args.wall}
 threads: {args.threads}

@@ -68,6 +68,7 @@ endef
 
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S  ?= 1200
+EQUIV_REGS    ?= paired
 
 # run_equiv DIR NETLIST STAGES REFERENCE
 # The checker refuses paths through links and inputs in its own folder, so
@@ -76,6 +77,7 @@ define run_equiv
 	python3 tools/equiv_job.py --folder $(1) --netlist $(2) --stages $(3) --reference $(4) \
 	  --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach port,$(SCAN_OUT_PORTS),--remove-port $(port)) \
-	  $(foreach hold,$(EQUIV_HOLD),--hold $(hold)) $(foreach reset,$(EQUIV_RESET),--reset $(reset)) --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+	  $(foreach hold,$(EQUIV_HOLD),--hold $(hold)) $(foreach reset,$(EQUIV_RESET),--reset $(reset)) --registers $(EQUIV_REGS) \
+	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
 endef
