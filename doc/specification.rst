@@ -300,7 +300,66 @@ macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 is left to
 the chip, and carries no shape of the block. The static drop limit is 3% of
 the supply on each rail.
 
-8. Clock Tree Targets
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle whose core is sized for 48% utilization
+(standard cells and macros over the core) at synthesis. Synthesis of the
+frozen RTL at slow_1p08V_125C gives 78,072 cells (16,056 registers, 96 clock
+gates) and 1,977,257 um2, of which the seven macros are 608,572 um2. The
+plan estimated about 30,000 cells and 850,000 um2 of standard cells. The
+measured size is 2.6 times the cell estimate, mostly in the interpolator
+(about 30,000 cells with its phase buffer), the bilinear stage and the
+former, and is listed as open against the plan (design review DR-10).
+
+The core at 48% is 1,977,257 / 0.48 = 4,119,285 um2. With rows of 3.78 um,
+sites of 0.48 um and margins of 15.12 um and 12.00 um, 437 rows give the
+sizes below.
+
+================================ ===========================
+Figure                           Value
+================================ ===========================
+Die                              2,523.36 x 1,682.10 um
+Die area                         4,244,584 um2
+Core                             2,499.36 x 1,651.86 um
+Core area                        4,128,593 um2
+Utilization at the floorplan     47.90%
+================================ ===========================
+
+8.2 Regions
+-----------
+
+The rows below run from south to north, following the data flow from the
+window macros through the datapath to the result pins.
+
+=================== ============ ================================================
+Region              Height (um)  Contents
+=================== ============ ================================================
+Window row A        118.78       u_win_a0 flush west, u_win_a1 flush east,
+                                 pins facing north
+Window channel      100.00       capture registers of rows A and B in fences of
+                                 15 um against each pin edge, window writes,
+                                 aligner
+Window row B        118.78       u_win_b0 west, u_win_b1 east, pins facing south
+Datapath band       1,095.52     interpolator, bilinear stage, former, lanes,
+                                 cost, scheduler; u_bres at the east end
+Original row        118.78       u_org0 west, u_org1 east, pins facing south
+North strip         100.00       command and result registers, decoder, result
+                                 stream, feedthrough stages in fences
+=================== ============ ================================================
+
+The spine between the macros of each row is 930.08 um wide. The load pins
+sit in the middle of the south edge, so the load registers sit in the spine
+of row A, and the aligner's output climbs the spine of row B into the band.
+Macros keep a 20 um halo, and the channel mouths carry soft blockages. The
+capture fences were first 30 um deep and filled the window channel, which
+left 629 global routing cells over capacity; at 15 um the middle 30 um of
+the channel stays free for wires and hold cells.
+
+9. Clock Tree Targets
 =====================
 
 The clock trees are held to the targets in the following table. Each figure
