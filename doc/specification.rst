@@ -323,7 +323,7 @@ sizes below.
 Figure                           Value
 ================================ ===========================
 Die                              2,523.36 x 1,682.10 um
-Die area                         4,244,584 um2
+Die area                         4,244,544 um2
 Core                             2,499.36 x 1,651.86 um
 Core area                        4,128,593 um2
 Utilization at the floorplan     47.90%
