@@ -81,9 +81,13 @@ if {[catch {global_route -guide_file $env(OUT_DIR)/fme_route.guide \
 
 # The router may end with gcells over their adjusted capacity that still
 # have free tracks. Those count as overflow here too.
-set report [open $env(OUT_DIR)/congestion.rpt]
-set overflow_gcells [regexp -all {bbox =} [read $report]]
-close $report
+# The router writes the report only where some gcell is over capacity.
+set overflow_gcells 0
+if {[file exists $env(OUT_DIR)/congestion.rpt]} {
+    set report [open $env(OUT_DIR)/congestion.rpt]
+    set overflow_gcells [regexp -all {bbox =} [read $report]]
+    close $report
+}
 puts "global route: $overflow_gcells gcells over capacity"
 
 estimate_parasitics -global_routing
