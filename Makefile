@@ -254,3 +254,12 @@ signoff-slew:
 	  done; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Picture of the final layout for the README
+# ----------------------------------------------------------------------------
+
+.PHONY: readme-picture
+readme-picture: $(FINAL_DIR)/fme_final.def flow/picture.tcl
+	$(LAYOUT_ENV) IN_DEF=$< IMAGE=doc/images/fme_layout.png RESOLUTION=6.0 \
+	  $(call run_picture,flow/picture.tcl,$(FINAL_DIR)/readme_picture.log)

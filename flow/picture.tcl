@@ -10,4 +10,9 @@ foreach lef $env(MACRO_LEFS) {
 }
 read_def $env(IN_DEF)
 
-save_image -resolution 2.0 $env(IMAGE)
+# Microns per pixel
+set resolution 2.0
+if {[info exists env(RESOLUTION)]} {
+    set resolution $env(RESOLUTION)
+}
+save_image -resolution $resolution $env(IMAGE)
