@@ -102,9 +102,13 @@ Placed cells                        107,442
 Utilization                         57.8%
 =================================== ==========================================
 
+A third run with ``--only drc`` passed the kit's main and extra rules on
+the merged GDS in 61 minutes, with the SRAMs checked as black boxes. The
+fill cells alone (156,191 of them, no decap cells) left no Metal1 fault.
+
 4. Not Run
 ==========
 
-DRC, LVS, power, IR drop, equivalence, the constraint checks and the
+LVS, density, power, IR drop, equivalence, the constraint checks and the
 function checks were not run on the trial. The configuration used for the run was a copy of the
 block's own with the trial's files in ``[files]``.
