@@ -203,7 +203,7 @@ proc add_clock_buffer {name cell x y input_net} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $output
