@@ -17,3 +17,4 @@ equiv_full,54d51eb,equivalence (no verdict),,,,,,
 place_outline_fences,e2b99fc,detailed placement,0.39,0.00,-0.63,0.0968,,2320224
 checks_head,0152459,final (route gate lifted at 2 gcells),0.300,0.00,0.102,2,0,2411470
 equiv_paired,ed114dc,equivalence (pass),,,,,,
+signoff_full,65631c2,sign-off (whole; SIGNOFF PASS),0.419,0.00,0.091,0,0,2402816
