@@ -113,7 +113,7 @@ check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: ci-flow
-ci-flow: check-place check-floorplan eqcheck
+ci-flow: check-place check-floorplan equiv
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing
@@ -137,8 +137,8 @@ EQUIV_HOLD     := scan_en=0
 EQUIV_RESET    := rst_n=0 fab_rst_n=0
 SCAN_OUT_PORTS := scan_out
 
-.PHONY: eqcheck
-eqcheck: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
+.PHONY: equiv
+equiv: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call run_reference,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
