@@ -77,3 +77,17 @@ R-3   A load that arrives before its command is      high     A load header is h
 R-4   A configuration packet changes the vector      medium   The vector range is copied into the command    ``order`` and ``config`` runs
       range of a queued macroblock                            slot with the lambda entry and enables
 ===== ============================================== ======== ============================================== ==========================================
+
+4. Status
+=========
+
+Every bench run, assertion and check named in the tables passed in the
+whole sign-off run of the layout that commit 65631c2 builds. The bench's
+runs were written from the specification, and the model gives their
+expected records. Two findings remain open in part. The first synthesis
+(DR-9, DR-10) gave 78,072 cells, 2.6 times the plan's estimate of about
+30,000, so the outline follows the measured area and the size target is
+missed until the datapath is planned again. R-1 to R-4 were settled in the
+specification and the reference model before their tests were written; the
+test for R-3 failed on the first RTL of the load ports, which took a load
+header before its command, and passed after the port was fixed.
