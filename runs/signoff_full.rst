@@ -86,6 +86,11 @@ The project's checks of ``make signoff`` gave these results.
    topmetal2: no TopMetal2 shape in the block, so TM2.bR has nothing to measure
    clock slew: PASS does not apply, since no file in constraints sets set_max_transition -clock_path
 
+Hold repair inserted 356 hold buffers in the clock tree stage, 2,104 at
+global route and 1,264 in the ECO. The final netlist holds 225 delay cells
+(sg13g2_dlygate4sd1 to sd3); the rest are buffers. The plan had budgeted
+about 500 delay cells on the SRAM inputs (design review DR-11).
+
 4. Not Checked
 ==============
 
