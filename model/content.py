@@ -1,3 +1,7 @@
+# =============================================================================
+# content.py
+# Synthetic picture content for the test cases
+# =============================================================================
 """Synthetic picture content for the generated test cases.
 
 Everything here is integer arithmetic on Python's random.Random, so the

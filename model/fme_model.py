@@ -1,4 +1,8 @@
-"""Bit-exact reference model of the fme block (Pudrel-FME).
+# =============================================================================
+# fme_model.py
+# Bit-exact reference model of the fme block
+# =============================================================================
+"""Bit-exact reference model of the fme block.
 
 The model has two layers.
 

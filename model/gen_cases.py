@@ -1,3 +1,7 @@
+# =============================================================================
+# gen_cases.py
+# Generator of the testbench cases
+# =============================================================================
 """Generate the testbench cases under tests/cases/ from the reference model.
 
     python3 model/gen_cases.py            write every case and print a summary

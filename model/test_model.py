@@ -1,3 +1,7 @@
+# =============================================================================
+# test_model.py
+# Self-checks of the reference model
+# =============================================================================
 """Self-checks of the fme reference model.
 
 Run with `python3 -m pytest -q model` or `python3 model/test_model.py`.
