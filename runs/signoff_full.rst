@@ -98,6 +98,15 @@ The DRC ran without the density rules, which the configuration does not
 ask for, and sees the SRAM macros as black boxes. The static drop was fed at
 every TopMetal1 pin of the block, so it shows the block's own grid and not
 the chip's bumps. The rtl check rests on 20,000 random cycles for 843 of
-50,212 compare points in the SATD lanes. ``make signoff`` was not run in one
-piece from a clean checkout: the layout came from ``make gds`` in a clean
-copy and the sign-off command and the checks were run on it by hand.
+50,212 compare points in the SATD lanes. The layout of this run came from ``make gds`` in a clean copy, with the
+sign-off command and the checks run on it by hand.
+
+5. Rebuild
+==========
+
+``make signoff`` was then run in one piece from a clean clone of commit
+31734ef, on eight threads. It rebuilt the block from synthesis to GDS, ran
+the sign-off command with ``--record`` and the five checks, and passed in
+56 minutes (``SIGNOFF PASS fme: 29 passed``, ``sign-off and its checks
+passed``). Its runs/signoff.csv equals the committed one, and the clock
+tree check read the same skew, insertion and utilization.
