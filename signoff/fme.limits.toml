@@ -41,6 +41,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
+# Scan capture, at the tester's shift rate
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"
