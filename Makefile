@@ -17,6 +17,7 @@ EQUIV_DIR    := $(BUILD)/equiv
 
 FUNC_SDC     := constraints/fme_func.sdc
 SHIFT_SDC    := constraints/fme_shift.sdc
+CAPTURE_SDC  := constraints/fme_capture.sdc
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -111,6 +112,7 @@ picture: $(PLACE_DIR)/fme_placed.png
 check-place: $(PLACE_DIR)/fme_stitched.odb
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(FUNC_SDC)  $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_func.log)
 	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(SHIFT_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_shift.log)
+	$(LAYOUT_ENV) IN_DB=$< CHECK_SDC=$(CAPTURE_SDC) $(call run_layout,flow/check_place.tcl,$(PLACE_DIR)/check_capture.log)
 
 .PHONY: check-floorplan
 check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
@@ -254,14 +256,14 @@ SLEW_SDC_DIR   ?= constraints
 signoff-slew:
 	mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow typ fast; do \
 	    case $$corner in slow) libs="$(SLEW_LIBS_slow)";; typ) libs="$(SLEW_LIBS_typ)";; fast) libs="$(SLEW_LIBS_fast)";; esac; \
 	    log=$(CHECKS_DIR)/clock_slew_$${mode}_$$corner.log; \
 	    $(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(FINAL_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	      CHECK_SDC=$(SLEW_SDC_DIR)/fme_$$mode.sdc CHECK_LIBS="$$libs" \
 	      $(call run_layout,scripts/check_clock_slew.tcl,$$log); \
-	    status=$$?; grep -E '^(clock slew|mode|func|shift)' $$log; \
+	    status=$$?; grep -E '^(clock slew|mode|func|shift|capture)' $$log; \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
 	done; \

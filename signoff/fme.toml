@@ -6,10 +6,15 @@
 include = "signoff/fme.limits.toml"
 design  = "design.json"
 
+# The build folder can be moved with -D build=FOLDER, so that a copy of a
+# layout is judged without its rebuild.
+[vars]
+build = "build/fme"
+
 [files]
-synth = "build/fme/synth/fme_synth.v"
-def   = "build/fme/final/fme_final.def"
-gds   = "build/fme/final/fme_final.gds"
+synth = "$build/synth/fme_synth.v"
+def   = "$build/final/fme_final.def"
+gds   = "$build/final/fme_final.gds"
 
 # Kit macros
 [[macro]]
@@ -40,6 +45,10 @@ sdc  = ["constraints/fme_func.sdc"]
 name = "shift"
 sdc  = ["constraints/fme_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fme_capture.sdc"]
+
 # Resets: asynchronous assertion, synchronized release
 [[crossing]]
 scheme   = "reset"
@@ -50,7 +59,7 @@ reason   = "outside reset pins, released through fme_reset_sync"
 [[crossing]]
 scheme   = "other"
 from     = ["rst_n", "fab_rst_n"]
-modes    = ["shift"]
+modes    = ["shift", "capture"]
 reason   = "in test modes the synchronizers pass the reset pins straight through so that scan controls them"
 
 # Scan
@@ -108,3 +117,54 @@ input_ns = [0.0, 5.0]
 name = "ft_out_*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Capture: the tester applies inputs and strobes outputs a quarter of its
+# 40 ns period from the clock edge, as for the chains in shift. One entry
+# for each port group, so that each states the group it bounds.
+
+# Command stream, driven and strobed by the tester in capture
+[[timing.port]]
+name = "cmd_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Result stream, driven and strobed by the tester in capture
+[[timing.port]]
+name = "res_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Window load, driven and strobed by the tester in capture
+[[timing.port]]
+name = "win_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Original and residual load, driven and strobed by the tester in capture
+[[timing.port]]
+name = "org_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Feedthrough, driven and strobed by the tester on fab_clk in capture
+[[timing.port]]
+name = "ft_in_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ft_out_*"
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+
+# Scan ports: the inputs reach no flop with scan_en low, and each output
+# shows its chain's last flop, strobed like the functional outputs
+[[timing.port]]
+name = "scan_*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
