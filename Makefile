@@ -29,19 +29,16 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACROS       := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 MACRO_LEFS   := $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
-SLOW_LIBS    := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-
-# The layout is timed with the libraries that the sign-off reads: the flow
+# Synthesis, layout and sign-off read the same libraries: the flow
 # platform's copy of a library where it has one, an earlier release than the
-# kit's, and else the kit's. Synthesis keeps the kit's release, from which
-# the frozen netlist was made.
+# kit's, and else the kit's.
 timing_lib    = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)) $(KIT_DIR)/$(2)/lib/$(1))
 timing_libs   = $(call timing_lib,sg13g2_stdcell_$(1).lib,sg13g2_stdcell) \
                 $(foreach m,$(MACROS),$(call timing_lib,$(m)_$(2).lib,sg13g2_sram))
 TIMING_SLOW_LIBS := $(call timing_libs,slow_1p08V_125C,slow_1p08V_125C)
 TIMING_TYP_LIBS  := $(call timing_libs,typ_1p20V_25C,typ_1p20V_25C)
 TIMING_FAST_LIBS := $(call timing_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+SLOW_LIBS        := $(TIMING_SLOW_LIBS)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -54,7 +51,7 @@ include tools/tools.mk
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v
 
-$(SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl
+$(SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl $(SLOW_LIBS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(call run_synth,$(SYNTH_DIR))
