@@ -62,7 +62,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(RTL_FILES) $(FUNC_SDC) constraints/fme_por
 
 LAYOUT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
              SLOW_LIBS="$(TIMING_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC) \
-             SHIFT_SDC=$(SHIFT_SDC)
+             SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC)
 FLOW_TCL   = flow/settings.tcl flow/open.tcl
 CHECKED_DB ?= $(PLACE_DIR)/fme_stitched.odb
 CHECKED_STAGE ?= global
@@ -265,6 +265,31 @@ signoff-slew:
 	  done; \
 	done; \
 	exit $$failed
+
+# Hold paths of the capture mode at the fast corner that the functional mode
+# lacks, from the sign-off's parasitics. Four sessions: each mode's list,
+# the look-up of capture's other paths in the functional mode, and their
+# reports.
+CAPTURE_DIR  := $(CHECKS_DIR)/capture
+CAPTURE_SPEF ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: capture-hold
+capture-hold:
+	mkdir -p $(CAPTURE_DIR)
+	rm -f $(CAPTURE_DIR)/*.tsv $(CAPTURE_DIR)/*.log
+	@set -e; \
+	run() { step=$$1; shift; \
+	  env $(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(CAPTURE_SPEF) CHECK_LIBS="$(FAST_LIBS)" CHECK_STEP=$$step "$$@" \
+	    $(call run_layout,scripts/capture_hold.tcl,$(CAPTURE_DIR)/$$step.log) || { tail -n 3 $(CAPTURE_DIR)/$$step.log; exit 1; }; \
+	  grep '^capture hold' $(CAPTURE_DIR)/$$step.log; }; \
+	run list CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$(CAPTURE_DIR)/func.tsv; \
+	mv $(CAPTURE_DIR)/list.log $(CAPTURE_DIR)/list_func.log; \
+	run list CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) CHECK_OUT=$(CAPTURE_DIR)/capture.tsv; \
+	mv $(CAPTURE_DIR)/list.log $(CAPTURE_DIR)/list_capture.log; \
+	run verify CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) CHECK_OUT=$(CAPTURE_DIR)/own.tsv \
+	  FUNC_PATHS=$(CAPTURE_DIR)/func.tsv CAPTURE_PATHS=$(CAPTURE_DIR)/capture.tsv; \
+	run report CHECK_MODE=capture CHECK_SDC=$(CAPTURE_SDC) CHECK_OUT=$(CAPTURE_DIR)/report.txt \
+	  OWN_PATHS=$(CAPTURE_DIR)/own.tsv
 
 # ----------------------------------------------------------------------------
 # Picture of the final layout for the README

@@ -24,6 +24,7 @@ foreach lib $env(FAST_LIBS) {
 }
 
 read_db $env(IN_DB)
+set_mode func
 read_sdc $env(FUNC_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use_cells
@@ -328,6 +329,8 @@ set_dont_touch [lsearch -all -inline -glob [lmap net [$block getNets] {$net getN
 set ::clock_tree_built 1
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_capture_mode
 
 # scan_en is left free so that the shift paths get hold repair too.
 # Sign-off holds it in each mode by case analysis.
@@ -388,6 +391,7 @@ foreach clock [list $core_clock $fabric_clock] {
     }
 }
 report_checks -path_delay min -corner slow -to [get_pins -of_objects [get_cells [lmap macro $srams {$macro getName}]] -filter "direction == input"] -format end -group_path_count 5 -digits 3
+report_capture_mode
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------

@@ -25,8 +25,11 @@ foreach lib $env(FAST_LIBS) {
 
 read_db $env(IN_DB)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_capture_mode
 source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
@@ -49,6 +52,7 @@ proc extract_and_report {name} {
     report_tns -min -digits 3
     report_checks -path_delay max -group_path_count 5 -format end -digits 3
     report_checks -path_delay min -group_path_count 5 -format end -digits 3
+    report_capture_mode
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 

@@ -29,8 +29,11 @@ foreach lib $env(FAST_LIBS) {
 
 read_db $env(IN_DB)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_capture_mode
 source [file join [file dirname [info script]] rc.tcl]
 
 set block [ord::get_db_block]
@@ -87,4 +90,5 @@ foreach clock [list $core_clock $fabric_clock] {
         report_checks -path_delay min -corner $corner -to [all_registers -clock $clock -data_pins] -format end -group_path_count 3 -digits 3
     }
 }
+report_capture_mode
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -25,8 +25,11 @@ foreach lib $env(FAST_LIBS) {
 
 read_db $env(IN_DB)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
+read_capture_mode
 source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use_cells
 
@@ -50,6 +53,7 @@ proc report_stage {stage} {
         }
     }
     report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    report_capture_mode
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_design_area
 }
