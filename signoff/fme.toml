@@ -11,10 +11,17 @@ design  = "design.json"
 [vars]
 build = "build/fme"
 
+# The power and drop checks run at another corner with -D power_corner=CORNER.
+power_corner = "typ_1p20V_25C"
+
 [files]
 synth = "$build/synth/fme_synth.v"
 def   = "$build/final/fme_final.def"
 gds   = "$build/final/fme_final.gds"
+
+# Power and static drop
+[power]
+corner = "$power_corner"
 
 # Kit macros
 [[macro]]
