@@ -170,32 +170,42 @@ latest arrival of the input after the clock edge, and an output budget is
 the time that the output must be stable before the next edge. Every minimum
 is 0 ns, so the hold checks assume no delay outside the block.
 
-==================== ========= ====== ============ ============ ==============
-Ports                Clock     Mode   Input (ns)   Output (ns)  Neighbour
-==================== ========= ====== ============ ============ ==============
-``win_*``            clk       both   3.9          3.9          reference fetch
-``org_*``            clk       both   3.2          3.2          reference fetch
-``res_*``            clk       both   3.2          3.2          mode decision
-``cmd_*``            clk       both   2.9          2.9          command source
-``ft_in_*``          fab_clk   both   5.0                       deblocking filter
-``ft_out_*``         fab_clk   both                5.0          frame store
-``scan_*``           both      func   2.0          2.0          tester
-``scan_*``           both      shift  10.0         10.0         tester
-==================== ========= ====== ============ ============ ==============
+==================== ========= ========= ============ ============ ==============
+Ports                Clock     Mode      Input (ns)   Output (ns)  Neighbour
+==================== ========= ========= ============ ============ ==============
+``win_*``            clk       func,     3.9          3.9          reference fetch
+                               shift
+``org_*``            clk       func,     3.2          3.2          reference fetch
+                               shift
+``res_*``            clk       func,     3.2          3.2          mode decision
+                               shift
+``cmd_*``            clk       func,     2.9          2.9          command source
+                               shift
+``ft_in_*``          fab_clk   func,     5.0                       deblocking filter
+                               shift
+``ft_out_*``         fab_clk   func,                  5.0          frame store
+                               shift
+``scan_*``           both      func      2.0          2.0          tester
+``scan_*``           both      shift     10.0         10.0         tester
+every port above     its own   capture   10.0         10.0         tester
+==================== ========= ========= ============ ============ ==============
 
 ``scan_in[7]`` and ``scan_out[7]`` are timed on ``fab_clk`` and the other
 scan ports on ``clk``. ``test_mode`` and ``scan_en`` are constants in each
 mode and carry no budget.
 
-The reset pins are asynchronous. Their wire to the first synchronizer stage
-is bounded instead, as listed below, and they have no hold check.
+The reset pins are asynchronous. Their paths are bounded instead, as listed
+below, and they have no hold check. In operation the bound covers the wire
+to the first synchronizer stage. In the scan modes the synchronizers pass
+the pins through, so the bound covers the whole reset tree to every flop
+and the path through the bypass to the port readies.
 
-============= ============== ===================
-Pin           Functional     Scan shift
-============= ============== ===================
-``rst_n``     3.5 ns         20.0 ns
-``fab_rst_n`` 5.0 ns         20.0 ns
-============= ============== ===================
+============= ============== ============ ============
+Pin           Functional     Scan shift   Capture
+============= ============== ============ ============
+``rst_n``     3.5 ns         20.0 ns      20.0 ns
+``fab_rst_n`` 5.0 ns         20.0 ns      20.0 ns
+============= ============== ============ ============
 
 6.2 Drivers and Loads
 ---------------------
@@ -261,6 +271,15 @@ synchronizer pass its reset pin straight through, so ``rst_n`` and
 ``fab_rst_n`` must be held high while the chains shift. In operation the top
 must hold ``test_mode`` and ``scan_en`` at 0.
 
+Between shifts the tester gives the capture edge with ``test_mode`` at 1 and
+``scan_en`` at 0, also at 40 ns, and applies the functional inputs and
+strobes the functional outputs 10 ns from the clock edge. Every gated
+register is clocked on that edge. The capture mode's constraints
+(``fme_capture.sdc``) time it, and the block was signed off in it. The
+tester may change ``rst_n`` or ``fab_rst_n`` in capture only with the clocks
+stopped, no sooner than 20 ns after a capture edge and no later than 20 ns
+before the next one.
+
 8. Static Drop and Power
 ========================
 
@@ -291,7 +310,5 @@ wholly in the registers (``runs/integration_figures.rst``).
   density into range over the block.
 - TM2.bR and the TopVia2 rules can be checked only on the chip, since the
   block has no TopMetal2.
-- The capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a
-  mode of the block's constraints, so it was not timed.
 - The timing models were not timed at the top level here, and no chip-level
   timing of the port budgets was run.

@@ -251,7 +251,7 @@ fab_clk   10.0         0.3 ns        0.05 ns       the feedthrough stages and th
                                                    reset synchronizer
 ========= ============ ============= ============= ====================================
 
-Both clocks run at 40 ns in the scan shift mode. Timing is closed at
+Both clocks run at 40 ns in the scan shift and capture modes. Timing is closed at
 slow_1p08V_125C for setup and at slow_1p08V_125C and fast_1p32V_m40C for
 hold, with 5% early and late derates on cells and nets. The ``clk`` pin sits
 at the centre of the north edge and the ``fab_clk`` pin on the west edge.
@@ -295,6 +295,61 @@ trial cut, and the rest is cut into chains of 2,256 or 2,257 flops. No chain end
 ``scan_en``, which are both 1 in the shift mode. In test modes the reset
 synchronizers pass the reset pins straight through and the clock gates pass
 the clock.
+
+6.4 Scan Capture
+----------------
+
+A scan pattern is shifted in, one capture edge is given on each clock with
+``test_mode`` at 1 and ``scan_en`` at 0, and the result is shifted out. The
+capture mode times that edge at the tester's rate of 25 MHz, so both clocks
+run at 40 ns with their functional uncertainties. The flops take their
+functional inputs, so the register-to-register paths are those of the
+functional mode. ``test_mode`` changes three things, which the functional
+mode does not time. They are listed in the following table.
+
+=================== ================================ =================================
+Item                Functional mode                  Capture mode
+=================== ================================ =================================
+Clock gates         test input at 0, each gate       test input held at 1, every
+                    passes an edge when its enable   gated register is clocked on
+                    was high, enable setup and hold  every edge, the enable no longer
+                    timed                            decides
+Reset pins          reach the synchronizers' first   reach every flop's asynchronous
+                    stages only, bounded to 3.5 ns   pin and the port readies through
+                    (``rst_n``) and 5.0 ns           the bypass and the reset tree,
+                    (``fab_rst_n``)                  bounded to 20 ns
+Reset tree          timed from the second stage on   timed from the pins, recovery
+                    its clock, recovery and removal  only
+Port budgets        the neighbours' budgets (fme     the tester's, 10 ns from the
+                    Integration Notes, section 6)    clock edge for inputs and outputs
+=================== ================================ =================================
+
+The test input of the clock gates is driven by a static pin that the timer
+holds by case analysis, so no path ends on it. What it changes is that the
+gated branches of the tree are clocked together on every capture edge. The
+gates' clock-to-output arc is the same in both modes, so a path between
+two gated branches has the same hold check as in operation, while in
+operation the two registers may never be enabled in the same cycle. The
+capture mode therefore times every register pair on the edge on which the
+tester clocks it.
+
+The tester changes ``rst_n`` and ``fab_rst_n`` only between capture edges,
+with the clocks stopped. A release must reach every asynchronous pin a
+recovery time before the next edge. With the change made at least 20 ns
+before that edge, half the capture period, the reset tree and the recovery
+time must fit in 20 ns, which the ``set_max_delay 20.0 -ignore_clock_latency``
+from each pin bounds. The same bound covers the path from ``rst_n`` through
+the bypass to the port readies, less the tester's 10 ns output budget.
+Removal needs the change to come after the previous edge by more than the
+removal time, so the tester must also wait 20 ns after a capture edge. With
+both rules the change never falls near an edge, and the hold check from the
+pins is dropped as in the shift mode.
+
+The hold paths of the capture mode at fast_1p32V_m40C were compared with
+those of the functional mode, up to five paths an end within 1 ns of slack.
+Every capture path was found in the functional mode, so capture adds no
+hold path of its own (run capture_mode). The layout stages still time the
+capture mode beside the functional one, so that hold repair sees its ends.
 
 7. Power Grid
 =============
@@ -452,7 +507,7 @@ and clock trees that placement and routing add must leave the final
 utilization at 70% or less. It is the area of the standard cells and SRAM
 macros over the core area, with fill cells left out.
 
-Both modes limit the transition on every clock path to 0.20 ns, at every
+All three modes limit the transition on every clock path to 0.20 ns, at every
 corner, with ``set_max_transition -clock_path``. The sign-off allows 150 ps
 at the register clock pins at the typical corner. The kit's clock buffers
 and clock gate drive the same load 1.54 times slower on a rising output
