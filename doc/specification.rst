@@ -368,55 +368,60 @@ the supply on each rail.
 
 The outline is a 3:2 rectangle whose core is sized for 48% utilization
 (standard cells and macros over the core) at synthesis. The frozen RTL with
-two SATD lanes, the smallest count allowed, synthesizes at slow_1p08V_125C
-to 78,072 cells and 1,977,257 um2 (run record SATD Lane Count). The cells
-include 16,056 registers, 96 clock gates and the seven SRAM macros, which
-take 608,572 um2. The sign-off counts 78,065 cells in the same netlist,
-because it leaves the macros out. The plan estimated about 30,000 cells and
-850,000 um2 of standard cells, which remain an estimate beside the measured
-size. The outline follows the measured area.
+two SATD lanes, the smallest count allowed, synthesized at slow_1p08V_125C
+to 78,072 cells and 1,977,257 um2 with the kit's release of the cell
+library (run record SATD Lane Count), and the outline was fixed from that
+area. Synthesis now maps to the libraries that the layout and the sign-off
+read, the flow platform's earlier release, and gives 78,017 cells and
+1,977,036 um2 inside the same outline (run record One Library Release). The
+cells include 16,056 registers, 96 clock gates and the seven SRAM macros,
+which take 608,572 um2. The sign-off counts the cells without the macros.
+The plan estimated about 30,000 cells and 850,000 um2 of standard cells,
+which remain an estimate beside the measured size. The outline follows the
+measured area.
 
 The area of each unit is given in the following table. It comes from a
 second synthesis of the same RTL with the same libraries, constraints and
 register rules, in which every unit is kept as a module (run record Area by
 Unit). Gated registers are those clocked through a clock gate. The kept
-borders add 1,502 cells and 13,829 um2 to the flat netlist, mostly buffers
+borders add 1,891 cells and 17,615 um2 to the flat netlist, mostly buffers
 and logic that the flat synthesis shares across the borders, so the rows add
-up to 79,574 cells and 1,991,086 um2.
+up to 79,908 cells and 1,994,651 um2.
 
 =================== ================================ ====== ========= ====== ==========
 Unit                Module                           Cells  Registers Gated  Area (um2)
 =================== ================================ ====== ========= ====== ==========
-Command             fme_cmd                           2,185     1,505  1,332     79,517
-Window load         fme_win_load                        343       166    129      9,866
-Original load       fme_org_load                        533       167    130     11,312
-Result              fme_result                          639       136    129     11,319
+Command             fme_cmd                           2,193     1,505  1,332     79,582
+Window load         fme_win_load                        359       166    129      9,936
+Original load       fme_org_load                        529       167    130     11,312
+Result              fme_result                          644       136    129     11,275
 Feedthrough         fme_feedthrough                     258       258      0     12,639
-Scheduler           fme_sched                         2,275       284    131     32,195
-Aligner             fme_align                         2,024       412    410     34,430
-Interpolator        fme_interp                       30,865     6,825  6,818    553,621
-Bilinear stage      fme_bilin                        11,425       144    144    114,984
-Former              fme_former                       11,858     3,862  3,830    264,528
-SATD lane 0         fme_satd_lane                     4,399       437    434     61,775
-SATD lane 1         fme_satd_lane                     4,392       437    434     61,653
-Cost                fme_cost                          6,788     1,417  1,394    120,017
-Engine glue         fme_engine                        1,253         0      0      9,717
-Top glue            fme                                  19         0      0        138
-Reset synchronizers fme_reset_sync                       11         6      0        361
+Scheduler           fme_sched                         2,259       284    131     32,230
+Aligner             fme_align                         2,029       412    410     34,481
+Interpolator        fme_interp                       30,089     6,825  6,818    548,391
+Bilinear stage      fme_bilin                        11,642       144    144    117,217
+Former              fme_former                       11,823     3,862  3,830    265,282
+SATD lane 0         fme_satd_lane                     4,393       437    434     61,775
+SATD lane 1         fme_satd_lane                     4,478       437    434     62,428
+Cost                fme_cost                          6,850     1,417  1,394    120,424
+Engine glue         fme_engine                        1,257         0      0      9,979
+Top glue            fme                                  21         0      0        156
+Reset synchronizers fme_reset_sync                        9         6      0        348
 Clock gates         fme_clock_gate                       96         0      0      2,961
-SRAMs               fme_sram_256x64, fme_sram_256x32    211         0      0    610,052
-Total                                                79,574    16,056 15,315  1,991,086
+SRAMs               fme_sram_256x64, fme_sram_256x32    979         0      0    614,233
+Total                                                79,908    16,056 15,315  1,994,651
 =================== ================================ ====== ========= ====== ==========
 
-The interpolator holds 553,621 um2, which is 40% of the 1,382,515 um2 of
+The interpolator holds 548,391 um2, which is 40% of the 1,386,079 um2 of
 standard cells. Its phase buffer of nine half-line pairs takes 4,752
-registers and its line buffer 880, and its 24,040 other cells are the
+registers and its line buffer 880, and its 23,264 other cells are the
 six-tap filters, the clipping and the selection that writes and shifts the
 phase buffer. The former follows with its store of 256 residuals of 10 bits
 (2,560 registers). The bilinear stage has only 144 registers, but it selects
 a 9 x 9 patch and, for every pixel of both lanes, the two samples that it
 averages. These three units hold two thirds of the standard cell area. The
-plan's figures are set against each unit in design review DR-9 and DR-10.
+plan's figures are set against each unit of the first synthesis in design
+review DR-9 and DR-10.
 
 The core at 48% is 1,977,257 / 0.48 = 4,119,285 um2. With rows of 3.78 um,
 sites of 0.48 um and margins of 15.12 um and 12.00 um, 437 rows give the
