@@ -8,7 +8,6 @@
 module fme_scan_tb;
 
   localparam int    CHAINS = 8;
-  localparam int    EXTRA  = 256;
   localparam real   PERIOD = 40.0;
 
   // Ports
@@ -82,23 +81,36 @@ module fme_scan_tb;
   // Shift. Inputs change a quarter period after the rising edge, and the
   // outputs are sampled a quarter period before the next one. Until the
   // chain length has passed, the flops' unknown start state must show.
-  int length     [CHAINS];
-  int checked    [CHAINS];
-  int mismatches [CHAINS];
-  int cycles;
+  int    length     [CHAINS];
+  int    checked    [CHAINS];
+  int    mismatches [CHAINS];
+  int    longest;
+  int    extra;
+  int    cycles;
+  string activity;
 
   initial begin
     logic [30:0] state [CHAINS];
 
     // Lengths from the traced netlist
-    cycles = 0;
+    longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1)
         $fatal(1, "no length for chain %0d", chain);
-      if (length[chain] > cycles)
-        cycles = length[chain];
+      if (length[chain] > longest)
+        longest = length[chain];
     end
-    cycles += EXTRA;
+    if (!$value$plusargs("extra=%d", extra))
+      extra = 256;
+    if (extra < 1)
+      $fatal(1, "extra shifts must be at least 1, not %0d", extra);
+    cycles = longest + extra;
+
+    // A dump for shift power begins one shift after every flop holds
+    // pattern data, so that no change from the unknown start is counted,
+    // and then holds exactly the extra shifts.
+    if ($value$plusargs("activity=%s", activity))
+      cycles++;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 31'h5A5A_1234 + 31'(chain * 7919);
@@ -108,6 +120,15 @@ module fme_scan_tb;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
+
+      // The dump takes the cells' own ports too, since the layout tool
+      // matches it to cell pins by name.
+      if (activity != "" && cycle == longest + 1) begin
+        $dumpfile(activity);
+        $dumpvars(2, dut);
+        $display("activity dump from %0.1f ns, %0d shifts", $realtime, cycles - cycle);
+      end
+
       #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         state[chain] = lfsr_step(state[chain]);
