@@ -306,30 +306,35 @@ readme-picture: $(FINAL_DIR)/fme_final.def flow/picture.tcl
 
 INTEGRATION_DIR := $(BUILD)/integration
 SIGNOFF_RUN     ?= signoff
-POWER_RUN       ?= $(SIGNOFF_RUN)
+POWER_RUN       ?= power_corners
+
+# The sign-off's own power and drop checks, once at each corner, on the
+# layout of the build folder that holds FINAL_DIR
+POWER_BUILD     ?= $(patsubst %/final,%,$(FINAL_DIR))
+POWER_THREADS   ?= 4
 POWER_CORNERS   := slow typ fast
-POWER_LIBS_slow := $(TIMING_SLOW_LIBS)
-POWER_LIBS_typ  := $(TYP_LIBS)
-POWER_LIBS_fast := $(FAST_LIBS)
 CORNER_slow     := slow_1p08V_125C
 CORNER_typ      := typ_1p20V_25C
 CORNER_fast     := fast_1p32V_m40C
-POWER_JSONS     := $(foreach corner,$(POWER_CORNERS),$(INTEGRATION_DIR)/power_$(corner).json)
+POWER_REPORTS   := $(foreach corner,$(POWER_CORNERS),$(INTEGRATION_DIR)/power_$(corner)/report.json)
 
-# Power on the sign-off's workload activity and extraction, one session a corner
-$(INTEGRATION_DIR)/power_%.json: $(FINAL_DEF) scripts/power_corner.tcl
+.PHONY: power-corners $(addprefix power-,$(POWER_CORNERS))
+power-corners: $(addprefix power-,$(POWER_CORNERS))
+
+$(addprefix power-,$(POWER_CORNERS)): power-%:
 	mkdir -p $(INTEGRATION_DIR)
-	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(SIGNOFF_DIR)/parasitics/$(CORNER_$*).spef \
-	  POWER_LIBS="$(POWER_LIBS_$*)" ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl \
-	  POWER_CORNER=$* OUT_DIR=$(INTEGRATION_DIR) \
-	  $(call run_layout,scripts/power_corner.tcl,$(INTEGRATION_DIR)/power_$*.log)
+	signoff run signoff/fme.toml --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_$*) \
+	  -j $(POWER_THREADS) --out $(INTEGRATION_DIR)/power_$* > $(INTEGRATION_DIR)/power_$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/power_$*.log; exit $$status
 
+# The tables read what power-corners left, and fail where a report is
+# missing.
 .PHONY: integration-tables unit-picture
-integration-tables: $(POWER_JSONS)
+integration-tables:
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
 	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
-	  --limits signoff/fme.limits.toml --power $(POWER_JSONS) --power-run $(POWER_RUN) \
+	  --limits signoff/fme.limits.toml --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py

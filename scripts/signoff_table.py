@@ -97,76 +97,116 @@ def write_clocks(path, report, report_path, run):
 # Static drop and power
 # ----------------------------------------------------------------------------
 
-def write_power(path, report, report_path, run, limit, power_files, power_run):
+def read_json(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    except json.JSONDecodeError as error:
+        fail(f"cannot parse {path}: {error}")
+
+
+def layout_hash(report, path):
+    hashes = [value for name, value in report.get("inputs", {}).items() if name.endswith("final/fme_final.def")]
+    if len(hashes) != 1:
+        fail(f"{path} does not name exactly one final DEF among its inputs")
+    return hashes[0]
+
+
+def check_passed(report, path, check):
+    status = report["checks"].get(check, {}).get("status")
+    if status != "pass":
+        fail(f"the {check} check of {path} did not pass ({status})")
+
+
+def corner_figures(path, full, layout):
+    report = read_json(path)
+    for check in ("power", "ir"):
+        check_passed(report, path, check)
+    if layout_hash(report, path) != layout:
+        fail(f"{path} judged another layout than the sign-off report")
+
+    # The power check names the workload, mode and corner that it used.
+    text = item(report, "power", "total")
+    match = re.search(r"on the run (\S+), mode (\w+), corner (\w+)", text)
+    if not match:
+        fail(f"cannot read the workload and corner from '{text}' in {path}")
+    workload, mode, corner = match.groups()
+    if corner != full:
+        fail(f"{path} holds the power of {corner}, not of {full}")
+
+    figures = {name: figure(report, f"{name}_power_mw") for name in ("internal", "switching", "leakage")}
+    figures["total"] = figure(report, "power_mw")
     drops = []
     for net in ("VDD", "VSS"):
         text = item(report, "ir", f"drop/{net}")
         match = re.match(r"\s*([0-9.eE+-]+) %.*?, ([0-9.]+) mV at (\S+)", text)
         if not match:
-            fail(f"cannot read the drop of {net} from '{text}'")
+            fail(f"cannot read the drop of {net} from '{text}' in {path}")
         drops.append((net, float(match.group(1)), float(match.group(2)), match.group(3)))
-    worst = max(drop[1] for drop in drops)
-    if abs(worst - figure(report, "ir_drop_pct")) > 1e-3:
-        fail("the worst rail drop differs from the report's ir_drop_pct")
+    if abs(max(drop[1] for drop in drops) - figure(report, "ir_drop_pct")) > 1e-3:
+        fail(f"the worst rail drop of {path} differs from its ir_drop_pct")
+    return {"workload": workload, "mode": mode, "power": figures, "drops": drops}
 
-    corners = {}
-    for power_path in power_files:
-        match = re.search(r"power_(slow|typ|fast)\.json$", power_path)
-        if not match:
-            fail(f"cannot tell the corner of {power_path}")
-        with open(power_path) as handle:
-            groups = json.load(handle)
-        if "Total" not in groups:
-            fail(f"{power_path} has no Total group")
-        corners[match.group(1)] = groups
-    if set(corners) != set(CORNERS):
-        fail(f"power is given for {sorted(corners)}, not for every corner")
-    signoff_typ = figure(report, "power_mw")
-    tool_typ = corners["typ"]["Total"]["total"] * 1e3
 
-    parts = [banner(path.split("/")[-1], "Generated static drop and power tables of fme",
-                    f"{report_path} and {', '.join(power_files)}")]
+def write_power(path, report, report_path, run, limit, power_paths, power_run):
+    layout = layout_hash(report, report_path)
+    corners = {corner: corner_figures(power_path, full, layout)
+               for (corner, full), power_path in zip(CORNERS.items(), power_paths)}
+    workloads = {(entry["workload"], entry["mode"]) for entry in corners.values()}
+    if len(workloads) != 1:
+        fail(f"the corners were taken on different workloads or modes: {sorted(workloads)}")
+    workload, mode = workloads.pop()
+
+    sources = ", ".join([report_path, *power_paths])
+    parts = [banner(path.split("/")[-1], "Generated power and static drop tables of fme", sources)]
     parts.append(paragraph(
-        f"The static drop of run {run} is given by rail in the following table. It was computed "
-        "with both supplies held ideal at every TopMetal1 pin shape of the block, so it is the drop "
-        "of the block's own grid."))
-    parts.append(table(["Rail", "Drop (%)", "Drop (mV)", "Worst instance"],
-                       [[f"``{net}``", f"{pct:.3f}", f"{mv:.2f}", f"``{where}``"] for net, pct, mv, where in drops]))
-    parts.append(paragraph(
-        f"Against the limit of {limit:g}% per rail this leaves {limit - worst:.2f}% of the supply to "
-        "the chip's grid, bumps and package, measured at the block's TopMetal1 pins."))
-    parts.append(paragraph(
-        f"Power on the workload activity of run {run} is given by corner in the following table, "
-        f"as read by the layout tool's report_power in run {power_run}. The sign-off reads "
-        f"{signoff_typ:.1f} mW at typ_1p20V_25C on the same activity, {signoff_typ / tool_typ:.3f} "
-        "times the layout tool's figure. The last column carries the sign-off's figure to each "
-        "corner by the layout tool's ratio to typ, and is an estimate."))
+        f"The sign-off's own power and static drop checks were run once at each corner in run "
+        f"{power_run}, on the layout of run {run}. Power is taken on the activity of the testbench run "
+        f"{workload} in the {mode} mode, with each corner's libraries and extraction, and is given in the "
+        "following table."))
     rows = []
     for corner, full in CORNERS.items():
-        total = corners[corner]["Total"]
-        milliwatts = [total[key] * 1e3 for key in ("internal", "switching", "leakage", "total")]
-        rows.append([full] + [f"{value:.2f}" if key != "leakage" else f"{value:.3f}"
-                              for key, value in zip(("internal", "switching", "leakage", "total"), milliwatts)]
-                    + [f"{signoff_typ * milliwatts[3] / tool_typ:.1f}"])
-    parts.append(table(["Corner", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
-                        "Sign-off basis (mW)"], rows))
+        power = corners[corner]["power"]
+        rows.append([full, f"{power['internal']:.2f}", f"{power['switching']:.2f}",
+                     f"{power['leakage']:.3f}", f"{power['total']:.2f}"])
+    parts.append(table(["Corner", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)"], rows))
+
+    parts.append(paragraph(
+        "The static drop at that power is given by corner and rail in the following table. Both "
+        "supplies were held ideal at every TopMetal1 pin shape of the block, so it is the drop of the "
+        "block's own grid."))
+    rows = []
+    worst = None
+    for corner, full in CORNERS.items():
+        for net, percent, millivolts, where in corners[corner]["drops"]:
+            rows.append([full, f"``{net}``", f"{percent:.3f}", f"{millivolts:.2f}", f"``{where}``"])
+            if worst is None or percent > worst[0]:
+                worst = (percent, full)
+    parts.append(table(["Corner", "Rail", "Drop (%)", "Drop (mV)", "Worst instance"], rows))
+    parts.append(paragraph(
+        f"The worst drop is {worst[0]:.3f}% at {worst[1]}. Against the limit of {limit:g}% per rail this "
+        f"leaves {limit - worst[0]:.2f}% of the supply to the chip's grid, bumps and package, measured at "
+        "the block's TopMetal1 pins."))
+
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the clock, drop and power tables for integration.")
-    parser.add_argument("--report", required=True, help="report.json of a sign-off run")
+    parser.add_argument("--report", required=True, help="report.json of a whole sign-off run")
     parser.add_argument("--run", required=True, help="name of that sign-off run")
     parser.add_argument("--limits", required=True, help="the block's limits file")
-    parser.add_argument("--power", nargs="+", required=True, help="power_CORNER.json of each corner")
-    parser.add_argument("--power-run", required=True, help="name of the run that measured power")
+    parser.add_argument("--power", nargs=3, required=True, metavar=("SLOW", "TYP", "FAST"),
+                        help="report.json of the power and drop run at each corner")
+    parser.add_argument("--power-run", required=True, help="name of the power and drop runs")
     parser.add_argument("--clocks-out", required=True)
     parser.add_argument("--power-out", required=True)
     args = parser.parse_args()
 
-    with open(args.report) as handle:
-        report = json.load(handle)
+    report = read_json(args.report)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     if "ir_drop_pct" not in limits.get("limits", {}):
