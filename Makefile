@@ -307,6 +307,7 @@ readme-picture: $(FINAL_DIR)/fme_final.def flow/picture.tcl
 INTEGRATION_DIR := $(BUILD)/integration
 SIGNOFF_RUN     ?= signoff
 POWER_RUN       ?= power_corners
+SHIFT_RUN       ?= shift_power
 
 # The sign-off's own power and drop checks, once at each corner, on the
 # layout of the build folder that holds FINAL_DIR
@@ -327,14 +328,34 @@ $(addprefix power-,$(POWER_CORNERS)): power-%:
 	  -j $(POWER_THREADS) --out $(INTEGRATION_DIR)/power_$* > $(INTEGRATION_DIR)/power_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/power_$*.log; exit $$status
 
-# The tables read what power-corners left, and fail where a report is
-# missing.
+# Scan shift power and drop, estimated by the layout tool on the activity of
+# a shift through every chain and the typical extraction of power-typ
+SHIFT_DIR       := $(INTEGRATION_DIR)/shift
+SHIFT_CYCLES    ?= 1000
+SHIFT_SPEF      ?= $(INTEGRATION_DIR)/power_typ/parasitics/$(CORNER_typ).spef
+
+.PHONY: shift-power
+shift-power:
+	rm -rf $(SHIFT_DIR)
+	mkdir -p $(SHIFT_DIR)/scan
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --top $(DESIGN_TOP) \
+	  --liberty $(word 1,$(SLOW_LIBS)) --bench tb/scan/fme_scan_tb.sv --models $(SIM_MODELS) \
+	  --simulator "$(SIM_COMMAND) +extra=$(SHIFT_CYCLES) +activity=$(SHIFT_DIR)/shift.vcd" --work $(SHIFT_DIR)/scan
+	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(SHIFT_SPEF) POWER_LIBS="$(TYP_LIBS)" \
+	  ACTIVITY=$(SHIFT_DIR)/shift.vcd ACTIVITY_SCOPE=fme_scan_tb/dut SUPPLY_VOLTS=1.20 OUT_DIR=$(SHIFT_DIR) \
+	  $(call run_layout,scripts/shift_power.tcl,$(SHIFT_DIR)/shift_power.log); \
+	  status=$$?; grep '^shift power' $(SHIFT_DIR)/shift_power.log; exit $$status
+
+# The tables read what power-corners and shift-power left, and fail where
+# a report is missing.
 .PHONY: integration-tables unit-picture
 integration-tables:
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
 	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
 	  --limits signoff/fme.limits.toml --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
+	  --shift-power $(SHIFT_DIR)/shift_power.json --shift-drop $(SHIFT_DIR)/shift_drop.json \
+	  --shift-log $(SHIFT_DIR)/scan/scan_shift.log --shift-run $(SHIFT_RUN) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py
