@@ -285,16 +285,41 @@ before the next one.
 
 .. include:: integration_power.rst
 
-The power figures were read on the final layout of run signoff_closure by
-``scripts/power_corner.tcl``, one session for each corner, from the corner's
-cell and SRAM libraries and the sign-off's extraction of that corner. Every
-pin was set to the toggle rate and duty that the sign-off's workload run had
-recorded, so the three corners share one activity. The layout tool weighs
-the conditional internal power of the registers' clock pins differently from
-the sign-off. On the first signed-off layout it read 4.83 uW of internal
-power for the register ``u_win_load.peek_type[2]`` against the sign-off's
-7.19 uW at typ_1p20V_25C, and the difference in the totals lay almost
-wholly in the registers (``runs/integration_figures.rst``).
+``make power-corners`` runs the sign-off's power and static drop checks
+alone at each corner, which the configuration takes as the variable
+``power_corner``, and ``make integration-tables`` reads the three reports.
+The typical run gives exactly the figures of the whole sign-off. All three
+corners share the workload's activity, so they differ only in their
+libraries and extraction.
+
+The sign-off cannot give the power of scan shift. Its power check takes a
+run of the functional testbench as the workload, and that testbench holds
+``test_mode`` and ``scan_en`` at 0 and runs ``fab_clk`` at 10 ns. Set to
+the shift mode, the check refused the workload because its clocks ran
+faster than the shift mode's 40 ns, and it still refused ``fab_clk`` when
+``clk`` was slowed to 40 ns. ``make shift-power`` therefore estimates it.
+The testbench of the scan shift check (``tb/scan/fme_scan_tb.sv``) shifts
+pseudo-random data through all eight chains of the final netlist at 25 MHz,
+with ``test_mode`` and ``scan_en`` at 1, the resets inactive and the
+functional inputs at 0. Once every chain is full it dumps the activity of
+every cell pin. The layout tool reads that dump with the typical libraries,
+the shift constraints and the sign-off's typical extraction, reports the
+power, and computes the static drop of both supplies at that power.
+
+Both shift figures are estimates, and the layout tool errs in opposite
+directions on them. Registers take most of the shift power, and the layout
+tool weighs their conditional clock-pin internal power lower than the
+sign-off does (``runs/integration_figures.rst``). On the layout of release
+1.0 the same script in OpenROAD, which weighs that power as the sign-off
+does, read 53.6 mW, 25% above the layout tool, with 1,596 of 343,243 pins
+left at the default activity. The test-mode supply should therefore be
+sized from the higher figure. The layout tool's drop is high instead. Given
+the sign-off's instance powers of the typical run, it read 25% more than
+the sign-off on ``VDD`` and 20% more on ``VSS``. Shift power was taken at
+typ_1p20V_25C only, and on the workload the sign-off reads 23% more at
+fast_1p32V_m40C. Random data toggles about half the flops at each shift,
+which is near the worst case for scan patterns, and glitches are not
+counted.
 
 9. Not Checked
 ==============
