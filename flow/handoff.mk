@@ -14,7 +14,7 @@ HANDOFF_DEF      ?= $(FINAL_DIR)/fme_final.def
 HANDOFF_GDS      ?= $(FINAL_DIR)/fme_final.gds
 
 HANDOFF_CORNERS  := slow typ fast
-HANDOFF_MODES    := func shift
+HANDOFF_MODES    := func shift capture
 RCX_RULES        ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # Whole sign-off run of the same layout, whose slacks the SDC must give
 SIGNOFF_REPORT   ?= $(SIGNOFF_DIR)/report.json

@@ -119,7 +119,8 @@ def compare_slacks(arguments):
         fail(f"{arguments.report} has no figures")
 
     failed = False
-    print(f"{'mode':6} {'corner':6} {'check':6} {'sign-off':>10} {'hand-off':>10} {'difference':>11}  endpoint")
+    width = max(len(mode) for mode in arguments.modes + ["mode"])
+    print(f"{'mode':{width}} {'corner':6} {'check':6} {'sign-off':>10} {'hand-off':>10} {'difference':>11}  endpoint")
     for mode in arguments.modes:
         for corner in arguments.corners:
             rows = read_table(arguments.folder / f"slack_{mode}_{corner}.txt", 3)
@@ -136,7 +137,7 @@ def compare_slacks(arguments):
                 difference = handoff - signoff
                 mark = "" if abs(difference) <= arguments.tolerance else "  MISS"
                 failed |= bool(mark)
-                print(f"{mode:6} {corner:6} {label:6} {signoff:10.4f} {handoff:10.4f} "
+                print(f"{mode:{width}} {corner:6} {label:6} {signoff:10.4f} {handoff:10.4f} "
                       f"{difference * 1000:+9.1f} ps  {endpoint}{mark}")
 
     if failed:

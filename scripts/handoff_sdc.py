@@ -32,6 +32,9 @@ QUERY_COMMANDS = {
 HELPER_CALL = re.compile(r"^\[\s*at_mean_arrival\s+(\S+)\s*\]$")
 VARIABLE = re.compile(r"(\{\*\})?\$(\w+)")
 INLINE_SOURCE = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]$")
+CONCAT = re.compile(r"^\[\s*concat\s+(.*)\]$")
+SECTION_RULE = "# " + "-" * 76
+PORT_QUERY = re.compile(r"\s*\[get_ports\s+(\{[^{}]*\}|[^\s\[\]{}]+)\s*\]")
 
 
 def fail(message):
@@ -98,6 +101,25 @@ def substitute(text, variables, where):
     return VARIABLE.sub(replace, text)
 
 
+def merge_ports(value, where):
+    # A list joined from port queries becomes one query of all their
+    # patterns, which selects the same ports in the same order.
+    match = CONCAT.match(value)
+    if not match:
+        return value
+    patterns = []
+    rest = match.group(1)
+    while rest.strip():
+        query = PORT_QUERY.match(rest)
+        if not query:
+            fail(f"{where}: concat of something other than get_ports: '{rest.strip()}'")
+        patterns += query.group(1).strip("{}").split()
+        rest = rest[query.end():]
+    if not patterns:
+        fail(f"{where}: concat of no ports")
+    return f"[get_ports {{{' '.join(patterns)}}}]"
+
+
 def check_plain(text, where):
     command = text.split()[0]
     if command not in SDC_COMMANDS:
@@ -116,14 +138,34 @@ def drop_empty_title(output):
         del output[-3:]
 
 
+def section_title(lines, index):
+    def is_rule(at):
+        return 0 <= at < len(lines) and lines[at][1].startswith("# ---")
+    text = lines[index][1]
+    if text.startswith("# ") and not is_rule(index) and is_rule(index - 1) and is_rule(index + 1):
+        return text[2:].strip()
+    return None
+
+
 def rewrite(path, variables, clocks, helper, output, inlined=False):
     lines = logical_lines(path)
     if inlined:
         lines = without_banner(lines)
-    for number, line in lines:
+    title = None
+    reopen = None
+    for index, (number, line) in enumerate(lines):
         where = f"{path}:{number}"
         text = line.strip()
+
+        # Lines that follow an inlined file in the same section get the
+        # section's title again, or they would read as part of its last one.
+        if reopen and text:
+            if not text.startswith("# ---"):
+                output += ["", SECTION_RULE, f"# {reopen}", SECTION_RULE, ""]
+            reopen = None
+
         if not text or text.startswith("#"):
+            title = section_title(lines, index) or title
             output.append(line)
             continue
 
@@ -139,6 +181,7 @@ def rewrite(path, variables, clocks, helper, output, inlined=False):
                 fail(f"{where}: {inner} does not exist")
             drop_empty_title(output)
             rewrite(inner, variables, clocks, helper, output, inlined=True)
+            reopen = title
             continue
 
         if text.startswith("set ") and not text.startswith("set_"):
@@ -152,7 +195,7 @@ def rewrite(path, variables, clocks, helper, output, inlined=False):
                     fail(f"{where}: no arrival was resolved for clock {call.group(1)}")
                 variables[name] = clocks[call.group(1)]
             else:
-                variables[name] = substitute(value, variables, where)
+                variables[name] = merge_ports(substitute(value, variables, where), where)
             continue
 
         resolved = substitute(text, variables, where)
@@ -189,9 +232,9 @@ def main():
     ]
     body += [
         "",
-        "# " + "-" * 76,
+        SECTION_RULE,
         "# Clock tree",
-        "# " + "-" * 76,
+        SECTION_RULE,
         "",
         "set_propagated_clock [all_clocks]",
     ]
