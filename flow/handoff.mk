@@ -20,7 +20,10 @@ RCX_RULES        ?= $(PLATFORM_DIR)/rcx_patterns.rules
 SIGNOFF_REPORT   ?= $(SIGNOFF_DIR)/report.json
 
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fme_$(corner).spef)
-HANDOFF_MODELS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fme_$(corner).lib)
+# The functional models keep their names without the mode
+model_name        = fme_$(if $(filter func,$(1)),,$(1)_)$(2)
+HANDOFF_MODELS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF_DIR)/$(call model_name,$(mode),$(corner)).lib))
 HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/fme_$(mode).sdc)
 HANDOFF_FILES    := $(HANDOFF_DIR)/fme.gds $(HANDOFF_DIR)/fme.lef $(HANDOFF_MODELS) \
                     $(HANDOFF_DIR)/fme.v $(HANDOFF_DIR)/fme_logic.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
@@ -79,15 +82,20 @@ $(HANDOFF_DIR)/fme_%.sdc: $(HANDOFF_WORK)/arrival_%.txt constraints/fme_%.sdc co
 # Timing models and abstract
 # ----------------------------------------------------------------------------
 
-# One session for each corner, from the corner's own parasitics
-$(HANDOFF_DIR)/fme_%.lib: $(HANDOFF_DIR)/fme_func.sdc $(HANDOFF_DIR)/fme_%.spef $(HANDOFF_DEF) \
-                          flow/views.tcl $(BACKEND_TCL) flow/handoff.mk
-	$(HANDOFF_ENV) IN_DB=$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_DIR)/fme_$*.spef VIEW_SDC=$< \
-	  VIEW_CORNER=$* VIEW_LIBS="$(TIMING_LIBS_$*)" OUT_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) \
-	  $(call run_layout,flow/views.tcl,$(HANDOFF_WORK)/views_$*.log)
+# One session for each mode and corner, from the mode's hand-off SDC and the
+# corner's own parasitics
+define handoff_model
+$(HANDOFF_DIR)/$(call model_name,$(1),$(2)).lib: $(HANDOFF_DIR)/fme_$(1).sdc $(HANDOFF_DIR)/fme_$(2).spef \
+    $(HANDOFF_DEF) flow/views.tcl $(BACKEND_TCL) flow/handoff.mk
+	$$(HANDOFF_ENV) IN_DB=$$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_DIR)/fme_$(2).spef VIEW_SDC=$(HANDOFF_DIR)/fme_$(1).sdc \
+	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$$(TIMING_LIBS_$(2))" OUT_DIR=$$(HANDOFF_DIR) VIEW_WORK=$$(HANDOFF_WORK) \
+	  $$(call run_layout,flow/views.tcl,$$(HANDOFF_WORK)/views_$(1)_$(2).log)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/fme.lef: $(HANDOFF_DIR)/fme_slow.lib
-	@test -f $@ || { echo "$@ is written by the slow corner's session, which left none"; exit 1; }
+	@test -f $@ || { echo "$@ is written by the functional slow session, which left none"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Read-back

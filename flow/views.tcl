@@ -1,13 +1,13 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing view of one corner
+# Abstract and timing view of one mode and corner
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Each corner is written in a session of its own. With several corners
-# loaded, the fast view takes the slow clock-to-output and hides hold
-# misses at the top.
+# Each mode and corner is written in a session of its own. With several
+# corners loaded, the fast view takes the slow clock-to-output and hides
+# hold misses at the top.
 set corner $env(VIEW_CORNER)
 
 read_lef $env(TECH_LEF)
@@ -29,10 +29,16 @@ file mkdir $env(OUT_DIR)
 
 # The driving cell would be counted into every arc of the model, the clock
 # port's too, so the view is written from copies of the constraints without
-# set_driving_cell. The hand-off passes its own SDC and a work folder.
+# set_driving_cell. The hand-off passes its own SDC, mode and work folder.
 set view_sdc [expr {[info exists env(VIEW_SDC)] ? $env(VIEW_SDC) : $env(FUNC_SDC)}]
 set work_dir [expr {[info exists env(VIEW_WORK)] ? $env(VIEW_WORK) : $env(OUT_DIR)}]
-set sdc_dir [file join $work_dir sdc_$corner]
+
+# The functional models keep the names without the mode, which the
+# integration notes give.
+set mode [expr {[info exists env(VIEW_MODE)] ? $env(VIEW_MODE) : "func"}]
+set view_name [expr {$mode eq "func" ? "fme_$corner" : "fme_${mode}_$corner"}]
+
+set sdc_dir [file join $work_dir sdc_$view_name]
 file mkdir $sdc_dir
 foreach source [glob [file join [file dirname $view_sdc] *.sdc]] {
     set file [open $source]
@@ -52,9 +58,10 @@ read_spef $env(VIEW_SPEF)
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name fme_$corner -cell_name fme $env(OUT_DIR)/fme_$corner.lib
+write_timing_model -library_name $view_name -cell_name fme $env(OUT_DIR)/$view_name.lib
 
-# The abstract is the same at every corner, so the slow session writes it.
-if {$corner eq "slow"} {
+# The abstract is the same in every view, so the functional slow session
+# writes it.
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $env(OUT_DIR)/fme.lef
 }
