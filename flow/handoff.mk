@@ -115,27 +115,32 @@ handoff-check:
 	if [ -n "$$failed" ]; then echo "hand-off read-back failed:$$failed"; exit 1; fi; \
 	echo "hand-off read-back passed"
 
-# Timing model against the flat block, port by port
+# Timing model of each mode against the flat block in the same mode, port
+# by port
 HANDOFF_PORT_TOLERANCE ?= 0.010
 
 handoff-check-liberty:
 	mkdir -p $(HANDOFF_CHECKS)
 	rm -f $(HANDOFF_CHECKS)/ports_*
 	@failed=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  case $$corner in slow) libs="$(TIMING_LIBS_slow)";; typ) libs="$(TIMING_LIBS_typ)";; fast) libs="$(TIMING_LIBS_fast)";; esac; \
-	  for view in flat model; do \
-	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF_DIR)/fme.v \
-	      CHECK_SPEF=$(HANDOFF_DIR)/fme_$$corner.spef CHECK_MODEL=$(HANDOFF_DIR)/fme_$$corner.lib \
-	      CHECK_SDC=$(HANDOFF_DIR)/fme_func.sdc CHECK_WORK=$(HANDOFF_CHECKS) \
-	      CHECK_OUT=$(HANDOFF_CHECKS)/ports_$${view}_$$corner.tsv \
-	      $(call run_timing,scripts/handoff_ports.tcl,$(HANDOFF_CHECKS)/ports_$${view}_$$corner.log) \
-	      || failed=1; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(TIMING_LIBS_slow)";; typ) libs="$(TIMING_LIBS_typ)";; fast) libs="$(TIMING_LIBS_fast)";; esac; \
+	    if [ $$mode = func ]; then model=fme_$$corner; else model=fme_$${mode}_$$corner; fi; \
+	    for view in flat model; do \
+	      CHECK_VIEW=$$view CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        CHECK_NETLIST=$(HANDOFF_DIR)/fme.v CHECK_SPEF=$(HANDOFF_DIR)/fme_$$corner.spef \
+	        CHECK_MODEL=$(HANDOFF_DIR)/$$model.lib CHECK_SDC=$(HANDOFF_DIR)/fme_$$mode.sdc CHECK_WORK=$(HANDOFF_CHECKS) \
+	        CHECK_OUT=$(HANDOFF_CHECKS)/ports_$${view}_$${mode}_$$corner.tsv \
+	        $(call run_timing,scripts/handoff_ports.tcl,$(HANDOFF_CHECKS)/ports_$${view}_$${mode}_$$corner.log) \
+	        || failed=1; \
+	    done; \
 	  done; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "a port timing session failed, see $(HANDOFF_CHECKS)/ports_*.log"; exit 1; }; \
-	python3 scripts/handoff_compare.py ports --folder $(HANDOFF_CHECKS) --corners $(HANDOFF_CORNERS) \
-	  --tolerance $(HANDOFF_PORT_TOLERANCE) --lib-dir $(HANDOFF_DIR) --sdc $(HANDOFF_DIR)/fme_func.sdc
+	python3 scripts/handoff_compare.py ports --folder $(HANDOFF_CHECKS) --handoff-dir $(HANDOFF_DIR) \
+	  --netlist $(HANDOFF_DIR)/fme.v --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  --tolerance $(HANDOFF_PORT_TOLERANCE)
 
 # Abstract against the DEF and the GDS, and the GDS's cell and layers
 handoff-check-layout:

@@ -35,6 +35,40 @@ def read_table(path, columns):
 # Timing model against the flat block
 # ----------------------------------------------------------------------------
 
+SIDES = ("max", "min")
+EXCEPTION = re.compile(r"^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\b(.*)$")
+PORT_QUERY = re.compile(r"-(from|to|through)\s+\[get_ports\s+(\{[^{}]*\}|[^\s\]]+)\s*\]")
+
+
+def model_name(mode, corner):
+    return f"fme_{corner}" if mode == "func" else f"fme_{mode}_{corner}"
+
+
+def declared_ports(path):
+    if not path.is_file():
+        fail(f"{path} does not exist")
+    ports = []
+    started = False
+    with path.open() as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", line)
+            if not match:
+                if started:
+                    break
+                continue
+            started = True
+            name = match.group(4)
+            if match.group(2) is None:
+                ports.append(name)
+            else:
+                high, low = int(match.group(2)), int(match.group(3))
+                step = 1 if high >= low else -1
+                ports += [f"{name}[{bit}]" for bit in range(low, high + step, step)]
+    if not ports:
+        fail(f"{path}: no port declarations")
+    return ports
+
+
 def arc_counts(path):
     if not path.is_file():
         fail(f"{path} does not exist")
@@ -49,62 +83,133 @@ def arc_counts(path):
     return counts
 
 
-def exception_ports(path):
-    # A model cannot carry a path exception that ends inside the block.
+def exceptions(path, ports):
+    # An exception from or to a port can end inside the block, where a model
+    # cannot show it, so every side of a port that an exception names is
+    # left out, with the exception as its reason.
     if not path.is_file():
         fail(f"{path} does not exist")
-    ports = set()
+    found = {}
     for line in path.read_text().splitlines():
-        if re.match(r"\s*set_max_delay\b", line):
-            for group in re.findall(r"-from \[get_ports \{?([^\]}]+)\}?\]", line):
-                ports.update(group.split())
+        match = EXCEPTION.match(line)
+        if not match:
+            continue
+        command, options = match.groups()
+        named = []
+        for _, query in PORT_QUERY.findall(options):
+            for pattern in query.strip("{}").split():
+                wildcard = re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", "."))
+                named += [port for port in ports if wildcard.fullmatch(port)]
+        if not named:
+            continue
+        if command == "set_max_delay" or "-setup" in options.split():
+            sides = ["max"]
+        elif command == "set_min_delay" or "-hold" in options.split():
+            sides = ["min"]
+        else:
+            sides = list(SIDES)
+        reason = " ".join([command] + PORT_QUERY.sub("", options).split())
+        for port in named:
+            for side in sides:
+                found[(port, side)] = reason
+    return found
+
+
+def read_ports(path):
+    ports = {}
+    for port, direction, side, slack, state in read_table(path, 5):
+        if side not in SIDES:
+            fail(f"{path}: unknown side '{side}' of {port}")
+        if (state == "timed") != (slack != "-"):
+            fail(f"{path}: {port} {side} has slack '{slack}' but state '{state}'")
+        ports[(port, side)] = (float(slack) if state == "timed" else None, state)
     return ports
 
 
-def compare_ports(arguments):
+def untimed_reason(state):
+    if state == "clock":
+        return "clock port"
+    if state.startswith("constant"):
+        return f"case analysis, held at {state.split()[1]}"
+    return "no timing path in this mode"
+
+
+def compare_mode(arguments, mode, ports):
     failed = False
-    skipped = exception_ports(arguments.sdc)
-    print(f"not compared, bounded by set_max_delay: {' '.join(sorted(skipped)) or 'none'}")
+    left_out = {}
+    sdc_reasons = exceptions(arguments.handoff_dir / f"fme_{mode}.sdc", ports)
     for corner in arguments.corners:
-        counts = arc_counts(arguments.lib_dir / f"fme_{corner}.lib")
+        name = model_name(mode, corner)
+        counts = arc_counts(arguments.handoff_dir / f"{name}.lib")
         if not all(counts.values()):
-            print(f"{corner}: the model lacks some kind of arc: {counts}")
+            print(f"{mode} {corner}: {name}.lib lacks some kind of arc: {counts}")
             failed = True
 
-        flat = {(port, side): (direction, float(slack)) for port, direction, side, slack
-                in read_table(arguments.folder / f"ports_flat_{corner}.tsv", 4) if port not in skipped}
-        model = {(port, side): (direction, float(slack)) for port, direction, side, slack
-                 in read_table(arguments.folder / f"ports_model_{corner}.tsv", 4) if port not in skipped}
+        views = {view: read_ports(arguments.folder / f"ports_{view}_{mode}_{corner}.tsv")
+                 for view in ("flat", "model")}
+        for view, timed in views.items():
+            for port, side in sorted(set(timed) - {(port, side) for port in ports for side in SIDES}):
+                print(f"{mode} {corner}: {port} {side} is in the {view} timing but not a port of the netlist")
+                failed = True
 
-        only_flat = sorted(set(flat) - set(model))
-        only_model = sorted(set(model) - set(flat))
         worst = (0.0, None)
-        misses = []
-        for key in sorted(set(flat) & set(model)):
-            difference = model[key][1] - flat[key][1]
-            if abs(difference) > abs(worst[0]):
-                worst = (difference, key)
-            if abs(difference) > arguments.tolerance:
-                misses.append((key, flat[key][1], model[key][1]))
+        compared = 0
+        problems = []
+        for port in ports:
+            for side in SIDES:
+                key = (port, side)
+                missing = [view for view, timed in views.items() if key not in timed]
+                if missing:
+                    problems.append(f"{port} {side} has no figure in the {' and '.join(missing)} timing")
+                    continue
+                (flat, flat_state), (model, model_state) = views["flat"][key], views["model"][key]
+                if key in sdc_reasons:
+                    left_out.setdefault((sdc_reasons[key], port, side), []).append(corner)
+                elif flat is not None and model is not None:
+                    compared += 1
+                    difference = model - flat
+                    if abs(difference) > abs(worst[0]) or worst[1] is None:
+                        worst = (difference, key)
+                    if abs(difference) > arguments.tolerance:
+                        problems.append(f"{port} {side} flat {flat:.4f} ns, model {model:.4f} ns")
+                elif flat is None and model is None and flat_state == model_state:
+                    left_out.setdefault((untimed_reason(flat_state), port, side), []).append(corner)
+                elif flat is None and model is None:
+                    problems.append(f"{port} {side} is untimed for different reasons, "
+                                    f"flat ({flat_state}) and model ({model_state})")
+                elif flat is None:
+                    problems.append(f"{port} {side} is timed by the model ({model:.4f} ns) but not flat ({flat_state})")
+                else:
+                    problems.append(f"{port} {side} is timed flat ({flat:.4f} ns) but not by the model ({model_state})")
 
-        shared = len(set(flat) & set(model))
-        print(f"{corner}: {counts['setup']} setup, {counts['hold']} hold, "
-              f"{counts['clock-to-output']} clock-to-output arcs; "
-              f"{shared} port slacks compared, largest difference "
-              f"{worst[0] * 1000:+.1f} ps at {worst[1][0] if worst[1] else '-'} "
-              f"{worst[1][1] if worst[1] else ''}")
-        for key in only_flat:
-            print(f"{corner}: {key[0]} {key[1]} is timed flat ({flat[key][1]:.4f} ns) but not by the model")
-        for key in only_model:
-            print(f"{corner}: {key[0]} {key[1]} is timed by the model ({model[key][1]:.4f} ns) but not flat")
-        for key, flat_slack, model_slack in misses:
-            print(f"{corner}: {key[0]} {key[1]} flat {flat_slack:.4f} ns, model {model_slack:.4f} ns")
-        if misses or only_flat or only_model or shared == 0:
+        where = f"{worst[1][0]} {worst[1][1]}" if worst[1] else "-"
+        print(f"{mode} {corner}: {counts['setup']} setup, {counts['hold']} hold, "
+              f"{counts['clock-to-output']} clock-to-output arcs; {compared} port slacks compared, "
+              f"largest difference {worst[0] * 1000:+.1f} ps at {where}")
+        for problem in problems:
+            print(f"{mode} {corner}: {problem}")
+        if problems or compared == 0:
             failed = True
 
+    # Ports left out, by reason, with the corners where they were
+    grouped = {}
+    for (reason, port, side), corners in left_out.items():
+        label = reason if corners == arguments.corners else f"{reason} (only at {' '.join(corners)})"
+        grouped.setdefault(label, []).append(f"{port} {side}")
+    for label, entries in sorted(grouped.items()):
+        print(f"{mode}: not compared, {label}: {', '.join(entries)}")
+    return failed
+
+
+def compare_ports(arguments):
+    ports = declared_ports(arguments.netlist)
+    failed = False
+    for mode in arguments.modes:
+        failed |= compare_mode(arguments, mode, ports)
     if failed:
-        fail(f"the timing models differ from the flat block by more than {arguments.tolerance * 1000:.0f} ps")
-    print(f"timing models agree with the flat block within {arguments.tolerance * 1000:.0f} ps")
+        fail(f"the timing models differ from the flat block by more than {arguments.tolerance * 1000:.1f} ps, "
+             "or a port has no figure")
+    print(f"timing models agree with the flat block within {arguments.tolerance * 1000:.1f} ps")
 
 
 # ----------------------------------------------------------------------------
@@ -151,10 +256,11 @@ def main():
 
     ports = commands.add_parser("ports")
     ports.add_argument("--folder", required=True, type=pathlib.Path)
-    ports.add_argument("--lib-dir", required=True, type=pathlib.Path)
+    ports.add_argument("--handoff-dir", required=True, type=pathlib.Path)
+    ports.add_argument("--netlist", required=True, type=pathlib.Path)
+    ports.add_argument("--modes", required=True, nargs="+")
     ports.add_argument("--corners", required=True, nargs="+")
     ports.add_argument("--tolerance", required=True, type=float)
-    ports.add_argument("--sdc", required=True, type=pathlib.Path)
 
     slacks = commands.add_parser("slacks")
     slacks.add_argument("--folder", required=True, type=pathlib.Path)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set view   $env(CHECK_VIEW)
+set mode   $env(CHECK_MODE)
 set corner $env(CHECK_CORNER)
 file mkdir $env(CHECK_WORK)
 
@@ -34,7 +35,7 @@ if {![llength $declarations]} {
 if {$view eq "model"} {
     read_liberty $env(CHECK_MODEL)
     set names [lmap declaration $declarations { string trimright [lindex $declaration end] ";" }]
-    set wrapper [file join $env(CHECK_WORK) fme_wrapper_$corner.v]
+    set wrapper [file join $env(CHECK_WORK) fme_wrapper_${mode}_$corner.v]
     set file [open $wrapper w]
     puts $file "module fme_wrapper ([join $names {, }]);"
     foreach declaration $declarations {
@@ -66,7 +67,7 @@ foreach line $lines {
     if {[regexp {^\s*set_driving_cell\M} $line]} continue
     lappend kept [regsub {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $line ""]
 }
-set port_sdc [file join $env(CHECK_WORK) ports_${view}_$corner.sdc]
+set port_sdc [file join $env(CHECK_WORK) ports_${view}_${mode}_$corner.sdc]
 set file [open $port_sdc w]
 puts $file [join $kept \n]
 close $file
@@ -96,6 +97,20 @@ proc worst {side direction port} {
     return $slack
 }
 
+# A port without a path is written with the reason that the timer gives,
+# so that the comparison can tell a clock or a constant from a lost arc.
+proc untimed {port} {
+    set pin [sta::get_port_pin $port]
+    if {[sta::is_clock_src $pin]} {
+        return "clock"
+    }
+    set value [sta::pin_case_logic_value $pin]
+    if {$value in {0 1}} {
+        return "constant $value"
+    }
+    return "no path"
+}
+
 set file [open $env(CHECK_OUT) w]
 set count 0
 foreach port [get_ports *] {
@@ -104,14 +119,16 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     foreach side {max min} {
         set slack [worst $side $direction $port]
-        if {$slack ne ""} {
-            puts $file [format "%s\t%s\t%s\t%.4f" $name $direction $side $slack]
+        if {$slack eq ""} {
+            puts $file [format "%s\t%s\t%s\t-\t%s" $name $direction $side [untimed $port]]
+        } else {
+            puts $file [format "%s\t%s\t%s\t%.4f\ttimed" $name $direction $side $slack]
             incr count
         }
     }
 }
 close $file
-puts "port slacks $view $corner: $count"
+puts "port slacks $view $mode $corner: $count"
 if {$count == 0} {
     error "no port is timed"
 }
