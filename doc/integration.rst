@@ -35,9 +35,7 @@ File                 Contents
 ==================== ====================================================
 ``fme.gds``          Layout, with the cells' and SRAMs' own layouts merged
 ``fme.lef``          Abstract: signal pins, supply straps, obstructions
-``fme_slow.lib``     Timing model at slow_1p08V_125C
-``fme_typ.lib``      Timing model at typ_1p20V_25C
-``fme_fast.lib``     Timing model at fast_1p32V_m40C
+``fme*.lib``         Timing models, one for each mode and corner
 ``fme.v``            Netlist with the physical-only cells (fill and
                      antenna diodes), for LVS at the top
 ``fme_logic.v``      Netlist without them, for simulation and equivalence
@@ -46,23 +44,53 @@ File                 Contents
 ``fme_fast.spef``    Parasitics at fast_1p32V_m40C
 ``fme_func.sdc``     Constraints of the functional mode
 ``fme_shift.sdc``    Constraints of the scan shift mode
+``fme_capture.sdc``  Constraints of the scan capture mode
 ==================== ====================================================
 
+The timing models are named in the following table. The library of each
+model has the name of its file, and all of them name the cell ``fme``, so a
+timing run at the top reads the one model of the mode and corner that it
+times, with the SDC of the same mode.
+
+============== ========================= ========================= =========================
+Mode           slow_1p08V_125C           typ_1p20V_25C             fast_1p32V_m40C
+============== ========================= ========================= =========================
+Functional     ``fme_slow.lib``          ``fme_typ.lib``           ``fme_fast.lib``
+Scan shift     ``fme_shift_slow.lib``    ``fme_shift_typ.lib``     ``fme_shift_fast.lib``
+Scan capture   ``fme_capture_slow.lib``  ``fme_capture_typ.lib``   ``fme_capture_fast.lib``
+============== ========================= ========================= =========================
+
 The timing models are written with propagated clocks and the corner's
-parasitics, so they contain the block's own clock trees. They are written
-in the functional mode, without the input driver of the block's
+parasitics, so they contain the block's own clock trees. Each is written
+from the hand-off SDC of its mode, without the input driver of the block's
 constraints, which the top replaces with its own. Their clock-to-output
 arcs carry no derate, so that the top's own derates apply, while their
-setup and hold checks already include the block's. Read back against the
-routed block with the same port constraints, every port's setup, hold and
-clock-to-output slack of each model is within 10 ps of the flat timing
-(``make handoff-check``). The reset pins are the exception. Their bound
-to the first synchronizer stage (section 6.1) lies inside the block, where
-the sign-off met it, and a model cannot express it, so their arcs were not
-compared. A timer that reads the models should check
-recovery, removal and clock gating, as the block's sign-off does. The SDC files are stand-alone copies of the constraints that
-the block was closed to. Their port budgets refer to a register clock pin at
-the mean clock arrival (section 5).
+setup and hold checks already include the block's. ``test_mode`` and
+``scan_en`` are constants in every mode, so they have no arcs. In both test
+modes the reset synchronizers pass ``rst_n`` straight to the flops, so
+those models also have an arc from ``rst_n`` to ``cmd_ready``,
+``org_ready``, ``res_valid`` and ``win_ready``.
+
+Each model was read back against the routed block in the same mode, with
+the same port constraints (``make handoff-check``). Every port's setup,
+hold and clock-to-output slack is within 10 ps of the flat timing, with one
+exception. The shift models give ``res_ready`` a setup slack 28.5 ps
+(slow), 16.4 ps (typical) and 9.6 ps (fast) below the flat timing, so the
+read-back fails on that port at slow and typical. The model is pessimistic
+there, and the layout tool that writes it gives the flat figure when
+``scan_en`` is not held at 1. The clock pins, ``test_mode`` and ``scan_en``
+have no slack of their own. The reset pins are not compared either. Their
+bound (section 6.1) ends inside the block, at the first synchronizer stage
+in operation and at the flops that they reset in the test modes. The
+sign-off met it there, and a model cannot express it. A timer that reads
+the models should check recovery, removal and clock gating, as the block's
+sign-off does.
+
+The SDC files are stand-alone copies of the constraints that the block was
+closed to. Their port budgets refer to a register clock pin at the mean
+clock arrival (section 5). The capture SDC sets the functional budgets
+first and the tester's after them, which replace them port by port, in the
+order of the block's own constraints.
 
 The corners are the following. The kit has no SRAM view at -40 C, so the fast
 corner pairs the cells at -40 C with the SRAM view at -55 C.
