@@ -74,11 +74,13 @@ those models also have an arc from ``rst_n`` to ``cmd_ready``,
 Each model was read back against the routed block in the same mode, with
 the same port constraints (``make handoff-check``). Every port's setup,
 hold and clock-to-output slack is within 10 ps of the flat timing, with one
-exception. The shift models give ``res_ready`` a setup slack 28.5 ps
-(slow), 16.4 ps (typical) and 9.6 ps (fast) below the flat timing, so the
-read-back fails on that port at slow and typical. The model is pessimistic
-there, and the layout tool that writes it gives the flat figure when
-``scan_en`` is not held at 1. The clock pins, ``test_mode`` and ``scan_en``
+listed exception. The shift models give ``res_ready`` a setup slack 28.5 ps
+(slow), 16.4 ps (typical) and 9.6 ps (fast) below the flat timing on the
+layout of release 1.0. The model is pessimistic there, so it asks more of
+the top than the block needs, and the layout tool that writes it gives the
+flat figure when ``scan_en`` is not held at 1. The read-back allows that
+port of the shift models to be pessimistic by up to 35 ps, and fails if
+it is optimistic by more than 10 ps or if no corner needs the allowance. The clock pins, ``test_mode`` and ``scan_en``
 have no slack of their own. The reset pins are not compared either. Their
 bound (section 6.1) ends inside the block, at the first synchronizer stage
 in operation and at the flops that they reset in the test modes. The

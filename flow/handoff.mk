@@ -119,6 +119,15 @@ handoff-check:
 # by port
 HANDOFF_PORT_TOLERANCE ?= 0.010
 
+# Ports whose model may be pessimistic beyond the tolerance, as
+# mode:port:side:bound in ns. With scan_en held at 1, the layout tool writes
+# the shift model's setup of res_ready up to 29 ps above the flat timing of
+# the same session, which its own report and the timer both give, and 0 ps
+# above it with scan_en free. The model asks more of the top than the block
+# needs, so it is allowed as pessimistic only, and an optimistic difference
+# still fails.
+HANDOFF_PORT_ALLOWANCES ?= shift:res_ready:max:0.035
+
 handoff-check-liberty:
 	mkdir -p $(HANDOFF_CHECKS)
 	rm -f $(HANDOFF_CHECKS)/ports_*
@@ -140,7 +149,7 @@ handoff-check-liberty:
 	[ $$failed -eq 0 ] || { echo "a port timing session failed, see $(HANDOFF_CHECKS)/ports_*.log"; exit 1; }; \
 	python3 scripts/handoff_compare.py ports --folder $(HANDOFF_CHECKS) --handoff-dir $(HANDOFF_DIR) \
 	  --netlist $(HANDOFF_DIR)/fme.v --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-	  --tolerance $(HANDOFF_PORT_TOLERANCE)
+	  --tolerance $(HANDOFF_PORT_TOLERANCE) $(foreach allowance,$(HANDOFF_PORT_ALLOWANCES),--allow "$(subst :, ,$(allowance))")
 
 # Abstract against the DEF and the GDS, and the GDS's cell and layers
 handoff-check-layout:

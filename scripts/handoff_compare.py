@@ -134,9 +134,27 @@ def untimed_reason(state):
     return "no timing path in this mode"
 
 
+def read_allowances(entries):
+    """Listed ports whose model may be pessimistic by up to a bound, by mode."""
+    allowances = {}
+    for entry in entries:
+        fields = entry.split()
+        if len(fields) != 4 or fields[2] not in SIDES:
+            fail(f"cannot read the allowance '{entry}', which needs mode, port, side and bound in ns")
+        mode, port, side, bound = fields
+        try:
+            allowances[(mode, port, side)] = float(bound)
+        except ValueError:
+            fail(f"cannot read the bound of the allowance '{entry}'")
+    return allowances
+
+
 def compare_mode(arguments, mode, ports):
     failed = False
     left_out = {}
+    allowances = {(port, side): bound for (allowed_mode, port, side), bound in arguments.allowances.items()
+                  if allowed_mode == mode}
+    used = set()
     sdc_reasons = exceptions(arguments.handoff_dir / f"fme_{mode}.sdc", ports)
     for corner in arguments.corners:
         name = model_name(mode, corner)
@@ -170,7 +188,11 @@ def compare_mode(arguments, mode, ports):
                     difference = model - flat
                     if abs(difference) > abs(worst[0]) or worst[1] is None:
                         worst = (difference, key)
-                    if abs(difference) > arguments.tolerance:
+                    if key in allowances and -allowances[key] <= difference < -arguments.tolerance:
+                        used.add(key)
+                        print(f"{mode} {corner}: {port} {side} flat {flat:.4f} ns, model {model:.4f} ns, "
+                              f"pessimistic within its allowance of {allowances[key] * 1000:.1f} ps")
+                    elif abs(difference) > arguments.tolerance:
                         problems.append(f"{port} {side} flat {flat:.4f} ns, model {model:.4f} ns")
                 elif flat is None and model is None and flat_state == model_state:
                     left_out.setdefault((untimed_reason(flat_state), port, side), []).append(corner)
@@ -191,6 +213,11 @@ def compare_mode(arguments, mode, ports):
         if problems or compared == 0:
             failed = True
 
+    # An allowance that no corner needs is stale and fails.
+    for port, side in sorted(set(allowances) - used):
+        print(f"{mode}: the allowance of {port} {side} is needed at no corner")
+        failed = True
+
     # Ports left out, by reason, with the corners where they were
     grouped = {}
     for (reason, port, side), corners in left_out.items():
@@ -203,13 +230,15 @@ def compare_mode(arguments, mode, ports):
 
 def compare_ports(arguments):
     ports = declared_ports(arguments.netlist)
+    arguments.allowances = read_allowances(arguments.allow)
     failed = False
     for mode in arguments.modes:
         failed |= compare_mode(arguments, mode, ports)
     if failed:
         fail(f"the timing models differ from the flat block by more than {arguments.tolerance * 1000:.1f} ps, "
              "or a port has no figure")
-    print(f"timing models agree with the flat block within {arguments.tolerance * 1000:.1f} ps")
+    allowed = f", apart from {len(arguments.allowances)} listed pessimistic port" if arguments.allowances else ""
+    print(f"timing models agree with the flat block within {arguments.tolerance * 1000:.1f} ps{allowed}")
 
 
 # ----------------------------------------------------------------------------
@@ -261,6 +290,8 @@ def main():
     ports.add_argument("--modes", required=True, nargs="+")
     ports.add_argument("--corners", required=True, nargs="+")
     ports.add_argument("--tolerance", required=True, type=float)
+    ports.add_argument("--allow", action="append", default=[],
+                       help="'MODE PORT SIDE BOUND': the model may be pessimistic by up to BOUND ns")
 
     slacks = commands.add_parser("slacks")
     slacks.add_argument("--folder", required=True, type=pathlib.Path)
