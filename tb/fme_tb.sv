@@ -18,7 +18,6 @@ module fme_tb;
   localparam int  RES_DEPTH     = 2048;
   localparam int  ERR_DEPTH     = 512;
 
-  localparam real FAB_PERIOD_NS = 10.0;
   localparam real SKEW_NS       = 0.02;
   localparam real DRIVE_NS      = 1.0;
   localparam real EDGE_GUARD_NS = 0.25;
@@ -29,6 +28,10 @@ module fme_tb;
   localparam int  HOLD_MAX      = 1500;
   localparam int  RES_BLOCK     = 400;
   localparam int  FAIL_LIMIT    = 4;
+
+  localparam int  LONGEST_CHAIN = 2257;
+  localparam int  EXTRA_SHIFTS  = 1000;
+  localparam real CHECK_NS      = 0.1;
 
   localparam logic [3:0] PKT_MB    = 4'd1;
   localparam logic [3:0] REC_ERROR = 4'd2;
@@ -67,9 +70,9 @@ module fme_tb;
   logic         ft_out_valid;
   logic [127:0] ft_out_data;
 
-  logic       test_mode;
-  logic       scan_en;
-  logic [7:0] scan_in;
+  logic       test_mode = 1'b0;
+  logic       scan_en   = 1'b0;
+  logic [7:0] scan_in   = 8'd0;
   logic [7:0] scan_out;
 
   // ==========================================================================
@@ -107,10 +110,6 @@ module fme_tb;
     .scan_out     (scan_out)
   );
 
-  assign test_mode = 1'b0;
-  assign scan_en   = 1'b0;
-  assign scan_in   = 8'd0;
-
   // ==========================================================================
   // Run settings
   // ==========================================================================
@@ -119,6 +118,7 @@ module fme_tb;
   string case_name;
   int    seed               = 0;
   real   period_ns          = 0;
+  real   fab_period_ns      = 0;
   real   fab_offset_ns      = 0;
   bit    throttle           = 0;
   bit    hold_cmd           = 0;
@@ -131,6 +131,8 @@ module fme_tb;
   int    max_cycles         = 0;
   int    hold_win_tag       = 0;
   int    block_res_tag      = 0;
+  bit    scan_shift_run     = 0;
+  int    shift_count        = 0;
   bit    setup_done         = 0;
 
   // ==========================================================================
@@ -276,13 +278,13 @@ module fme_tb;
     wait (setup_done);
     #(fab_offset_ns);
     forever begin
-      #(FAB_PERIOD_NS / 2.0 - SKEW_NS);
+      #(fab_period_ns / 2.0 - SKEW_NS);
       -> fab_sample;
       #(SKEW_NS);
       fab_clk = 1'b1;
       #(DRIVE_NS);
       -> fab_drive;
-      #(FAB_PERIOD_NS / 2.0 - DRIVE_NS);
+      #(fab_period_ns / 2.0 - DRIVE_NS);
       fab_clk = 1'b0;
     end
   end
@@ -404,8 +406,25 @@ module fme_tb;
     res_ready = res_ready_next;
   endfunction
 
+  function automatic void drive_idle();
+    cmd_valid   = 1'b0;
+    cmd_last    = 1'b0;
+    cmd_data    = '0;
+    win_valid   = 1'b0;
+    win_last    = 1'b0;
+    win_data    = '0;
+    org_valid   = 1'b0;
+    org_last    = 1'b0;
+    org_data    = '0;
+    res_ready   = 1'b0;
+    ft_in_valid = 1'b0;
+    ft_in_data  = '0;
+  endfunction
+
   always @(clk_drive) begin
-    if (traffic_on)
+    if (scan_shift_run)
+      drive_idle();
+    else if (traffic_on)
       drive_core();
     else
       drive_junk();
@@ -564,7 +583,7 @@ module fme_tb;
     commands_before = commands_taken;
 
     // Reset and unknown checks
-    if (core_reset_seen) begin
+    if (core_reset_seen && !scan_shift_run) begin
       if ($isunknown({cmd_ready, win_ready, org_ready, res_valid}))
         fail($sformatf("unknown ready or res_valid: cmd %b win %b org %b res_valid %b",
                        cmd_ready, win_ready, org_ready, res_valid));
@@ -575,7 +594,7 @@ module fme_tb;
                        cmd_ready, win_ready, org_ready, res_valid));
     end
 
-    if (core_live()) begin
+    if (core_live() && !scan_shift_run) begin
       traffic_cycle++;
       if (trigger_armed && trigger_port == 4 && traffic_cycle >= trigger_beat) begin
         trigger_hit   = 1'b1;
@@ -769,7 +788,8 @@ module fme_tb;
   endfunction
 
   always @(fab_drive) begin
-    drive_ft(1'b0);
+    if (!scan_shift_run)
+      drive_ft(1'b0);
   end
 
   always @(fab_sample) begin
@@ -778,7 +798,7 @@ module fme_tb;
     if (!fab_check_on && !fabric_start_reset && fab_total >= 4)
       fab_check_on = 1'b1;
 
-    if (fab_check_on) begin
+    if (fab_check_on && !scan_shift_run) begin
       if (ft_out_valid !== expect2_valid)
         fail($sformatf("ft_out_valid %b, expected %b (fabric edge %0d after release)",
                        ft_out_valid, expect2_valid, fab_edges));
@@ -824,12 +844,12 @@ module fme_tb;
     real phase;
 
     phase = when_ns - fab_rise_ns;
-    phase = phase - FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+    phase = phase - fab_period_ns * $floor(phase / fab_period_ns);
     if (phase < EDGE_GUARD_NS)
       return when_ns + EDGE_GUARD_NS;
-    if (phase > FAB_PERIOD_NS - EDGE_GUARD_NS)
+    if (phase > fab_period_ns - EDGE_GUARD_NS)
       return when_ns + 2.0 * EDGE_GUARD_NS;
-    if (phase > FAB_PERIOD_NS / 2.0 - 0.1 && phase < FAB_PERIOD_NS / 2.0 + 0.1)
+    if (phase > fab_period_ns / 2.0 - 0.1 && phase < fab_period_ns / 2.0 + 0.1)
       return when_ns + 0.2;
     if (phase > DRIVE_NS - 0.1 && phase < DRIVE_NS + 0.1)
       return when_ns + 0.2;
@@ -844,7 +864,7 @@ module fme_tb;
     real phase;
 
     phase = when_ns - fab_rise_ns;
-    return phase - FAB_PERIOD_NS * $floor(phase / FAB_PERIOD_NS);
+    return phase - fab_period_ns * $floor(phase / fab_period_ns);
   endfunction
 
   function automatic void core_release();
@@ -878,7 +898,7 @@ module fme_tb;
     fab_rst_n      = 1'b0;
     release_valid  = pattern;
     release_forced = forced;
-    #(2.0 * FAB_PERIOD_NS);
+    #(2.0 * fab_period_ns);
     fab_rst_n = 1'b1;
     drive_ft(1'b1);
   endtask
@@ -1014,8 +1034,125 @@ module fme_tb;
         1: pattern = 4'b0100;
         default: pattern = 4'b1111;
       endcase
-      fabric_reset(edge_clear_offset(RNG_CTL, FAB_PERIOD_NS), pattern, patterns);
+      fabric_reset(edge_clear_offset(RNG_CTL, fab_period_ns), pattern, patterns);
     end
+  endtask
+
+  // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+
+  int         clk_shifts       = 0;
+  int         fab_shifts       = 0;
+  int         scan_changes [8] = '{default: 0};
+  logic [7:0] scan_previous    = 8'd0;
+
+  // In test mode the reset pins bypass the synchronizers, so the readies,
+  // res_valid and ft_out_valid must fall with the pins, before any edge.
+  function automatic void check_core_quiet(input string when);
+    if ({cmd_ready, win_ready, org_ready, res_valid} !== 4'b0000)
+      fail($sformatf("%s, rst_n low: cmd_ready %b win_ready %b org_ready %b res_valid %b",
+                     when, cmd_ready, win_ready, org_ready, res_valid));
+  endfunction
+
+  function automatic void check_fabric_quiet(input string when);
+    if (ft_out_valid !== 1'b0)
+      fail($sformatf("%s, fab_rst_n low: ft_out_valid %b", when, ft_out_valid));
+  endfunction
+
+  task automatic test_core_reset(input string when);
+    @(posedge clk);
+    #(edge_clear_offset(RNG_CTL, period_ns));
+    rst_n = 1'b0;
+    #(CHECK_NS);
+    check_core_quiet(when);
+    #(2.0 * period_ns - 2.0 * CHECK_NS);
+    check_core_quiet(when);
+    #(CHECK_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_fabric_reset(input string when);
+    @(posedge fab_clk);
+    #(edge_clear_offset(RNG_RES, fab_period_ns));
+    fab_rst_n = 1'b0;
+    #(CHECK_NS);
+    check_fabric_quiet(when);
+    #(2.0 * fab_period_ns - 2.0 * CHECK_NS);
+    check_fabric_quiet(when);
+    #(CHECK_NS);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Once every chain is full, the chains hold only driven data, so the
+  // handshake outputs and scan_out must be known from then on.
+  always @(clk_sample) begin
+    if (scan_shift_run && scan_en) begin
+      if (clk_shifts > LONGEST_CHAIN &&
+          $isunknown({cmd_ready, win_ready, org_ready, res_valid, scan_out[6:0]}))
+        fail($sformatf("unknown output after %0d shifts: cmd_ready %b win_ready %b org_ready %b res_valid %b scan_out %b",
+                       clk_shifts, cmd_ready, win_ready, org_ready, res_valid, scan_out[6:0]));
+      for (int chain = 0; chain < 7; chain++)
+        scan_changes[chain] += int'(scan_out[chain] !== scan_previous[chain]);
+      scan_previous[6:0] = scan_out[6:0];
+    end
+  end
+
+  always @(fab_sample) begin
+    if (scan_shift_run && scan_en) begin
+      if (fab_shifts > LONGEST_CHAIN && $isunknown({ft_out_valid, scan_out[7]}))
+        fail($sformatf("unknown output after %0d fabric shifts: ft_out_valid %b scan_out[7] %b",
+                       fab_shifts, ft_out_valid, scan_out[7]));
+      scan_changes[7] += int'(scan_out[7] !== scan_previous[7]);
+      scan_previous[7] = scan_out[7];
+    end
+  end
+
+  // Reset, shift and reset again, all in test mode
+  task automatic scan_shift_test();
+    string changes;
+
+    test_mode = 1'b1;
+    repeat (3 + int'(pick(RNG_CTL, 6)))
+      @(posedge clk);
+    fork
+      test_core_reset("first reset");
+      test_fabric_reset("first reset");
+    join
+
+    @(clk_drive);
+    scan_en      = 1'b1;
+    scan_in[6:0] = 7'(word(RNG_CMD));
+    scan_in[7]   = 1'(word(RNG_FT));
+    $display("shift from %0.3f ns, %0d shifts", $realtime, shift_count);
+    fork
+      repeat (shift_count) begin
+        @(clk_drive);
+        clk_shifts++;
+        scan_in[6:0] = 7'(word(RNG_CMD));
+      end
+      repeat (shift_count) begin
+        @(fab_drive);
+        fab_shifts++;
+        scan_in[7] = 1'(word(RNG_FT));
+      end
+    join
+
+    $display("shift done at %0.3f ns: %0d on clk, %0d on fab_clk", $realtime, clk_shifts, fab_shifts);
+    changes = "";
+    foreach (scan_changes[chain])
+      changes = {changes, $sformatf(" %0d", scan_changes[chain])};
+    $display("scan_out changes by chain:%s", changes);
+    $display("before the last reset: cmd_ready %b win_ready %b org_ready %b res_valid %b ft_out_valid %b",
+             cmd_ready, win_ready, org_ready, res_valid, ft_out_valid);
+    fork
+      test_core_reset("last reset");
+      test_fabric_reset("last reset");
+    join
+
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    $finish;
   endtask
 
   // ==========================================================================
@@ -1029,6 +1166,10 @@ module fme_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.142;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
+      fab_period_ns = 10.0;
+    if (!$value$plusargs("shifts=%d", shift_count))
+      shift_count = LONGEST_CHAIN + EXTRA_SHIFTS;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 400000;
     if (!$value$plusargs("hold_win_tag=%h", hold_win_tag))
@@ -1084,15 +1225,19 @@ module fme_tb;
         fabric_resets   = 24;
         release_pattern = 1'b1;
       end
+      "scan_shift": begin
+        scan_shift_run     = 1'b1;
+        fabric_start_reset = 1'b0;
+      end
       default: ;
     endcase
     void'($value$plusargs("case=%s", case_name));
     if ($test$plusargs("throttle"))
       throttle = 1'b1;
 
-    fab_offset_ns = edge_clear_offset(RNG_CTL, FAB_PERIOD_NS);
+    fab_offset_ns = edge_clear_offset(RNG_CTL, fab_period_ns);
     $display("fme_tb: test %s, case %s, seed %0d, clk %0.3f ns, fab_clk %0.1f ns from %0.3f ns",
-             test_name, case_name, seed, period_ns, FAB_PERIOD_NS, fab_offset_ns);
+             test_name, case_name, seed, period_ns, fab_period_ns, fab_offset_ns);
   endtask
 
   task automatic finish_run();
@@ -1150,34 +1295,40 @@ module fme_tb;
     traffic_on     = 1'b0;
     res_ready_next = 1'b1;
     configure();
-    drive_junk();
-    setup_done = 1'b1;
+    if (scan_shift_run) begin
+      drive_idle();
+      setup_done = 1'b1;
+      scan_shift_test();
+    end else begin
+      drive_junk();
+      setup_done = 1'b1;
 
-    // Fabric from its own random start, or reset near the start
-    if (fabric_start_reset)
-      fork
-        begin
-          repeat (1 + int'(pick(RNG_CTL, 4)))
-            @(posedge fab_clk);
-          fabric_reset(edge_clear_offset(RNG_CTL, FAB_PERIOD_NS), 4'b1111, 1'b0);
-        end
-      join_none
+      // Fabric from its own random start, or reset near the start
+      if (fabric_start_reset)
+        fork
+          begin
+            repeat (1 + int'(pick(RNG_CTL, 4)))
+              @(posedge fab_clk);
+            fabric_reset(edge_clear_offset(RNG_CTL, fab_period_ns), 4'b1111, 1'b0);
+          end
+        join_none
 
-    // Core reset from a random start with junk on the inputs
-    repeat (3 + int'(pick(RNG_CTL, 6)))
-      @(posedge clk);
-    trigger_text = ", at start";
-    core_reset(edge_clear_offset(RNG_CTL, period_ns), case_name);
+      // Core reset from a random start with junk on the inputs
+      repeat (3 + int'(pick(RNG_CTL, 6)))
+        @(posedge clk);
+      trigger_text = ", at start";
+      core_reset(edge_clear_offset(RNG_CTL, period_ns), case_name);
 
-    if (core_resets > 0)
-      core_reset_series(core_resets, 1'b0);
-    if (both_resets > 0)
-      core_reset_series(both_resets, 1'b1);
-    if (fabric_resets > 0)
-      fabric_reset_series(fabric_resets, release_pattern);
+      if (core_resets > 0)
+        core_reset_series(core_resets, 1'b0);
+      if (both_resets > 0)
+        core_reset_series(both_resets, 1'b1);
+      if (fabric_resets > 0)
+        fabric_reset_series(fabric_resets, release_pattern);
 
-    wait (case_complete);
-    finish_run();
+      wait (case_complete);
+      finish_run();
+    end
   end
 
 endmodule
