@@ -11,8 +11,12 @@ design  = "design.json"
 [vars]
 build = "build/fme"
 
-# The power and drop checks run at another corner with -D power_corner=CORNER.
-power_corner = "typ_1p20V_25C"
+# The power and drop checks run at another corner with -D power_corner=CORNER,
+# and in another mode on another testbench run with -D power_mode=MODE and
+# -D power_workload=PLUSARGS.
+power_corner   = "typ_1p20V_25C"
+power_mode     = "func"
+power_workload = "test=workload"
 
 [files]
 synth = "$build/synth/fme_synth.v"
@@ -21,7 +25,9 @@ gds   = "$build/final/fme_final.gds"
 
 # Power and static drop
 [power]
-corner = "$power_corner"
+corner   = "$power_corner"
+mode     = "$power_mode"
+workload = "$power_workload"
 
 # Kit macros
 [[macro]]
