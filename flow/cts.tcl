@@ -84,6 +84,40 @@ foreach macro $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# A clock gate has one strength and drives the root of its tree alone.
+# Placed by its enable logic, each store gate of the former sat 110 to 146 um
+# from its registers, and the wire to its root put the gate's output at
+# 0.202 ns at the slow corner, over the clock-path limit. Each gate is moved
+# to the centre of the registers that it clocks before the trees are built,
+# and its enable, a data path, takes the longer wire.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [$gated getITerms] {
+        set register [$pin getInst]
+        if {[$pin isOutputSignal] || ![[$register getMaster] isSequential]} continue
+        lassign [$register getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr gates_moved
+}
+puts "clock gates moved to their registers: $gates_moved"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
