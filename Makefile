@@ -328,23 +328,19 @@ $(addprefix power-,$(POWER_CORNERS)): power-%:
 	  -j $(POWER_THREADS) --out $(INTEGRATION_DIR)/power_$* > $(INTEGRATION_DIR)/power_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/power_$*.log; exit $$status
 
-# Scan shift power and drop, estimated by the layout tool on the activity of
-# a shift through every chain and the typical extraction of power-typ
+# Scan shift power and drop from the same checks in the shift mode, on the
+# testbench's scan shift run with both clocks at the shift period
 SHIFT_DIR       := $(INTEGRATION_DIR)/shift
-SHIFT_CYCLES    ?= 1000
-SHIFT_SPEF      ?= $(INTEGRATION_DIR)/power_typ/parasitics/$(CORNER_typ).spef
+SHIFT_CYCLES    ?= 50000
+SHIFT_WORKLOAD  := +test=scan_shift +seed=1 +shifts=$(SHIFT_CYCLES) +period_ns=40 +fab_period_ns=40
 
 .PHONY: shift-power
 shift-power:
-	rm -rf $(SHIFT_DIR)
-	mkdir -p $(SHIFT_DIR)/scan
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --top $(DESIGN_TOP) \
-	  --liberty $(word 1,$(SLOW_LIBS)) --bench tb/scan/fme_scan_tb.sv --models $(SIM_MODELS) \
-	  --simulator "$(SIM_COMMAND) +extra=$(SHIFT_CYCLES) +activity=$(SHIFT_DIR)/shift.vcd" --work $(SHIFT_DIR)/scan
-	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(SHIFT_SPEF) POWER_LIBS="$(TYP_LIBS)" \
-	  ACTIVITY=$(SHIFT_DIR)/shift.vcd ACTIVITY_SCOPE=fme_scan_tb/dut SUPPLY_VOLTS=1.20 OUT_DIR=$(SHIFT_DIR) \
-	  $(call run_layout,scripts/shift_power.tcl,$(SHIFT_DIR)/shift_power.log); \
-	  status=$$?; grep '^shift power' $(SHIFT_DIR)/shift_power.log; exit $$status
+	mkdir -p $(INTEGRATION_DIR)
+	signoff run signoff/fme.toml --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_typ) \
+	  -D power_mode=shift -D power_workload="$(SHIFT_WORKLOAD)" \
+	  -j $(POWER_THREADS) --out $(SHIFT_DIR) > $(INTEGRATION_DIR)/shift.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF| +note:)' $(INTEGRATION_DIR)/shift.log; exit $$status
 
 # The tables read what power-corners and shift-power left, and fail where
 # a report is missing.
@@ -354,8 +350,7 @@ integration-tables:
 	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
 	  --limits signoff/fme.limits.toml --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
-	  --shift-power $(SHIFT_DIR)/shift_power.json --shift-drop $(SHIFT_DIR)/shift_drop.json \
-	  --shift-log $(SHIFT_DIR)/scan/scan_shift.log --shift-run $(SHIFT_RUN) \
+	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py

@@ -129,7 +129,7 @@ def corner_figures(path, full, layout):
 
     # The power check names the workload, mode and corner that it used.
     text = item(report, "power", "total")
-    match = re.search(r"on the run (\S+), mode (\w+), corner (\w+)", text)
+    match = re.search(r"on the run (.+?), mode (\w+), corner (\w+)", text)
     if not match:
         fail(f"cannot read the workload and corner from '{text}' in {path}")
     workload, mode, corner = match.groups()
@@ -150,27 +150,36 @@ def corner_figures(path, full, layout):
     return {"workload": workload, "mode": mode, "power": figures, "drops": drops}
 
 
-def shift_figures(power_path, drop_path, log_path):
-    groups = read_json(power_path)
-    keys = ("internal", "switching", "leakage", "total")
-    if not all(key in groups.get("Total", {}) for key in keys):
-        fail(f"{power_path} has no Total group with {', '.join(keys)}")
-    power = {key: groups["Total"][key] * 1e3 for key in keys}
-    drops = read_json(drop_path)
-    for net in ("VDD", "VSS"):
-        if net not in drops or "drop_mv" not in drops[net] or "drop_pct" not in drops[net]:
-            fail(f"{drop_path} has no drop of {net}")
-    try:
-        with open(log_path) as handle:
-            match = re.search(r"activity dump from ([0-9.]+) ns, (\d+) shifts", handle.read())
-    except OSError as error:
-        fail(f"cannot read {log_path}: {error.strerror}")
+def shift_figures(path, layout):
+    figures = corner_figures(path, CORNERS["typ"], layout)
+    if figures["mode"] != "shift":
+        fail(f"{path} holds the power of the {figures['mode']} mode, not of shift")
+    match = re.search(r"\bshifts=(\d+)", figures["workload"])
     if not match:
-        fail(f"{log_path} has no activity dump line")
-    return {"power": power, "drops": drops, "shifts": int(match.group(2))}
+        fail(f"the workload {figures['workload']} of {path} gives no shift count")
+    figures["shifts"] = int(match.group(1))
+
+    report = read_json(path)
+    periods = set()
+    for clock in CLOCKS:
+        text = item(report, "power", f"period/{clock}")
+        found = re.search(r"runs \S+ at ([0-9.]+) ns", text)
+        if not found:
+            fail(f"cannot read the period of {clock} from '{text}' in {path}")
+        periods.add(float(found.group(1)))
+    if len(periods) != 1:
+        fail(f"the clocks of {path} ran at different periods: {sorted(periods)}")
+    figures["period"] = periods.pop()
+
+    text = item(report, "power", "annotated")
+    found = re.match(r"\s*([0-9.]+) %.*?of (\d+) pins", text)
+    if not found:
+        fail(f"cannot read the annotated pins from '{text}' in {path}")
+    figures["annotated"] = (float(found.group(1)), int(found.group(2)))
+    return figures
 
 
-def write_power(path, report, report_path, run, limit, power_paths, power_run, shift, shift_paths, shift_run):
+def write_power(path, report, report_path, run, limit, power_paths, power_run, shift, shift_path, shift_run):
     layout = layout_hash(report, report_path)
     corners = {corner: corner_figures(power_path, full, layout)
                for (corner, full), power_path in zip(CORNERS.items(), power_paths)}
@@ -179,7 +188,7 @@ def write_power(path, report, report_path, run, limit, power_paths, power_run, s
         fail(f"the corners were taken on different workloads or modes: {sorted(workloads)}")
     workload, mode = workloads.pop()
 
-    sources = ", ".join([report_path, *power_paths, *shift_paths])
+    sources = ", ".join([report_path, *power_paths, shift_path])
     parts = [banner(path.split("/")[-1], "Generated power and static drop tables of fme", sources)]
     parts.append(paragraph(
         f"The sign-off's own power and static drop checks were run once at each corner in run "
@@ -210,19 +219,22 @@ def write_power(path, report, report_path, run, limit, power_paths, power_run, s
         f"leaves {limit - worst[0]:.2f}% of the supply to the chip's grid, bumps and package, measured at "
         "the block's TopMetal1 pins."))
 
-    power = shift["power"]
-    drops = shift["drops"]
     parts.append(paragraph(
-        f"Scan shift is not a workload that the sign-off can run, so its power and drop below are "
-        f"estimates of the layout tool, run {shift_run}. They were taken at typ_1p20V_25C with the shift "
-        f"constraints and the sign-off's typical extraction of run {power_run}, on the activity of "
-        f"{shift['shifts']:,} shifts of pseudo-random data through all eight chains at 25 MHz. The drop "
-        "was computed with both supplies fed at the same pins as in the sign-off."))
+        f"Scan shift power and drop were taken by the same checks in run {shift_run}, at "
+        f"{CORNERS['typ']} in the shift mode, on the same layout. The workload is the testbench run "
+        f"``{shift['workload']}``, which shifts pseudo-random data into all eight chains "
+        f"{shift['shifts']:,} times with both clocks at {shift['period']:g} ns. Its activity covers "
+        f"{shift['annotated'][0]:g}% of the {shift['annotated'][1]:,} pins. The following table gives "
+        "it beside the functional workload at the same corner."))
+    rows = []
+    for mode, figures in (("func", corners["typ"]), ("shift", shift)):
+        power = figures["power"]
+        drops = {net: millivolts for net, _, millivolts, _ in figures["drops"]}
+        rows.append([mode, f"{power['internal']:.2f}", f"{power['switching']:.2f}", f"{power['leakage']:.3f}",
+                     f"{power['total']:.2f}", f"{drops['VDD']:.2f}", f"{drops['VSS']:.2f}"])
     parts.append(table(
         ["Mode", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
-         "``VDD`` drop (mV)", "``VSS`` drop (mV)"],
-        [["shift", f"{power['internal']:.2f}", f"{power['switching']:.2f}", f"{power['leakage']:.3f}",
-          f"{power['total']:.2f}", f"{drops['VDD']['drop_mv']:.2f}", f"{drops['VSS']['drop_mv']:.2f}"]]))
+         "``VDD`` drop (mV)", "``VSS`` drop (mV)"], rows))
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
 
@@ -235,10 +247,8 @@ def main():
     parser.add_argument("--power", nargs=3, required=True, metavar=("SLOW", "TYP", "FAST"),
                         help="report.json of the power and drop run at each corner")
     parser.add_argument("--power-run", required=True, help="name of the power and drop runs")
-    parser.add_argument("--shift-power", required=True, help="power groups of the shift estimate")
-    parser.add_argument("--shift-drop", required=True, help="rail drops of the shift estimate")
-    parser.add_argument("--shift-log", required=True, help="log of the shift simulation")
-    parser.add_argument("--shift-run", required=True, help="name of the shift estimate run")
+    parser.add_argument("--shift", required=True, help="report.json of the power and drop run in shift")
+    parser.add_argument("--shift-run", required=True, help="name of that run")
     parser.add_argument("--clocks-out", required=True)
     parser.add_argument("--power-out", required=True)
     args = parser.parse_args()
@@ -248,12 +258,11 @@ def main():
         limits = tomllib.load(handle)
     if "ir_drop_pct" not in limits.get("limits", {}):
         fail(f"{args.limits} sets no ir_drop_pct")
-    shift_paths = [args.shift_power, args.shift_drop, args.shift_log]
-    shift = shift_figures(*shift_paths)
+    shift = shift_figures(args.shift, layout_hash(report, args.report))
 
     write_clocks(args.clocks_out, report, args.report, args.run)
     write_power(args.power_out, report, args.report, args.run, float(limits["limits"]["ir_drop_pct"]),
-                args.power, args.power_run, shift, shift_paths, args.shift_run)
+                args.power, args.power_run, shift, args.shift, args.shift_run)
     print(f"sign-off table: written {args.clocks_out} and {args.power_out}")
 
 
