@@ -317,39 +317,35 @@ before the next one.
 
 ``make power-corners`` runs the sign-off's power and static drop checks
 alone at each corner, which the configuration takes as the variable
-``power_corner``, and ``make integration-tables`` reads the three reports.
-The typical run gives exactly the figures of the whole sign-off. All three
-corners share the workload's activity, so they differ only in their
-libraries and extraction.
+``power_corner``, and ``make integration-tables`` reads the three reports
+and that of ``make shift-power``. The typical run gives exactly the figures
+of the whole sign-off. All three corners share the workload's activity, so
+they differ only in their libraries and extraction.
 
-The sign-off cannot give the power of scan shift. Its power check takes a
-run of the functional testbench as the workload, and that testbench holds
-``test_mode`` and ``scan_en`` at 0 and runs ``fab_clk`` at 10 ns. Set to
-the shift mode, the check refused the workload because its clocks ran
-faster than the shift mode's 40 ns, and it still refused ``fab_clk`` when
-``clk`` was slowed to 40 ns. ``make shift-power`` therefore estimates it.
-The testbench of the scan shift check (``tb/scan/fme_scan_tb.sv``) shifts
-pseudo-random data through all eight chains of the final netlist at 25 MHz,
-with ``test_mode`` and ``scan_en`` at 1, the resets inactive and the
-functional inputs at 0. Once every chain is full it dumps the activity of
-every cell pin. The layout tool reads that dump with the typical libraries,
-the shift constraints and the sign-off's typical extraction, reports the
-power, and computes the static drop of both supplies at that power.
+``make shift-power`` runs the same two checks in the shift mode at
+typ_1p20V_25C, which the configuration takes as the variables
+``power_mode`` and ``power_workload``. The workload is the testbench's scan
+shift run (``tb/README.rst``, section 8). It holds ``test_mode`` and
+``scan_en`` at 1, the resets high and the functional inputs at 0, and drives
+pseudo-random data into all eight chains after every rising edge of their
+clocks, with both clocks at 40 ns. The sign-off simulates it on the final
+netlist, as it does the functional workload.
 
-Both shift figures are estimates, and the layout tool errs in opposite
-directions on them. Registers take most of the shift power, and the layout
-tool weighs their conditional clock-pin internal power lower than the
-sign-off does (``runs/integration_figures.rst``). On the layout of release
-1.0 the same script in OpenROAD, which weighs that power as the sign-off
-does, read 53.6 mW, 25% above the layout tool, with 1,596 of 343,243 pins
-left at the default activity. The test-mode supply should therefore be
-sized from the higher figure. The layout tool's drop is high instead. Given
-the sign-off's instance powers of the typical run, it read 25% more than
-the sign-off on ``VDD`` and 20% more on ``VSS``. Shift power was taken at
-typ_1p20V_25C only, and on the workload the sign-off reads 23% more at
-fast_1p32V_m40C. Random data toggles about half the flops at each shift,
-which is near the worst case for scan patterns, and glitches are not
-counted.
+The sign-off starts every register at 0, so a flop toggles only once the
+data from its chain's input has reached it. The 2,257 shifts that fill the
+longest chain carry about half the toggles of later ones, and the run takes
+50,000 shifts (``SHIFT_CYCLES``) so that they lower the average by about
+1%. In trial runs on a later layout, 3,257 and 20,000 shifts read 18% and
+2% below 50,000.
+
+Random data toggles about half the flops at each shift, which is near the
+worst case for scan patterns, and glitches are not counted. Shift power was
+taken at typ_1p20V_25C only, and on the workload the sign-off reads 23% more
+at fast_1p32V_m40C, so the test-mode supply should be sized with that
+margin. The layout tool's estimate of shift power, which these notes gave
+before, was 42.92 mW on the same layout, 19% below the sign-off, because it
+weighs the registers' conditional clock-pin internal power lower
+(``runs/integration_figures.rst``).
 
 9. Not Checked
 ==============
