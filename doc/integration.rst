@@ -74,9 +74,9 @@ those models also have an arc from ``rst_n`` to ``cmd_ready``,
 Each model was read back against the routed block in the same mode, with
 the same port constraints (``make handoff-check``). Every port's setup,
 hold and clock-to-output slack is within 10 ps of the flat timing, with one
-listed exception. The shift models give ``res_ready`` a setup slack 28.5 ps
-(slow), 16.4 ps (typical) and 9.6 ps (fast) below the flat timing on the
-layout of release 1.0. The model is pessimistic there, so it asks more of
+listed exception. The shift models give ``res_ready`` a setup slack 25.4 ps
+(slow), 15.7 ps (typical) and 9.6 ps (fast) below the flat timing (run
+handoff_release11). The model is pessimistic there, so it asks more of
 the top than the block needs, and the layout tool that writes it gives the
 flat figure when ``scan_en`` is not held at 1. The read-back allows that
 port of the shift models to be pessimistic by up to 35 ps, and fails if
@@ -244,7 +244,7 @@ Each input was timed as driven by ``sg13g2_buf_4``, and each output as
 loaded by 10 fF. The top must drive every input with a ``sg13g2_buf_4`` or a
 stronger cell, and keep the load on every output, wire included, within
 10 fF. Every port that switches has a buffer of its own inside the block,
-which the sign-off's electrical check of run signoff_closure confirmed. The
+which the sign-off's electrical check of run signoff_release11 confirmed. The
 timing derates were 5% early and late on cells and nets.
 
 7. Resets and Scan
@@ -283,7 +283,7 @@ deblocking filter must not send before edge 3. A passed beat leaves on
 --------
 
 The block has full scan in the eight chains listed below. The chain lengths
-are those of the scan shift check of run signoff_closure.
+are those of the scan shift check of run signoff_release11.
 
 ========== ========= ================ ================= ====================
 Chain      Clock     Input            Output            Flops
@@ -335,15 +335,15 @@ The sign-off starts every register at 0, so a flop toggles only once the
 data from its chain's input has reached it. The 2,257 shifts that fill the
 longest chain carry about half the toggles of later ones, and the run takes
 50,000 shifts (``SHIFT_CYCLES``) so that they lower the average by about
-1%. In trial runs on a later layout, 3,257 and 20,000 shifts read 18% and
-2% below 50,000.
+1%. In trial runs on the first layout of this release (run library_first),
+3,257 and 20,000 shifts read 18% and 2% below 50,000.
 
 Random data toggles about half the flops at each shift, which is near the
 worst case for scan patterns, and glitches are not counted. Shift power was
 taken at typ_1p20V_25C only, and on the workload the sign-off reads 23% more
 at fast_1p32V_m40C, so the test-mode supply should be sized with that
-margin. The layout tool's estimate of shift power, which these notes gave
-before, was 42.92 mW on the same layout, 19% below the sign-off, because it
+margin. The layout tool's estimate of shift power on the layout of release
+1.0 was 42.92 mW, 19% below the sign-off's 52.88 mW there, because it
 weighs the registers' conditional clock-pin internal power lower
 (``runs/integration_figures.rst``).
 
