@@ -1,27 +1,67 @@
 ..
    ===========================================================================
    release.rst
-   Release 1.0 of the fme hard macro
+   Releases 1.1 and 1.0 of the fme hard macro
    ===========================================================================
 
-=================
-fme Release 1.0
-=================
+=====================
+fme Releases
+=====================
 
-1. Release
-==========
+1. Releases
+===========
 
-Release 1.0 is the fme block as the commit that carries this file builds
-it. Its layout is the one that commit 1021752 builds, which signed off in
-run signoff_closure, and the commits since then change only documents and
-run records. The release commit is a1299cd. It was
-cloned afresh, and ``make signoff handoff handoff-check`` ran there in one
-piece in 77 minutes. The sign-off command ended in SIGNOFF PASS, every check
-of the project and the read-back of the views passed, and every figure
-equalled the README's (``runs/release_check.rst``, in the commit that
-follows the release).
+The releases of the block are listed in the following table. Each is the
+block as its release commit builds it. A release commit builds the same
+layout as the commit named beside it, since the commits between them change
+only documents, run records and targets that read the layout.
 
-2. Contents
+======= ========== ========== ================== =====================================
+Release Commit     Layout of  Sign-off run       Clean-clone check
+======= ========== ========== ================== =====================================
+1.1     this one   7306f7a    signoff_release11  ``runs/release_check_11.rst``,
+                                                 in the commit that follows
+1.0     a1299cd    1021752    signoff_closure    77 minutes, every check passed
+                                                 (``runs/release_check.rst``)
+======= ========== ========== ================== =====================================
+
+Release 1.0 stays buildable from its commit. Its RTL is the RTL of 1.1,
+frozen at commit ba5e156 with the assertion change of commit 790dc05.
+
+2. Changes in Release 1.1
+=========================
+
+The RTL and the function did not change. The changes are listed below,
+each with its reason.
+
+- Scan capture mode. The capture edge runs with ``test_mode`` at 1 and
+  ``scan_en`` at 0, where the clock gates take their test input and the
+  reset pins reach the flops through the synchronizers' bypass. Release
+  1.0 timed neither. ``constraints/fme_capture.sdc`` times it with the
+  tester's budgets, the sign-off signs it off in all three modes, and the
+  layout stages time it in scenes of its own, so that hold repair sees its
+  ends (specification, section 6.4, and ``runs/capture_mode.rst``). No hold
+  path of capture is missing from the functional mode.
+- Test-mode timing models. The hand-off adds a model of the shift and of
+  the capture mode at each corner, each written in a session of its own
+  and read back against the flat block in its mode. The shift models'
+  ``res_ready`` setup is pessimistic by up to 25.4 ps, which the read-back
+  allows for that port alone (integration notes, section 2).
+- Power by the sign-off. The power at the slow and fast corners and the
+  power of scan shift come from the sign-off's own power check, run with
+  its corner, mode and workload given as variables. Release 1.0 gave the
+  layout tool's slow and fast power, 13% low (``runs/power_corners.rst``).
+- One library release. Synthesis reads the libraries that the layout and
+  the sign-off read, the flow platform's release 0.1.3, in place of the
+  kit's 0.1.4. Their delay tables are the same, and the netlist has 55
+  cells fewer (``runs/library_release.rst``).
+- Clock gates beside their registers. On the new synthesis, gates placed by
+  their enable logic drove their tree roots over 146 um and over the
+  clock-path limit. The clock tree stage now moves each gate to the centre
+  of its registers, which also cut the register skew from 0.346 to
+  0.254 ns.
+
+3. Contents
 ===========
 
 The release holds the following parts.
@@ -33,64 +73,79 @@ RTL                    ``rtl/``, listed in ``design.json``, with two SATD
                        lanes
 Reference model        ``model/``, and the cases it generates in
                        ``tests/cases``
-Testbench              ``tb/fme_tb.sv`` with sixteen runs, the scan and gate
-                       benches in ``tb/scan`` and ``tb/gate``
-Constraints            ``constraints/``, functional and scan shift modes
+Testbench              ``tb/fme_tb.sv`` with sixteen runs and a scan shift
+                       run for power, the scan and gate benches in
+                       ``tb/scan`` and ``tb/gate``
+Constraints            ``constraints/``, functional, scan shift and scan
+                       capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
 Checks                 ``scripts/``, ``signoff/``
 Documents              ``doc/``: specification, interface, function, units,
-                       design review, integration notes, this release
+                       design review, integration notes, these releases
 Run records            ``runs/``
 ====================== =====================================================
 
-3. Views
+4. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
 ``build/fme/handoff``. The integration notes give their corners, pins,
 supplies, clocks and budgets.
 
-================== ==========================================================
-File               Contents
-================== ==========================================================
-``fme.gds``        Layout, cells and SRAMs merged, top cell ``fme``
-``fme.lef``        Abstract, 614 pins, obstructions on Metal1 to TopMetal1
-``fme_slow.lib``   Timing model at slow_1p08V_125C, functional mode
-``fme_typ.lib``    Timing model at typ_1p20V_25C, functional mode
-``fme_fast.lib``   Timing model at fast_1p32V_m40C, functional mode
-``fme.v``          Netlist with fill cells and antenna diodes
-``fme_logic.v``    Netlist without physical-only cells
-``fme_slow.spef``  Parasitics at slow_1p08V_125C
-``fme_typ.spef``   Parasitics at typ_1p20V_25C
-``fme_fast.spef``  Parasitics at fast_1p32V_m40C
-``fme_func.sdc``   Functional mode constraints, stand-alone
-``fme_shift.sdc``  Scan shift mode constraints, stand-alone
-================== ==========================================================
+======================== ==========================================================
+File                     Contents
+======================== ==========================================================
+``fme.gds``              Layout, cells and SRAMs merged, top cell ``fme``
+``fme.lef``              Abstract, 614 pins, obstructions on Metal1 to TopMetal1
+``fme_slow.lib``         Timing model at slow_1p08V_125C, functional mode
+``fme_typ.lib``          Timing model at typ_1p20V_25C, functional mode
+``fme_fast.lib``         Timing model at fast_1p32V_m40C, functional mode
+``fme_shift_*.lib``      Timing models of the scan shift mode, one a corner (1.1)
+``fme_capture_*.lib``    Timing models of the scan capture mode, one a corner (1.1)
+``fme.v``                Netlist with fill cells and antenna diodes
+``fme_logic.v``          Netlist without physical-only cells
+``fme_slow.spef``        Parasitics at slow_1p08V_125C
+``fme_typ.spef``         Parasitics at typ_1p20V_25C
+``fme_fast.spef``        Parasitics at fast_1p32V_m40C
+``fme_func.sdc``         Functional mode constraints, stand-alone
+``fme_shift.sdc``        Scan shift mode constraints, stand-alone
+``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
+======================== ==========================================================
 
-4. Figures
+5. Figures
 ==========
 
-The release's figures are those of run signoff_closure on the layout of
-commit 1021752, listed with their targets in the README, section 2. The
-main ones are given below.
+The main figures of both releases are given below. Those of 1.1 are from run
+signoff_release11 on the layout of commit 7306f7a, and the README lists
+them with their targets.
 
-================================ ==================================
-Figure                           Value
-================================ ==================================
-Setup slack, slow, ``clk``       +0.382 ns
-Setup slack, slow, ``fab_clk``   +3.028 ns
-Hold slack, fast                 +0.067 ns
-Scan shift mode                  +14.229 ns setup, +0.067 ns hold
-Throughput                       485 cycles per macroblock
-Cells (sign-off count)           78,065 without the SRAMs
-Die                              2,523.36 x 1,682.10 um, 4,244,544 um2
-Utilization                      57.0%
-Power on the workload, typical   71.5 mW
-Static drop, worst rail          0.10%
-DRC, LVS, antennas               clean
-================================ ==================================
+================================ ============================ ============================
+Figure                           Release 1.1                  Release 1.0
+================================ ============================ ============================
+Setup slack, slow, ``clk``       +0.335 ns                    +0.382 ns
+Setup slack, slow, ``fab_clk``   +2.927 ns                    +3.028 ns
+Hold slack, fast                 +0.041 ns                    +0.067 ns
+Scan shift mode                  +13.827 ns setup,            +14.229 ns setup,
+                                 +0.041 ns hold               +0.067 ns hold
+Scan capture mode                +7.593 ns setup,             not timed
+                                 +0.041 ns hold
+Clock skew, insertion (own)      0.254 / 2.159 ns             0.226 / 1.778 ns
+Throughput                       485 cycles per macroblock    485 cycles per macroblock
+Synthesized cells                78,017                       78,072
+Die                              2,523.36 x 1,682.10 um       2,523.36 x 1,682.10 um
+Utilization                      57.1%                        57.0%
+Hold buffers                     254                          214
+Power, slow / typ / fast         60.3 / 71.7 / 88.3 mW        52.2 / 71.5 / 76.8 mW (slow
+                                                              and fast by the layout tool)
+Power of scan shift, typical     53.6 mW                      not given
+Static drop, worst rail          0.09%                        0.10%
+DRC, LVS, antennas               clean                        clean
+================================ ============================ ============================
 
-5. Known Weaknesses
+The slacks of release 1.1 are lower because its clock tree is longer on the
+new placement. Every figure stays inside its limit.
+
+6. Known Weaknesses
 ===================
 
 - Two mutants survive. A property check showed that neither changes an
@@ -105,21 +160,18 @@ DRC, LVS, antennas               clean
 - The sign-off's DRC treats the SRAMs as black boxes and runs no density
   rules, so the chip's fill must bring the density over the block into
   range.
-- The timing models cover the functional mode only, and the reset pins'
-  bound inside the block cannot be expressed in them.
-- The layout is timed with the flow platform's copies of the libraries,
-  which the sign-off reads and which are an earlier release than the
-  kit's. Synthesis uses the kit's release.
-- The power at the slow and fast corners is the layout tool's. At the
-  typical corner it reads 13% below the sign-off, in the registers'
-  internal power.
+- The reset pins' bound inside the block cannot be expressed in the timing
+  models, and the shift models' ``res_ready`` setup is pessimistic by up
+  to 25.4 ps.
+- Scan shift power was taken at the typical corner only, from random data,
+  and about 1% low because the chains start empty.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-6. Items Left Open
+7. Items Left Open
 ==================
 
-The items below are open in this release, each with its reason.
+The items below are open in release 1.1, each with its reason.
 
 ============================================ ===============================================
 Item                                         Reason
@@ -127,7 +179,6 @@ Item                                         Reason
 Drop at the chip's bumps                     The bump plan is the chip's; the block gives
                                              its own drop with its pins fed
 Crosstalk                                    Neither the flow nor the sign-off times it
-Capture mode timing (``test_mode`` 1,        It is not a mode of the block's constraints
-``scan_en`` 0)
 Density and the SRAMs' insides in DRC        The sign-off's deck leaves them out
+Shift power at the slow and fast corners     Not run; the typical corner was asked for
 ============================================ ===============================================

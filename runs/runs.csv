@@ -31,3 +31,18 @@ signoff_closure,1021752,sign-off (whole; SIGNOFF PASS; own checks pass),0.382,0.
 handoff_closure,1021752,hand-off views and read-back (pass),0.382,0.00,0.067,,,
 slew_fail_demo_closure,1021752,clock slew check at 0.15 ns limit (failed as it must),,,,,,
 release_check,a1299cd,clean clone make signoff handoff handoff-check (SIGNOFF PASS; all checks pass),0.382,0.00,0.067,0,0,1744602
+capture_first,fbc4759,sign-off timing group on the release 1.0 layout with the capture mode (pass),0.382,0.00,0.067,,,
+capture_probe,fbc4759,capture constraints read over the functional ones in one layout session (functional hold 0.077 ns after the round trip; not used),,,,,,
+capture_scenes,fbc4759,capture mode in scenes of its own beside the functional ones in one layout session (functional slacks unchanged),0.502,0.00,0.053,,,
+library_first,3f0ca67,synthesis on the sign-off's libraries to GDS and whole sign-off (SIGNOFF PASS; own clock slew check failed: 2 pins over 0.200 ns at slow),0.326,0.00,0.033,0,0,1746322
+equiv_release11,3f0ca67,equivalence of the stitched netlist with the RTL (pass),,,,,,
+gate_centre,7306f7a,clock gates at their registers: layout and sign-off timing group (pass),0.335,0.00,0.041,0,0,
+signoff_release11,7306f7a,sign-off (whole; SIGNOFF PASS; own checks pass),0.335,0.00,0.041,0,0,1748049
+capture_hold,7306f7a,capture hold paths against the functional mode (0 capture-only paths),,,,,,
+power_first,d684bff,sign-off power and drop at three corners on the release 1.0 layout (pass),,,,,,
+shift_estimate,35b287a,scan shift power estimated by the layout tool (42.92 mW; superseded),,,,,,
+shift_refused,23b6624,sign-off power in the shift mode on the functional workload (refused: clocks faster than 40 ns),,,,,,
+power_corners,7306f7a,sign-off power and drop at three corners (pass),,,,,,
+shift_power,675e30f,sign-off power and drop in the shift mode on the scan shift run (pass),,,,,,
+handoff_models,a3ac09c,hand-off views with test-mode models and read-back on the release 1.0 layout (failed: shift res_ready 28.5 ps pessimistic),,,,,,
+handoff_release11,7306f7a,hand-off views and read-back (pass with the res_ready allowance),0.335,0.00,0.041,,,
