@@ -46,3 +46,5 @@ power_corners,7306f7a,sign-off power and drop at three corners (pass),,,,,,
 shift_power,675e30f,sign-off power and drop in the shift mode on the scan shift run (pass),,,,,,
 handoff_models,a3ac09c,hand-off views with test-mode models and read-back on the release 1.0 layout (failed: shift res_ready 28.5 ps pessimistic),,,,,,
 handoff_release11,7306f7a,hand-off views and read-back (pass with the res_ready allowance),0.335,0.00,0.041,,,
+ci_release11,7b084d5,CI on a clean clone (3 passed; 0 failed),,,,,,
+release_check_11,7b084d5,clean clone make signoff handoff handoff-check (SIGNOFF PASS; all checks pass),0.335,0.00,0.041,0,0,1748049
