@@ -371,3 +371,9 @@ unit-size: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/unit_size.tc
 	$(call run_unit_size,$(UNIT_SIZE_DIR),$(UNIT_SIZE_FLAT)/synth.log,$(UNIT_SIZE_THREADS))
 
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# ECO 1 on the routed release 1.1 database
+# ----------------------------------------------------------------------------
+
+include eco/eco1.mk

@@ -71,13 +71,18 @@ $(FINAL_DIR)/fme_final.def: $(ECO_DIR)/fme_eco.odb flow/finish.tcl $(BACKEND_TCL
 
 # The cells' and SRAMs' own layouts replace their LEF views, and the kit's
 # map puts pins on datatype 2 with their labels on 25.
-$(FINAL_DIR)/fme_final.gds: $(FINAL_DIR)/fme_final.def flow/picture.tcl
-	$(KLAYOUT_STREAM) $< $@ \
+# stream_gds DEF GDS LOG
+define stream_gds
+	$(KLAYOUT_STREAM) $(1) $(2) \
 	  --lefdef-map=$(LAYER_MAP) \
 	  --lefdef-lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
 	  --lefdef-macro-resolution-mode=2 \
 	  --lefdef-lef-layouts=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
-	  > $(FINAL_DIR)/gds.log 2>&1
+	  > $(3) 2>&1
+endef
+
+$(FINAL_DIR)/fme_final.gds: $(FINAL_DIR)/fme_final.def flow/picture.tcl
+	$(call stream_gds,$<,$@,$(FINAL_DIR)/gds.log)
 	$(LAYOUT_ENV) IN_DEF=$< IMAGE=$(FINAL_DIR)/fme_final.png \
 	  $(call run_picture,flow/picture.tcl,$(FINAL_DIR)/picture.log)
 

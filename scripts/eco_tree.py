@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_tree.py
+# Patched copy of the sources for one ECO
+# ============================================================================
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+COPIED = ["rtl", "model", "tb", "design.json"]
+
+
+def prefix(folder, path):
+    return str(Path(folder) / path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="copy the sources and apply an ECO's patches")
+    parser.add_argument("--patches", required=True, help="folder of *.patch files, applied in name order")
+    parser.add_argument("--out", required=True, help="folder of the copy, relative to the project's root")
+    args = parser.parse_args()
+
+    patches = sorted(Path(args.patches).glob("*.patch"))
+    if not patches:
+        sys.exit(f"eco tree: no patch in {args.patches}")
+
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for name in COPIED:
+        source = Path(name)
+        if source.is_dir():
+            shutil.copytree(source, out / name)
+        else:
+            shutil.copy2(source, out / name)
+
+    # Patches are made with diff -ruN a b, from the project's root
+    for patch in patches:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-s", "-d", str(out),
+                                 "-i", str(patch.resolve())], capture_output=True, text=True)
+        if result.returncode != 0 or list(out.rglob("*.rej")):
+            sys.exit(f"eco tree: {patch} does not apply\n{result.stdout}{result.stderr}")
+        print(f"eco tree: applied {patch}")
+
+    # The copy's design description names files from the project's root
+    design_path = out / "design.json"
+    design = json.loads(design_path.read_text())
+    design["files"] = [prefix(out, f) for f in design["files"]]
+    design["bench"]["files"] = [prefix(out, f) for f in design["bench"]["files"]]
+    if design.get("model"):
+        design["model"] = prefix(out, design["model"])
+    design_path.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco tree: {out} holds {len(design['files'])} RTL files")
+
+
+if __name__ == "__main__":
+    main()
