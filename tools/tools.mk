@@ -113,3 +113,28 @@ define run_equiv
 	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
 	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
 endef
+
+# ----------------------------------------------------------------------------
+# ECO equivalence
+# ----------------------------------------------------------------------------
+
+# run_eco_equiv DIR EXPECTED
+# Compares DIR/in/eco.v with DIR/in/golden.v. EXPECTED is pass, or fail for
+# a copy with an injected fault. Any other end than the expected verdict
+# (a crash, a refusal, no answer, the time limit) fails the target.
+define run_eco_equiv
+	python3 tools/eco_equiv_job.py --folder $(1) --golden in/golden.v --candidate in/eco.v \
+	  --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach hold,$(ECO_EQUIV_HOLD),--hold $(hold)) \
+	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+	cd $$(realpath $(1)) || exit 5; \
+	  start=$$(date +%s); \
+	  timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s" > equiv.exit; \
+	  grep -h 'Verdict:' equiv.log; cat equiv.exit; \
+	  if [ "$(2)" = fail ]; then \
+	    test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' equiv.log; \
+	  else \
+	    test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' equiv.log; \
+	  fi
+endef
