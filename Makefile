@@ -161,12 +161,19 @@ equiv: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 include flow/backend.mk
 
 # ----------------------------------------------------------------------------
+# ECO 1 on the routed release 1.1 database
+# ----------------------------------------------------------------------------
+
+include eco/eco1.mk
+include eco/equiv.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function ci-eco1-function ci-flow ci-early
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco1-function ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -182,6 +189,10 @@ ci:
 ci-function:
 	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 
+# ECO 1's patched sources, with its own lock check, bench and mutants
+ci-eco1-function: $(ECO1_SRC)/design.json
+	signoff run signoff/fme_eco1.toml --only lock,design,bench,coverage,mutants --out $(ECO1_BUILD)/ci_function
+
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
 
@@ -189,12 +200,20 @@ ci-early:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR   := $(BUILD)/signoff
-CHECKS_DIR    := $(BUILD)/checks
-FINAL_NETLIST := $(FINAL_DIR)/fme_final.v
-FINAL_DEF     := $(FINAL_DIR)/fme_final.def
-FINAL_SPEF    := $(FINAL_DIR)/fme_final.spef
-FINAL_GDS     := $(FINAL_DIR)/fme_final.gds
+# The layout that the sign-off, its checks, the hand-off and the integration
+# notes judge. Release 1.2 is the layout of ECO 1, with its own equivalence
+# proof against release 1.1; signoff-base judges the release 1.1 layout.
+SIGNED_BUILD  ?= $(ECO1_BUILD)
+SIGNED_CONFIG ?= signoff/fme_eco1.toml
+SIGNED_RTL    ?= $(ECO1_RTL)
+SIGNED_PROOFS ?= eco-equiv
+
+SIGNOFF_DIR   := $(SIGNED_BUILD)/signoff
+CHECKS_DIR    := $(SIGNED_BUILD)/checks
+FINAL_NETLIST := $(SIGNED_BUILD)/final/fme_final.v
+FINAL_DEF     := $(SIGNED_BUILD)/final/fme_final.def
+FINAL_SPEF    := $(SIGNED_BUILD)/final/fme_final.spef
+FINAL_GDS     := $(SIGNED_BUILD)/final/fme_final.gds
 
 # Zero-delay models of the cells and SRAMs
 SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -206,21 +225,25 @@ SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal sig
 
 # Every check runs, whatever came before it, and the target fails at the end
 # if any of them did.
-.PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
-signoff: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v $(FINAL_GDS)
+.PHONY: signoff signoff-base signoff-run $(SIGNOFF_CHECKS)
+signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS)
 	@failed=""; \
-	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	for step in signoff-run $(SIGNED_PROOFS) $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and its checks passed"
 
+signoff-base:
+	$(MAKE) --no-print-directory signoff SIGNED_BUILD=$(BUILD) SIGNED_CONFIG=signoff/fme.toml \
+	  SIGNED_RTL="$(RTL_FILES)" SIGNED_PROOFS=
+
 # Only SIGNOFF PASS counts here. OPEN and PARTIAL end with exit 0.
 signoff-run:
-	mkdir -p $(BUILD)
-	signoff run signoff/fme.toml --record --out $(SIGNOFF_DIR) > $(BUILD)/signoff.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|figures|SIGNOFF)' $(BUILD)/signoff.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
+	mkdir -p $(SIGNED_BUILD)
+	signoff run $(SIGNED_CONFIG) --record --out $(SIGNOFF_DIR) > $(SIGNED_BUILD)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|figures|SIGNOFF)' $(SIGNED_BUILD)/signoff.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(SIGNED_BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
 
 signoff-scan:
 	mkdir -p $(CHECKS_DIR)/scan
@@ -230,7 +253,7 @@ signoff-scan:
 
 signoff-reset:
 	mkdir -p $(CHECKS_DIR)/reset
-	python3 scripts/reset_unknowns.py --label rtl --sources $(SIM_MODELS) $(RTL_FILES) \
+	python3 scripts/reset_unknowns.py --label rtl --sources $(SIM_MODELS) $(SIGNED_RTL) \
 	  --bench tb/gate/fme_reset_tb.sv --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/reset
 	python3 scripts/reset_unknowns.py --label netlist --sources $(SIM_MODELS) $(FINAL_NETLIST) \
 	  --bench tb/gate/fme_reset_tb.sv --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/reset
@@ -296,22 +319,22 @@ capture-hold:
 # ----------------------------------------------------------------------------
 
 .PHONY: readme-picture
-readme-picture: $(FINAL_DIR)/fme_final.def flow/picture.tcl
+readme-picture: $(FINAL_DEF) flow/picture.tcl
 	$(LAYOUT_ENV) IN_DEF=$< IMAGE=doc/images/fme_layout.png RESOLUTION=3.5 \
-	  $(call run_picture,flow/picture.tcl,$(FINAL_DIR)/readme_picture.log)
+	  $(call run_picture,flow/picture.tcl,$(SIGNED_BUILD)/final/readme_picture.log)
 
 # ----------------------------------------------------------------------------
 # Integration tables and pictures
 # ----------------------------------------------------------------------------
 
-INTEGRATION_DIR := $(BUILD)/integration
+INTEGRATION_DIR := $(SIGNED_BUILD)/integration
 SIGNOFF_RUN     ?= signoff
 POWER_RUN       ?= power_corners
 SHIFT_RUN       ?= shift_power
 
 # The sign-off's own power and drop checks, once at each corner, on the
-# layout of the build folder that holds FINAL_DIR
-POWER_BUILD     ?= $(patsubst %/final,%,$(FINAL_DIR))
+# layout that the sign-off judges
+POWER_BUILD     ?= $(SIGNED_BUILD)
 POWER_THREADS   ?= 4
 POWER_CORNERS   := slow typ fast
 CORNER_slow     := slow_1p08V_125C
@@ -324,7 +347,7 @@ power-corners: $(addprefix power-,$(POWER_CORNERS))
 
 $(addprefix power-,$(POWER_CORNERS)): power-%:
 	mkdir -p $(INTEGRATION_DIR)
-	signoff run signoff/fme.toml --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_$*) \
+	signoff run $(SIGNED_CONFIG) --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_$*) \
 	  -j $(POWER_THREADS) --out $(INTEGRATION_DIR)/power_$* > $(INTEGRATION_DIR)/power_$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/power_$*.log; exit $$status
 
@@ -337,7 +360,7 @@ SHIFT_WORKLOAD  := +test=scan_shift +seed=1 +shifts=$(SHIFT_CYCLES) +period_ns=4
 .PHONY: shift-power
 shift-power:
 	mkdir -p $(INTEGRATION_DIR)
-	signoff run signoff/fme.toml --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_typ) \
+	signoff run $(SIGNED_CONFIG) --only power,ir -D build=$(POWER_BUILD) -D power_corner=$(CORNER_typ) \
 	  -D power_mode=shift -D power_workload="$(SHIFT_WORKLOAD)" \
 	  -j $(POWER_THREADS) --out $(SHIFT_DIR) > $(INTEGRATION_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF| +note:)' $(INTEGRATION_DIR)/shift.log; exit $$status
@@ -372,8 +395,3 @@ unit-size: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/unit_size.tc
 
 include flow/handoff.mk
 
-# ----------------------------------------------------------------------------
-# ECO 1 on the routed release 1.1 database
-# ----------------------------------------------------------------------------
-
-include eco/eco1.mk

@@ -42,7 +42,9 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(ECO1_SOURCES) scripts/eco_tree.py
 
 # The release's synthesis script and libraries, on the patched RTL
 $(ECO1_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: RTL_FILES := $(ECO1_RTL)
-$(ECO1_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(ECO1_SRC)/design.json $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl $(SLOW_LIBS)
+$(ECO1_RTL): $(ECO1_SRC)/design.json ;
+
+$(ECO1_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(ECO1_RTL) $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl $(SLOW_LIBS)
 	mkdir -p $(ECO1_SYNTH_DIR)
 	$(call run_synth,$(ECO1_SYNTH_DIR))
 
@@ -80,3 +82,13 @@ $(ECO1_FINAL_DIR)/fme_final.gds: $(ECO1_FINAL_DIR)/fme_final.def flow/picture.tc
 	$(call stream_gds,$<,$@,$(ECO1_FINAL_DIR)/gds.log)
 	$(LAYOUT_ENV) IN_DEF=$< IMAGE=$(ECO1_FINAL_DIR)/fme_final.png \
 	  $(call run_picture,flow/picture.tcl,$(ECO1_FINAL_DIR)/picture.log)
+
+# Picture of the changed area, with the new cells and their nets
+ECO1_PICTURE := doc/images/eco1_area.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FINAL_DIR)/fme_final.def scripts/eco_picture.py
+	PYTHONPATH=scripts $(PYTHON_EXE) scripts/eco_picture.py $< --start $(FINAL_DIR)/fme_final.def \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --flops $(ECO1_EDIT_DIR)/new_flops.txt \
+	  --leaves $(ECO1_PLACE_DIR)/leaf_buffers.txt --out $(ECO1_PICTURE) \
+	  --caption "ECO 1 on release 1.1: cells and nets that the ECO added, final DEF of $(ECO1_BUILD)"

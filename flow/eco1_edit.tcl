@@ -114,11 +114,14 @@ puts "eco edit: [llength $eco_cells] gates copied"
 # ----------------------------------------------------------------------------
 
 # New registers are created as scan flops. Their clock, scan input and
-# enable are joined when they are placed.
+# enable are joined when they are placed. The database escapes brackets
+# inside a name, as the release's registers have them, or the timer reads
+# the name as a bus bit and leaves the register's nets unannotated.
 set old_inputs {}
 set new_flops  {}
 foreach register $eco_registers {
     lassign $register name register_master new pins
+    set name [string map {[ \\[ ] \\]} $name]
     if {$new} {
         set inst [odb::dbInst_create $block [master [string map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1} $register_master]] $name]
         lappend added $name

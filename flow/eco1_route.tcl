@@ -91,6 +91,9 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Nets made in the earlier steps have no wire to destroy, and the router
+# takes them up only if their pins change inside its incremental session,
+# so one pin of each net is joined to it again.
 proc destroy_wires {names} {
     set count 0
     foreach name [lsort -unique $names] {
@@ -98,6 +101,11 @@ proc destroy_wires {names} {
         if {$net eq "NULL"} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
         }
         incr count
     }

@@ -3,15 +3,15 @@
 # Hand-off views of fme and their read-back
 # ============================================================================
 
-HANDOFF_DIR      ?= $(BUILD)/handoff
-HANDOFF_WORK     ?= $(BUILD)/handoff_work
-HANDOFF_CHECKS   ?= $(BUILD)/handoff_check
+HANDOFF_DIR      ?= $(SIGNED_BUILD)/handoff
+HANDOFF_WORK     ?= $(SIGNED_BUILD)/handoff_work
+HANDOFF_CHECKS   ?= $(SIGNED_BUILD)/handoff_check
 
-# Final layout. A copy elsewhere can be named here, so that it is read
-# without being rebuilt.
-HANDOFF_ODB      ?= $(FINAL_DIR)/fme_final.odb
-HANDOFF_DEF      ?= $(FINAL_DIR)/fme_final.def
-HANDOFF_GDS      ?= $(FINAL_DIR)/fme_final.gds
+# Final layout, that of the sign-off. A copy elsewhere can be named here, so
+# that it is read without being rebuilt.
+HANDOFF_ODB      ?= $(SIGNED_BUILD)/final/fme_final.odb
+HANDOFF_DEF      ?= $(SIGNED_BUILD)/final/fme_final.def
+HANDOFF_GDS      ?= $(SIGNED_BUILD)/final/fme_final.gds
 
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift capture

@@ -28,7 +28,11 @@ def main():
     if not patches:
         sys.exit(f"eco tree: no patch in {args.patches}")
 
-    out = Path(args.out)
+    # The copy is built beside its folder and moved in file by file, so that
+    # a file whose content is unchanged keeps its date and make does not
+    # redo what depends on it.
+    final = Path(args.out)
+    out = final.with_name(final.name + ".new")
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -50,12 +54,29 @@ def main():
     # The copy's design description names files from the project's root
     design_path = out / "design.json"
     design = json.loads(design_path.read_text())
-    design["files"] = [prefix(out, f) for f in design["files"]]
-    design["bench"]["files"] = [prefix(out, f) for f in design["bench"]["files"]]
+    design["files"] = [prefix(final, f) for f in design["files"]]
+    design["bench"]["files"] = [prefix(final, f) for f in design["bench"]["files"]]
     if design.get("model"):
-        design["model"] = prefix(out, design["model"])
+        design["model"] = prefix(final, design["model"])
     design_path.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco tree: {out} holds {len(design['files'])} RTL files")
+
+    kept = 0
+    built = {path.relative_to(out) for path in out.rglob("*") if path.is_file()}
+    if final.exists():
+        for path in [p for p in final.rglob("*") if p.is_file()]:
+            if path.relative_to(final) not in built:
+                path.unlink()
+    for relative in sorted(built):
+        target = final / relative
+        if target.is_file() and target.read_bytes() == (out / relative).read_bytes():
+            kept += 1
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(out / relative, target)
+        target.touch()
+    shutil.rmtree(out)
+    (final / "design.json").touch()
+    print(f"eco tree: {final} holds {len(design['files'])} RTL files, {kept} of {len(built)} files unchanged")
 
 
 if __name__ == "__main__":
