@@ -78,3 +78,30 @@ except = [
   # leaves' depth
   "eco1_clkbuf_*",
 ]
+
+# ECO targets, derived in the specification's ECO section: the synthesized
+# patch (71 cells), a tie cell for each new flop's reset pin (18), a leaf
+# buffer for each clock gate of new flops (9), and a repair allowance of 48
+# buffers
+[[goal]]
+figure = "cells_added"
+max = 146
+
+# At most one cell drives each changed register's old constant input
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+# Every cell of release 1.1 that the ECO does not replace keeps its place
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Sizes are recorded; the repairs may size a cell on a touched path
+[[goal]]
+figure = "cells_resized"
+
+# Every rerouted net has a pin on an added or removed cell: 407 such pins
+[[goal]]
+figure = "nets_rerouted"
+max = 407

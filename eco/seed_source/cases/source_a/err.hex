@@ -1,0 +1,1 @@
+10000000000019f02

@@ -1,0 +1,514 @@
+000000000000000000000000000009803
+07e8788847f7f85888076777e85888581
+08b837975767776777e827d7573737173
+073767168656e78777372777f8586878b
+086837e776f6866676c77828680767271
+07d868880787b878c827672777f878984
+08c877d787a7c78747678787776747274
+080807b7470747a7b78777a7f817f7e85
+088878581796f69676a7581857d75767c
+07b83867e747682877f7775767a838988
+087857b777b7e7d787676797d7b777576
+08583818282818485817c7a7a7976767e
+088888685817a726c6b70797f7c767881
+0787f837c75777f807a7a7d7c797e8381
+07976707075797c7c7874787e807c7977
+0868484898c89898b867c736e6b6a6e75
+08b898483837f78716d6b6f787d7a7a81
+071767b7875797e7b7a8086827b797974
+0756d696e7273767a777172797f7f7b74
+0898581848480818581776e68676b7278
+08a857f7d807f79726d67666e797c7e85
+06d70767574777a7a7e8689827974726c
+082757074746e6e75767170767c807d74
+08d847a767372757976747273767c8488
+07c7b797a7f817d746c656166717b848c
+074747979777575788088867b736f6f6d
+08c827b7b766d6d75787573777c81827c
+09183756d6c6f74726f727a81868b9091
+06c72797e8489877d736c67676e7b8a94
+07d7c7d7d7b767477828982756e6d6f70
+08d8a857f7670737b7d7876787c818582
+09282736f71787c7772747d858a8e908f
+067707c848a8d8c847e7b7671737e8d97
+07d7e7d7b7b787479868e857672717070
+08b8e8c8074727b84837b767576797c7d
+08f7d7271777f847f7b7c7f80858d908c
+071787f85898b88848484817d7d838e95
+075797a7a7b7a787c89938c807c787474
+08b908c7e71727d848279716f6f6f6e71
+088776e71788083807f83837e828d928c
+082838080848582818181818181848c91
+07075797f83817e7e858d8c87837c787b
+08489877b72757b7c776e6a6b6d696569
+080716c717a7f7d797b8486807f868883
+08c887f7a7b7c7a7c7d7a78767376838a
+070747b868b87817b7a7f83847f78777e
+0757c7d7976797a766f6866686a676469
+07b706f7881827b72747e827c77767471
+08b847c78777473787d7c746961657681
+075767d878a847c7471747b7c756f717b
+06e7678797b7b7775726e686566696d72
+07b7678828a877b6e6b7277736c686667
+085807c7d7b7674797f80776a6267737c
+0817e8185847e78726f737a79706a6d76
+07378797c817e767679776e6567717c81
+07d7e818a8f8b7e6e656970706a67686c
+08482848887827f7e7e7d7a7472767a7d
+088858686827f7b7470767d7b726c6c72
+07677787f88867b797f80776e727d878a
+07c7f82888c8a81746b6e757672707173
+083848b92928d8882797576797c7d7b7b
+08583838381817d736d767f7e766e6b6f
+0707176808c8e847f81827e7c81858787
+076797b7e7f7f7f7a75777c7d7b787572
+084889096958f8981777072777a777272
+0807c7a79797b796e68727e7e78706e73
+06e737a838b8f8a837e7c80888b868281
+07275736f6c6d7378787b8083827c756f
+0899093928e867f7b7773727576716b6d
+0827d77767678766f6a707b7f7d78787d
+0767c8285878a87807978849190847f81
+071746f6760606974797d868d8b817672
+08a93938d857b72707375747373706c6c
+0837f7a7b7e7f7f7c77757b81827f7f82
+07e83848484837f7a777a889592847d80
+06d716f6863636b7880848c9391877d7a
+08692938a82796f6b6f75777675726d6b
+07b797880888a8a89847d7d807f7b7a79
+07e7f7f8184817a77777b87928f817878
+06a6e6f6f707277808787898d8e88807d
+07f8e938e8881797372777b7c7a756e69
+072717580898a8785837f7c7b7976726c
+076787c8389867f7a7879828c8a7d7372
+06b6e6e727a7d7e8284817e8185847d77
+0798891918d8784817c7b7e7f7c746c69
+07472767e83807a78797975747677736c
+071777f888e8d867d77767d86877e7575
+071726d707a7f7c7b7b77757a807f7670
+078818b8e8a86898c877f7e7e786e6669
+07c7a7a7b7c7a767373726e6f757d7f7c
+0757b83898e8e877c73717782857e787b
+074736c6e787e7b777472737980807873
+0797d868a87858d9490857e7d766b646a
+082817d7a7a7e807b75706e7179848b8c
+08081808083858278716f76808279747b
+076716a6c767d7c777473757a81868480
+07c7d828687888f959288817e7a716d71
+08286827d80888c857972747a828a9092
+08681787374797b7875767d8581726c75
+07c71696b71777a787677797d858c8d89
+08481808083888d8c857f7f80807e7e80
+07d868583868d90897e787b8186898989
+0847e756f6f7376787c82898c8370666e
+0827771706f7176797a7e81858c908d87
+08c857f7b7d8487807572797d7e81878a
+075818587888a8b88827d7d8184827d79
+07f7e7a777676777a818a919185716467
+0817d7e7e7977787a7e84878b908f8881
+08d857e7a7a7e807a7271767774777f84
+0707c8387858181827f79787e84817770
+07f808182827f7b7a7f89929287766765
+0777a8389878179757a8183838586837f
+0847e7b7a79797a7a7b7a78746d6b7076
+0717c8386827976777672747e89897e71
+08182868989847c797b838d918a7b6e6a
+07174808b8d867a72767e7c75757c8282
+07b7879797876767b83847d736a666a70
+07a82888983776e6b6c6f76838f928876
+08f8b8c9090887c77787f898e887e7674
+07b79808b908b817b8189867a77808d92
+0797a7c7b77757479838a84776b69727b
+0848c90908b7e706a6a6e77828b8e8675
+0ada29c9a988f827a797e84857f7a7a7d
+08e89898d92928c8c99a6a599949caab2
+07d80827f777373757e898a7e7273808c
+08b9396948f867a726d6d747c82837f74
+0c9baaba29f9c93867d7c7c7874747880
+09e9b959194969499aec3c5bab3bac7ce
+07f7f807c726c6d71778288837b7e8a97
+08c9696908a847e777170767f84868783
+0d2c3b1a29fa4a08f7e7875716e6e727d
+0a5a59d95949698a2bacfd1c5bdc2ced5
+07d7674716964676d737b83838287929e
+08c928d86817c7875757b87949ca1a5a5
+0d4c5af9e9a9f9d8c7d797976716e717d
+0aba9a29a96979eaabdcdcbc0b9becad5
+079716e6d6864666b727b838688909da6
+08c8b847d787370727b899db2bfc4c8c9
+0dbc7ae9c95948f837b7d817f78747a84
+0b2aea8a39e9ea3acb9c3c3bebcc3d0dc
+0767472716e6c6a6a73818b8d9098a5af
+08d888179716c6d768291a9c4d5dbdedc
+0dbc7af9e9591887d797d817f7a7d868e
+0b6b5afabaaa8a5a9b4bfc2c3c6cedae1
+06f7373727172716f788892919199a5b0
+08b8581776b68707d8691a7c3d7e2e7e2
+0cfc0aea29b988e807a7d7f7c7b838c90
+0b5b6afacb0afa7a8b7c4c7c8cdd3d9d7
+06b7172717174747279878f8d8b919eac
+0848281766867727e84899cb8d1e2eae5
+0c6baaea4a19f96867f81817e7f878c8a
+0b3b3acaab0b1aaaabacacecdced0d1ce
+0737a7c7b79787470737e8788858998a9
+08083857a6a67707a7d8193b1cee2ebe8
+0cec1b3a8a3a0978982817e7e838a8a84
+0b3b3afafb1afa9abb9cad3d1cccdd2d4
+0818a8c8a8680787070798589878896a8
+07c8388817470767e7f8294b4d1e2e6e1
+0d9cabaada49e9589807974778188857e
+0b1b5b5b6b3aca8adbacbd5d0c8cbd6dd
+0899193918d847b777a81898e8e8e98a7
+0737a8485807d8086888da1bfd6ded9d0
+0d5c8bab1a9a096897d716b6e777c7a74
+0acb1b3b5b2aca8aebed0d7cdc2c5d0d8
+08386878989837e7f868a8b8b8b8c95a2
+0666f7e87847e7f858c97aecad9d8cec4
+0c9bfb5b0aca19285796f6a6a6a6a6866
+0a5a9abaeb0aca7adbfd2d4c7bcbdc4ca
+07574747a8183828387867f79777b8899
+0636e7d858077767c8491acc8d7d7cec4
+0bab1a8a5a19689807a75726d66605e5f
+0a3a5a5aaafada6a9b9c8c7bcb5b5babd
+06e6c6c727d8687827d776d65646b7e94
+0697581827a7475797a829bbbd2dad7cc
+0ada2978f87807c7d7e7e7c756c666363
+0a9aba8aaaeaca7a9b4bbb7b0adb0b4b4
+0747271757f8a897d746d6561626b7e98
+06d767d7c777980827d7d91b2cededfd6
+0ad9e8d7d716e747d8485817b75726f6c
+0b6b9b2aeadaaa8adb6b7b0aaaaafb5b5
+07c7b797a838b877b75716d6c6c7284a0
+06c6d7477777e8a8e888698b5cedee3dd
+0b5a38c7a706f77838a8a857f7b7a7873
+0bdc3bcb5b2aeadb2b8b7afaaabb1b8bb
+0807e7b7b8489837a79797776727487a6
+06d676e777b838f938d90a5becfdbe0dc
+0b9a68f80787a828b8d8c87817d7b7d79
+0b8c0bfbcb9b6b3b6b9b5aeabadb3b9bd
+07f7d7a7b83867f78787a7a78727487a4
+076696d798289908d888fa6bbc5cdd2cd
+0baa790807a7e868a8886827e7a7a8082
+0aeb7bdbfbcb8b7babab3abaaaeb3b8bd
+07f7c7c7d82837b76787b7c797376889e
+07e6e6c78838b8d86808898a2a7afb6b3
+0bba9907d767980807c7a797674778289
+0a7b1b7b8b5b2b5bab8aea6a5a9afb5bd
+08480807e7e7e79787e83817b7678879a
+081706c77838a8b8480858784858f9898
+0b8a9928179797a76727274737075828a
+0a7acadaaa7a9b0b4b0a6a0a0a3a7afb8
+08c8785807b7a7c828b8e89807b7d8b9c
+07c71717d888c898383847c73757f888b
+0aaa0928884807a736f72797b77767c81
+0afaba59e9ba2a9a9a29d9da1a4a6aaac
+0969394918b888b949e9f97908e929fac
+0726f74838e8d847b7d8077707682888a
+097908d8987847e756f717a8280787171
+0bdaea39b95989e9b94949ba2a7aaa9a1
+0a8a9afb5b4aeabb1babab5b2b2b6c1c8
+06c6e75848d88786d727a78757c878c8d
+0868386847f7f80786e6a717f83776a68
+0c6ac9e98928f908c878a92989ea19e92
+0c4c5cddae0d6c9c9d1d4d2d2d3d7dfdd
+072757b868a8170656b787d797a828a8c
+07a7e848076777e7c71686c7b82786c6d
+0c4a2928f8c87837f7d818587898b8880
+0dcd7dbe8f1e9d8d0d4d8dadce1e7ece3
+07e82858b8a7f716a717e817872798386
+07580888174747d817a70707b81787076
+0c09c898686827d7b7c80807f7f7e7974
+0e6ddd9e0e9e6d7cccbcdcfd5dfeaeee2
+082868a8c897f74727a8482756c738082
+074818a847a79828a867d787c7d746f77
+0bc9a8883828080848684828486817770
+0e4dcd2d3d9dad2c9c3bfbfc8d9eaeede
+07b81838788847a757b8380746a718084
+0707b8484818189918f867d79766d676e
+0b0918382807f858f8f8680868c887b70
+0e1d9cfcccfd1d0ccc6bcb7bfd4e9ead4
+07378797e888d857b7a7f7e766f748388
+072777e8281828991918a7f766f645f66
+0a1847b7e8080858e8d82797d86898176
+0e0d7cecacbced2d3cfc5bdc1d4e7e4c8
+06d717176849392877f80807b75788287
+07a7a7d7d7a7a80888a867d746a615d63
+09c81798085838284827971727c878981
+0dfd5ccc7c7cdd4d9d8d2cbcbd7e4dec1
+06d7173768291958d8582807b7472797d
+07c7879787370757d7f7c77726b656367
+09f88818487837e7b78726d6f7b8b9188
+0e0d3c8c3c3c9d4dcdedcd8d5d8ded6be
+071737579828c8f8984817d776d676b70
+078707375716e727a7a7674736f6a6b6f
+0a28e8685817a7877746e6c7281909589
+0ded3c8c6c8ccd5dee2e3e1dad6d5cebb
+0767271767f878985807c7a756b616064
+0766e707472727b83807b7a79736f7277
+0a38f84807a72757b79726e737e898c84
+0dad4cccfd4d5d8dee4e8e5dad1cdc8ba
+07d7772737b8489877f7b7b7970666263
+076737575747a878c857e7e807d797a7e
+0a790807b76727883847d746f72777b7a
+0d9d5d1d6dbdad7d8dfe3e0d7cdc8c4bb
+0837f7c7a7d868b877f7c80817b736f6d
+076797c7c7e87908c7f787c868a858182
+0ab92807a77747a868b85786c676a6f74
+1d8d4d1d5dadbd8d5d6d7d6d0c9c5c3bd
+000000000000000000000000000009903
+08388919183716b77858780766c6b747e
+06e7a7e7b757476787b7b726a6d798384
+04433200e0914232c32393d3b393d485c
+05b555054575248464e575c5b5551524f
+0868688867b6e6d76818380776c6a737d
+06d7a80807b797b80827f756c6d788388
+046331e0d0b1a292c2d333a3b393d485a
+0534d484e544c3e3d49565a5751505453
+08685847d736d717a7f817f766d6b7176
+06677828787838181817f7b7472788186
+04a331f13152535383232373e43474b56
+04a4a494f544d403e4750525152575d5b
+08284817770727c838483827d77777674
+06576848d908c857d7a7b7b7776797d80
+04e38261f2434474e4942434d585b595a
+0464c4e5155524945494d4f52575e625f
+07c807e7776808d908b86878787847f79
+06b75838e928e84797575737274777979
+054463a383e4b5b64645e5b626c6f6c69
+0444b4b4c52544e48484d53575a5b5d5c
+0757a7c7c828f98978f88888c8e8a847f
+07278848d8e877d7673716d6d71767775
+05b5854535a656e727372707176797975
+0404443454d514a424049545a5a565659
+06f73798089939796918a858688868382
+0777e888b867e777574716f7175787873
+06163616066717877787b7b7978797b78
+03d3f41484d4c443c3943535d5d5a595b
+06f71757b848b8d8f908b827d7e80807f
+079808787807a7a7c7a75747a7d7b7671
+065666461636c74767a81827f7b7a7b79
+0464a4f555249423c3b45576264626162
+0747675767b80828487867f77787f827e
+0767a81827f7e82858078787e7e766f6f
+06a6968676465696f7882858281807f7a
+05b6165655d5048444551626b6867696b
+07981817b76757676787d7e7a7b878d85
+07271787d7f8286877f767578746c696f
+07471747671686466717e82838687837a
+0717575736d625c585a667578706f7477
+07b868c84766f6d6c6d778182838d948c
+0736e6f747a818481786f6e716f6b6b71
+07b7a80868276676067757d81888a847b
+07e7e7a7a7b787575777f86847b797d7e
+075838e89796e6c6b6c76838684888e8b
+0776c6567717a7c776f6a6e757875716f
+07b7e868d8c826f6164727b7f8485827d
+085827c7e84868687898886837d7b7d7d
+071818f8e8076767570757e7f7a7c8386
+077685d5f6b7474706c6d7680837e746c
+07a7e858b8b8371656a79807f7e7e7e7f
+08c8781828a8b8988867e777677777879
+07686908f857f817e757377736f747e85
+074655d636e75757475767b83857f746e
+07a7d8286877e706b768285817b7a7d7d
+08d8982848b8b86827d736d6e71747779
+07d858885807f837e7370706d6c717c81
+07064636d787e8084847d787a7e7b7575
+0797d8184857d7374818988817d7e807c
+086817d81888885817a726f7073767879
+07b7a787473777d796f6a6b6d6d6f7579
+06f686c7780848a929082737072737478
+07881848383817d7f888c88848487867d
+07c79777c818183837c75737577787775
+072706e6c6e757b776d66676c6b676a73
+0736f737a7c7f88939487776f6d6d6f73
+07984837c7c828484858788888889857d
+07877777b7b7a7e84817976787b7a7471
+06a6a6d71787e7e786e67696e6b626470
+0797676746f727f8e918a7f78736e6c6a
+079817d73737d84817c7d8487847f7c7c
+077787a7c7a777c858880797a7f7d7471
+066676c7782868076727173767168656e
+07f7d776e696f808c8e8b86837e776f68
+0777a787170797f7a7271787e7e7a797d
+07576787d7c797d858a867b777c7d7875
+069676a7581857d75767c80807b747074
+083837b72727e8a8c888788878581796f
+075777b79787b7b766d686b737c817f7f
+0757274797b7c7f8288887f7473777977
+0726c6b70797f7c767881858381828281
+07f868480838d8e857f8288888685817a
+072767e8282807c766f6969728189837c
+07473737474797e81868a847771747774
+078716d6b6f787d7a7a81868484898c89
+078848b8c8d8e897e7c848b898483837f
+06c727c8386837d7a7774747c878b8177
+0727677726e737c808386837b7879776f
+079726d67666e797c7e85898581848480
+0747e888b8884807e80868a857f7d807f
+06c71767c807e7a7a7e7f7f838b8b8175
+072797c7773777b7b7c7d7b7a7c7e7970
+07d746c656166717b848c8d847a767372
+06f757c7e7b77777b7c7c7c7b797a7f81
+0757472727578787a8082808087887e72
+075787a7b7d807d7675787b7b7c7c7976
+0877d736c67676e7b8a949183756d6c6f
+06a707475736f6e6f6e6b6c72797e8489
+07d7a747071777b7d7f7f79787e7f766c
+078787a7c7f7f7a72717880827e79787b
+08c847e7b7671737e8d979282736f7178
+06e73787976706864636367707c848a8d
+07e7e7b77767a7e8081807a767b7a726d
+0797f817c7572717070767f827d787679
+088848484817d7d838e958f7d7271777f
+07a7d80807c736964656b71787f85898b
+0767d7f7d7a7b7e828687838182807b79
+07a87877868656d7272757a7b77737171
+082818181818181848c9188776e717880
+0858485837e766f6d727b828380808485
+06e79807f7c7d82878c8f8e8d8c888686
+07d8984726467747a7a7b7b7773716d6a
+07a7c7d7a78767376838a80716c717a7f
+087868685827e78787f888c887f7a7b7c
+06d777f7e7d81878c8f908f8f8d898789
+07f857e706a707a7f8081807c7977736d
+073787d7c7469616576817b706f788182
+08687898b8d8b8480848a8b847c787774
+070757b7c7c7e82888b898684817e8084
+07d807a7373777a7d7f8081817f7d7a74
+074797f80776a6267737c7b7678828a87
+0868c92989d9b8f84828585807c7d7b76
+07272767a7c7a7a7f84848079716f757e
+07a7e79777b7d7b7a7a7a7b7c79767876
+07f7e7e7d7a7472767a7d7d7e818a8f8b
+089959fa8aeab9d8c8384848284888782
+07070737b82817b7b8084817467666f7c
+0787f7b787d83817c76726f6e6a686d72
+08882797576797c7d7b7b7c7f82888c8a
+08f9da8b0b6b4a795888483848b92928d
+07373747b85867f7a7c8280746868717f
+07a84817b7f86847c726963605f616870
+08981777072777a77727276797b7e7f7f
+08f9da6abb1b2aa9b8c8484889096958f
+07b7b787a7f827e78787b7a736f727881
+07f8988848384817b73675f5f62656b74
+07f7b7773727576716b6d7275736f6c6d
+084929a9fa6adab9e8e85899093928e86
+07d7f7f7f7f7f7d7874716f6e71787b7c
+07e858a8b87817d7e7b6f66696f6f7076
+072707375747373706c6c71746f676060
+07b879299a4adab9d8b848a93938d857b
+07a81888b8a86837c716763666d777c79
+074798389867e7d82817771757d7c7574
+06f6b6f75777675726d6b6d716f686363
+0818c979ea8afa998847d8692938a8279
+07c879297948f8980716560646b78817f
+06d7079807f7c7e827e76757e87877e78
+0797372777b7c7a756e696a6e6f6f7072
+08f9ca4a5a8aca5927c747f8e938e8881
+08590999b97908980736a696c727e8789
+06f6e72767a7e83837b7375808a8b847f
+084817c7b7e7f7c746c696b6e6e727a7d
+095a6aeaaa5a49f907c71798891918d87
+089939896918a847c7270757b80868a8c
+0706e71767e878d8b8179787c82858382
+0898c877f7e7e786e666971726d707a7f
+08fa2b1afa49e9b91827778818b8e8a86
+0868d8f8b86817e7871727d888c8d8b88
+06b6d757e889093908a857e78787b7d7f
+08d9490857e7d766b646a74736c6e787e
+08799acaea6a19d95897f797d868a8785
+07f8486837f7c7a777478849093908a83
+0656c78828a8c8a87898b85797476787a
+08f959288817e7a716d7176716a6c767d
+08291a3a8a7a9a6998c827c7d82868788
+07a80838483817e7c7b808c9596928981
+0646d777d7f7b75747c86877e77767777
+08d8c857f7f80807e7e807c71696b7177
+08190a0a8acb2ad9c8d88848180808388
+07f83878a8c8a878481828a9195928980
+06d747a7972696467717b7f7c797b7d7d
+087807572797d7e81878a827771706f71
+08393a6b2b8b9af9b8e8e8c857f7b7d84
+08586878b8d8a8786817c7e868d8e877f
+07c80817b6e63646c72757474797f8385
+0807a7271767774777f84817d7e7e7977
+0899aadbbc2bfb0998e8f8d857e7a7a7e
+086868384847f7c7d7a75767d84878582
+08284837e726b737c7e78716f757a7e83
+07a7a7b7a78746d6b7076777a83898781
+08e9eadbac2bfb09b8e8a847e7b7a7979
+086857f7c7d7873747677797d82848485
+07a7b7b7975778089887f76727272757f
+0767b83847d736a666a707174808b8d86
+08999a6b1bab9ad9c8d837b7879797876
+086827a787b7873747a80828283837f7f
+074757471727a848b8c877e7873717681
+07479838a84776b69727b7b79808b908b
+082909ba6b0b1a89a8b80797a7c7b7775
+080797372757676787d85878381807c7a
+07a7d776e6e7982878c8b847b76777d81
+073757e898a7e7273808c8e89898d9292
+0848d949ea8aca6998b817d80827f7773
+075706e6e6f71767c8085857e7a7d7f7e
+086887d6f6f7982848789837a777b7e7b
+06d71778288837b7e8a979e9b95919496
+08b90959ca4a8a59b8e857f7f807c726c
+0706f71737170777f8284837c797f8688
+08e8c7e717079818382817e797a7d7a74
+0676d737b83838287929ea5a59d959496
+08b92999c9c9c9c9991877d7674716964
+07073797a7471767e828485817f848a8a
+08d897c706f778083807d7d7e807f7872
+0666b727b838688909da6aba9a29a9697
+0818b96968b85888c8a8279716e6d6864
+06f747a7a7471757b81878b8884868782
+089867c72717983847f7c7f8588827770
+06a6a73818b8d9098a5afb2aea8a39e9e
+076808d8b7e7576787877767472716e6c
+07074797a78797a7c848e928b827f7f79
+08b8a8178778189867d7a808a8c847870
+0716f788892919199a5b0b6b5afabaaa8
+0767c86857b75726c67696f7373727172
+0797d7f7f8286837f8692948a7b757677
+09292887d7b848a877f7f858c8e877c77
+0747279878f8d8b919eacb5b6afacb0af
+07e848a86807d766a61636b7172717174
+08c908d888b908a80838f92897b72757b
+09d9c92867f82888a8b909493918d8786
+07470737e8788858998a9b3b3acaab0b1
+0868b8e8a8581776a6469737a7c7b7978
+0a6a9a39a999b91807f8b918a807a7a80
+0afaca49b928b8e99a4adaea6a09f9ea0
+0787070798589878896a8b3b3afafb1af
+0878687888681776d6a74818a8c8a8680
+0c5c8c4bab3ad99817c878d8984818285
+0c5bfbbb9b0a5a7b4c3cdcbc0babbbec1
+07b777a81898e8e8e98a7b1b5b5b6b3ac
+0827b7b8082807b74727c899193918d84
+0dee1e1dbd0be9e7e737d848382828283
+0d5d0d1d3ccc4c7d1dbe0dad0d1d6d8db
+07e7f868a8b8b8b8c95a2acb1b3b5b2ac
+07c77777b7c7d7f7b767b838687898983
+0e6e8e9e8dec69e7869707a7e7d7b797b
+0dbdce3e6e2dee0e3e5e4d9d0d4dcdfe2
+0828387867f79777b8899a5a9abaeb0ac
+07e7a797b7c7f858176737574747a8183
+0dfe0e1e4e0caa077636671787875757b
+0dae2edf2f0eeedeae8e4d7ccced5d9dc
+087827d776d65646b7e94a3a5a5aaafad
+0887f7a7d8083888479716e6c6c727d86
+0d4d2d3dadfcfa87e6762686e71747d87
+0d8e1ebf0f2f3f2ede9e4d8cccacfd2d4
+0897d746d6561626b7e98a9aba8aaaeac
+08d81797a7b7c7f807d78747271757f8a
+0d2cbc7cfd9d1b18a726765676a738390
+0dbe0e5e6ebf1f2eee7e0d6cecdd0d3d5
+0877b75716d6c6c7284a0b6b9b2aeadaa
+0877f7774727072797f7f7c7b797a838b
+0e0d3c9cbd4d2b9977f726d6b6a707e87
+0e0e2dedbe0e8ebe8e2dad5d4d7dde2e5
+0837a79797776727487a6bdc3bcb5b2ae
+07c7d7873727173798182807e7b7b8489
+0efddcfced5d3be9f8a7f7b7873717478
+1e4e2d9d2d5dce0dfdcd8d8dee8f0f6f8
