@@ -92,3 +92,17 @@ eco1-picture: $(ECO1_FINAL_DIR)/fme_final.def scripts/eco_picture.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --flops $(ECO1_EDIT_DIR)/new_flops.txt \
 	  --leaves $(ECO1_PLACE_DIR)/leaf_buffers.txt --out $(ECO1_PICTURE) \
 	  --caption "ECO 1 on release 1.1: cells and nets that the ECO added, final DEF of $(ECO1_BUILD)"
+
+# The seed source run on a copy with the DR-12 fault, which must fail it
+ECO1_FAULT_DIR := $(ECO1_BUILD)/fault_dr12
+
+.PHONY: eco1-fault
+eco1-fault: $(ECO1_SRC)/design.json
+	rm -rf $(ECO1_FAULT_DIR)
+	python3 scripts/eco_tree.py --patches $(ECO1_PATCH_DIR) --out $(ECO1_FAULT_DIR)/src
+	patch -p1 -s -d $(ECO1_FAULT_DIR)/src < $(ECO1_PATCH_DIR)/faults/dr12_bs_lost.patch
+	signoff run signoff/fme_eco1.toml --only design,bench -D source=$(ECO1_FAULT_DIR)/src \
+	  --out $(ECO1_FAULT_DIR)/signoff > $(ECO1_FAULT_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|test=seed_source' $(ECO1_FAULT_DIR)/signoff.log; \
+	  [ $$status -eq 1 ] && grep -E '^FAIL +bench' $(ECO1_FAULT_DIR)/signoff.log >/dev/null \
+	    && grep -E 'test=seed_source' $(ECO1_FAULT_DIR)/signoff.log | grep -v -i pass >/dev/null

@@ -38,7 +38,7 @@ def main():
     dbu, die, components, nets, _ = read_def(args.def_file, sizes)
     _, _, start, _, _ = read_def(args.start, sizes)
 
-    flops = {line.split()[0].strip("{}") for line in open(args.flops) if line.strip()}
+    flops = {line.split()[0].strip("{}").replace("\\", "") for line in open(args.flops) if line.strip()}
     leaves = {line.strip() for line in open(args.leaves) if line.strip()}
     kind = {}
     for name, (master, *_) in components.items():
