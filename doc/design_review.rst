@@ -153,4 +153,45 @@ and the outline follows that measured area. The estimate is kept beside it
 as an estimate, and is no sign-off limit. R-1 to R-4 were settled in the
 specification and the reference model before their tests were written; the
 test for R-3 failed on the first RTL of the load ports, which took a load
-header before its command, and passed after the port was fixed.
+header before its command, and passed after the port was fixed. The five
+findings of the ECO 1 review (section 5) are fixed in release 1.2.
+
+5. ECO 1 Review
+===============
+
+The ECO that adds the seed source bits ``bs`` and ``qp`` in release 1.2
+(datasheet, section 10) was reviewed against the requirements, the plan
+and the released project of release 1.1. Its findings are listed in the
+following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-12 With ``s1en`` and ``qen`` at 1, the S1 centre  high     ``bs`` loads the base flag only from a step 1  ``seed_source`` run, whose case of S1 best
+      is h*(P1) at J = 100 and the quarter-pel                or 2 candidate and holds when a quarter-pel    in steps 1 and 2 and a quarter-pel winner
+      neighbour (-1, -1) costs 90. Storing the base           candidate is taken, under the same gate and    gives ``bs`` 1, ``qp`` 1; model compare of
+      flag of every candidate taken writes 0, and             without adding to the gate's enable path       all 65 bits in every run; ``make
+      the beat shows ``bs`` 0, ``qp`` 1 instead of                                                           eco1-fault``, in which the ``seed_source``
+      1, 1                                                                                                   run fails on the DR-12 fault patch
+DR-13 Release 1.1 already holds                      medium   The four flops are kept and only their input   Edit step (4 registers with a new input);
+      ``out_entry1[60:59]`` and ``res_data[60:59]``           cones are replaced. They are not counted as    the sign-off's frozen check (placement and
+      as scan flops fed from constants, each on a             added flops                                    clock tree) and its equivalence with the
+      chain and on a full clock leaf. New port                                                               resynthesized netlist
+      flops would fail equivalence by name, or cut
+      a chain and overload a leaf
+DR-14 A chain that gains n flops shows another bit   medium   The proof against release 1.1 holds            ``make eco-equiv`` (``test_mode`` and
+      on its scan output from shift 2,257 - n on,             ``test_mode`` and ``scan_en`` at 0 and leaves  ``scan_en`` at 0, ``res_data[60:59]``, scan
+      so a proof with ``scan_en`` free fails                  out the scan outputs and the four changed      outputs and the four registers' next state
+                                                              output registers. Shift is covered by the      left out); ``make eco-equiv-fault`` (one
+                                                              scan shift test at the new chain lengths       other gate changed, not equivalent)
+DR-15 Stitched beside their own gate group, the new  medium   The new flops are spread over the seven core   Scan shift test on the ECO layout (chains
+      flops land on one or two chains of about                chains within one flop, each put ahead of the  of 2,260, six of 2,259 and 260 flops, no
+      2,267 flops against 2,256, and the scan shift           nearest flop of a chain with room. The         mismatch); the testbench's
+      test's 2,257 shifts are too few                         testbench patch gives the new longest chain    ``LONGEST_CHAIN`` of 2,260
+DR-16 Every leaf of the five partition best gates    medium   Nine new leaf buffers (five on the partition   Sign-off electrical (fanout) and clocks
+      drives eight sinks, the tree's fanout limit.            best gates, four on the stage gates), driven   checks; the project's clock tree check on
+      A ninth sink fails the fanout check, a new              from the branch above the nearest leaf and     the ECO layout
+      leaf buffer fails the frozen clock tree item            listed under the frozen table's ``except``.
+      unless listed, and a flop hung higher up is             The new flops' arrival is held to the skew
+      clocked one to three stages early                       limit
+===== ============================================== ======== ============================================== ==========================================

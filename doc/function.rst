@@ -127,3 +127,36 @@ times 2 for half-pel and 1 for quarter-pel steps. A candidate replaces the
 best so far only if its cost is strictly lower, so equal costs keep the
 earlier candidate. The result of a partition is the best candidate and its
 cost J.
+
+Each partition's result also carries two seed source bits, given in the
+following table.
+
+===== ====== ==================================================================
+Bit   Field  Value
+===== ====== ==================================================================
+59    bs     1 when h*(p), the best of steps 1 and 2, is a step 1 candidate
+             (S1 or one of its half-pel neighbours)
+60    qp     1 when the final best is one of the step 3 quarter-pel candidates
+===== ====== ==================================================================
+
+The tie rule decides both bits exactly as it decides the vector, since a
+candidate sets them only when it replaces the best at a strictly lower
+cost. ``bs`` is settled by h*(p), and a quarter-pel candidate that replaces
+the best leaves it at its step 1 or 2 value, because that candidate refines
+h*(p). These cases follow:
+
+- ``bs`` is 0 whenever ``s1en`` is 0, and ``qp`` is 0 whenever ``qen`` is 0.
+- When S1 and S0(p) clamp to the same vector and ``s1en`` is 1, every
+  step 2 candidate repeats a step 1 candidate at equal cost. None of them
+  replaces the best, so ``bs`` is 1.
+- When a quarter-pel candidate wins, ``qp`` is 1 and ``bs`` keeps its step 1
+  or 2 value.
+
+Release 1.1 drives both bits as 0.
+
+As an example, let ``s1en`` and ``qen`` be 1, let the S1 centre be h*(P1)
+at J = 100, and let the quarter-pel neighbour at offset (-1, -1) cost 90,
+the lowest of step 3. After step 2, ``bs`` is 1 and ``qp`` is 0. The
+candidate at (-1, -1) replaces the best because 90 is lower than 100, so
+``qp`` becomes 1 while ``bs`` stays 1, and the beat of P1 carries the
+vector h*(P1) + (-1, -1), cost 90, ``bs`` 1 and ``qp`` 1.

@@ -120,17 +120,17 @@ range. Its settings apply to every macroblock command decoded after it and
 to none decoded before it, because each command copies its lambda entry,
 the enables and the vector range into its command slot at decode.
 
-===== ====== ============ ================================================
-Beat  Bits   Field        Meaning
-===== ====== ============ ================================================
-0     32     s1en         Base layer seed candidates take part
-0     33     qen          Quarter-pel candidates take part
-1     8t+7:8t lambda[t]   Lambda of temporal layer t, unsigned, t = 0 to 7
-2     15:0   xmin         Least horizontal vector, quarter-pel
-2     31:16  xmax         Greatest horizontal vector, quarter-pel
-2     47:32  ymin         Least vertical vector, quarter-pel
-2     63:48  ymax         Greatest vertical vector, quarter-pel
-===== ====== ============ ================================================
+===== ======== ============ ================================================
+Beat  Bits     Field        Meaning
+===== ======== ============ ================================================
+0     32       s1en         Base layer seed candidates take part
+0     33       qen          Quarter-pel candidates take part
+1     8t+7:8t  lambda[t]    Lambda of temporal layer t, unsigned, t = 0 to 7
+2     15:0     xmin         Least horizontal vector, quarter-pel
+2     31:16    xmax         Greatest horizontal vector, quarter-pel
+2     47:32    ymin         Least vertical vector, quarter-pel
+2     63:48    ymax         Greatest vertical vector, quarter-pel
+===== ======== ============ ================================================
 
 The range must satisfy xmax - xmin >= 12 and ymax - ymin >= 12. After a core
 reset the settings are as follows.
@@ -248,9 +248,15 @@ partition   15:0   mv.x         Best vector, quarter-pel, signed
 partition   31:16  mv.y         Best vector, quarter-pel, signed
 partition   55:32  cost         Its cost J, unsigned
 partition   58:56  p            Partition index, 0 to 4
+partition   59     bs           1 when h*(p) is a step 1 candidate
+partition   60     qp           1 when the best is a quarter-pel candidate
+partition   63:61               Reserved, 0
 =========== ====== ============ ============================================
 
-Partition beats come in the order P0 to P4. The error codes are these.
+The seed source bits ``bs`` and ``qp`` are defined in the fme Function
+Definition, section 6. Release 1.1 drives bits 59 and 60 as 0, so a receiver
+written for release 1.1 that ignores them is unaffected. Partition beats
+come in the order P0 to P4. The error codes are these.
 
 ===== =================================================================
 Code  Fault

@@ -524,3 +524,212 @@ typical corner corresponds to 0.20 ns at the slow corner, where the limit
 binds. The limit covers the pins of both trees: buffers, inverters, clock
 gates, and the clock pins of the registers and SRAMs. The tree builder
 aims at four fifths of it at the register clock pins.
+
+10. ECO 1: Seed Source
+======================
+
+10.1 Request
+------------
+
+Release 1.2 tells mode decision where each partition's best vector came
+from. Mode decision tries the SVC motion prediction flag only where the
+base layer seed won, and rate control turns ``s1en`` and ``qen`` off on the
+layers where S1 or the quarter-pel step seldom wins. Two reserved bits of
+every partition beat are named for this, ``bs`` (bit 59) and ``qp`` (bit
+60). They are defined in the fme Function Definition, section 6, and placed
+as given in the fme Interface Description, section 6. Header and error
+beats, every other bit and the record order are those of release 1.1,
+which drives both bits as 0.
+
+The change is made as an ECO on the routed database of release 1.1. The
+block has no spare cells, so the ECO adds cells and may route on every
+layer of the block, but every cell of release 1.1 that the change does not
+replace keeps its place.
+
+10.2 Change by Unit
+-------------------
+
+The pass descriptors already carry a base flag (a pass of S1) and a quarter
+flag (a quarter-pel pass) to the lanes. In the cost unit (``fme_cost``) both
+flags now travel with each candidate through the stages vector, difference,
+rate and event to the compare stage. That takes two flops a stage, eight in
+all, under the stages' existing clock gates. Each partition stores ``bs``
+and ``qp`` beside its best vector and cost, clocked by the same best gate,
+which adds ten flops. ``qp`` takes the quarter flag of every candidate that
+is taken. ``bs`` takes the base flag only from a step 1 or 2 candidate and
+holds its value when a quarter-pel candidate is taken (design review
+DR-12). The hold is a select in front of the flop, so the gate's enable
+path is unchanged.
+
+The engine (``fme_engine``) and the top (``fme``) pass the stored bits to
+the result unit on two 5-bit buses, ``result_bs`` and ``result_qp``. The
+result unit (``fme_result``) selects ``part_bs`` and ``part_qp`` by the
+partition index, as it selects the vector and cost, and places them in bits
+59 and 60 of the partition beat. Release 1.1 already holds the output
+registers of these bits as scan flops fed from constants. They are kept,
+and only their input cones change (design review DR-13). No port is added.
+
+The new and changed registers are listed in the following table. The new
+ones sit under ``u_engine.u_cost``, and p is the partition index, 0 to 4.
+
+==================================== ========== ============================ ===== ===========
+Registers                            Unit       Clock gate                   Count Change
+==================================== ========== ============================ ===== ===========
+vector_base, vector_quarter          fme_cost   u_vector_gate                2     new
+difference_base, difference_quarter  fme_cost   u_difference_gate            2     new
+rate_base, rate_quarter              fme_cost   u_rate_gate                  2     new
+event_base, event_quarter            fme_cost   u_event_gate                 2     new
+g_best[p].stored_bs, stored_qp       fme_cost   g_best[p].u_best_gate        10    new
+u_result.out_entry1[60:59]           fme_result u_out1_gate                  2     input cone
+u_result.res_data[60:59]             fme_result u_out0_gate                  2     input cone
+==================================== ========== ============================ ===== ===========
+
+10.3 Method
+-----------
+
+The released ``rtl/`` is locked, and the scripts of release 1.1 stay as
+they are, so that ``make`` rebuilds the release's final database. The RTL,
+model and testbench changes are patches in ``eco/seed_source``, which
+``make`` applies to a copy under ``build/`` (fme ECO 1, Seed Source Bits,
+section 2). The ECO then runs in the steps of the following table, each
+from its own target.
+
+========== ======================== ================================================
+Step       Target                   Work
+========== ======================== ================================================
+Synthesis  ``eco1-synth``           Patched RTL, with the release's synthesis
+                                    script and libraries
+Cones      ``eco1-cones``           Fan-in cones of the 18 new and the 4 changed
+                                    registers, from the synthesized netlist
+Edit       ``eco1-edit``            Cones, flops and tie cells created in the
+                                    release 1.1 final database, old inputs removed
+Place      ``eco1-place``           New cells placed, clock leaves and scan chains
+                                    joined
+Route      ``eco1-route``           Touched nets routed again, repair, antennas
+Finish     ``eco1-final``,          Fill, checks, DEF, GDS, netlists, SPEF
+           ``eco1-gds``
+========== ======================== ================================================
+
+The cones are traced back from the registers' data and reset pins to
+register outputs of release 1.1, which become their inputs. Buffers that
+synthesis added for fanout are left out, because the route step's repair
+buffers the copied cones where they need it. This gives 53 gates. The edit
+step creates them and the 18 new flops, as scan flops, in the final
+database of release 1.1. The new flops have no reset, so each one's reset
+pin gets a tie cell of its own. The data pins of the four changed
+registers are moved to the copied cones, and their old input cells are
+removed from the registers back, as far as they drive nothing else.
+
+The place step puts each new flop at the centre of the registers of its
+clock gate, and each copied gate at the centre of the cells that it
+connects to. Fill is removed near the new cells, and every other cell is
+locked around the legalizer. A new flop is joined to the nearest leaf of
+its gate's tree that drives fewer than eight sinks within 60 um. Where
+there is none, the new flops of that gate share a new leaf buffer driven
+from the branch above the nearest leaf, so that the buffer sits at the
+leaves' depth (design review DR-16). In run eco1_first only
+``vector_base`` found such a leaf, and the other 17 flops hang on nine new
+leaf buffers, one for each clock gate of new flops.
+
+The new flops are then spread over the seven core chains, so that these
+end within one flop of each other (design review DR-15). Each is put ahead
+of the nearest chain flop of a chain with room, the closest pair first, and
+takes that flop's scan enable. No chain's last flop changes, so every scan
+output is still known after reset.
+
+The route step routes again only the nets that the edits touched. Slew,
+capacitance, fanout, setup and hold are then repaired with every cell of
+release 1.1 locked, the nets that the repair changed are routed again, and
+the antennas are checked. The finish step is that of the release. Each of
+the edit, place, route and finish steps saves a database.
+
+The ECO has its own sign-off configuration, ``signoff/fme_eco1.toml``. It
+includes the locked limits unchanged. Its ``[frozen]`` table holds ports,
+pins, pin order, outline, placement and clock tree to the final DEF of
+release 1.1, and its ``except`` list names only the removed cells, the
+added flops and the new leaf buffers, each with its reason. The targets of
+section 10.4 are its goals.
+
+10.4 ECO Targets
+----------------
+
+The bound on added cells is built up as given in the following table.
+There is one leaf buffer for each clock gate of new flops (the vector,
+difference, rate and event gates and the five partition best gates). The
+repair allowance is one buffer for each of the 12 release registers whose
+outputs gain loads, each of the 18 scan enable nets that gain a flop and
+each of the 18 new scan hops.
+
+================================================ ======= ========
+Added cells                                      Allowed Measured
+================================================ ======= ========
+Gates of the synthesized patch                        53       53
+Flops of the synthesized patch                        18       18
+Tie cells, one for each new flop's reset pin          18       18
+Leaf buffers                                           9        9
+Repair buffers                                        48       17
+Total                                                146      115
+================================================ ======= ========
+
+Every net that is routed again has a pin on an added or removed cell. The
+bound on rerouted nets is the count of those pins, given in the following
+table.
+
+========================================== =====
+Cells                                      Pins
+========================================== =====
+53 gates of the synthesized patch            161
+18 new flops                                 108
+18 tie cells                                  18
+9 leaf buffers                                18
+48 repair buffers of the allowance            96
+2 removed cells                                6
+Total                                        407
+========================================== =====
+
+The targets are given in the following table, with the figures measured in
+run eco1_first.
+
+========================== ==================================== ====================================
+Target                     Limit                                Measured
+========================== ==================================== ====================================
+Cells added                146 at most                          115
+Cells removed              4 at most, one for each changed      2 (AND gates ``_073542_`` and
+                           register's old constant input        ``_073543_``)
+Cells moved                0                                    0
+Cells resized              recorded                             0
+Nets rerouted              407 at most                          219
+Throughput                 560 cycles a macroblock at most      485, as in release 1.1
+Core chains                within one flop of each other        six of 2,259 flops, one of 2,260
+Fabric chain               unchanged                            260 flops
+========================== ==================================== ====================================
+
+10.5 Equivalence with Release 1.1
+---------------------------------
+
+The final netlist of the ECO is proved equal to that of release 1.1
+(``make eco-equiv``), with ``test_mode`` and ``scan_en`` held at 0 and the
+registers paired one to one by name. Both netlists lose the ports of the
+following table, and the data pins of its registers go to common inputs.
+The 18 new flops become free inputs, so the proof fails where a compared
+point reads one. Glitches on clocks and resets are not checked.
+
+==================================================== ===================================
+Left out of the proof                                Reason
+==================================================== ===================================
+Ports ``res_data[60:59]``                            Seed source bits
+Registers ``res_data[60:59]``, ``out_entry1[60:59]`` Next state, input cones replaced
+Ports ``scan_out[7:0]``, shift and capture           Scan shift test (fme Design Review
+                                                     Findings, section 5)
+==================================================== ===================================
+
+The proof ran on eight threads, and also on a copy with one gate changed
+(``make eco-equiv-fault``). The results are given in the following table,
+with the time in the equivalence checker.
+
+====================================================== ============== ====
+ECO netlist                                            Result         Time
+====================================================== ============== ====
+Final, 16,074 flip-flops (release 1.1: 16,056)         Equivalent     2 s
+Same, AND ``_073544_`` before ``res_data[61]`` made OR Not equivalent 3 s
+====================================================== ============== ====
