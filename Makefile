@@ -372,7 +372,7 @@ integration-tables:
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
 	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
-	  --limits signoff/fme.limits.toml --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
+	  --limits signoff/fme.limits.toml --def $(FINAL_DEF) --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
 	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 

@@ -88,6 +88,15 @@ sign-off met it there, and a model cannot express it. A timer that reads
 the models should check recovery, removal and clock gating, as the block's
 sign-off does.
 
+Release 1.2 drives ``res_data[60:59]`` with the seed source bits (fme
+Interface Description, section 6). Their output registers and port buffers
+are those of release 1.1, so their clock-to-output arcs are unchanged, at
+2.54 ns (bit 59) and 2.85 ns (bit 60) at the slow corner and the smallest
+load, against 3.05 ns for ``res_data[58]``. The release 1.1 models marked
+both bits as the same signal as ``res_data[63]``, since all three were
+constant. The release 1.2 models give them arcs of their own, and
+``res_data[63:61]`` keep that mark.
+
 The SDC files are stand-alone copies of the constraints that the block was
 closed to. Their port budgets refer to a register clock pin at the mean
 clock arrival (section 5). The capture SDC sets the functional budgets
@@ -244,7 +253,7 @@ Each input was timed as driven by ``sg13g2_buf_4``, and each output as
 loaded by 10 fF. The top must drive every input with a ``sg13g2_buf_4`` or a
 stronger cell, and keep the load on every output, wire included, within
 10 fF. Every port that switches has a buffer of its own inside the block,
-which the sign-off's electrical check of run signoff_release11 confirmed. The
+which the sign-off's electrical check of run signoff_release12 confirmed. The
 timing derates were 5% early and late on cells and nets.
 
 7. Resets and Scan
@@ -283,12 +292,12 @@ deblocking filter must not send before edge 3. A passed beat leaves on
 --------
 
 The block has full scan in the eight chains listed below. The chain lengths
-are those of the scan shift check of run signoff_release11.
+are those of the scan shift check of run signoff_release12.
 
 ========== ========= ================ ================= ====================
 Chain      Clock     Input            Output            Flops
 ========== ========= ================ ================= ====================
-0 to 6     clk       ``scan_in[n]``,  ``scan_out[n]``,  2,256 or 2,257 each
+0 to 6     clk       ``scan_in[n]``,  ``scan_out[n]``,  2,259 or 2,260 each
                      north            north
 7          fab_clk   ``scan_in[7]``,  ``scan_out[7]``,  260
                      west             east
@@ -332,10 +341,10 @@ clocks, with both clocks at 40 ns. The sign-off simulates it on the final
 netlist, as it does the functional workload.
 
 The sign-off starts every register at 0, so a flop toggles only once the
-data from its chain's input has reached it. The 2,257 shifts that fill the
+data from its chain's input has reached it. The 2,260 shifts that fill the
 longest chain carry about half the toggles of later ones, and the run takes
 50,000 shifts (``SHIFT_CYCLES``) so that they lower the average by about
-1%. In trial runs on the first layout of this release (run library_first),
+1%. In trial runs on the first layout of release 1.1 (run library_first),
 3,257 and 20,000 shifts read 18% and 2% below 50,000.
 
 Random data toggles about half the flops at each shift, which is near the

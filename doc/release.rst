@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    release.rst
-   Releases 1.1 and 1.0 of the fme hard macro
+   Releases of the fme hard macro
    ===========================================================================
 
 =====================
@@ -19,6 +19,7 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
+1.2     tag v1.2   dc1da33    signoff_release12  ``runs/release_check_12.rst``
 1.1     7b084d5    7306f7a    signoff_release11  85 minutes, every check passed
                                                  (``runs/release_check_11.rst``)
 1.0     a1299cd    1021752    signoff_closure    77 minutes, every check passed
@@ -27,8 +28,41 @@ Release Commit     Layout of  Sign-off run       Clean-clone check
 
 Release 1.0 stays buildable from its commit. Its RTL is the RTL of 1.1,
 frozen at commit ba5e156 with the assertion change of commit 790dc05.
+Release 1.1 stays buildable from every later commit, since ``make`` builds
+its final database as the start of ECO 1.
 
-2. Changes in Release 1.1
+2. Changes in Release 1.2
+=========================
+
+Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
+changes are listed below, each with its reason.
+
+- Seed source bits. Mode decision asked where each partition's best vector
+  came from, to try the SVC motion prediction flag only where the base
+  layer seed won, and rate control asked for it to turn ``s1en`` and
+  ``qen`` off on layers where they seldom win. Bits 59 (``bs``) and 60
+  (``qp``) of every partition beat carry it (fme Interface Description,
+  section 6, and fme Function Definition, section 6). Release 1.1 drives
+  both bits 0, and nothing else in the records changed.
+- An ECO, not a new layout. The block was released, so the change keeps
+  every cell of release 1.1 that it does not replace in its place. The
+  RTL, model and testbench of release 1.1 are locked, the changes are
+  patches in ``eco/seed_source``, and the ECO is a scripted stage on the
+  release's final database (fme Specification, section 10). It added 115
+  cells, removed 2, moved none and rerouted 219 nets.
+- Its own sign-off. ``signoff/fme_eco1.toml`` includes the locked limits
+  and holds ports, pins, outline, placement and clock tree to release 1.1,
+  with only the removed cells, the 18 new flops and the nine new clock
+  leaf buffers let off. An own proof shows the ECO netlist equal to the
+  release 1.1 netlist in operation outside the two bits and the scan
+  outputs. ``make signoff`` runs both. The settings that both
+  configurations share moved to ``signoff/fme_shared.toml``.
+- A seed source run. The testbench compares the two bits with the model in
+  every run, and the run ``+test=seed_source`` reaches each case of the
+  definition. It took the place of the second core reset run, which moved
+  to the extra bench, since the bench takes twelve runs at most.
+
+3. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -61,7 +95,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-3. Contents
+4. Contents
 ===========
 
 The release holds the following parts.
@@ -76,6 +110,9 @@ Reference model        ``model/``, and the cases it generates in
 Testbench              ``tb/fme_tb.sv`` with sixteen runs and a scan shift
                        run for power, the scan and gate benches in
                        ``tb/scan`` and ``tb/gate``
+ECO 1                  ``eco/``: the patches of RTL, model, testbench and
+                       bench list, their cases, the DR-12 fault, and the
+                       ECO's make rules; ``flow/eco1_*.tcl``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -85,11 +122,11 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-4. Views
+5. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
-``build/fme/handoff``. The integration notes give their corners, pins,
+``build/seed/handoff`` (``build/fme/handoff`` up to release 1.1). The integration notes give their corners, pins,
 supplies, clocks and budgets.
 
 ======================== ==========================================================
@@ -112,42 +149,50 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-5. Figures
+6. Figures
 ==========
 
-The main figures of both releases are given below. Those of 1.1 are from run
-signoff_release11 on the layout of commit 7306f7a, and the README lists
-them with their targets.
+The main figures of the three releases are given below. Those of 1.2 are
+from run signoff_release12 on the layout of commit dc1da33, and the README
+lists them with their targets.
 
-================================ ============================ ============================
-Figure                           Release 1.1                  Release 1.0
-================================ ============================ ============================
-Setup slack, slow, ``clk``       +0.335 ns                    +0.382 ns
-Setup slack, slow, ``fab_clk``   +2.927 ns                    +3.028 ns
-Hold slack, fast                 +0.041 ns                    +0.067 ns
-Scan shift mode                  +13.827 ns setup,            +14.229 ns setup,
-                                 +0.041 ns hold               +0.067 ns hold
-Scan capture mode                +7.593 ns setup,             not timed
-                                 +0.041 ns hold
-Clock skew, insertion (own)      0.254 / 2.159 ns             0.226 / 1.778 ns
-Throughput                       485 cycles per macroblock    485 cycles per macroblock
-Synthesized cells                78,017                       78,072
-Die                              2,523.36 x 1,682.10 um       2,523.36 x 1,682.10 um
-Utilization                      57.1%                        57.0%
-Hold buffers                     254                          214
-Power, slow / typ / fast         60.3 / 71.7 / 88.3 mW        52.2 / 71.5 / 76.8 mW (slow
-                                                              and fast by the layout tool)
-Power of scan shift, typical     53.6 mW                      not given
-Static drop, worst rail          0.09%                        0.10%
-DRC, LVS, antennas               clean                        clean
-================================ ============================ ============================
+================================ ================== ================== ====================
+Figure                           Release 1.2        Release 1.1        Release 1.0
+================================ ================== ================== ====================
+Setup slack, slow, ``clk``       +0.335 ns          +0.335 ns          +0.382 ns
+Setup slack, slow, ``fab_clk``   +2.927 ns          +2.927 ns          +3.028 ns
+Hold slack, fast                 +0.041 ns          +0.041 ns          +0.067 ns
+Scan shift mode, setup / hold    +13.827 / +0.041   +13.827 / +0.041   +14.229 / +0.067
+Scan capture mode, setup / hold  +7.592 / +0.041    +7.593 / +0.041    not timed
+Clock skew, insertion (own)      0.254 / 2.159 ns   0.254 / 2.159 ns   0.226 / 1.778 ns
+Throughput, cycles/MB            485                485                485
+Synthesized cells                78,076             78,017             78,072
+Placed cells, fill aside         94,222             94,109             not recorded
+Die                              2,523.36 x         2,523.36 x         2,523.36 x
+                                 1,682.10 um        1,682.10 um        1,682.10 um
+Utilization                      57.1%              57.1%              57.0%
+Hold buffers                     254                254                214
+Scan chains, core                2,259 and 2,260    2,256 and 2,257    2,256 and 2,257
+Power, slow / typ / fast (mW)    60.3 / 71.7 / 88.3 60.3 / 71.7 / 88.3 52.2 / 71.5 / 76.8
+                                                                       (slow and fast by
+                                                                       the layout tool)
+Power of scan shift, typical     53.7 mW            53.6 mW            not given
+Static drop, worst rail          0.09%              0.09%              0.10%
+DRC, LVS, antennas               clean              clean              clean
+================================ ================== ================== ====================
 
-The slacks of release 1.1 are lower because its clock tree is longer on the
-new placement. Every figure stays inside its limit.
+The slacks of release 1.1 are lower than those of 1.0 because its clock
+tree is longer on the new placement. ECO 1 moved no slack of any mode or
+corner by more than 1 ps. Every figure stays inside its limit.
 
-6. Known Weaknesses
+7. Known Weaknesses
 ===================
 
+- Release 1.2: 13 of the ECO's 18 new flops reach their chains by scan hops
+  of 114 to 770 um, because the chains must end within one flop of each
+  other and only two pass the cost unit. The seed source run places its
+  mid-macroblock reset by a cycle count, and no mutant of the sign-off's
+  draw fell in the new logic, which nine hand-made mutants cover instead.
 - Two mutants survive. A property check showed that neither changes an
   output for legal inputs, and no test can catch them (``tb/README.rst``,
   section 7).
@@ -168,10 +213,10 @@ new placement. Every figure stays inside its limit.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-7. Items Left Open
+8. Items Left Open
 ==================
 
-The items below are open in release 1.1, each with its reason.
+The items below are open in releases 1.1 and 1.2, each with its reason.
 
 ============================================ ===============================================
 Item                                         Reason

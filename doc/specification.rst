@@ -291,7 +291,9 @@ flops end. Skew between gated branches would otherwise need hold buffers on
 the shift paths. Each chain ends on a flop that the reset clears, so that
 every scan output is known after reset. Many gates hold no such flop, so
 each chain's end is chosen first, as the nearest such flop to the end of a
-trial cut, and the rest is cut into chains of 2,256 or 2,257 flops. No chain ends on a synchronizer's first stage. The scan modes are set by ``test_mode`` and
+trial cut, and the rest is cut into chains of 2,256 or 2,257 flops. ECO 1
+adds its 18 flops so that the core chains hold 2,259 or 2,260 (section
+10.3). No chain ends on a synchronizer's first stage. The scan modes are set by ``test_mode`` and
 ``scan_en``, which are both 1 in the shift mode. In test modes the reset
 synchronizers pass the reset pins straight through and the clock gates pass
 the clock.

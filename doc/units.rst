@@ -4,9 +4,9 @@
    Unit boundaries and memory maps of the fme block
    ===========================================================================
 
-=====================
+======================
 fme Units and Memories
-=====================
+======================
 
 1. Partition of the RTL
 =======================

@@ -48,3 +48,16 @@ handoff_models,a3ac09c,hand-off views with test-mode models and read-back on the
 handoff_release11,7306f7a,hand-off views and read-back (pass with the res_ready allowance),0.335,0.00,0.041,,,
 ci_release11,7b084d5,CI on a clean clone (3 passed; 0 failed),,,,,,
 release_check_11,7b084d5,clean clone make signoff handoff handoff-check (SIGNOFF PASS; all checks pass),0.335,0.00,0.041,0,0,1748049
+eco1_place_trial,06e84d1,ECO place on the working copy: 12 x 8 um fill windows and a chain trace through buffers only (failed: moves up to 556 um; a chain of 22 flops),,,,,,
+eco1_unrouted,368d1f6,ECO layout: sign-off partial (failed: parasitics; 51 new nets left unrouted by the incremental router),,,,0,0,
+eco1_brackets,368d1f6,ECO layout with the new nets routed: sign-off partial on the working copy (failed: parasitics; 51 nets unannotated; bracketed register names),,,,0,0,
+eco1_hop_delays,dc1da33,delay cells on the new scan hops on the working copy (dropped: the hold figure came from unannotated nets),,,,,,
+eco1_first,dc1da33,ECO 1 layout (115 cells added; 2 removed; 0 moved; 219 nets rerouted; 0 router and antenna violations),0.335,0.00,0.041,0,0,1750002
+eco1_equiv,dc1da33,own equivalence of the ECO netlist with release 1.1 (equivalent; one gate changed: not equivalent),,,,,,
+eco1_fault,1ef08d9,seed_source run on the DR-12 fault copy (bench fails as required),,,,,,
+ci_eco1,1ef08d9,ECO lock design bench coverage mutants (pass; 3.3 min),,,,,,
+signoff_release12,dc1da33,sign-off of the ECO 1 layout (whole; SIGNOFF PASS; own checks and proof pass),0.335,0.00,0.041,0,0,1750002
+base_config,dc1da33,release 1.1 layout with the shared configuration: lock design crossings slack clocks sdc constrained exceptions (pass; 50 figures equal to signoff_release11),0.335,0.00,0.041,,,
+power_corners_12,dc1da33,sign-off power and drop at three corners on the ECO layout (pass),,,,,,
+shift_power_12,dc1da33,sign-off power and drop in the shift mode on the ECO layout (pass),,,,,,
+handoff_release12,dc1da33,hand-off views and read-back of the ECO layout (pass with the res_ready allowance),0.335,0.00,0.041,,,

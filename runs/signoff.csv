@@ -13,3 +13,17 @@ fme,setup_slack_ns,0.335421
 fme,synth_cells,78010
 fme,timed_endpoints,99996
 fme,wire_length_um,6.6532e+06
+fme_eco1,bench_cycles_per_mb,485
+fme_eco1,cell_area_um2,1.75e+06
+fme_eco1,core_area_um2,4.12859e+06
+fme_eco1,die_area_um2,4.24454e+06
+fme_eco1,excepted_endpoints,1870
+fme_eco1,exceptions,18
+fme_eco1,hold_slack_ns,0.041242
+fme_eco1,max_delays_ns,28.5
+fme_eco1,period_ns,7.142
+fme_eco1,power_mw,71.7432
+fme_eco1,setup_slack_ns,0.33527
+fme_eco1,synth_cells,78069
+fme_eco1,timed_endpoints,100110
+fme_eco1,wire_length_um,6.6778e+06

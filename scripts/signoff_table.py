@@ -107,8 +107,17 @@ def read_json(path):
         fail(f"cannot parse {path}: {error}")
 
 
+# An ECO's report also names its start DEF, so the judged DEF can be named.
+JUDGED_DEF = None
+
+
 def layout_hash(report, path):
-    hashes = [value for name, value in report.get("inputs", {}).items() if name.endswith("final/fme_final.def")]
+    inputs = report.get("inputs", {})
+    if JUDGED_DEF is not None:
+        if JUDGED_DEF not in inputs:
+            fail(f"{path} does not name {JUDGED_DEF} among its inputs")
+        return inputs[JUDGED_DEF]
+    hashes = [value for name, value in inputs.items() if name.endswith("final/fme_final.def")]
     if len(hashes) != 1:
         fail(f"{path} does not name exactly one final DEF among its inputs")
     return hashes[0]
@@ -249,9 +258,12 @@ def main():
     parser.add_argument("--power-run", required=True, help="name of the power and drop runs")
     parser.add_argument("--shift", required=True, help="report.json of the power and drop run in shift")
     parser.add_argument("--shift-run", required=True, help="name of that run")
+    parser.add_argument("--def", dest="judged_def", help="final DEF that the reports judged, as they name it")
     parser.add_argument("--clocks-out", required=True)
     parser.add_argument("--power-out", required=True)
     args = parser.parse_args()
+    global JUDGED_DEF
+    JUDGED_DEF = args.judged_def
 
     report = read_json(args.report)
     with open(args.limits, "rb") as handle:

@@ -280,5 +280,5 @@ The bench compares each bit at the port, and no check reads the RTL's
 stored bits before a record goes out. The mid-macroblock reset is placed by
 cycle count from the last record, so a change of the engine's schedule can
 move it out of the macroblock, in which case the run fails and the wait
-must be set again. The gate-level runs, the scan shift run on the ECO
-netlist and the ECO layout's chain lengths were not run here.
+must be set again. The gate-level runs and the scan shift test of the ECO
+layout are run by ``make signoff`` (run record Release 1.2 Sign-off).
