@@ -20,8 +20,10 @@ ECO1_FINAL_DIR := $(ECO1_BUILD)/final
 # The release's registers whose input cones the ECO replaces
 ECO1_CHANGED   := u_result.res_data[59] u_result.res_data[60] u_result.out_entry1[59] u_result.out_entry1[60]
 
-# The ECO starts from the release 1.1 database that the frozen sources build
+# The ECO starts from the release 1.1 database that the frozen sources build.
+# The final step's target is its DEF, written beside the database.
 ECO1_START     := $(FINAL_DIR)/fme_final.odb
+ECO1_START_DEF := $(FINAL_DIR)/fme_final.def
 
 .PHONY: eco1-src eco1-synth eco1-cones eco1-edit eco1-place eco1-route eco1-final eco1-gds
 eco1-src:   $(ECO1_SRC)/design.json
@@ -59,7 +61,7 @@ $(ECO1_CONES_DIR)/edits.tcl: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v $(ECO1_SYNTH_DIR
 	  || { cat $(ECO1_CONES_DIR)/cones.log; exit 1; }
 	cat $(ECO1_CONES_DIR)/cones.log
 
-$(ECO1_EDIT_DIR)/fme_edit.odb: $(ECO1_START) $(ECO1_CONES_DIR)/edits.tcl flow/eco1_edit.tcl flow/settings.tcl
+$(ECO1_EDIT_DIR)/fme_edit.odb: $(ECO1_START_DEF) $(ECO1_CONES_DIR)/edits.tcl flow/eco1_edit.tcl flow/settings.tcl
 	mkdir -p $(ECO1_EDIT_DIR)
 	$(BACKEND_ENV) IN_DB=$(ECO1_START) ECO_EDITS=$(ECO1_CONES_DIR)/edits.tcl OUT_DIR=$(ECO1_EDIT_DIR) \
 	  $(call run_layout,flow/eco1_edit.tcl,$(ECO1_EDIT_DIR)/edit.log)
