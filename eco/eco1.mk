@@ -80,6 +80,10 @@ $(ECO1_FINAL_DIR)/fme_final.def: $(ECO1_ROUTE_DIR)/fme_route.odb flow/finish.tcl
 	mkdir -p $(ECO1_FINAL_DIR)
 	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(ECO1_FINAL_DIR) $(call run_layout,flow/finish.tcl,$(ECO1_FINAL_DIR)/finish.log)
 
+# The final step writes the netlists beside the DEF, release and ECO alike
+$(FINAL_DIR)/fme_final.v: $(FINAL_DIR)/fme_final.def ;
+$(ECO1_FINAL_DIR)/fme_final.v: $(ECO1_FINAL_DIR)/fme_final.def ;
+
 $(ECO1_FINAL_DIR)/fme_final.gds: $(ECO1_FINAL_DIR)/fme_final.def flow/picture.tcl
 	$(call stream_gds,$<,$@,$(ECO1_FINAL_DIR)/gds.log)
 	$(LAYOUT_ENV) IN_DEF=$< IMAGE=$(ECO1_FINAL_DIR)/fme_final.png \
