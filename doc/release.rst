@@ -19,7 +19,8 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-1.2     tag v1.2   dc1da33    signoff_release12  ``runs/release_check_12.rst``
+1.2     6e2d1c2    dc1da33    signoff_release12  85 minutes, every check passed
+                                                 (``runs/release_check_12.rst``)
 1.1     7b084d5    7306f7a    signoff_release11  85 minutes, every check passed
                                                  (``runs/release_check_11.rst``)
 1.0     a1299cd    1021752    signoff_closure    77 minutes, every check passed

@@ -61,3 +61,6 @@ base_config,dc1da33,release 1.1 layout with the shared configuration: lock desig
 power_corners_12,dc1da33,sign-off power and drop at three corners on the ECO layout (pass),,,,,,
 shift_power_12,dc1da33,sign-off power and drop in the shift mode on the ECO layout (pass),,,,,,
 handoff_release12,dc1da33,hand-off views and read-back of the ECO layout (pass with the res_ready allowance),0.335,0.00,0.041,,,
+release_check_12_first,28a98c2,clean clone make signoff handoff handoff-check (failed at once: no rule for the release 1.1 database),,,,,,
+ci_release12,6e2d1c2,CI on a clean clone (4 passed; 0 failed; 14 min),,,,,,
+release_check_12,6e2d1c2,clean clone make signoff handoff handoff-check (SIGNOFF PASS; proof and all checks pass; 85 min),0.335,0.00,0.041,0,0,1750002
