@@ -45,7 +45,7 @@
       "+test=seeds",
       "+test=order",
       "+test=reset_core +seed=1",
-      "+test=reset_core +seed=2",
+      "+test=seed_source",
       "+test=reset_both +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=fab_release +seed=6"

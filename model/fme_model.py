@@ -20,7 +20,7 @@ Function (doc/function.rst), callable on its own for unit vectors:
     clamp_seeds(cmd, cfg)          clamped S1 and S0(0..4), quarter-pel
     candidates(...)                evaluation order of one partition
     refine_mb(slot, window, org, resid, trace=False)
-                                   5 x (mvx, mvy, cost), P0 to P4
+                                   5 x (mvx, mvy, cost, bs, qp), P0 to P4
 
 Ports (doc/interface.rst), at transaction level:
 
@@ -75,6 +75,8 @@ ERR_WIN_LENGTH, ERR_WIN_STRAY, ERR_WIN_SKIP = 3, 4, 5
 ERR_ORG_LENGTH, ERR_ORG_STRAY, ERR_ORG_SKIP = 6, 7, 8
 
 COST_BITS = 24
+BS_BIT = 59                 # best of steps 1 and 2 is a step 1 candidate
+QP_BIT = 60                 # final best is a step 3 candidate
 
 M16 = 0xFFFF
 M64 = (1 << 64) - 1
@@ -482,9 +484,14 @@ def refine_mb(slot: Slot, window, org, resid=None, trace: bool = False,
 
     slot: a Slot (make_slot(cmd, cfg)); window: 64 x 64 pixels [y][x];
     org: 16 x 16 original [y][x]; resid: 8 x 8 base residual [i][j]
-    (ignored when slot.rp is 0). Returns a list of five (mvx, mvy, cost),
-    P0 to P4; with trace=True returns (results, traces) where traces[p] is
-    the list of Candidate in evaluation order."""
+    (ignored when slot.rp is 0). Returns a list of five
+    (mvx, mvy, cost, bs, qp), P0 to P4; with trace=True returns
+    (results, traces) where traces[p] is the list of Candidate in evaluation
+    order.
+
+    bs is 1 when h*(p), the best of steps 1 and 2, is an S1 candidate, and
+    qp is 1 when the final best is a quarter-pel candidate. Both follow the
+    strict tie rule, and a quarter-pel winner keeps the bs of h*(p)."""
     if planes is None:
         planes = qpel_planes(window)
     o = np.asarray(org, dtype=np.int64).reshape(16, 16)
@@ -511,7 +518,10 @@ def refine_mb(slot: Slot, window, org, resid=None, trace: bool = False,
             j = s + slot.lam * r
             took = best is None or j < best[2]
             if took:
-                best = (v[0], v[1], j)
+                if gname == "Q":
+                    best = (v[0], v[1], j, best[3], 1)
+                else:
+                    best = (v[0], v[1], j, int(gname == "S1"), 0)
             if trace:
                 tr.append(Candidate(gname, tuple(v), s, r, j, took))
 
@@ -653,13 +663,13 @@ def decode_config(beats: Sequence[int]) -> Config:
 
 
 def result_beats(tag: int, parts) -> List[Tuple[int, int]]:
-    """Six beats of a result record."""
+    """Six beats of a result record; parts are (mvx, mvy, cost, bs, qp)."""
     out = [(REC_RESULT | (tag & 0xFF) << 8, 0)]
-    for p, (mx, my, cost) in enumerate(parts):
+    for p, (mx, my, cost, bs, qp) in enumerate(parts):
         if not 0 <= cost < 1 << COST_BITS:
             raise ModelError("cost out of field")
-        out.append(((mx & M16) | (my & M16) << 16 | cost << 32 | p << 56,
-                    int(p == 4)))
+        out.append(((mx & M16) | (my & M16) << 16 | cost << 32 | p << 56
+                    | (bs & 1) << BS_BIT | (qp & 1) << QP_BIT, int(p == 4)))
     return out
 
 
@@ -810,7 +820,7 @@ class MbOutcome:
 @dataclasses.dataclass
 class StreamOutcome:
     mbs: List[MbOutcome]
-    results: List[Tuple[int, list]]      # (tag, 5 x (mvx, mvy, cost))
+    results: List[Tuple[int, list]]      # (tag, 5 x (mx, my, cost, bs, qp))
     errors: List[Tuple[int, int]]        # (code, tag), order free
     pending: List[str]
     walks: dict

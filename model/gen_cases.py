@@ -2,10 +2,13 @@
 # gen_cases.py
 # Generator of the testbench cases
 # =============================================================================
-"""Generate the testbench cases under tests/cases/ from the reference model.
+"""Generate the testbench cases of the seed source ECO from the reference
+model, under tests/cases/ of the working folder.
 
-    python3 model/gen_cases.py            write every case and print a summary
-    python3 model/gen_cases.py NAME ...   write only the named cases
+Run from the repository root, on the patched copy:
+
+    python3 model/gen_cases.py            every case, summary
+    python3 model/gen_cases.py NAME ...   the named cases only
 
 The output is the same byte for byte on every run: all content comes from
 fixed seeds through integer arithmetic. Each case's expected results and
@@ -40,8 +43,7 @@ sys.path.insert(0, HERE)
 import fme_model as fm          # noqa: E402
 import content as ct            # noqa: E402
 
-ROOT = os.path.dirname(HERE)
-OUT = os.path.join(ROOT, "tests", "cases")
+OUT = os.path.join("tests", "cases")
 CMD = "python3 model/gen_cases.py"
 
 DEFAULT = fm.DEFAULT_CONFIG
@@ -123,13 +125,16 @@ class Case:
 
 def summarize(name, out):
     parts = [p for _, ps in out.results for p in ps]
-    frac = sum(1 for x, y, _ in parts if x % 4 or y % 4)
-    quarter = sum(1 for x, y, _ in parts if x % 2 or y % 2)
+    frac = sum(1 for x, y, *_ in parts if x % 4 or y % 4)
+    quarter = sum(1 for x, y, *_ in parts if x % 2 or y % 2)
+    base = sum(p[3] for p in parts)
+    qpel = sum(p[4] for p in parts)
     pct = 100.0 * frac / len(parts) if parts else 0.0
     codes = sorted(c for c, _ in out.errors)
     return (f"{name:8s} MBs {len(out.mbs):3d}  results {len(out.results):3d}"
             f"  errors {len(out.errors):3d}  fractional winners "
             f"{frac:3d}/{len(parts):3d} ({pct:5.1f}%)  quarter {quarter:3d}"
+            f"  bs {base:3d}  qp {qpel:3d}"
             + (f"  codes {codes}" if codes else ""))
 
 
@@ -864,6 +869,182 @@ def case_reset(name, seed, tag0, with_config):
     return c
 
 
+# ---------------------------------------------------------------------------
+# Seed source cases
+# ---------------------------------------------------------------------------
+
+def sources(res):
+    """The (bs, qp) pair of each partition."""
+    return [tuple(p[3:]) for p in res]
+
+
+def source_mb(c, cmd, cfg, window, org, resid, expect, text):
+    """Add one MB and require its seed source, the same pair in every
+    partition or a list of five pairs."""
+    check_legal(cmd, cfg)
+    c.mb(cmd, window, org, resid)
+    res = results_under(cmd, cfg, window, org, resid)
+    got = sources(res)
+    if isinstance(expect, tuple):
+        expect = [expect] * 5
+    assert got == expect, f"tag {cmd.tag:#04x}: {text}: {got}"
+    c.items.append(f"{cmd.tag:#04x}: {text}; results "
+                   + ", ".join(str(p) for p in res))
+    return res
+
+
+def case_source_a():
+    c = Case("source_a", "every seed source outcome, enable changes between "
+             "commands and an error record between results")
+    rng = random.Random(909)
+    tex = texture()
+    c1 = fm.Config(lambdas=(4,) * 8)
+    c2 = fm.Config(lambdas=(4,) * 8, s1en=0)
+    c3 = fm.Config(lambdas=(4,) * 8, qen=0)
+    c4 = fm.Config(lambdas=(4,) * 8, s1en=0, qen=0)
+
+    # S1 best in steps 1 and 2, then a quarter-pel winner
+    c.config(c1)
+    c.items.append("configuration C1: lambda 4, s1en = qen = 1, default "
+                   "range")
+    true = (37, -21)
+    cmd = cmd_of(0x90, 2, 1, 1, (9, -5), (18, -11), (13, -1), true)
+    w, o, r = explicit_mb(tex, rng, 16, 32, cmd, true, noise=1)
+    source_mb(c, cmd, c1, w, o, r, (1, 1),
+              "S1 (36, -22) is h*, its quarter neighbour (37, -21) wins "
+              "(bs 1, qp 1)")
+
+    # S0 best, nothing gained in its quarter ring
+    s0 = (-6, 4)
+    true = (4 * s0[0] + 2, 4 * s0[1])
+    cmd = cmd_of(0x91, 3, 0, 0, (-5, 4), (-20, 0), s0, true)
+    w = tex.window(48, 32, cmd.wc)
+    source_mb(c, cmd, c1, w, org_at(cmd, w, true), ct.make_resid(rng, 30),
+              (0, 0), "the original is the prediction at S0's half-pel "
+              "neighbour (-22, 16), S1 (-40, 0) is far (bs 0, qp 0)")
+
+    # quarter-pel winner around S0
+    s0 = (7, 7)
+    true = (4 * s0[0] + 1, 4 * s0[1] - 1)
+    cmd = cmd_of(0x92, 4, 0, 1, (6, 8), (5, 22), s0, true)
+    w = tex.window(80, 32, cmd.wc)
+    source_mb(c, cmd, c1, w, org_at(cmd, w, true), ct.make_resid(rng, 30),
+              (0, 1), "the original is the prediction at (29, 27), a quarter "
+              "neighbour of S0 (28, 28), S1 (10, 44) is far (bs 0, qp 1)")
+
+    # A cut command behind three MB commands is decoded only once the first
+    # record frees a slot, so its error record falls between results.
+    cut = cmd_of(0x9F, 1, 0, 0, (0, 0), (0, 0), (0, 0), (0, 0))
+    c.cmd += [(d, int(i == 3)) for i, (d, _) in
+              enumerate(fm.encode_mb_cmd(cut)[:4])]
+    c.items.append("MB command tag 0x9f cut after 4 beats: error 1 (0x9f); "
+                   "with both slots taken it waits behind 0x92, so its "
+                   "record follows at least one result")
+
+    # S1 and S0(p) clamped to one vector at the window edge
+    s0 = ((60, 30), (70, 40), (45, 25), (31, 16), (90, 90))
+    true = (121, 59)
+    cmd = cmd_of(0x93, 5, 1, 0, (10, -5), (200, 100), s0, true)
+    w, o, r = explicit_mb(tex, rng, 112, 32, cmd, true, noise=1)
+    s1c, s0c = fm.clamp_seeds(cmd, c1)
+    assert all(v == s1c for v in s0c), (s1c, s0c)
+    source_mb(c, cmd, c1, w, o, r, (1, 1),
+              f"S1 (400, 200) and every S0(p) clamp to {s1c}, so each S0 "
+              "candidate ties its S1 twin and h* stays in step 1 (bs 1)")
+
+    # a different source in each 8x8 partition
+    s1 = (-14, 22)
+    s0 = ((0, 0), (-9, 4), (-1, 2), (2, 9), (-7, 3))
+    quadrants = [(s1[0] + 1, s1[1] + 1), (4 * s0[2][0] + 2, 4 * s0[2][1]),
+                 (4 * s0[3][0] + 1, 4 * s0[3][1] - 1), (s1[0] + 2, s1[1])]
+    cmd = cmd_of(0x94, 3, 0, 1, (-3, 6), (-7, 11), s0,
+                 [quadrants[0]] + quadrants)
+    w = tex.window(240, 32, cmd.wc)
+    o = np.zeros((16, 16), dtype=np.int64)
+    for q, (bx, by, _, _) in enumerate(fm.PARTS[1:]):
+        o[by:by + 8, bx:bx + 8] = org_at(cmd, w, quadrants[q])[by:by + 8,
+                                                               bx:bx + 8]
+    source_mb(c, cmd, c1, w, o, ct.make_resid(rng, 30),
+              [(1, 1), (1, 1), (0, 0), (0, 1), (1, 0)],
+              "each 8x8 quadrant is the prediction at its own vector: P1 a "
+              "quarter neighbour of S1 (-14, 22), P2 S0's half-pel neighbour "
+              "(-2, 8), P3 a quarter neighbour of S0 (8, 36), P4 S1's "
+              "half-pel neighbour (-12, 22)")
+
+    # s1en to 0 between two commands
+    c.config(c2)
+    c.items.append("configuration C2: s1en = 0")
+    true = (-43, 27)
+    cmd = cmd_of(0x95, 6, 1, 0, (-11, 7), (-22, 13), (-7, 2), true)
+    w, o, r = explicit_mb(tex, rng, 144, 32, cmd, true, noise=1)
+    assert sources(results_under(cmd, c1, w, o, r)) == [(1, 1)] * 5
+    source_mb(c, cmd, c2, w, o, r, (0, 1),
+              "content as for a step 1 winner at S1 (-44, 26), which C1 "
+              "would give (1, 1); with s1en = 0, S0's quarter ring wins "
+              "(bs 0, qp 1)")
+
+    # qen to 0 between two commands
+    c.config(c3)
+    c.items.append("configuration C3: s1en = 1, qen = 0")
+    true = (-19, -33)
+    cmd = cmd_of(0x96, 7, 0, 1, (-5, -8), (-10, -17), (-1, -3), true)
+    w, o, r = explicit_mb(tex, rng, 176, 32, cmd, true, noise=1)
+    assert sources(results_under(cmd, c2, w, o, r)) == [(0, 1)] * 5
+    assert sources(results_under(cmd, c1, w, o, r)) == [(1, 1)] * 5
+    source_mb(c, cmd, c3, w, o, r, (1, 0),
+              "content that gives a quarter-pel winner and bs 1 under C1; "
+              "with qen = 0 the step 1 best stands (bs 1, qp 0)")
+
+    # the macroblock that the core reset cuts
+    c.config(c4)
+    c.items.append("configuration C4: s1en = qen = 0")
+    true = (25, 14)
+    cmd = cmd_of(0x97, 1, 1, 1, (6, 4), (12, 7), (6, 3), true)
+    w, o, r = explicit_mb(tex, rng, 208, 32, cmd, true, noise=1)
+    source_mb(c, cmd, c4, w, o, r, (0, 0),
+              "the last MB, inside which the seed_source run resets the "
+              "core; its record never comes out")
+
+    mbs, errors, _ = fm.decode_commands(c.cmd)
+    packets = [m.packet for m in mbs]
+    assert errors == [(fm.ERR_CMD_LENGTH, 0x9F)]
+    assert packets == [1, 2, 3, 5, 6, 8, 10, 12], \
+        "the cut command follows three MBs, C2 to C4 lie between two MBs"
+    c.note("Configuration packets and MBs in stream order, with results as "
+           "(mv.x, mv.y, cost, bs, qp) for P0 to P4. Every MB but 0x94 has "
+           "one seed source in all five partitions, so every partition sees "
+           "both values of both bits, and 0x94 gives four different pairs "
+           "in P1 to P4.")
+    return c
+
+
+def case_source_b():
+    c = Case("source_b", "the macroblocks that follow the core reset of the "
+             "seed_source run")
+    rng = random.Random(910)
+    tex = texture()
+    c4 = fm.Config(lambdas=(4,) * 8, s1en=0, qen=0)
+    true = (-29, 39)
+    cmd = cmd_of(0x98, 0, 1, 0, (-7, 10), (-15, 19), (-3, 14), true)
+    w, o, r = explicit_mb(tex, rng, 16, 64, cmd, true, noise=1)
+    assert sources(results_under(cmd, c4, w, o, r)) == [(0, 0)] * 5
+    source_mb(c, cmd, DEFAULT, w, o, r, (1, 1),
+              "first packet of the stream, on the port in the first cycle "
+              "after the reset; the settings after reset give (1, 1) where "
+              "the C4 of source_a would give (0, 0)")
+    s0 = (3, -9)
+    true = (4 * s0[0], 4 * s0[1] - 2)
+    cmd = cmd_of(0x99, 1, 0, 0, (3, -8), (20, 10), s0, true)
+    w = tex.window(48, 64, cmd.wc)
+    source_mb(c, cmd, DEFAULT, w, org_at(cmd, w, true),
+              ct.make_resid(rng, 30), (0, 0), "the original is the "
+              "prediction at S0's neighbour (12, -38) (bs 0, qp 0)")
+    assert c.cmd[0][0] & 0xF == fm.PKT_MB
+    c.note("No configuration packet: the MBs rely on the settings after "
+           "reset (lambda 0, s1en = qen = 1, full range).")
+    return c
+
+
 CASES = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -873,6 +1054,8 @@ CASES = {
     "order": case_order,
     "reset_a": lambda: case_reset("reset_a", 707, 0xA0, True),
     "reset_b": lambda: case_reset("reset_b", 808, 0xB0, False),
+    "source_a": case_source_a,
+    "source_b": case_source_b,
 }
 
 
@@ -884,14 +1067,17 @@ README_HEAD = """\
    tests/cases/ comes from that command, byte for byte.
    ===========================================================================
 
-=================
-fme Test Cases
-=================
+===============================
+fme Test Cases, Seed Source ECO
+===============================
 
-Every file in this folder is generated by ``{cmd}`` (run from the
-repository root; it needs Python 3 and NumPy only). Do not edit them: change
-the generator and run it again. The expected files come from the reference
-model applied to the very input files beside them.
+Every file in this folder is generated by ``{cmd}``, run from the
+repository root on the patched copy that ``python3 scripts/eco_tree.py
+--patches eco/seed_source --out build/seed/src`` builds. It needs Python 3
+and NumPy only. Do not edit the files: change the generator patch and run
+it again. The expected files come from the patched reference model applied
+to the very input files beside them, so every partition beat carries the
+seed source bits ``bs`` (bit 59) and ``qp`` (bit 60).
 
 1. Files
 ========
@@ -911,14 +1097,18 @@ counts.hex   8      Five lines: the number of lines of cmd, win, org, res, err
 
 A file whose count is 0 holds the single line ``0``. The three input
 streams are independent: the expected outcome does not depend on how they
-are interleaved or throttled (doc/interface.rst, section 5). Where a note
-suggests delaying a load, the delay exercises another path in the block but
-leaves the outcome the same.
+are interleaved or throttled (fme Interface Description, section 5). Where
+a note suggests delaying a load, the delay exercises another path in the
+block but leaves the outcome the same. The input files of the release 1.1
+cases are unchanged, and only their expected result beats gain the two
+bits. In each summary, ``bs`` and ``qp`` count the partition beats that
+carry the bit set.
 
-``python3 model/fme_model.py check tests/cases/NAME`` recomputes a case's
-expected files from its inputs; ``python3 model/fme_model.py trace
-tests/cases/NAME TAG`` prints every candidate of one macroblock with its
-SATD, rate and cost, in evaluation order.
+``python3 model/fme_model.py check tests/cases/NAME``
+recomputes a case's expected files from its inputs, and ``python3
+model/fme_model.py trace tests/cases/NAME TAG``
+prints every candidate of one macroblock with its SATD, rate and cost, in
+evaluation order.
 
 2. Cases
 ========

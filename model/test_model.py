@@ -4,7 +4,7 @@
 # =============================================================================
 """Self-checks of the fme reference model.
 
-Run with `python3 -m pytest -q model` or `python3 model/test_model.py`.
+Run from the repository root with `python3 build/seed/src/model/test_model.py`.
 The hand-worked values below were computed on paper from the clauses
 named in each test, not taken from the model.
 """
@@ -317,20 +317,20 @@ def flat_slot(cfg, **kw):
 def test_refine_flat_hand():
     # Window all 100, original all 110, lambda 0: e = 10 everywhere, each 4x4
     # block has SATD 160; P0 = 16 * 160 = 2560, P1..P4 = 640. Every candidate
-    # ties, so S1's centre (2 vb = (6, -2)) is kept; with s1en = 0 each
-    # partition keeps its own S0 centre.
+    # ties, so S1's centre (2 vb = (6, -2)) is kept (bs 1, qp 0); with
+    # s1en = 0 each partition keeps its own S0 centre (bs 0, qp 0).
     w = np.full((64, 64), 100)
     o = np.full((16, 16), 110)
     s0 = ((1, 1), (2, 0), (0, 2), (-1, 0), (0, -1))
     res, tr = fm.refine_mb(flat_slot(fm.DEFAULT_CONFIG, vb=(3, -1), s0=s0),
                            w, o, trace=True)
-    assert res == [(6, -2, 2560)] + [(6, -2, 640)] * 4
+    assert res == [(6, -2, 2560, 1, 0)] + [(6, -2, 640, 1, 0)] * 4
     assert [len(t) for t in tr] == [26] * 5
     cfg = fm.Config(s1en=0)
     res, tr = fm.refine_mb(flat_slot(cfg, vb=(3, -1), s0=s0), w, o,
                            trace=True)
-    assert res == [(4, 4, 2560), (8, 0, 640), (0, 8, 640), (-4, 0, 640),
-                   (0, -4, 640)]
+    assert res == [(4, 4, 2560, 0, 0), (8, 0, 640, 0, 0), (0, 8, 640, 0, 0),
+                   (-4, 0, 640, 0, 0), (0, -4, 640, 0, 0)]
     assert [len(t) for t in tr] == [17] * 5
     cfg = fm.Config(s1en=0, qen=0)
     _, tr = fm.refine_mb(flat_slot(cfg, s0=s0), w, o, trace=True)
@@ -341,7 +341,37 @@ def test_refine_flat_hand():
     res, tr = fm.refine_mb(flat_slot(cfg, vb=(3, -1), s0=(0, 0), tid=3),
                            w, o, trace=True)
     assert tr[0][0].cost == 2584 and tr[0][0].rate == 12
-    assert res[0] == (0, 0, 2560 + 2 * 2)
+    assert res[0] == (0, 0, 2560 + 2 * 2, 0, 0)
+
+
+def test_seed_source_hand():
+    # Flat window and original (SATD 0), lambda[1] = 1, mvp (11, 9), so the
+    # rate alone decides. S1 = 2 vb = (10, 6), S0 = 4 (2, 3) = (8, 12).
+    # Rates: S1 centre (-1, -3) 3 + 5 = 8; its neighbours (10, 8) (-1, -1)
+    # and (12, 8) (1, -1) cost 6, the first is kept. S0 group: the best is
+    # (10, 10) (-1, 1) at 6, a tie, so h* stays (10, 8) from step 1.
+    # Quarter ring of (10, 8): (11, 9) (0, 0) costs 1 + 1 = 2 and wins.
+    w = np.full((64, 64), 100)
+    o = np.full((16, 16), 100)
+    lam = (0, 1, 0, 0, 0, 0, 0, 0)
+
+    def run(s1en, qen, vb=(5, 3)):
+        cfg = fm.Config(lambdas=lam, s1en=s1en, qen=qen)
+        slot = fm.make_slot(make_cmd(vb=vb, s0=(2, 3), mvp=(11, 9), tid=1),
+                            cfg)
+        return fm.refine_mb(slot, w, o)
+
+    # quarter winner after an S1 best: bs keeps 1
+    assert run(1, 1) == [(11, 9, 2, 1, 1)] * 5
+    # no quarter step: (10, 8) from step 1
+    assert run(1, 0) == [(10, 8, 6, 1, 0)] * 5
+    # no S1 step: h* is (10, 10) from S0, then (11, 9)
+    assert run(0, 1) == [(11, 9, 2, 0, 1)] * 5
+    assert run(0, 0) == [(10, 10, 6, 0, 0)] * 5
+    # S1 = (8, 12) equals S0: every S0 candidate ties its S1 twin, so
+    # h* = (10, 10) is the S1 candidate
+    assert run(1, 0, vb=(4, 6)) == [(10, 10, 6, 1, 0)] * 5
+    assert run(1, 1, vb=(4, 6)) == [(11, 9, 2, 1, 1)] * 5
 
 
 def test_refine_against_scalar_path():
@@ -411,10 +441,10 @@ def test_beat_layout_hand():
     assert b[0] == (0x2 | 1 << 33, 0) and b[1] == (0xFF07_0605_0403_0201, 0)
     assert b[2] == (0x00FE_FEFF_01FF_FE00, 1)
     assert fm.decode_config([d for d, _ in b]) == c
-    rec = fm.result_beats(0x12, [(-1, 2, 5)] * 5)
+    rec = fm.result_beats(0x12, [(-1, 2, 5, 1, 0)] * 4 + [(-1, 2, 5, 0, 1)])
     assert rec[0] == (0x1201, 0)
-    assert rec[4] == (0xFFFF | 2 << 16 | 5 << 32 | 3 << 56, 0)
-    assert rec[5][1] == 1
+    assert rec[4] == (0xFFFF | 2 << 16 | 5 << 32 | 3 << 56 | 1 << 59, 0)
+    assert rec[5] == (0xFFFF | 2 << 16 | 5 << 32 | 4 << 56 | 1 << 60, 1)
     assert fm.error_beat(5, 0x12) == (0x051202, 1)
     # residual sample -1 with junk in bits 15:9 still reads -1
     data = fm.org_data_beats(FLAT_O, [[-1] * 8] * 8,
@@ -451,8 +481,8 @@ def test_config_applies_from_next_command():
     assert out.mbs[0].slot.lam == 0 and out.mbs[0].slot.qen == 1
     assert out.mbs[1].slot.lam == 9 and out.mbs[2].slot.qen == 0
     # lambda 0: S1 centre (6, -2) kept; lambda 9: rate decides, (0, 0)
-    assert out.results[0][1][0] == (6, -2, 0)
-    assert out.results[1][1][0] == (0, 0, 18)
+    assert out.results[0][1][0] == (6, -2, 0, 1, 0)
+    assert out.results[1][1][0] == (0, 0, 18, 0, 0)
 
 
 def test_load_matching_rules():
@@ -502,7 +532,9 @@ def test_ambiguous_and_pending_detected():
 # Generated cases
 # ---------------------------------------------------------------------------
 
-CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
+# The ECO's cases sit in the project, outside the patched copy, so this test
+# finds them from the repository root only.
+CASES_DIR = os.path.join("tests", "cases")
 
 
 def test_committed_cases_are_generated():

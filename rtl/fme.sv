@@ -124,6 +124,8 @@ module fme
   logic               result_slot;
   logic [7:0]         result_tag;
   part_result_t [4:0] result;
+  logic [4:0]         result_bs;
+  logic [4:0]         result_qp;
   logic               result_accept;
 
   fme_cmd u_cmd (
@@ -382,6 +384,8 @@ module fme
     .result_slot    (result_slot),
     .result_tag     (result_tag),
     .result         (result),
+    .result_bs      (result_bs),
+    .result_qp      (result_qp),
     .result_accept  (result_accept)
   );
 
@@ -401,6 +405,8 @@ module fme
     .result_valid     (result_valid),
     .result_tag       (result_tag),
     .result           (result),
+    .result_bs        (result_bs),
+    .result_qp        (result_qp),
     .result_accept    (result_accept),
     .cmd_error_valid  (cmd_error_valid),
     .cmd_error_tag    (cmd_error_tag),

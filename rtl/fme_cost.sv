@@ -40,7 +40,12 @@ module fme_cost
 
   output logic [4:0]                decided,
   output logic                      mb_done,
-  output part_result_t [4:0]        best
+  output part_result_t [4:0]        best,
+
+  // Seed source of each partition's best: a step 1 candidate, and a step 3
+  // candidate
+  output logic [4:0]                best_bs,
+  output logic [4:0]                best_qp
 );
 
   localparam int DEPTH = 4;
@@ -362,6 +367,8 @@ module fme_cost
   logic [2:0]  vector_slots;
   logic        vector_half_done;
   logic        vector_done;
+  logic        vector_base;
+  logic        vector_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,6 +423,8 @@ module fme_cost
     end
     vector_half_done <= !bases[pick_parity] && !quarter && pick_candidate == 4'd8;
     vector_done      <= lasts[pick_parity] && pick_candidate == (quarter ? 4'd7 : 4'd8);
+    vector_base      <= bases[pick_parity];
+    vector_quarter   <= quarter;
   end
 
   // Stage 3: differences to the predictors
@@ -429,6 +438,8 @@ module fme_cost
   logic signed [16:0]  difference_y         [3];
   logic                difference_half_done;
   logic                difference_done;
+  logic                difference_base;
+  logic                difference_quarter;
 
   assign predictors = {96'd0, mvp};
 
@@ -460,6 +471,8 @@ module fme_cost
     difference_slots     <= vector_slots;
     difference_half_done <= vector_half_done;
     difference_done      <= vector_done;
+    difference_base      <= vector_base;
+    difference_quarter   <= vector_quarter;
   end
 
   // Stage 4: code lengths
@@ -471,6 +484,8 @@ module fme_cost
   logic [6:0]  rate_bits      [3];
   logic        rate_half_done;
   logic        rate_done;
+  logic        rate_base;
+  logic        rate_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -499,6 +514,8 @@ module fme_cost
     rate_slots     <= difference_slots;
     rate_half_done <= difference_half_done;
     rate_done      <= difference_done;
+    rate_base      <= difference_base;
+    rate_quarter   <= difference_quarter;
   end
 
   // --------------------------------------------------------------------------
@@ -514,6 +531,8 @@ module fme_cost
   logic [14:0] event_weight    [3];
   logic        event_half_done;
   logic        event_done;
+  logic        event_base;
+  logic        event_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,6 +575,8 @@ module fme_cost
     event_slots     <= rate_slots;
     event_half_done <= rate_half_done;
     event_done      <= rate_done;
+    event_base      <= rate_base;
+    event_quarter   <= rate_quarter;
   end
 
   // --------------------------------------------------------------------------
@@ -596,13 +617,23 @@ module fme_cost
     );
 
     part_result_t stored_best;
+    logic         stored_bs;
+    logic         stored_qp;
 
-    assign best[p] = stored_best;
+    assign best[p]    = stored_best;
+    assign best_bs[p] = stored_bs;
+    assign best_qp[p] = stored_qp;
 
+    // The seed source is stored with the best under the same gate. A step 3
+    // candidate keeps the step 1 or 2 source of the centre it refines.
     always_ff @(posedge best_clk) begin
       stored_best.mvx  <= event_vector.x;
       stored_best.mvy  <= event_vector.y;
       stored_best.cost <= candidate_cost;
+      stored_qp        <= event_quarter;
+      if (!event_quarter) begin
+        stored_bs <= event_base;
+      end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

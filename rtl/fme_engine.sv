@@ -43,6 +43,8 @@ module fme_engine
   output logic                result_slot,
   output logic [7:0]          result_tag,
   output part_result_t [4:0]  result,
+  output logic [4:0]          result_bs,
+  output logic [4:0]          result_qp,
   input  logic                result_accept
 );
 
@@ -65,6 +67,8 @@ module fme_engine
   logic                mb_done;
   logic [4:0]          decided;
   part_result_t [4:0]  best;
+  logic [4:0]          best_bs;
+  logic [4:0]          best_qp;
   logic                rd_second;
   logic                rd_swap;
   logic [2:0]          rd_rotate;
@@ -152,6 +156,8 @@ module fme_engine
   assign result_slot = slot_select;
   assign result_tag  = current.tag;
   assign result      = best;
+  assign result_bs   = best_bs;
+  assign result_qp   = best_qp;
 
   // --------------------------------------------------------------------------
   // Window aligner and interpolator
@@ -319,7 +325,9 @@ module fme_engine
     .satd            (satd),
     .decided         (decided),
     .mb_done         (mb_done),
-    .best            (best)
+    .best            (best),
+    .best_bs         (best_bs),
+    .best_qp         (best_qp)
   );
 
   // --------------------------------------------------------------------------

@@ -23,6 +23,8 @@ module fme_result
   input  logic               result_valid,
   input  logic [7:0]         result_tag,
   input  part_result_t [4:0] result,
+  input  logic [4:0]         result_bs,
+  input  logic [4:0]         result_qp,
   output logic               result_accept,
 
   input  logic               cmd_error_valid,
@@ -58,6 +60,8 @@ module fme_result
   logic        start_result;
   logic        send_error;
   part_result_t part;
+  logic         part_bs;
+  logic         part_qp;
 
   assign error_request = {org_error_valid, win_error_valid, cmd_error_valid};
 
@@ -97,13 +101,15 @@ module fme_result
   // Indices 5 to 7 never occur. They read partition 4 rather than past the
   // end, so that the read has a value the equivalence check can compare.
   assign part          = part_index[2] ? result[4] : result[part_index[1:0]];
+  assign part_bs       = part_index[2] ? result_bs[4] : result_bs[{1'b0, part_index[1:0]}];
+  assign part_qp       = part_index[2] ? result_qp[4] : result_qp[{1'b0, part_index[1:0]}];
   assign result_accept = space && record_active && part_index == 3'd4;
 
   always_comb begin
     beat_push = start_result | send_error | (space & record_active);
     beat_last = send_error | result_accept;
     if (record_active)
-      beat_data = {5'd0, part_index, part.cost, part.mvy, part.mvx};
+      beat_data = {3'd0, part_qp, part_bs, part_index, part.cost, part.mvy, part.mvx};
     else if (start_result)
       beat_data = {40'd0, 8'd0, result_tag, 4'd0, REC_RESULT};
     else

@@ -1,5 +1,0 @@
-00000073
-00001010
-00000310
-00000060
-00000000

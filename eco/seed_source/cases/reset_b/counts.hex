@@ -1,5 +1,0 @@
-0000002a
-00000606
-00000126
-00000024
-00000000
