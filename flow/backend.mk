@@ -65,6 +65,10 @@ $(FINAL_DIR)/fme_final.def: $(ECO_DIR)/fme_eco.odb flow/finish.tcl $(BACKEND_TCL
 	mkdir -p $(FINAL_DIR)
 	$(BACKEND_ENV) IN_DB=$< OUT_DIR=$(FINAL_DIR) $(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
 
+# Pin and outline table, which the sign-off compares with release 1.2's
+$(FINAL_DIR)/fme_pins.csv: $(FINAL_DIR)/fme_final.def scripts/pin_outline.py
+	python3 scripts/pin_outline.py $< -o $@
+
 # ----------------------------------------------------------------------------
 # GDS and pictures
 # ----------------------------------------------------------------------------

@@ -41,3 +41,15 @@ plusargs = [
   "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+13",
   "+test=fab_release +seed=6 +verilator+rand+reset+2 +verilator+seed+14",
 ]
+
+# Release 1.2's pins and outline, written by scripts/pin_outline.py from its
+# final DEF (commit 6e2d1c2), against the table of this layout
+[[rebuilt]]
+committed = "signoff/release12_pins.csv"
+built     = "$build/final/fme_pins.csv"
+
+# One pin of the committed table moved by a track
+[[fault]]
+name  = "pin_moved"
+patch = "tests/faults/pin_moved.patch"
+fails = "rebuilt"
