@@ -221,12 +221,12 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew
+SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares
 
 # Every check runs, whatever came before it, and the target fails at the end
 # if any of them did.
 .PHONY: signoff signoff-base signoff-run $(SIGNOFF_CHECKS)
-signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS)
+signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(FINAL_DIR)/fme_pins.csv
 	@failed=""; \
 	for step in signoff-run $(SIGNED_PROOFS) $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -266,6 +266,24 @@ signoff-clocks:
 
 signoff-topmetal:
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(DESIGN_TOP)
+
+# Spare cells: the cells of one cluster, as KIND=CELL:COUNT
+SPARE_MIX := flop=sg13g2_sdfrbpq_1:2 mux=sg13g2_mux2_1:2 nand=sg13g2_nand2_1:2 nor=sg13g2_nor2_1:2 \
+             inv=sg13g2_inv_2:2 xor=sg13g2_xor2_1:1 aoi=sg13g2_a21oi_1:1 oai=sg13g2_o21ai_1:1 \
+             and=sg13g2_and2_1:1 or=sg13g2_or2_1:1 buf=sg13g2_buf_4:1 dly=sg13g2_dlygate4sd3_1:1 \
+             tielo=sg13g2_tielo:4 tiehi=sg13g2_tiehi:1
+SPARE_MAX_DISTANCE ?= 200
+
+signoff-spares:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) --mix $(SPARE_MIX) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --eco-cells doc/eco1_cells.csv > $(CHECKS_DIR)/spares.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status
+
+# The spare table is committed from the final layout.
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py $(FINAL_DEF) --lef $(CELL_LEF) --run $(SIGNOFF_RUN) -o doc/spare_cells.rst
 
 # Each mode at each corner in a session of its own
 SLEW_LIBS_slow := $(TIMING_SLOW_LIBS)
