@@ -376,7 +376,7 @@ def check_distance(layout, cells, centres, max_distance, failures):
         if location is None:
             failures.append(f"cell {name} is not placed")
             continue
-        names.append(name)
+        names.append(name.replace("\\", ""))
         points.append(centre(location, cells[master]["size"], layout["dbu"]))
     if not centres:
         failures.append("no cluster centres, so no distances")
