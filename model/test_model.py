@@ -4,7 +4,7 @@
 # =============================================================================
 """Self-checks of the fme reference model.
 
-Run from the repository root with `python3 build/seed/src/model/test_model.py`.
+Run with `python3 -m pytest -q model` or `python3 model/test_model.py`.
 The hand-worked values below were computed on paper from the clauses
 named in each test, not taken from the model.
 """
@@ -532,15 +532,12 @@ def test_ambiguous_and_pending_detected():
 # Generated cases
 # ---------------------------------------------------------------------------
 
-# The ECO's cases sit in the project, outside the patched copy, so this test
-# finds them from the repository root only.
-CASES_DIR = os.path.join("tests", "cases")
+CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
 
 def test_committed_cases_are_generated():
     """gen_cases.py reproduces tests/cases/ byte for byte."""
-    if not os.path.isdir(CASES_DIR):
-        return
+    assert os.path.isdir(CASES_DIR), f"no folder {CASES_DIR}"
     import gen_cases
     with tempfile.TemporaryDirectory() as tmp:
         built = []

@@ -29,13 +29,15 @@ corner   = "$power_corner"
 mode     = "$power_mode"
 workload = "$power_workload"
 
-# Reset runs from a random start. The design's twelve runs start from zeros
-# and it takes no more, so these repeat its four reset cases with registers,
-# memories and bench variables drawn from the simulator's seed.
+# The design takes twelve runs at most, so the second core reset run stands
+# here. The random-start runs repeat the four reset cases with registers,
+# memories and bench variables drawn from the simulator's seed, where the
+# design's runs start from zeros.
 [[extra_bench]]
 top      = "fme_tb"
 files    = ["tb/fme_tb.sv"]
 plusargs = [
+  "+test=reset_core +seed=2",
   "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
   "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+12",
   "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+13",

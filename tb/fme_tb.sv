@@ -28,7 +28,6 @@ module fme_tb;
   localparam int  HOLD_MAX      = 1500;
   localparam int  RES_BLOCK     = 400;
   localparam int  FAIL_LIMIT    = 4;
-  localparam int  SOURCE_WAIT   = 100;
 
   localparam int  LONGEST_CHAIN = 2260;
   localparam int  EXTRA_SHIFTS  = 1000;
@@ -452,6 +451,17 @@ module fme_tb;
   bit          res_pending = 0;
   logic [64:0] res_held    = 0;
 
+  // The engine takes up the next MB once the record before it has been
+  // handed out and its loads are in, and holds it until its own record
+  // comes out. Load k belongs to record k, which holds in cases without
+  // faults.
+  int         win_loads     = 0;
+  int         org_loads     = 0;
+  bit         handed_out    = 0;
+  int         engine_start  = -1;
+  int         engine_cycles = 0;
+  logic [7:0] engine_tag    = 0;
+
   function automatic string part_text(input logic [64:0] beat);
     return $sformatf("last %0d mv (%0d, %0d) cost %0d p %0d bs %0d qp %0d raw %h", beat[64],
                      $signed(beat[15:0]), $signed(beat[31:16]), beat[55:32], beat[58:56],
@@ -540,6 +550,7 @@ module fme_tb;
       if (records_checked == 1)
         first_final_cycle = cycle_now;
       last_final_cycle = cycle_now;
+      handed_out       = 1'b1;
     end
   endfunction
 
@@ -579,6 +590,11 @@ module fme_tb;
     org_wait       = 0;
     res_stall      = 0;
     res_block      = 0;
+    win_loads      = 0;
+    org_loads      = 0;
+    handed_out     = 1'b0;
+    engine_start   = -1;
+    engine_cycles  = 0;
   endtask
 
   // ==========================================================================
@@ -677,6 +693,8 @@ module fme_tb;
           if (int'(win_data[15:8]) == block_res_tag)
             block_results("window", win_data[15:8]);
         end
+        if (win_last)
+          win_loads++;
         win_idx++;
         win_gap  = throttle && res_block == 0 ? draw_gap(RNG_WIN) : 0;
         win_wait = 0;
@@ -706,6 +724,8 @@ module fme_tb;
           win_hold      = 1'b0;
           hold_org_done = 1'b1;
         end
+        if (org_last)
+          org_loads++;
         org_idx++;
         org_gap  = throttle && res_block == 0 ? draw_gap(RNG_ORG) : 0;
         org_wait = 0;
@@ -722,6 +742,17 @@ module fme_tb;
                        res_held, res_valid, {res_last, res_data}));
       if (res_valid && $isunknown({res_last, res_data}))
         fail($sformatf("unknown res_data or res_last while valid: %h", {res_last, res_data}));
+
+      // Engine time of each MB
+      if (handed_out && win_loads > records_checked && org_loads > records_checked) begin
+        engine_start = cycle;
+        handed_out   = 1'b0;
+      end
+      if (res_valid && at_header && engine_start >= 0 && res_data[3:0] != REC_ERROR) begin
+        engine_cycles = cycle - engine_start;
+        engine_tag    = res_data[15:8];
+        engine_start  = -1;
+      end
 
       if (res_valid && res_ready) begin
         check_trigger(3, stream_beats);
@@ -1073,26 +1104,31 @@ module fme_tb;
     end
   endtask
 
-  // One core reset inside the last MB of source_a, once its loads are in and
-  // every earlier record is out. That MB runs with s1en and qen at 0 and is
-  // refined in about 220 cycles, so the wait puts the reset near its middle.
+  // One core reset inside the last MB of source_a, half the engine time of
+  // the MB before it after the engine takes it up, so that the reset stays
+  // inside whatever the schedule. The last MB runs with s1en and qen at 0,
+  // which skips the S1 pass that the MB before it still has.
   // source_b is on the ports from the release.
   task automatic source_reset();
     logic [7:0] victim;
-    int         waited;
+    logic [7:0] measured;
+    int         taken_up;
+    int         span;
 
-    wait (res_ptr == res_count - 6 && err_matched == err_count &&
-          win_idx >= win_count && org_idx >= org_count);
-    victim = res_mem[res_count - 6][15:8];
-    waited = cycle;
-    repeat (SOURCE_WAIT)
+    wait (res_ptr == res_count - 6 && err_matched == err_count && engine_start >= 0);
+    victim   = res_mem[res_count - 6][15:8];
+    measured = engine_tag;
+    taken_up = engine_start;
+    span     = engine_cycles;
+    if (span == 0)
+      fail($sformatf("no engine time was measured before MB %h", victim));
+    while (cycle < taken_up + span / 2)
       @(clk_sample);
     if (res_ptr != res_count - 6 || res_valid)
       fail($sformatf("the record of MB %h began before the core reset", victim));
-    waited = cycle - waited;
     @(posedge clk);
-    trigger_text = $sformatf(", inside MB %h, %0d cycles after its loads and the records before it",
-                             victim, waited);
+    trigger_text = $sformatf(", inside MB %h, %0d cycles after the engine took it up, half the %0d cycles of MB %h",
+                             victim, cycle - taken_up, span, measured);
     core_reset(edge_clear_offset(RNG_CTL, period_ns), "source_b");
   endtask
 
