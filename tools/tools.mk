@@ -102,16 +102,38 @@ EQUIV_THREADS ?= 8
 EQUIV_WALL_S  ?= 1200
 EQUIV_REGS    ?= paired
 
-# run_equiv DIR NETLIST STAGES REFERENCE
+# equiv_job DIR NETLIST STAGES REFERENCE
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with the netlist copy one level below.
-define run_equiv
+define equiv_job
 	python3 tools/equiv_job.py --folder $(1) --netlist $(2) --stages $(3) --reference $(4) \
 	  --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach clock,$(EQUIV_CLOCKS),--clock $(clock)) $(foreach port,$(SCAN_OUT_PORTS),--remove-port $(port)) \
 	  $(foreach hold,$(EQUIV_HOLD),--hold $(hold)) $(foreach reset,$(EQUIV_RESET),--reset $(reset)) --registers $(EQUIV_REGS) \
 	  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
-	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1
+endef
+
+# run_equiv DIR NETLIST STAGES REFERENCE
+define run_equiv
+	$(call equiv_job,$(1),$(2),$(3),$(4))
+	cd $$(realpath $(1)) && { $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -h 'Verdict:' equiv.log; exit $$status; }
+endef
+
+# run_equiv_fault DIR NETLIST STAGES REFERENCE CLUES
+# NETLIST holds a known fault. The step passes only if the proof ends with a
+# verdict other than EQUIVALENT and its log names a line of the file CLUES
+# (the fault's net or register), so that a crash, a time-out or a refusal
+# for another reason fails it too.
+define run_equiv_fault
+	$(call equiv_job,$(1),$(2),$(3),$(4))
+	clues=$$(realpath $(5)) && cd $$(realpath $(1)) || exit 5; \
+	  start=$$(date +%s); \
+	  timeout $$(( $(EQUIV_WALL_S) + 300 )) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  echo "exit $$status after $$(( $$(date +%s) - start )) s" > equiv.exit; \
+	  grep -h 'Verdict:' equiv.log || echo "no verdict in $(1)/equiv.log"; cat equiv.exit; \
+	  test $$status -ne 0 && grep -q 'Verdict:' equiv.log && ! grep -q 'Verdict: EQUIVALENT' equiv.log && \
+	    grep -v 'search is at work' equiv.log | grep -qF -f $$clues
 endef
 
 # ----------------------------------------------------------------------------
