@@ -159,21 +159,15 @@ equiv: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 # ----------------------------------------------------------------------------
 
 include flow/backend.mk
-
-# ----------------------------------------------------------------------------
-# ECO 1 on the routed release 1.1 database
-# ----------------------------------------------------------------------------
-
-include eco/eco1.mk
-include eco/equiv.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-eco1-function ci-flow ci-early
+CI_STEPS := ci-function ci-flow ci-early
 
-.PHONY: ci ci-function ci-eco1-function ci-early
+.PHONY: ci ci-function ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -189,10 +183,6 @@ ci:
 ci-function:
 	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 
-# ECO 1's patched sources, with its own lock check, bench and mutants
-ci-eco1-function: $(ECO1_SRC)/design.json
-	signoff run signoff/fme_eco1.toml --only lock,design,bench,coverage,mutants --out $(ECO1_BUILD)/ci_function
-
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
 
@@ -201,12 +191,10 @@ ci-early:
 # ----------------------------------------------------------------------------
 
 # The layout that the sign-off, its checks, the hand-off and the integration
-# notes judge. Release 1.2 is the layout of ECO 1, with its own equivalence
-# proof against release 1.1; signoff-base judges the release 1.1 layout.
-SIGNED_BUILD  ?= $(ECO1_BUILD)
-SIGNED_CONFIG ?= signoff/fme_eco1.toml
-SIGNED_RTL    ?= $(ECO1_RTL)
-SIGNED_PROOFS ?= eco-equiv
+# notes judge
+SIGNED_BUILD  ?= $(BUILD)
+SIGNED_CONFIG ?= signoff/fme.toml
+SIGNED_RTL    ?= $(RTL_FILES)
 
 SIGNOFF_DIR   := $(SIGNED_BUILD)/signoff
 CHECKS_DIR    := $(SIGNED_BUILD)/checks
@@ -225,18 +213,14 @@ SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal sig
 
 # Every check runs, whatever came before it, and the target fails at the end
 # if any of them did.
-.PHONY: signoff signoff-base signoff-run $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
 signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(FINAL_DIR)/fme_pins.csv
 	@failed=""; \
-	for step in signoff-run $(SIGNED_PROOFS) $(SIGNOFF_CHECKS); do \
+	for step in signoff-run $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
 	echo "sign-off and its checks passed"
-
-signoff-base:
-	$(MAKE) --no-print-directory signoff SIGNED_BUILD=$(BUILD) SIGNED_CONFIG=signoff/fme.toml \
-	  SIGNED_RTL="$(RTL_FILES)" SIGNED_PROOFS=
 
 # Only SIGNOFF PASS counts here. OPEN and PARTIAL end with exit 0.
 signoff-run:

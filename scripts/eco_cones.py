@@ -94,9 +94,9 @@ def drivers_and_loads(instances):
 def main():
     parser = argparse.ArgumentParser(description="cones of new and changed registers as database edits")
     parser.add_argument("--base", required=True, help="synthesized netlist of the released RTL")
-    parser.add_argument("--eco", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--eco", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--changed", nargs="*", default=[], help="registers that both hold whose input cone changes")
-    parser.add_argument("--prefix", default="eco1_", help="prefix of new gate and net names")
+    parser.add_argument("--prefix", required=True, help="prefix of new gate and net names")
     parser.add_argument("--out", required=True, help="JSON of the edits")
     parser.add_argument("--tcl", help="the same edits as Tcl lists for the layout tool")
     args = parser.parse_args()
@@ -128,7 +128,7 @@ def main():
             return nets[net]
         driver = drivers.get(net)
         if driver is None:
-            sys.exit(f"eco cones: net {net} has no driver in the patched netlist (a port is not handled)")
+            sys.exit(f"eco cones: net {net} has no driver in the changed netlist (a port is not handled)")
         inst, pin = driver
         master = eco[inst][0]
         if master in TIE:
@@ -156,10 +156,7 @@ def main():
         connections = {}
         cells[name] = {"master": master, "pins": connections, "source": inst}
         for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                connections[pin] = net_reference(net)
-            else:
-                connections[pin] = net_reference(net)
+            connections[pin] = net_reference(net)
 
     registers = []
     for register in new_registers + changed:

@@ -143,6 +143,15 @@ def remove_ports(text, top, removed):
     return rebuild(text, top, header, ports, body, end)
 
 
+def resolve(body, register):
+    """Instance name of a register given by name, with or without the
+    suffix that synthesis appends ($_DFF_P_ and the like)."""
+    names = [name for _, name, _ in instances(body) if name == register or name.startswith(register + "$")]
+    if len(names) != 1:
+        fail(f"register {register} matches {len(names)} instances")
+    return names[0]
+
+
 def cut_name(register):
     return "cut_" + re.sub(r"[^A-Za-z0-9]+", "_", register).strip("_")
 
@@ -154,7 +163,8 @@ def cut_registers(text, top, registers, pin):
     added_lines = []
 
     for register in registers:
-        pattern = r"(?<=\s)%s\s*\(" % re.escape(escaped(register))
+        instance_name = resolve(body, register)
+        pattern = r"(?<=\s)%s\s*\(" % re.escape(escaped(instance_name))
         start = [match.start() for match in re.finditer(pattern, body)]
         if len(start) != 1:
             fail(f"register {register} is found {len(start)} times")
@@ -251,6 +261,7 @@ def inject_fault(text, top, prefixes, excluded, pin):
     """
     header, ports, end = split_top(text, top)
     body = text[header.end():end]
+    excluded = {resolve(body, name) for name in excluded}
     cell = r"^(\s*)([A-Za-z0-9]+_)and2(_\d+)(\s+)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);"
     gates = list(re.finditer(cell, body, flags=re.M))
 
@@ -280,7 +291,7 @@ def main():
     prepare.add_argument("--out", required=True)
     prepare.add_argument("--top", required=True)
     prepare.add_argument("--remove-port", action="append", default=[], help="port, or one bit as name[n]")
-    prepare.add_argument("--cut", action="append", default=[], help="register whose data pin is cut")
+    prepare.add_argument("--cut", action="append", default=[], help="register whose data pin is cut, by name")
     prepare.add_argument("--pin", default="D")
     pairing = prepare.add_mutually_exclusive_group()
     pairing.add_argument("--golden", help="free the registers that this golden netlist lacks")
@@ -291,7 +302,7 @@ def main():
     fault.add_argument("--out", required=True)
     fault.add_argument("--top", required=True)
     fault.add_argument("--unit", action="append", required=True, help="instance name prefix, in order of choice")
-    fault.add_argument("--exclude", action="append", default=[], help="register left alone")
+    fault.add_argument("--exclude", action="append", default=[], help="register left alone, by name")
     fault.add_argument("--pin", default="D")
 
     args = parser.parse_args()

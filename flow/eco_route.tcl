@@ -1,6 +1,6 @@
 # ============================================================================
-# eco1_route.tcl
-# ECO 1 incremental routing and repair
+# eco_route.tcl
+# Incremental route of the nets that a change touched
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -45,7 +45,7 @@ proc read_lines {path} {
     set file [open $path]
     set lines [split [string trim [read $file]] \n]
     close $file
-    return $lines
+    return [lsearch -all -inline -not -exact $lines ""]
 }
 
 proc report_timing_state {name} {
@@ -58,13 +58,14 @@ proc report_timing_state {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# The ECO's own paths: everything through its new cells
-proc report_new_paths {name cells} {
+# Paths through the cells that the change added or rewired
+proc report_change_paths {name cells} {
+    if {![llength $cells]} return
     set pins {}
     foreach cell $cells {
         lappend pins {*}[get_pins -quiet -of_objects [get_cells [$cell getName]]]
     }
-    puts "new paths on $name"
+    puts "changed paths on $name"
     report_checks -path_delay max -through $pins -group_path_count 10 -format end -digits 3
     report_checks -path_delay min -through $pins -group_path_count 10 -format end -digits 3
     report_checks -path_delay max -through $pins -digits 3 -fields {fanout cap slew}
@@ -91,14 +92,25 @@ proc net_signatures {} {
     return $signatures
 }
 
-# Nets made in the earlier steps have no wire to destroy, and the router
+proc changed_nets {before} {
+    set changed {}
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        lappend changed $name
+    }
+    return $changed
+}
+
+# Nets made before this session have no wire to destroy, and the router
 # takes them up only if their pins change inside its incremental session,
 # so one pin of each net is joined to it again.
 proc destroy_wires {names} {
     set count 0
     foreach name [lsort -unique $names] {
         set net [$::block findNet $name]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL"} {
+            error "no net $name in the database"
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -122,16 +134,21 @@ proc route_touched {names label} {
 }
 
 # ----------------------------------------------------------------------------
-# Nets that the edits touched
+# Touched nets
 # ----------------------------------------------------------------------------
 
-set new_cells {}
-foreach name [concat [read_lines $env(EDIT_DIR)/added.txt] [read_lines $env(PLACE_DIR)/leaf_buffers.txt]] {
-    if {$name eq ""} continue
-    lappend new_cells [$block findInst $name]
+set touched [read_lines $env(ECO_NETS)]
+set changed_cells {}
+foreach path $env(ECO_CELLS) {
+    foreach name [read_lines $path] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no instance $name in the database"
+        }
+        lappend changed_cells $inst
+    }
 }
-set touched [read_lines $env(EDIT_DIR)/touched.txt]
-foreach inst $new_cells {
+foreach inst $changed_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -139,70 +156,73 @@ foreach inst $new_cells {
         }
     }
 }
-
-# Fill comes back in the final step.
-remove_fillers
+if {![llength $touched]} {
+    error "no touched net in $env(ECO_NETS) or on the cells of $env(ECO_CELLS)"
+}
 
 # ----------------------------------------------------------------------------
-# First route of the edits
+# Route of the edits
 # ----------------------------------------------------------------------------
+
+set repair [expr {$env(ECO_REPAIR) == 1}]
+if {$repair} {
+    remove_fillers
+}
 
 route_touched $touched edits
 extract fme_edits
 report_timing_state fme_edits
-report_new_paths fme_edits $new_cells
+report_change_paths fme_edits $changed_cells
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 # Only cells that the repair adds or sizes may move, so every other cell is
-# locked around the legalizer.
-set before [net_signatures]
-set status [dict create]
-foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-}
-
-repair_design -slew_margin 15 -cap_margin 15
-if {[info exists env(REPAIR_HOOK)]} {
-    source $env(REPAIR_HOOK)
-}
-repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_placing_again
-set hold_options [list -hold_margin 0.05]
-if {[info exists env(HOLD_HOOK)]} {
-    source $env(HOLD_HOOK)
-} else {
-    repair_timing -hold {*}$hold_options
-}
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# locked around the legalizer. A change on spare cells alone skips this
+# step, since it must leave the base layers as they are.
+if {$repair} {
+    set before [net_signatures]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
+
+    repair_design -slew_margin 15 -cap_margin 15
+    if {[info exists env(REPAIR_HOOK)]} {
+        source $env(REPAIR_HOOK)
     }
-}
-check_placement -verbose
+    repair_timing -setup -setup_margin 0.0 -skip_cell_moves -skip_placing_again
+    set hold_options [list -hold_margin 0.05]
+    if {[info exists env(HOLD_HOOK)]} {
+        source $env(HOLD_HOOK)
+    } else {
+        repair_timing -hold {*}$hold_options
+    }
 
-set repaired {}
-dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    lappend repaired $name
-}
-puts "eco route: [llength $repaired] nets changed by the repair"
-set file [open $env(OUT_DIR)/repaired.txt w]
-puts $file [join $repaired \n]
-close $file
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
+    }
+    check_placement -verbose
 
-if {[llength $repaired]} {
-    route_touched $repaired repair
+    set repaired [changed_nets $before]
+    puts "eco route: [llength $repaired] nets changed by the repair"
+    set file [open $env(OUT_DIR)/repaired.txt w]
+    puts $file [join $repaired \n]
+    close $file
+    if {[llength $repaired]} {
+        route_touched $repaired repair
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -210,20 +230,15 @@ if {[llength $repaired]} {
 # ----------------------------------------------------------------------------
 
 set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_route_antenna.rpt]
-if {$antenna_violations} {
+if {$antenna_violations && $repair} {
     set before [net_signatures]
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_placement
-    set diodes {}
-    dict for {name pins} [net_signatures] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        lappend diodes $name
-    }
-    route_touched $diodes antennas
+    route_touched [changed_nets $before] antennas
+    set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_route_antenna.rpt]
 }
 
 set router_violations [detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $env(OUT_DIR)/fme_route_antenna.rpt]
 puts "router violations $router_violations, antenna violations $antenna_violations"
 
 write_db $env(OUT_DIR)/fme_route.odb
@@ -234,5 +249,5 @@ write_db $env(OUT_DIR)/fme_route.odb
 
 extract fme_route
 report_timing_state fme_route
-report_new_paths fme_route $new_cells
+report_change_paths fme_route $changed_cells
 report_design_area

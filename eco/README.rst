@@ -1,0 +1,117 @@
+..
+   ===========================================================================
+   README.rst
+   Netlist changes on a released layout
+   ===========================================================================
+
+========================
+fme Netlist Change Steps
+========================
+
+1. Method
+=========
+
+A change after a release is made in the RTL, the model, the cases and the
+testbench like any other, and its function is signed off on them. Its
+layout starts from the release's routed final database instead of from
+synthesis, so that every cell that the change does not need keeps its
+place. The changed RTL is synthesized with the flow's own script, the
+input cones of the new and changed registers are copied from that netlist,
+and an edit step of the change's own makes them in a copy of the release's
+final database. The nets that the edits touched are then routed again, the
+flow's final step writes the layout, and the final netlist is proved equal
+to the release's outside the change.
+
+The release's files come from a clone of its own commit, built as the
+release notes describe. The steps below take them from that clone's build
+folder.
+
+2. Steps
+========
+
+Each step is a target of ``eco/eco.mk``. The table gives the script and
+the output of each.
+
+=================== ============================ ==============================================
+Target              Script                       Output in ``ECO_BUILD``
+=================== ============================ ==============================================
+``eco-cones``       ``scripts/eco_cones.py``     ``cones/edits.json`` and ``cones/edits.tcl``:
+                                                 the gates, new registers and changed register
+                                                 inputs to create, each pin tied to a net of
+                                                 the release, a new net or a constant
+none                the change's own edit        ``edit/fme_edit.odb``, ``edit/touched.txt``
+                                                 and ``edit/added.txt``
+``eco-route``       ``flow/eco_route.tcl``       ``route/fme_route.odb``: the touched nets and
+                                                 every net of the added cells routed again,
+                                                 then timing and antennas reported
+``eco-final``       ``flow/finish.tcl``          ``final/``: fill, checks, DEF, netlists, SPEF
+``eco-equiv``       ``scripts/eco_netlists.py``  ``equiv/``: proof of the final netlist against
+                                                 the release's, which passes only on an
+                                                 equivalent verdict
+``eco-equiv-fault`` ``scripts/eco_netlists.py``  ``equiv_fault/``: the same proof on a copy
+                                                 with one AND gate made OR, which passes only
+                                                 when the proof fails
+=================== ============================ ==============================================
+
+The proof pairs registers by name with ``test_mode`` and ``scan_en`` held
+at 0. The changed registers keep their pairs, but their data pins are cut
+to common inputs. Registers that only the change holds are read from free
+inputs, so the proof fails wherever a compared point depends on them. The
+named output ports and the scan outputs are left out. The equivalence
+checker and its job file are described in ``tools/README.rst``.
+
+3. Variables
+============
+
+The steps read the make variables below.
+
+===================== ========================================= ================================================
+Variable              Default                                   Meaning
+===================== ========================================= ================================================
+``ECO_RELEASE``       none                                      Build folder of the release's clone
+``ECO_SYNTH``         ``$(SYNTH_DIR)/fme_synth.v``              Synthesized netlist of the changed RTL
+``ECO_REGISTERS``     none                                      Registers of both netlists whose input cones
+                                                                change, by RTL name (``u_result.res_data[59]``)
+``ECO_BUILD``         ``$(BUILD)/change``                       Build folder of the change
+``ECO_START``         ``$(ECO_BUILD)/edit/fme_edit.odb``        Database that the route starts from
+``ECO_NETS``          ``$(ECO_BUILD)/edit/touched.txt``         Nets to route again, one a line
+``ECO_CELLS``         ``$(ECO_BUILD)/edit/added.txt``           Files of cells whose nets are routed again
+``ECO_REPAIR``        0                                         1 repairs and legalizes after the route
+``ECO_PREFIX``        ``eco_``                                  Prefix of new cell and net names
+``ECO_REMOVED_PORTS`` none                                      Output ports left out of the proof
+``ECO_FAULT_UNITS``   ``u_result. u_cmd.``                      Units searched for the fault's gate
+===================== ========================================= ================================================
+
+The cones step, for example, is run as follows.
+
+.. code-block:: sh
+
+   make eco-cones ECO_RELEASE=../fme-v2.0/build/fme \
+     ECO_REGISTERS="u_result.res_data[59] u_result.res_data[60]"
+
+4. Metal-Only Changes
+=====================
+
+Release 2.0 places clusters of spare cells, named
+``spare_<cluster>_<kind><n>`` (``flow/spares.tcl``). A change that must
+keep the base layers maps each gate and register of its cones onto a spare
+cell of the same function near the cone's loads, in its edit step, instead
+of creating cells. The cones step lists the cells by type, and synthesis
+picks types (such as ``a22oi`` or ``nand2b``) that no cluster holds, so the
+cone is either mapped by hand onto the spare kinds or synthesized with
+every other cell barred. The spare flops already sit on the scan chains
+and on their clock and reset trees. The route then runs with
+``ECO_REPAIR`` at 0, which leaves fill and placement as they are, so only
+metal and vias change. A timing failure is mended with spare buffers and
+delay cells, never by the route step.
+
+5. Checks of the Steps
+======================
+
+The steps were run on the inputs of ECO 1, from a clean-clone build of
+release 1.2, in run eco_steps. The cones step gave the 18 new registers,
+4 changed registers and 53 gates of ECO 1, in the same edits file. The
+route step routed the same 156 nets, and 33 more after its repair, with no
+router or antenna violation. The proof of ECO 1's final netlist against
+release 1.1 was equivalent in 2 s, and not equivalent on the fault copy
+and on a run with no register cut.
