@@ -14,6 +14,7 @@ SCAN_DIR     := $(BUILD)/scan
 PLACE_DIR    := $(BUILD)/place
 EARLY_DIR    := $(BUILD)/early
 EQUIV_DIR    := $(BUILD)/equiv
+FAULT_DIR    := $(BUILD)/equiv_spare_fault
 
 FUNC_SDC     := constraints/fme_func.sdc
 SHIFT_SDC    := constraints/fme_shift.sdc
@@ -123,7 +124,7 @@ check-floorplan: $(FLOOR_DIR)/fme_floorplan.odb $(PLACE_DIR)/fme_stitched.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: ci-flow
-ci-flow: check-place check-floorplan equiv
+ci-flow: check-place check-floorplan equiv equiv-spare-fault
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing
@@ -153,6 +154,18 @@ equiv: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 	mkdir -p $(EQUIV_DIR)/ref
 	$(call run_reference,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
 	$(call run_equiv,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR)/ref/$(DESIGN_TOP)_ref.v)
+
+# The proof takes the spares out of its copy. In this copy one spare nand
+# drives a compared register in place of its own driver, and the proof must
+# fail on it.
+.PHONY: equiv-spare-fault
+equiv-spare-fault: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/ref
+	python3 tests/faults/spare_fault.py --netlist $(EQUIV_NETLIST) --top $(DESIGN_TOP) \
+	  --liberty $(word 1,$(SLOW_LIBS)) --out $(FAULT_DIR)/fme_fault.v --clues $(FAULT_DIR)/clues.txt
+	$(call run_reference,$(FAULT_DIR)/ref/$(DESIGN_TOP)_ref.v)
+	$(call run_equiv_fault,$(FAULT_DIR),$(FAULT_DIR)/fme_fault.v,$(SYNTH_DIR)/stages,$(FAULT_DIR)/ref/$(DESIGN_TOP)_ref.v,$(FAULT_DIR)/clues.txt)
 
 # ----------------------------------------------------------------------------
 # Stages after placement
