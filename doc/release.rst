@@ -27,10 +27,31 @@ Release Commit     Layout of  Sign-off run       Clean-clone check
                                                  (``runs/release_check.rst``)
 ======= ========== ========== ================== =====================================
 
-Release 1.0 stays buildable from its commit. Its RTL is the RTL of 1.1,
-frozen at commit ba5e156 with the assertion change of commit 790dc05.
-Release 1.1 stays buildable from every later commit, since ``make`` builds
-its final database as the start of ECO 1.
+Each release is rebuilt from its own commit, in a clone beside the
+project folder. Release 1.2 (commit 6e2d1c2, tag v1.2) is built as
+follows, from the project folder. The whole build took 85 minutes in run
+release_check_12, of which the read-back of the views (``handoff-check``,
+which can be left out) took 23. The clone's ``build/fme`` then holds the
+final database of release 1.1, which is the start of ECO 1, and its
+``build/seed`` holds the layout, sign-off and views of release 1.2.
+
+.. code-block:: sh
+
+   git clone . ../fme-v1.2
+   cd ../fme-v1.2
+   git checkout 6e2d1c2
+   make signoff handoff handoff-check
+
+Releases 1.1 and 1.0 are rebuilt from commits 7b084d5 and a1299cd in the
+same way. The RTL of release 1.0 is the RTL of 1.1, frozen at commit
+ba5e156 with the assertion change of commit 790dc05.
+
+Release 2.0 starts from a new base, whose RTL is the RTL of release 1.2 and
+whose layout is built again from synthesis. The model, the cases and the
+testbench hold the seed source bits themselves, so the patches of ECO 1,
+its layout stage, its sign-off configuration and its CI step are gone. The
+steps that a later change on a released layout can reuse are described in
+fme Netlist Change Steps.
 
 2. Changes in Release 1.2
 =========================

@@ -543,10 +543,11 @@ as given in the fme Interface Description, section 6. Header and error
 beats, every other bit and the record order are those of release 1.1,
 which drives both bits as 0.
 
-The change is made as an ECO on the routed database of release 1.1. The
-block has no spare cells, so the ECO adds cells and may route on every
-layer of the block, but every cell of release 1.1 that the change does not
-replace keeps its place.
+Release 1.2 made the change as an ECO on the routed database of release
+1.1. The block had no spare cells, so the ECO added cells and routed on
+every layer of the block, but every cell of release 1.1 that the change did
+not replace kept its place. From release 2.0 the change is part of the RTL
+and the testbench, and the block is laid out again from synthesis.
 
 10.2 Change by Unit
 -------------------
@@ -586,71 +587,45 @@ u_result.out_entry1[60:59]           fme_result u_out1_gate                  2  
 u_result.res_data[60:59]             fme_result u_out0_gate                  2     input cone
 ==================================== ========== ============================ ===== ===========
 
-10.3 Method
------------
+10.3 Method of Release 1.2
+--------------------------
 
-The released ``rtl/`` is locked, and the scripts of release 1.1 stay as
-they are, so that ``make`` rebuilds the release's final database. The RTL,
-model and testbench changes are patches in ``eco/seed_source``, which
-``make`` applies to a copy under ``build/`` (fme ECO 1, Seed Source Bits,
-section 2). The ECO then runs in the steps of the following table, each
-from its own target.
+The released RTL, model and testbench stayed locked in release 1.2, and the
+change was kept as patches on a copy of them. The ECO synthesized the
+patched RTL with the release's script and libraries, copied the fan-in
+cones of the 18 new and the 4 changed registers from that netlist into the
+final database of release 1.1, placed the new cells, routed the touched
+nets again and finished the layout with the release's final step.
 
-========== ======================== ================================================
-Step       Target                   Work
-========== ======================== ================================================
-Synthesis  ``eco1-synth``           Patched RTL, with the release's synthesis
-                                    script and libraries
-Cones      ``eco1-cones``           Fan-in cones of the 18 new and the 4 changed
-                                    registers, from the synthesized netlist
-Edit       ``eco1-edit``            Cones, flops and tie cells created in the
-                                    release 1.1 final database, old inputs removed
-Place      ``eco1-place``           New cells placed, clock leaves and scan chains
-                                    joined
-Route      ``eco1-route``           Touched nets routed again, repair, antennas
-Finish     ``eco1-final``,          Fill, checks, DEF, GDS, netlists, SPEF
-           ``eco1-gds``
-========== ======================== ================================================
+The cones were traced back from the registers' data and reset pins to
+register outputs of release 1.1, which became their inputs. Buffers that
+synthesis added for fanout were left out, because the route step's repair
+buffers the copied cones where they need it. This gave 53 gates. The new
+flops were made as scan flops and have no reset, so each one's reset pin
+got a tie cell of its own. The data pins of the four changed registers
+moved to the copied cones, and their old input cells were removed from the
+registers back, as far as they drove nothing else.
 
-The cones are traced back from the registers' data and reset pins to
-register outputs of release 1.1, which become their inputs. Buffers that
-synthesis added for fanout are left out, because the route step's repair
-buffers the copied cones where they need it. This gives 53 gates. The edit
-step creates them and the 18 new flops, as scan flops, in the final
-database of release 1.1. The new flops have no reset, so each one's reset
-pin gets a tie cell of its own. The data pins of the four changed
-registers are moved to the copied cones, and their old input cells are
-removed from the registers back, as far as they drive nothing else.
+Each new flop was placed at the centre of the registers of its clock gate,
+and each copied gate at the centre of the cells that it connects to, with
+every other cell locked. A new flop joined the nearest leaf of its gate's
+tree that drove fewer than eight sinks within 60 um. Where there was none,
+the new flops of that gate shared a new leaf buffer driven from the branch
+above the nearest leaf, so that the buffer sits at the leaves' depth
+(design review DR-16). In run eco1_first only ``vector_base`` found such a
+leaf, and the other 17 flops hang on nine new leaf buffers, one for each
+clock gate of new flops. The new flops were spread over the seven core
+chains, so that these end within one flop of each other (design review
+DR-15), and no chain's last flop changed.
 
-The place step puts each new flop at the centre of the registers of its
-clock gate, and each copied gate at the centre of the cells that it
-connects to. Fill is removed near the new cells, and every other cell is
-locked around the legalizer. A new flop is joined to the nearest leaf of
-its gate's tree that drives fewer than eight sinks within 60 um. Where
-there is none, the new flops of that gate share a new leaf buffer driven
-from the branch above the nearest leaf, so that the buffer sits at the
-leaves' depth (design review DR-16). In run eco1_first only
-``vector_base`` found such a leaf, and the other 17 flops hang on nine new
-leaf buffers, one for each clock gate of new flops.
-
-The new flops are then spread over the seven core chains, so that these
-end within one flop of each other (design review DR-15). Each is put ahead
-of the nearest chain flop of a chain with room, the closest pair first, and
-takes that flop's scan enable. No chain's last flop changes, so every scan
-output is still known after reset.
-
-The route step routes again only the nets that the edits touched. Slew,
-capacitance, fanout, setup and hold are then repaired with every cell of
-release 1.1 locked, the nets that the repair changed are routed again, and
-the antennas are checked. The finish step is that of the release. Each of
-the edit, place, route and finish steps saves a database.
-
-The ECO has its own sign-off configuration, ``signoff/fme_eco1.toml``. It
-includes the locked limits unchanged. Its ``[frozen]`` table holds ports,
-pins, pin order, outline, placement and clock tree to the final DEF of
-release 1.1, and its ``except`` list names only the removed cells, the
-added flops and the new leaf buffers, each with its reason. The targets of
-section 10.4 are its goals.
+The route step routed again only the nets that the edits touched, repaired
+slew, capacitance, fanout, setup and hold with every cell of release 1.1
+locked, and routed again the nets that the repair changed. The ECO had a
+sign-off configuration of its own, which included the locked limits
+unchanged and held ports, pins, pin order, outline, placement and clock
+tree to the final DEF of release 1.1, except for the removed cells, the
+added flops and the new leaf buffers. The targets of section 10.4 were its
+goals.
 
 10.4 ECO Targets
 ----------------
@@ -709,12 +684,12 @@ Fabric chain               unchanged                            260 flops
 10.5 Equivalence with Release 1.1
 ---------------------------------
 
-The final netlist of the ECO is proved equal to that of release 1.1
-(``make eco-equiv``), with ``test_mode`` and ``scan_en`` held at 0 and the
-registers paired one to one by name. Both netlists lose the ports of the
-following table, and the data pins of its registers go to common inputs.
-The 18 new flops become free inputs, so the proof fails where a compared
-point reads one. Glitches on clocks and resets are not checked.
+The final netlist of the ECO was proved equal to that of release 1.1, with
+``test_mode`` and ``scan_en`` held at 0 and the registers paired one to one
+by name. Both netlists lost the ports of the following table, and the data
+pins of its registers went to common inputs. The 18 new flops became free
+inputs, so the proof fails where a compared point reads one. Glitches on
+clocks and resets are not checked.
 
 ==================================================== ===================================
 Left out of the proof                                Reason
@@ -725,9 +700,9 @@ Ports ``scan_out[7:0]``, shift and capture           Scan shift test (fme Design
                                                      Findings, section 5)
 ==================================================== ===================================
 
-The proof ran on eight threads, and also on a copy with one gate changed
-(``make eco-equiv-fault``). The results are given in the following table,
-with the time in the equivalence checker.
+The proof ran on eight threads, and also on a copy with one gate changed.
+The results are given in the following table, with the time in the
+equivalence checker.
 
 ====================================================== ============== ====
 ECO netlist                                            Result         Time

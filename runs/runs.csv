@@ -64,3 +64,5 @@ handoff_release12,dc1da33,hand-off views and read-back of the ECO layout (pass w
 release_check_12_first,28a98c2,clean clone make signoff handoff handoff-check (failed at once: no rule for the release 1.1 database),,,,,,
 ci_release12,6e2d1c2,CI on a clean clone (4 passed; 0 failed; 14 min),,,,,,
 release_check_12,6e2d1c2,clean clone make signoff handoff handoff-check (SIGNOFF PASS; proof and all checks pass; 85 min),0.335,0.00,0.041,0,0,1750002
+bench_fold,4ee4bbc,sign-off lock design bench coverage mutants on the block's own sources (pass; 29 of 30 and 19 of 20 mutants),,,,,,
+eco_steps,409f300,generic change steps on the inputs of ECO 1 (cones and route as ECO 1; proof equivalent and not on its fault copy),,,,,,
