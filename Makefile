@@ -90,7 +90,12 @@ $(PLACE_DIR)/fme_global.odb: $(PDN_DIR)/fme_pdn.odb flow/global_place.tcl $(FLOW
 	mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/global_place.tcl,$(PLACE_DIR)/global_place.log)
 
-$(PLACE_DIR)/fme_stitched.odb: $(PLACE_DIR)/fme_global.odb flow/scan_stitch.tcl $(FLOW_TCL)
+# Spare cell clusters go in after global placement, so that the floorplan's
+# utilization does not count them.
+$(PLACE_DIR)/fme_spares.odb: $(PLACE_DIR)/fme_global.odb flow/spares.tcl $(FLOW_TCL)
+	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/spares.tcl,$(PLACE_DIR)/spares.log)
+
+$(PLACE_DIR)/fme_stitched.odb: $(PLACE_DIR)/fme_spares.odb flow/scan_stitch.tcl $(FLOW_TCL)
 	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/scan_stitch.tcl,$(PLACE_DIR)/scan_stitch.log)
 
 $(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl $(FLOW_TCL)

@@ -161,6 +161,7 @@ estimate_parasitics -placement
 # net that drives more than 64 pins loses its buffers and gets a balanced
 # tree from the clock tree builder. None of these nets is a clock to the
 # timer, so their paths stay data paths.
+# A spare buffer's output is open, so the walks below stop at it.
 proc is_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -168,6 +169,9 @@ proc is_buffer {inst} {
 # The first driver of a reset pin that is not a buffer
 proc reset_driver {iterm} {
     while 1 {
+        if {[$iterm getNet] eq "NULL"} {
+            return {}
+        }
         set driver {}
         foreach pin [[$iterm getNet] getITerms] {
             if {[$pin isOutputSignal]} {
@@ -191,7 +195,7 @@ proc tree_buffers {net} {
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} continue
             set inst [$pin getInst]
-            if {[is_buffer $inst]} {
+            if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
                 lappend found [$inst getName]
                 lappend queue [[$inst findITerm X] getNet]
             } else {

@@ -106,3 +106,34 @@ set sync_first      {\.stage1(\$|_reg|$)}
 # ----------------------------------------------------------------------------
 
 set place_density   0.60
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cluster pitches in um: over the whole standard-cell area, and finer over
+# the control units, where later changes are likeliest
+set spare_pitch         200.0
+set spare_pitch_control 130.0
+set spare_control_units {u_cmd u_engine.u_sched u_engine.u_cost u_result}
+
+# Cells of one cluster: kind, count, cell
+set spare_cells {
+    flop 2 sg13g2_sdfrbpq_1
+    mux  2 sg13g2_mux2_1
+    nand 2 sg13g2_nand2_1
+    nor  2 sg13g2_nor2_1
+    inv  2 sg13g2_inv_2
+    xor  1 sg13g2_xor2_1
+    aoi  1 sg13g2_a21oi_1
+    oai  1 sg13g2_o21ai_1
+    and  1 sg13g2_and2_1
+    or   1 sg13g2_or2_1
+    buf  1 sg13g2_buf_4
+    dly  1 sg13g2_dlygate4sd3_1
+}
+
+# NAND and AND inputs are tied high, every other input low, at most seven
+# loads on a tie
+set spare_tie_high      {nand and}
+set spare_tie_fanout    7
