@@ -41,10 +41,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer    [lindex [split $signal_layers -] 1]
 
+# Sign-off times the slow corner with the extracted capacitance times 1.12
+# and the fast one times 0.88. Repaired on the nominal values, a buffer that
+# drove 187 fF at 1.2 ns of slew read 0.27 ns better here than at sign-off,
+# so each corner reads its own scaled copy.
+# The capture mode's scenes read the same copies.
+set corner_capacitance {slow 1.12 fast 0.88}
+set corner_scenes      {slow {slow capture_slow} fast {fast capture_fast}}
+
 proc extract_and_report {name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(OUT_DIR)/$name.spef
-    read_spef $::env(OUT_DIR)/$name.spef
+    dict for {corner factor} $::corner_capacitance {
+        set scaled $::env(OUT_DIR)/${name}_$corner.spef
+        puts [exec python3 scripts/spef_scale.py $::env(OUT_DIR)/$name.spef --factor $factor --out $scaled]
+        foreach scene [dict get $::corner_scenes $corner] {
+            read_spef -corner $scene $scaled
+        }
+    }
     puts "timing on $name"
     report_worst_slack -max -digits 3
     report_tns -max -digits 3
