@@ -37,6 +37,7 @@ UNITS = [
     ("u_feedthrough",         "Feedthrough",          "#637939"),
 ]
 CLOCK = ("Clock trees and resets", "#7f7f7f")
+SPARE = ("Spare cell clusters", "#000000")
 SRAM = ("SRAM macros", "#e0e0e0")
 RESET_PREFIXES = ("u_core_reset", "u_port_reset", "u_fabric_reset")
 SRAM_WRAPPERS = re.compile(r"^u_(win_[ab][01]|org[01]|bres)\.")
@@ -156,6 +157,8 @@ def assign_units(components, nets, outputs):
             continue
         if master.startswith("RM_IHPSG13") or SRAM_WRAPPERS.match(name):
             unit[name] = SRAM[0]
+        elif name.startswith("spare_"):
+            unit[name] = SPARE[0]
         else:
             label = named_unit(name)
             if label:
@@ -180,10 +183,12 @@ def assign_units(components, nets, outputs):
     clock = len(unit) - by_name
 
     # Nearest named loads first, then nearest named drivers. The SRAMs cast
-    # no vote, or the address and write logic would vanish into the macros.
+    # no vote, or the address and write logic would vanish into the macros,
+    # and neither do the spares, whose neighbours on the scan chains are
+    # not theirs.
     passes = {}
     for direction in ("loads", "drivers"):
-        frontier = {cell for cell, label in unit.items() if label != SRAM[0]}
+        frontier = {cell for cell, label in unit.items() if label not in (SRAM[0], SPARE[0])}
         count = 0
         while frontier:
             votes = defaultdict(Counter)
@@ -229,9 +234,10 @@ def draw(args, dbu, die, components, unit, pins, pin_unit):
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("fme_units")
-    labels = [label for _, label, _ in UNITS] + [CLOCK[0], SRAM[0]]
+    labels = [label for _, label, _ in UNITS] + [CLOCK[0], SRAM[0], SPARE[0]]
     colours = dict((label, code) for _, label, code in UNITS)
     colours[CLOCK[0]] = CLOCK[1]
+    colours[SPARE[0]] = SPARE[1]
     colours[SRAM[0]] = SRAM[1]
     layers = {label: layout.layer(index + 1, 0) for index, label in enumerate(labels)}
     outline = layout.layer(100, 0)
@@ -253,6 +259,20 @@ def draw(args, dbu, die, components, unit, pins, pin_unit):
             placed = name_text.bbox()
             top.shapes(text).insert(name_text.moved(box.center().x - placed.center().x,
                                                     box.center().y - placed.center().y))
+
+    # Each spare cluster is ringed, since its cells are too small to see
+    clusters = defaultdict(list)
+    for name, (master, x, y, width, height) in components.items():
+        if name.startswith("spare_"):
+            clusters[name.split("_")[1]].append(db.Box(x, y, x + round(width * dbu), y + round(height * dbu)))
+    for boxes in clusters.values():
+        ring = db.Box()
+        for box in boxes:
+            ring += box
+        ring = ring.enlarged(round(8 * dbu))
+        top.shapes(layers[SPARE[0]]).insert(db.Path([db.Point(ring.left, ring.bottom), db.Point(ring.right, ring.bottom),
+                                                     db.Point(ring.right, ring.top), db.Point(ring.left, ring.top),
+                                                     db.Point(ring.left, ring.bottom)], 4 * dbu))
 
     # Pins, as ticks on the die edge in the colour of the unit behind them
     tick = round(40 * dbu)
