@@ -55,3 +55,10 @@ built     = "$build/final/fme_pins.csv"
 name  = "pin_moved"
 patch = "tests/faults/pin_moved.patch"
 fails = "rebuilt"
+
+# The seed source's base flag taken from every candidate, so that a
+# quarter-pel winner clears it
+[[fault]]
+name  = "dr12_bs_lost"
+patch = "tests/faults/dr12_bs_lost.patch"
+fails = "bench"

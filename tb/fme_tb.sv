@@ -29,7 +29,7 @@ module fme_tb;
   localparam int  RES_BLOCK     = 400;
   localparam int  FAIL_LIMIT    = 4;
 
-  localparam int  LONGEST_CHAIN = 2260;
+  localparam int  LONGEST_CHAIN = 2291;
   localparam int  EXTRA_SHIFTS  = 1000;
   localparam real CHECK_NS      = 0.1;
 
