@@ -14,7 +14,8 @@ fme Design Review Findings
 The plan was reviewed twice against the customer's requirements by working
 concrete cases through it. The first review (DR-1 to DR-11) covered
 budgets, the floorplan, clocking and the design's hazards. The second (R-1
-to R-4) covered seed clamping and the matching of loads to commands. Each
+to R-4) covered seed clamping and the matching of loads to commands. Two
+later reviews covered ECO 1 (section 5) and release 2.0 (section 6). Each
 finding below gives the failing case, its severity, the fix and the test or
 run that covers it.
 
@@ -170,9 +171,9 @@ ID    Failing case                                   Severity Fix               
 DR-12 With ``s1en`` and ``qen`` at 1, the S1 centre  high     ``bs`` loads the base flag only from a step 1  ``seed_source`` run, whose case of S1 best
       is h*(P1) at J = 100 and the quarter-pel                or 2 candidate and holds when a quarter-pel    in steps 1 and 2 and a quarter-pel winner
       neighbour (-1, -1) costs 90. Storing the base           candidate is taken, under the same gate and    gives ``bs`` 1, ``qp`` 1; model compare of
-      flag of every candidate taken writes 0, and             without adding to the gate's enable path       all 65 bits in every run; ``make
-      the beat shows ``bs`` 0, ``qp`` 1 instead of                                                           eco1-fault``, in which the ``seed_source``
-      1, 1                                                                                                   run fails on the DR-12 fault patch
+      flag of every candidate taken writes 0, and             without adding to the gate's enable path       all 65 bits in every run; the sign-off's
+      the beat shows ``bs`` 0, ``qp`` 1 instead of                                                           ``dr12_bs_lost`` fault, in which the
+      1, 1                                                                                                   ``seed_source`` run must fail
 DR-13 Release 1.1 already holds                      medium   The four flops are kept and only their input   Edit step (4 registers with a new input);
       ``out_entry1[60:59]`` and ``res_data[60:59]``           cones are replaced. They are not counted as    the sign-off's frozen check (placement and
       as scan flops fed from constants, each on a             added flops                                    clock tree) and its equivalence with the
@@ -195,3 +196,62 @@ DR-16 Every leaf of the five partition best gates    medium   Nine new leaf buff
       unless listed, and a flop hung higher up is             The new flops' arrival is held to the skew
       clocked one to three stages early                       limit
 ===== ============================================== ======== ============================================== ==========================================
+
+6. Release 2.0 Review
+=====================
+
+Release 2.0 takes ECO 1 into the RTL, is laid out again from synthesis in
+release 1.2's outline and pins, and adds spare cells (datasheet, section
+11). It was reviewed against the requirements, the plan and the released
+project of release 1.2. Its findings are listed in the following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-17 The scan stitch puts the spare flops in the    high     The paired proofs take every ``spare_`` cell   ``make equiv`` and CI's proof of the
+      placed netlist. The proofs that pair registers          out of their copy of the netlist first. Loads  stitched netlist; ``make
+      by name need a partner for every register, so           of a spare flop's Q on the scan path move to   equiv-spare-fault``, whose copy with a
+      every later proof ends without a verdict                its SCD net, and any other load of a spare is  spare NAND on a functional register's D
+                                                              left undriven and printed                      the checker refuses (exit 3, "has no
+                                                                                                             source and is compared"), and which passes
+                                                                                                             only then
+DR-18 A later change adds a valid flag, which needs  medium   Every spare flop's RESET_B is on its domain's  The sign-off's timing (recovery, removal)
+      the asynchronous reset. A spare's reset pin on          synchronized reset at build, so the reset tree and electrical checks and the project's
+      a tie must join a reset tree whose leaves               is built with it                               reset unknowns check on the final netlist,
+      already drive eight loads, which fails the                                                             in the sign-off run of release 2.0
+      electrical check or takes the cluster's only
+      buffer
+DR-19 A tie drives two spare reset pins and a spare  medium   Ties drive only spare inputs, and spare resets The clock tree stage of release 2.0 and
+      buf_4's input. The clock tree stage's reset             are on the reset tree (DR-18). The reset walk  the project's clock tree check; the spare
+      walk takes the buffer as a tree buffer, reads           of the clock tree stage and the spare stage's  check, which fails on a tie that drives a
+      its open output and ends with an error                  reset search stop at open outputs and at open  functional pin
+                                                              buffer inputs. The other scripts that walk
+                                                              clock and reset nets were read and already
+                                                              skip them
+DR-20 A later landing changes the pin pitch in the   medium   Release 1.2's pin and outline table, written   The sign-off's rebuilt check and its
+      flow's settings. The floorplan check holds              from its final DEF of commit 6e2d1c2, is       ``pin_moved`` fault, which moves one pin
+      only edge, layer, order and centring, so every          committed and named under ``[[rebuilt]]``, so  by a track; run frozen_release12, in which
+      check passes while the pins move                        every sign-off compares it with the layout's   ports, pins, pin order and outline showed
+                                                              table. The ``[frozen]`` comparison with        0 changes
+                                                              release 1.2's final DEF is run once
+DR-21 The plan's pitches give about 100 clusters and medium   The spares go in after global placement. The   The floorplan check (47.9%); the spare
+      five ties a cluster, more than its budget.              plan states about 100 clusters, 2,200 cells    check (counts by cell and cluster, reach);
+      Spares placed at the floorplan would lift its           and 200 flops, and the datasheet derives the   the scan shift test at chains of 2,291 and
+      utilization to about 48.7%, outside the                 counts from the pitches. Each cluster also     264 flops
+      check's 48.0 +/- 0.5%                                   holds a delay cell for hold on the ungated
+                                                              tree
+===== ============================================== ======== ============================================== ==========================================
+
+The measured counts of release 2.0 are set against the plan's in the
+following table (datasheet, section 11.3).
+
+============================ ============ ======================
+Item                         Plan         Release 2.0
+============================ ============ ======================
+Clusters                     about 100    113
+Spare and tie cells          about 2,200  2,486
+Spare flops                  about 200    226
+Flops added to a core chain  about 28     31 on the longest chain
+============================ ============ ======================
+
+The fixes of DR-17 to DR-21 are part of release 2.0.

@@ -125,6 +125,16 @@ south groups are centred on their edges, and ``clk`` lies at the centre of
 the north edge. The feedthrough pins are centred on the north strip at the
 same height on both edges, so the bus crosses the block on one line.
 
+The ports, pins, pin order and outline of release 2.0 are those of release
+1.2, so a chip floorplan and top-level views made for release 1.2 keep
+their pins. Every sign-off compares the pin and outline table of the
+layout with a committed table written from release 1.2's final DEF, which
+was built from a clean clone of release 1.2's commit, and fails on any
+difference. The comparison was seen to fail on a copy of the table with
+one pin moved by a track. The layout of release 2.0 was also compared once
+with release 1.2's final DEF itself, and its ports, pins, pin order and
+outline showed no change (run frozen_release12).
+
 4. Supplies and Routing Over the Block
 ======================================
 
@@ -292,14 +302,15 @@ deblocking filter must not send before edge 3. A passed beat leaves on
 --------
 
 The block has full scan in the eight chains listed below. The chain lengths
-are those of the scan shift check of run signoff_release12.
+are those of the layout of run signoff_release20, and include the spare
+flops (section 9).
 
 ========== ========= ================ ================= ====================
 Chain      Clock     Input            Output            Flops
 ========== ========= ================ ================= ====================
-0 to 6     clk       ``scan_in[n]``,  ``scan_out[n]``,  2,259 or 2,260 each
+0 to 6     clk       ``scan_in[n]``,  ``scan_out[n]``,  2,290 or 2,291 each
                      north            north
-7          fab_clk   ``scan_in[7]``,  ``scan_out[7]``,  260
+7          fab_clk   ``scan_in[7]``,  ``scan_out[7]``,  264
                      west             east
 ========== ========= ================ ================= ====================
 
@@ -341,7 +352,7 @@ clocks, with both clocks at 40 ns. The sign-off simulates it on the final
 netlist, as it does the functional workload.
 
 The sign-off starts every register at 0, so a flop toggles only once the
-data from its chain's input has reached it. The 2,260 shifts that fill the
+data from its chain's input has reached it. The 2,291 shifts that fill the
 longest chain carry about half the toggles of later ones, and the run takes
 50,000 shifts (``SHIFT_CYCLES``) so that they lower the average by about
 1%. In trial runs on the first layout of release 1.1 (run library_first),
@@ -356,8 +367,45 @@ margin. The layout tool's estimate of shift power on the layout of release
 weighs the registers' conditional clock-pin internal power lower
 (``runs/integration_figures.rst``).
 
-9. Not Checked
+9. Spare Cells
 ==============
+
+Release 2.0 holds 113 clusters of spare cells over the core, 111 on a grid
+and one beside each feedthrough stage. Each cluster holds two scan flops,
+13 gates, a buf_4, a delay cell and five tie cells. Their rules are given
+in the fme Fractional Motion Refinement Engine datasheet, section 11. The
+generated table fme spare cells lists the centre of every cluster and the
+place of every spare cell in the final layout. ``make spare-table`` writes
+it into ``doc/`` from the final DEF.
+
+A later change can use the spares for new registers, enables, logic, hold
+delay and buffering without new cells. The spare flops already sit on
+their domain's clock tree, reset and scan chain, so such a change leaves
+the pins, the clock and reset trees and the chains of section 7.2 as they
+are. A change that needs more cells than the clusters near its loads hold
+cannot be made in metal alone.
+
+A change that only reconnects existing cells touches the masks given in
+the following table.
+
+=============================== ================================================
+Masks                           Changed by the change
+=============================== ================================================
+Activ, GatPoly, implants, Cont  no
+Metal1                          where it reaches a spare pin or cuts a tie wire
+                                on Metal1
+Via1 to Via4, TopVia1           where its wires run
+Metal2 to Metal5, TopMetal1     where its wires run
+TopVia2, TopMetal2              no, the block has no shape on them
+=============================== ================================================
+
+The cells' pins are on Metal1, and part of the spare nets of release 2.0 is
+routed on Metal1, so taking an input off its tie will often change Metal1.
+A change's route should reach the spare pins from Metal2 through Via1
+wherever it can, so that it changes Metal1 as little as possible.
+
+10. Not Checked
+===============
 
 - The static drop was computed with ideal supplies at the block's TopMetal1
   pins, so neither the chip's grid, bumps and package nor a dynamic drop
@@ -372,3 +420,5 @@ weighs the registers' conditional clock-pin internal power lower
   block has no TopMetal2.
 - The timing models were not timed at the top level here, and no chip-level
   timing of the port budgets was run.
+- No change has yet been made on the spare cells. The change steps were run
+  only on the inputs of ECO 1, which added cells.

@@ -22,7 +22,9 @@ the upsampled base layer residual, plus lambda times the Exp-Golomb length of
 the vector difference.
 
 The block is one flat hard macro on IHP SG13G2 with seven single-port SRAM
-macros. Its core clock ``clk`` runs at 140 MHz. The fabric clock ``fab_clk``
+macros. From release 2.0 it also holds clusters of spare cells, so that a
+later change can be made in the metal and via layers alone (section 11).
+Its core clock ``clk`` runs at 140 MHz. The fabric clock ``fab_clk``
 runs at 100 MHz and clocks only the two-stage feedthrough of the deblocking
 filter's bus, which crosses the block from west to east. There are no paths
 between the two clocks.
@@ -247,8 +249,9 @@ Clock     Period (ns)  Setup unc.    Hold unc.     Loads
 ========= ============ ============= ============= ====================================
 clk       7.142        0.21 ns       0.05 ns       every register but the feedthrough,
                                                    the seven SRAM macros
-fab_clk   10.0         0.3 ns        0.05 ns       the feedthrough stages and their
-                                                   reset synchronizer
+fab_clk   10.0         0.3 ns        0.05 ns       the feedthrough stages, their
+                                                   reset synchronizer and the spare
+                                                   flops of clusters ft1 and ft2
 ========= ============ ============= ============= ====================================
 
 Both clocks run at 40 ns in the scan shift and capture modes. Timing is closed at
@@ -283,7 +286,8 @@ behind them is out of reset.
 --------
 
 The block has full scan in eight chains. Plain flip-flops are swapped for
-scan flip-flops after the floorplan and stitched after global placement.
+scan flip-flops after the floorplan and stitched after global placement,
+once the spare flops are in (section 11).
 Chain 7 holds only the ``fab_clk`` flops. Chains 0 to 6 share the ``clk``
 flops, which they take clock gate by clock gate, so that a shift path
 crosses from one gated branch of the tree to another only where a gate's
@@ -291,12 +295,21 @@ flops end. Skew between gated branches would otherwise need hold buffers on
 the shift paths. Each chain ends on a flop that the reset clears, so that
 every scan output is known after reset. Many gates hold no such flop, so
 each chain's end is chosen first, as the nearest such flop to the end of a
-trial cut, and the rest is cut into chains of 2,256 or 2,257 flops. ECO 1
-adds its 18 flops so that the core chains hold 2,259 or 2,260 (section
-10.3). No chain ends on a synchronizer's first stage. The scan modes are set by ``test_mode`` and
-``scan_en``, which are both 1 in the shift mode. In test modes the reset
-synchronizers pass the reset pins straight through and the clock gates pass
-the clock.
+trial cut, and the rest is cut into chains of 2,290 or 2,291 flops. Spare
+flops are cleared by the reset, so they may end a chain. No chain ends on
+a synchronizer's first stage. The chains are given in the following table.
+
+========== ========= ================================ =============================
+Chains     Clock     Flops in release 2.0             Flops in release 1.2
+========== ========= ================================ =============================
+0 to 6     clk       six of 2,291 and one of 2,290,   six of 2,259 and one of 2,260
+                     222 spare flops among them
+7          fab_clk   264, four spare flops among them 260
+========== ========= ================================ =============================
+
+The scan modes are set by ``test_mode`` and ``scan_en``, which are both 1
+in the shift mode. In test modes the reset synchronizers pass the reset
+pins straight through and the clock gates pass the clock.
 
 6.4 Scan Capture
 ----------------
@@ -381,6 +394,12 @@ which take 608,572 um2. The sign-off counts the cells without the macros.
 The plan estimated about 30,000 cells and 850,000 um2 of standard cells,
 which remain an estimate beside the measured size. The outline follows the
 measured area.
+
+Release 2.0's RTL, which holds ECO 1, synthesizes to 78,076 cells, 16,074
+of them registers, and its floorplan in the same outline is at 47.9%
+(layout of run signoff_release20). The sign-off counts 78,069 cells
+without the SRAM macros. The spare cells are added after global placement,
+so they are not part of these figures (section 11.3).
 
 The area of each unit is given in the following table. It comes from a
 second synthesis of the same RTL with the same libraries, constraints and
@@ -506,13 +525,16 @@ arrival by the advance given.
 The derates of section 6.1 add to each check about 10% of the clock path
 that its launch and capture registers do not share. At the insertion limits
 this is at most 0.25 ns on ``clk``, 3.5% of its period, and 0.15 ns on
-``fab_clk``. The fabric clock drives only the 260 feedthrough and
-synchronizer registers, so its tree is shallow and its targets are tighter.
+``fab_clk``. The fabric clock drives only 264 registers (the feedthrough,
+its synchronizer and four spare flops), so its tree is shallow and its
+targets are tighter.
 
 The floorplan is sized for 48% utilization. The buffers, hold delay cells
 and clock trees that placement and routing add must leave the final
 utilization at 70% or less. It is the area of the standard cells and SRAM
-macros over the core area, with fill cells left out.
+macros over the core area, with fill cells left out. The final layout of
+release 2.0 is at 58.2% with the spare cells, as the project's clock tree
+check reads it (run signoff_release20).
 
 All three modes limit the transition on every clock path to 0.20 ns, at every
 corner, with ``set_max_transition -clock_path``. The sign-off allows 150 ps
@@ -710,3 +732,230 @@ ECO netlist                                            Result         Time
 Final, 16,074 flip-flops (release 1.1: 16,056)         Equivalent     2 s
 Same, AND ``_073544_`` before ``res_data[61]`` made OR Not equivalent 3 s
 ====================================================== ============== ====
+
+11. Spare Cells
+===============
+
+11.1 Clusters
+-------------
+
+Release 2.0 holds clusters of spare cells, so that a later change can be
+made on the existing cells in the metal and via layers alone. Every cluster
+holds the 17 spare cells and 5 tie cells of the following table, 22 cells
+in all.
+
+===================== ===== ====== ====== =====================================
+Cell                  Count Kind   Inputs Use in a change
+                                   tied
+===================== ===== ====== ====== =====================================
+sg13g2_sdfrbpq_1      2     flop   low    a new register
+sg13g2_mux2_1         2     mux    low    an enable or select in front of a
+                                          flop
+sg13g2_nand2_1        2     nand   high   logic
+sg13g2_nor2_1         2     nor    low    logic
+sg13g2_inv_2          2     inv    low    an inversion
+sg13g2_xor2_1         1     xor    low    a compare
+sg13g2_a21oi_1        1     aoi    low    an and-or term
+sg13g2_o21ai_1        1     oai    low    an or-and term
+sg13g2_and2_1         1     and    high   logic
+sg13g2_or2_1          1     or     low    logic
+sg13g2_buf_4          1     buf    low    a long wire or a fanout split
+sg13g2_dlygate4sd3_1  1     dly    low    hold on a new short path
+sg13g2_tielo          4     tielo         constant 0 for 26 inputs
+sg13g2_tiehi          1     tiehi         constant 1 for 6 inputs
+===================== ===== ====== ====== =====================================
+
+Every cell is named ``spare_<cluster>_<kind><n>``, with n counted from 0
+within the cluster, for example ``spare_c042_mux1`` or
+``spare_ft1_tielo3``. The tie nets are ``spare_<cluster>_lo<n>`` and
+``spare_<cluster>_hi0``. The grid clusters are ``c000`` to ``c110``,
+numbered from south to north and, at equal height, from west to east. The
+two clusters beside the feedthrough stages are ``ft1`` and ``ft2``.
+
+11.2 Connections
+----------------
+
+Every gate input and the D pin of both flops are tied, 32 pins a cluster.
+NAND and AND inputs are tied high and all others low, so that a NAND, AND,
+NOR, OR or XOR whose second input stays on its tie passes or inverts the
+first. A tie drives at most seven spare inputs of its own cluster and no
+other pin. Gate outputs are left open. The gates and ties are marked
+dont_touch, so timing repair and resizing leave them as they are.
+
+The spare flops are connected as given in the following table.
+
+========== ====================================== ==============================
+Pin        Clusters ``c000`` to ``c110``          Clusters ``ft1`` and ``ft2``
+========== ====================================== ==============================
+D          a tie-low of its cluster               a tie-low of its cluster
+CLK        ``clk``, ungated tree                  ``fab_clk``
+RESET_B    core reset synchronizer's output,      fabric reset synchronizer's
+           after its test bypass                  output
+SCE        ``scan_en``                            ``scan_en``
+SCD, Q     scan chains 0 to 6                     scan chain 7
+========== ====================================== ==============================
+
+The spare flops are not dont_touch, because the clock tree builder must
+reach their clock pins. They are ordinary sinks of the clock and reset
+trees, which are built and balanced with them, so a change never has to
+join a tree whose leaves already drive eight loads (design review DR-18).
+Their Q pins drive only the scan path. The reset tree walk of
+the clock tree stage and the spare stage's search for the synchronized
+reset stop at open outputs and at buffers whose input is open (design
+review DR-19).
+
+The equivalence proofs that pair registers by name (``make equiv``, and
+CI's proof of the stitched netlist) take every ``spare_`` cell out of their
+copy of the netlist first. Loads of a spare flop's Q on the scan path move
+to the net on its SCD, so the chains stay whole. Any other load of a spare
+is left undriven and printed, so the proof fails where a compared register
+reads a spare (design review DR-17).
+
+11.3 Placement and Counts
+-------------------------
+
+The spare stage runs after global placement and before the scan stitch.
+The floorplan's utilization check (48.0% of the synthesized cells and
+macros) does not count the spares.
+
+The clusters lie on two grids over the core of 2,499.36 x 1,651.86 um. Each
+grid divides the core evenly at the pitch nearest its set value, a coarse
+one over the whole core and a fine one over the control units, where ECO 1
+landed and later changes are likeliest. The grids are derived in the
+following table.
+
+======= ========== ================ ================== ====== ======
+Grid    Set pitch  Columns x lines  Pitch (um)         Points Kept
+======= ========== ================ ================== ====== ======
+Coarse  200 um     12 x 8           208.3 x 206.5      96     79
+Fine    130 um     19 x 13          131.5 x 127.1      247    32
+======= ========== ================ ================== ====== ======
+
+The fine grid keeps only its points inside the control area. Each control
+unit's part of it is the box that holds the central 90% of the unit's
+registers after global placement. The boxes of the layout of run
+signoff_release20 are given in the following table, in um from the die's
+lower left corner.
+
+==================== ======================================
+Unit                 Box (x, y of lower left to upper right)
+==================== ======================================
+``u_cmd``            44, 1127 to 805, 1405
+``u_engine.u_sched`` 426, 860 to 852, 1178
+``u_engine.u_cost``  167, 606 to 644, 1154
+``u_result``         774, 1249 to 953, 1552
+==================== ======================================
+
+A coarse point gives way to a kept fine point closer than 130 um, so that no
+gap opens where the grids meet. 17 coarse points gave way and 79 stayed.
+
+A cluster is laid out in rows of at most 26 um and takes about 26 x 15 um.
+With a margin of 2 um, this box must keep clear of every macro and its
+20 um halo, the channel mouths (soft blockages), the fences and the core
+edge. A point where it does not fit moves to the nearest place within
+100 um where it does, and is dropped if there is none. In the layout of
+run signoff_release20, 26 points moved and none was dropped. Of these, 16
+moved out of the window SRAM rows into the window channel and above row B,
+8 out of the original SRAM row into the north strip, and 2 beside the
+residual SRAM.
+
+One more cluster sits east of each feedthrough stage's fence, with its
+flops on ``fab_clk``. The spare stage sets ``ft1`` at 961.1, 1627.0 um and
+``ft2`` at 1794.2, 1627.0 um, before legalization. The counts add up as
+given in the following table.
+
+================================== ==========================
+Item                               Count
+================================== ==========================
+Fine grid clusters                 32
+Coarse grid clusters               79
+Feedthrough clusters               2
+Clusters                           113
+Spare cells, 17 a cluster          1,921
+Tie cells, 5 a cluster             565
+Cells added                        2,486
+Spare flops                        226 (222 on ``clk``, 4 on
+                                   ``fab_clk``)
+================================== ==========================
+
+The 2,486 added cells are 3.2% of the 78,076 synthesized cells. The 222
+spare flops on ``clk`` lengthen the core chains from at most 2,260 flops in
+release 1.2 to at most 2,291, and the four on ``fab_clk`` take chain 7 from
+260 to 264 flops (section 6.3).
+
+11.4 Reach
+----------
+
+Every standard cell must lie within 200 um of the nearest cluster centre.
+On the coarse grid a cell is at most half the grid's diagonal, 146.6 um,
+from a grid point, and the bound adds about 53 um for the points that
+moved. These moved up to about 65 um, but out of SRAM rows and halos,
+which hold no standard cells, so a moved point comes nearer to most of the
+cells that it serves. A cluster's centre is the mean of its cells'
+centres. The distances in the final layout of run signoff_release20 are
+given in the following table, over the 94,662 standard cells that are
+neither spares nor physical cells.
+
+======== ======== ======== ======== ========
+Median   90%      99%      99.9%    Max
+======== ======== ======== ======== ========
+74.0 um  112.2 um 136.3 um 149.6 um 167.5 um
+======== ======== ======== ======== ========
+
+The farthest cell is ``u_cmd.g_body[4].stored[56]`` at the west edge.
+
+A change of ECO 1's size, 18 flops, 53 gates and 17 buffers, must find its
+spares within 300 um of the 115 cells that ECO 1 added, which are listed
+from the final DEFs of releases 1.1 and 1.2. Buffers are the buf_4 and
+delay cells. The spares within 300 um in the same layout are given in the
+following table. The centroid of ECO 1's cells lies at 504.4, 1059.0 um.
+
+=================================== ===== ===== ======= ========
+Within 300 um of                    Flops Gates Buffers Clusters
+=================================== ===== ===== ======= ========
+Needed for a change of ECO 1's size 18    53    17
+Any cell of ECO 1                   104   673   104     52
+The centroid of ECO 1's cells       33    223   34
+=================================== ===== ===== ======= ========
+
+The project's spare check (``make signoff-spares``) runs in the sign-off on
+the final DEF. It fails unless all of the following hold:
+
+- the counts by cell and by cluster and the names match the mix
+- each tie drives only spare inputs of its own cluster, eight at most
+- every gate input is on a tie of its level, and every gate output is open
+- each flop's D is on a tie-low, and its CLK and RESET_B are on nets
+  without a tie
+- no spare lies in a macro or a blockage
+- every standard cell lies within 200 um of a cluster centre, and the
+  spares within 300 um of ECO 1's cells cover the needs above
+
+The check was seen to fail on a copy of the DEF with one mux removed and on
+one with a tie driving a functional pin.
+
+11.5 Use in a Change
+--------------------
+
+A change that must keep the base layers builds its logic from the spares
+nearest the loads, as given in the following table.
+
+=========================== ===============================================
+Need                        Spare cells
+=========================== ===============================================
+A new register              A flop, its D taken off the tie-low and joined
+                            to the new logic, with clock, reset and scan
+                            already connected
+A register with an enable   A flop and a mux in front of it, with Q fed
+                            back to one mux input and the enable on the
+                            select
+Logic                       nand, nor, inv, xor, aoi, oai, and, or
+Hold on a new short path    dly in series with the path
+A long wire or a fanout     buf
+=========================== ===============================================
+
+An input taken off a tie leaves the tie driving its other loads, and the
+inputs that a change does not use stay tied. A spare flop is always on the
+ungated tree and is cleared by its domain's reset, so a new register that
+would sit under a clock gate in the RTL takes its enable through a mux. The
+steps of such a change are given in the fme Netlist Change Steps, section
+4, and the masks that it touches in the fme Integration Notes, section 9.
