@@ -824,12 +824,12 @@ one over the whole core and a fine one over the control units, where ECO 1
 landed and later changes are likeliest. The grids are derived in the
 following table.
 
-======= ========== ================ ================== ====== ======
-Grid    Set pitch  Columns x lines  Pitch (um)         Points Kept
-======= ========== ================ ================== ====== ======
-Coarse  200 um     12 x 8           208.3 x 206.5      96     79
-Fine    130 um     19 x 13          131.5 x 127.1      247    32
-======= ========== ================ ================== ====== ======
+======== ========== ================ ================== ====== ======
+Grid     Set pitch  Columns x lines  Pitch (um)         Points Kept
+======== ========== ================ ================== ====== ======
+Coarse   200 um     12 x 8           208.3 x 206.5      96     79
+Fine     130 um     19 x 13          131.5 x 127.1      247    32
+======== ========== ================ ================== ====== ======
 
 The fine grid keeps only its points inside the control area. Each control
 unit's part of it is the box that holds the central 90% of the unit's
