@@ -218,9 +218,9 @@ DR-17 The scan stitch puts the spare flops in the    high     The paired proofs 
 DR-18 A later change adds a valid flag, which needs  medium   Every spare flop's RESET_B is on its domain's  The sign-off's timing (recovery, removal)
       the asynchronous reset. A spare's reset pin on          synchronized reset at build, so the reset tree and electrical checks and the project's
       a tie must join a reset tree whose leaves               is built with it                               reset unknowns check on the final netlist,
-      already drive eight loads, which fails the                                                             in the sign-off run of release 2.0
-      electrical check or takes the cluster's only
-      buffer
+      already drive eight loads, which fails the                                                             in run signoff_release20: recovery +1.84
+      electrical check or takes the cluster's only                                                           ns at slow and removal +0.26 ns at fast,
+      buffer                                                                                                 both on spare flops, and 0 unknowns
 DR-19 A tie drives two spare reset pins and a spare  medium   Ties drive only spare inputs, and spare resets The clock tree stage of release 2.0 and
       buf_4's input. The clock tree stage's reset             are on the reset tree (DR-18). The reset walk  the project's clock tree check; the spare
       walk takes the buffer as a tree buffer, reads           of the clock tree stage and the spare stage's  check, which fails on a tie that drives a

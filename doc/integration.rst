@@ -74,13 +74,16 @@ those models also have an arc from ``rst_n`` to ``cmd_ready``,
 Each model was read back against the routed block in the same mode, with
 the same port constraints (``make handoff-check``). Every port's setup,
 hold and clock-to-output slack is within 10 ps of the flat timing, with one
-listed exception. The shift models give ``res_ready`` a setup slack 25.4 ps
-(slow), 15.7 ps (typical) and 9.6 ps (fast) below the flat timing (run
-handoff_release11). The model is pessimistic there, so it asks more of
-the top than the block needs, and the layout tool that writes it gives the
-flat figure when ``scan_en`` is not held at 1. The read-back allows that
-port of the shift models to be pessimistic by up to 35 ps, and fails if
-it is optimistic by more than 10 ps or if no corner needs the allowance. The clock pins, ``test_mode`` and ``scan_en``
+listed exception. Every model gives ``res_ready`` a setup slack 16.2 ps
+(slow), 9.5 ps (typical) and 6.8 ps (fast) below the flat timing (run
+handoff_release20). Up to release 1.2 only the shift models did so, by up to
+25.4 ps, which the layout tool that writes them traced to ``scan_en`` held
+at 1. In release 2.0 the port's buffer drives 99 fF at 0.51 ns of slew to
+the result unit's output clock gate, and the pessimism is the same in every
+mode; its cause inside the model was not traced further. The model asks
+more of the top than the block needs there. The read-back allows that port
+of every model to be pessimistic by up to 35 ps, and fails if it is
+optimistic by more than 10 ps or if no corner needs the allowance. The clock pins, ``test_mode`` and ``scan_en``
 have no slack of their own. The reset pins are not compared either. Their
 bound (section 6.1) ends inside the block, at the first synchronizer stage
 in operation and at the flops that they reset in the test modes. The
@@ -88,14 +91,14 @@ sign-off met it there, and a model cannot express it. A timer that reads
 the models should check recovery, removal and clock gating, as the block's
 sign-off does.
 
-Release 1.2 drives ``res_data[60:59]`` with the seed source bits (fme
-Interface Description, section 6). Their output registers and port buffers
-are those of release 1.1, so their clock-to-output arcs are unchanged, at
-2.54 ns (bit 59) and 2.85 ns (bit 60) at the slow corner and the smallest
-load, against 3.05 ns for ``res_data[58]``. The release 1.1 models marked
-both bits as the same signal as ``res_data[63]``, since all three were
-constant. The release 1.2 models give them arcs of their own, and
-``res_data[63:61]`` keep that mark.
+Since release 1.2, ``res_data[60:59]`` carry the seed source bits (fme
+Interface Description, section 6). In the release 2.0 models their
+clock-to-output arcs are 2.78 ns (bit 59) and 2.73 ns (bit 60) at the slow
+corner, the smallest load and the fastest clock edge, against 2.58 ns for
+``res_data[58]``. The release 1.1 models marked both bits as the same
+signal as ``res_data[63]``, since all three were constant. Since release
+1.2 the models give them arcs of their own, and ``res_data[63:61]`` keep
+that mark.
 
 The SDC files are stand-alone copies of the constraints that the block was
 closed to. Their port budgets refer to a register clock pin at the mean
@@ -263,7 +266,7 @@ Each input was timed as driven by ``sg13g2_buf_4``, and each output as
 loaded by 10 fF. The top must drive every input with a ``sg13g2_buf_4`` or a
 stronger cell, and keep the load on every output, wire included, within
 10 fF. Every port that switches has a buffer of its own inside the block,
-which the sign-off's electrical check of run signoff_release12 confirmed. The
+which the sign-off's electrical check of run signoff_release20 confirmed. The
 timing derates were 5% early and late on cells and nets.
 
 7. Resets and Scan

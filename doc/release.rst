@@ -19,6 +19,7 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
+2.0     tag v2.0   8e6c621    signoff_release20  run after the release commit
 1.2     6e2d1c2    dc1da33    signoff_release12  85 minutes, every check passed
                                                  (``runs/release_check_12.rst``)
 1.1     7b084d5    7306f7a    signoff_release11  85 minutes, every check passed
@@ -46,14 +47,48 @@ Releases 1.1 and 1.0 are rebuilt from commits 7b084d5 and a1299cd in the
 same way. The RTL of release 1.0 is the RTL of 1.1, frozen at commit
 ba5e156 with the assertion change of commit 790dc05.
 
-Release 2.0 starts from a new base, whose RTL is the RTL of release 1.2 and
-whose layout is built again from synthesis. The model, the cases and the
-testbench hold the seed source bits themselves, so the patches of ECO 1,
-its layout stage, its sign-off configuration and its CI step are gone. The
+Release 2.0 is built from its own commit with ``make signoff handoff
+handoff-check`` in the same way, and its ``build/fme`` holds the layout,
+sign-off and views. Its RTL is the RTL of release 1.2 and its layout is
+built again from synthesis. The model, the cases and the testbench hold the
+seed source bits themselves, so the patches of ECO 1, its layout stage, its
+sign-off configuration and its CI step are gone from that commit on. The
 steps that a later change on a released layout can reuse are described in
 fme Netlist Change Steps.
 
-2. Changes in Release 1.2
+2. Changes in Release 2.0
+=========================
+
+Release 2.0 is a new base of the block for the next tape-out of the
+camera chip, after which a change should cost only metal masks. The
+changes are listed below, each with its reason.
+
+- ECO 1 in the sources. Release 1.2 changed every layer, so the chip takes
+  a new base. The RTL is release 1.2's, bit for bit, and the lock holds
+  it. The bench compares bits 59 and 60 in every run, and its seed source
+  run resets the core inside the last macroblock on an event seen at the
+  ports, not after a cycle count (``tb/README.rst``). The DR-12 fault stays
+  as a sign-off fault that the bench must catch.
+- Spare cells. 113 clusters of 17 spare cells and 5 ties (2,486 cells,
+  226 spare flops) lie on grids of about 200 um over the core and 130 um
+  over the control units, and one beside each feedthrough stage on
+  ``fab_clk`` (fme Specification, section 11). They go in after global
+  placement, so the floorplan's 48% still counts only the synthesized
+  cells and macros. Spare flops are on the reset tree, the ungated clock
+  tree and the chains, so a metal-only change never joins a tree or a
+  chain. The own spare check gives the counts and the distance of every
+  cell to its nearest cluster, and the proofs that pair registers take the
+  spares out of their copy first.
+- Same pins and outline. A new layout from synthesis keeps release 1.2's
+  ports, pins, pin order and outline. They were compared once with release
+  1.2's final DEF (run frozen_release12), and every sign-off compares a
+  committed table of them, written from that DEF, with the layout's own.
+- Repair at the sign-off's corner capacitance. The routed repair reads the
+  extracted parasitics scaled by 1.12 at the slow corner and 0.88 at the
+  fast one, as the sign-off does. On the nominal values the first layout
+  missed setup at the sign-off by 38 ps (``runs/corner_capacitance.rst``).
+
+3. Changes in Release 1.2
 =========================
 
 Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
@@ -84,7 +119,7 @@ changes are listed below, each with its reason.
   definition. It took the place of the second core reset run, which moved
   to the extra bench, since the bench takes twelve runs at most.
 
-3. Changes in Release 1.1
+4. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -117,7 +152,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-4. Contents
+5. Contents
 ===========
 
 The release holds the following parts.
@@ -129,12 +164,14 @@ RTL                    ``rtl/``, listed in ``design.json``, with two SATD
                        lanes
 Reference model        ``model/``, and the cases it generates in
                        ``tests/cases``
-Testbench              ``tb/fme_tb.sv`` with sixteen runs and a scan shift
-                       run for power, the scan and gate benches in
+Testbench              ``tb/fme_tb.sv`` with seventeen runs and a scan
+                       shift run for power, the scan and gate benches in
                        ``tb/scan`` and ``tb/gate``
-ECO 1                  ``eco/``: the patches of RTL, model, testbench and
-                       bench list, their cases, the DR-12 fault, and the
-                       ECO's make rules; ``flow/eco1_*.tcl``
+Spare cells            ``flow/spares.tcl``, their check
+                       ``scripts/check_spares.py`` and their generated
+                       table ``doc/spare_cells.rst``
+Change steps           ``eco/``: the generic steps of a later change on a
+                       released layout, and ``flow/eco_route.tcl``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -144,12 +181,12 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-5. Views
+6. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
-``build/seed/handoff`` (``build/fme/handoff`` up to release 1.1). The integration notes give their corners, pins,
-supplies, clocks and budgets.
+``build/fme/handoff`` (``build/seed/handoff`` in release 1.2). The
+integration notes give their corners, pins, supplies, clocks and budgets.
 
 ======================== ==========================================================
 File                     Contents
@@ -171,50 +208,58 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-6. Figures
+7. Figures
 ==========
 
-The main figures of the three releases are given below. Those of 1.2 are
-from run signoff_release12 on the layout of commit dc1da33, and the README
-lists them with their targets.
+The main figures of the four releases are given below. Those of 2.0 are
+from run signoff_release20 on the layout of commit 8e6c621 and its power
+runs, and the README lists them with their targets.
 
-================================ ================== ================== ====================
-Figure                           Release 1.2        Release 1.1        Release 1.0
-================================ ================== ================== ====================
-Setup slack, slow, ``clk``       +0.335 ns          +0.335 ns          +0.382 ns
-Setup slack, slow, ``fab_clk``   +2.927 ns          +2.927 ns          +3.028 ns
-Hold slack, fast                 +0.041 ns          +0.041 ns          +0.067 ns
-Scan shift mode, setup / hold    +13.827 / +0.041   +13.827 / +0.041   +14.229 / +0.067
-Scan capture mode, setup / hold  +7.592 / +0.041    +7.593 / +0.041    not timed
-Clock skew, insertion (own)      0.254 / 2.159 ns   0.254 / 2.159 ns   0.226 / 1.778 ns
-Throughput, cycles/MB            485                485                485
-Synthesized cells                78,076             78,017             78,072
-Placed cells, fill aside         94,222             94,109             not recorded
-Die                              2,523.36 x         2,523.36 x         2,523.36 x
-                                 1,682.10 um        1,682.10 um        1,682.10 um
-Utilization                      57.1%              57.1%              57.0%
-Hold buffers                     254                254                214
-Scan chains, core                2,259 and 2,260    2,256 and 2,257    2,256 and 2,257
-Power, slow / typ / fast (mW)    60.3 / 71.7 / 88.3 60.3 / 71.7 / 88.3 52.2 / 71.5 / 76.8
-                                                                       (slow and fast by
-                                                                       the layout tool)
-Power of scan shift, typical     53.7 mW            53.6 mW            not given
-Static drop, worst rail          0.09%              0.09%              0.10%
-DRC, LVS, antennas               clean              clean              clean
-================================ ================== ================== ====================
+================================ ================== ================== ================== ====================
+Figure                           Release 2.0        Release 1.2        Release 1.1        Release 1.0
+================================ ================== ================== ================== ====================
+Setup slack, slow, ``clk``       +0.098 ns          +0.335 ns          +0.335 ns          +0.382 ns
+Setup slack, slow, ``fab_clk``   +3.073 ns          +2.927 ns          +2.927 ns          +3.028 ns
+Hold slack, fast                 +0.040 ns          +0.041 ns          +0.041 ns          +0.067 ns
+Scan shift mode, setup / hold    +14.024 / +0.040   +13.827 / +0.041   +13.827 / +0.041   +14.229 / +0.067
+Scan capture mode, setup / hold  +7.679 / +0.040    +7.592 / +0.041    +7.593 / +0.041    not timed
+Clock skew, insertion (own)      0.289 / 1.745 ns   0.254 / 2.159 ns   0.254 / 2.159 ns   0.226 / 1.778 ns
+Throughput, cycles/MB            485                485                485                485
+Synthesized cells                78,076             78,076             78,017             78,072
+Placed cells, fill aside         97,151, of them    94,222             94,109             not recorded
+                                 2,486 spares
+Die                              2,523.36 x         2,523.36 x         2,523.36 x         2,523.36 x
+                                 1,682.10 um        1,682.10 um        1,682.10 um        1,682.10 um
+Utilization                      58.1%              57.1%              57.1%              57.0%
+Hold buffers                     197                254                254                214
+Scan chains, core                2,290 and 2,291    2,259 and 2,260    2,256 and 2,257    2,256 and 2,257
+Power, slow / typ / fast (mW)    64.3 / 76.4 / 93.7 60.3 / 71.7 / 88.3 60.3 / 71.7 / 88.3 52.2 / 71.5 / 76.8
+                                                                                          (slow and fast by
+                                                                                          the layout tool)
+Power of scan shift, typical     54.4 mW            53.7 mW            53.6 mW            not given
+Static drop, worst rail          0.15%              0.09%              0.09%              0.10%
+DRC, LVS, antennas               clean              clean              clean              clean
+================================ ================== ================== ================== ====================
 
 The slacks of release 1.1 are lower than those of 1.0 because its clock
 tree is longer on the new placement. ECO 1 moved no slack of any mode or
-corner by more than 1 ps. Every figure stays inside its limit.
+corner by more than 1 ps. Release 2.0 is a new placement with 226 more
+flops on the clock tree; its core clock keeps less setup slack, and its
+power rises by 4.7 mW at the typical corner, 2.9 mW of it in the spare
+flops' clock pins and the tree that reaches them. Every figure stays
+inside its limit.
 
-7. Known Weaknesses
+8. Known Weaknesses
 ===================
 
+- Release 2.0: the core clock keeps +0.098 ns of setup at the slow corner,
+  on a path with one stage at 1.80 ns of slew. No change has yet been made
+  with the spares. Spare flops end every chain and gather on a few chains.
 - Release 1.2: 13 of the ECO's 18 new flops reach their chains by scan hops
   of 114 to 770 um, because the chains must end within one flop of each
-  other and only two pass the cost unit. The seed source run places its
-  mid-macroblock reset by a cycle count, and no mutant of the sign-off's
-  draw fell in the new logic, which nine hand-made mutants cover instead.
+  other and only two pass the cost unit. Its seed source run placed the
+  mid-macroblock reset by a cycle count, which release 2.0's bench
+  replaced by an event at the ports.
 - Two mutants survive. A property check showed that neither changes an
   output for legal inputs, and no test can catch them (``tb/README.rst``,
   section 7).
@@ -228,17 +273,18 @@ corner by more than 1 ps. Every figure stays inside its limit.
   rules, so the chip's fill must bring the density over the block into
   range.
 - The reset pins' bound inside the block cannot be expressed in the timing
-  models, and the shift models' ``res_ready`` setup is pessimistic by up
-  to 25.4 ps.
+  models. The shift models' ``res_ready`` setup was pessimistic by up to
+  25.4 ps up to release 1.2, and in release 2.0 every model's is, by up to
+  16.2 ps.
 - Scan shift power was taken at the typical corner only, from random data,
   and about 1% low because the chains start empty.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-8. Items Left Open
+9. Items Left Open
 ==================
 
-The items below are open in releases 1.1 and 1.2, each with its reason.
+The items below are open in releases 1.1, 1.2 and 2.0, each with its reason.
 
 ============================================ ===============================================
 Item                                         Reason

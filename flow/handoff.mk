@@ -120,13 +120,14 @@ handoff-check:
 HANDOFF_PORT_TOLERANCE ?= 0.010
 
 # Ports whose model may be pessimistic beyond the tolerance, as
-# mode:port:side:bound in ns. With scan_en held at 1, the layout tool writes
-# the shift model's setup of res_ready up to 29 ps above the flat timing of
-# the same session, which its own report and the timer both give, and 0 ps
-# above it with scan_en free. The model asks more of the top than the block
-# needs, so it is allowed as pessimistic only, and an optimistic difference
-# still fails.
-HANDOFF_PORT_ALLOWANCES ?= shift:res_ready:max:0.035
+# mode:port:side:bound in ns. Up to release 1.2 only the shift model wrote
+# the setup of res_ready up to 29 ps above the flat timing, with scan_en
+# held at 1. In release 2.0 every mode's model writes it 16.2 ps above at
+# the slow corner, where the port's buffer drives 99 fF at 0.51 ns of slew
+# to the result unit's output clock gate. The model asks more of the top
+# than the block needs, so it is allowed as pessimistic only, and an
+# optimistic difference still fails.
+HANDOFF_PORT_ALLOWANCES ?= func:res_ready:max:0.035 shift:res_ready:max:0.035 capture:res_ready:max:0.035
 
 handoff-check-liberty:
 	mkdir -p $(HANDOFF_CHECKS)

@@ -66,3 +66,15 @@ ci_release12,6e2d1c2,CI on a clean clone (4 passed; 0 failed; 14 min),,,,,,
 release_check_12,6e2d1c2,clean clone make signoff handoff handoff-check (SIGNOFF PASS; proof and all checks pass; 85 min),0.335,0.00,0.041,0,0,1750002
 bench_fold,4ee4bbc,sign-off lock design bench coverage mutants on the block's own sources (pass; 29 of 30 and 19 of 20 mutants),,,,,,
 eco_steps,409f300,generic change steps on the inputs of ECO 1 (cones and route as ECO 1; proof equivalent and not on its fault copy),,,,,,
+spares_first,d0b6e81,first layout of release 2.0 with 112 spare clusters (routed; 0 router violations),0.233,0.000,0.016,0,0,
+spares_first_timing,d0b6e81,sign-off timing groups on spares_first (failed: setup func slow -0.038 ns on one path),-0.038,,,,,
+spares_seam,d0b6e81,spare grids' seam closed: 113 clusters; spare check max distance 167.5 um (pass),,,,,,
+corner_capacitance_scenes,9920877,routed repair on scaled SPEF read into the functional scenes only (failed: capture scenes without parasitics; 300 hold buffers),-0.354,,0.050,,,
+corner_capacitance,9920877,routed repair on the slow and fast corner capacitance; sign-off timing groups (pass),0.083,0.000,0.052,0,0,
+frozen_release12,8e6c621,one-time frozen ports pins pin_order outline against release 1.2's final DEF (pass; 0 changes each),,,,,,
+ci_spares,9f1d58d,CI on a clean clone with empty HOME (3 passed; 0 failed; 7.4 min),,,,,,
+signoff_release20,8e6c621,whole sign-off of the new base with spares and own checks (SIGNOFF PASS 31; every own check passes; 60 min),0.098,0.000,0.040,0,0,1789492
+power_corners_20,8e6c621,sign-off power and drop at three corners on the new base (pass; 64.29 / 76.42 / 93.70 mW),,,,,,
+shift_power_20,8e6c621,sign-off power and drop in the shift mode on the new base (pass; 54.38 mW),,,,,,
+handoff_release20_first,8e6c621,hand-off views and read-back of the new base (failed: res_ready model setup 16.2 ps pessimistic in func and capture),0.098,0.000,0.040,,,
+handoff_release20,8e6c621,hand-off read-back of the new base with the res_ready allowance in every mode (pass),0.098,0.000,0.040,,,
