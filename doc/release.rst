@@ -19,7 +19,8 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-2.0     tag v2.0   8e6c621    signoff_release20  run after the release commit
+2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed
+                                                 (``runs/release_check_20.rst``)
 1.2     6e2d1c2    dc1da33    signoff_release12  85 minutes, every check passed
                                                  (``runs/release_check_12.rst``)
 1.1     7b084d5    7306f7a    signoff_release11  85 minutes, every check passed
@@ -47,8 +48,9 @@ Releases 1.1 and 1.0 are rebuilt from commits 7b084d5 and a1299cd in the
 same way. The RTL of release 1.0 is the RTL of 1.1, frozen at commit
 ba5e156 with the assertion change of commit 790dc05.
 
-Release 2.0 is built from its own commit with ``make signoff handoff
-handoff-check`` in the same way, and its ``build/fme`` holds the layout,
+Release 2.0 (commit decc6cd, tag v2.0) is built from its own commit with
+``make signoff handoff handoff-check`` in the same way, in 91 minutes in
+run release_check_20, and its ``build/fme`` holds the layout,
 sign-off and views. Its RTL is the RTL of release 1.2 and its layout is
 built again from synthesis. The model, the cases and the testbench hold the
 seed source bits themselves, so the patches of ECO 1, its layout stage, its

@@ -78,3 +78,7 @@ power_corners_20,8e6c621,sign-off power and drop at three corners on the new bas
 shift_power_20,8e6c621,sign-off power and drop in the shift mode on the new base (pass; 54.38 mW),,,,,,
 handoff_release20_first,8e6c621,hand-off views and read-back of the new base (failed: res_ready model setup 16.2 ps pessimistic in func and capture),0.098,0.000,0.040,,,
 handoff_release20,8e6c621,hand-off read-back of the new base with the res_ready allowance in every mode (pass),0.098,0.000,0.040,,,
+spare_checks,91c7320,spare check on bad DEF copies and pin table fault (each copy fails with its reason; clean copy passes),,,,,,
+equiv_spares,3a3781f,proof of a trial stitch with 1914 spares taken out (EQUIVALENT) and its copy with a spare on a register (refused),,,,,,
+ci_release20,decc6cd,CI on a clean clone of the release commit with empty HOME (3 passed; 0 failed; 8.6 min),,,,,,
+release_check_20,decc6cd,clean clone make signoff handoff handoff-check (SIGNOFF PASS 31; all own checks and the read-back pass; 91 min; figures unchanged),0.098,0.000,0.040,0,0,1789492
