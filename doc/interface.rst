@@ -244,6 +244,13 @@ Beat        Bits   Field        Meaning
 header      3:0    type         1 result, 2 error
 header      15:8   tag          Macroblock tag (for code 4 and 7: the load's)
 header      23:16  code         Error code (error record), else 0
+header      26:24  tid          Result record: the command's temporal layer
+                                (command header bits 18:16), the layer that
+                                selected its lambda; error record: 0
+header      27     rp           Result record: the command's residual
+                                prediction flag (command header bit 20);
+                                error record: 0
+header      63:28               Reserved, 0
 partition   15:0   mv.x         Best vector, quarter-pel, signed
 partition   31:16  mv.y         Best vector, quarter-pel, signed
 partition   55:32  cost         Its cost J, unsigned
@@ -255,7 +262,11 @@ partition   63:61               Reserved, 0
 
 The seed source bits ``bs`` and ``qp`` are defined in the fme Function
 Definition, section 6. Release 1.1 drives bits 59 and 60 as 0, so a receiver
-written for release 1.1 that ignores them is unaffected. Partition beats
+written for release 1.1 that ignores them is unaffected. From release 2.1
+the header of a result record carries ``tid`` and ``rp`` of its command, so
+that mode decision needs no table of layers by tag; an error record keeps
+bits 63:24 at 0. Release 2.0 drives header bits 27:24 as 0, so a receiver
+written for release 2.0 that ignores reserved bits is unaffected. Partition beats
 come in the order P0 to P4. The error codes are these.
 
 ===== =================================================================
