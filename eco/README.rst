@@ -60,6 +60,20 @@ inputs, so the proof fails wherever a compared point depends on them. The
 named output ports and the scan outputs are left out. The equivalence
 checker and its job file are described in ``tools/README.rst``.
 
+A change on spare cells gives the proof the map of the spares that it uses
+(``ECO_MAP``). Both copies then lose every spare that the map does not
+name, as in the block's own proof against the RTL: spare gates and ties are
+deleted, and each load on the scan path of a deleted spare flop moves to
+the net on that flop's SCD. A tie stays where a used spare reads it. The
+release's spares are all free, so its copy loses every one of them. A spare
+flop that the map gives the role ``register`` is renamed to the register
+that it stands for, with the suffix that the release's registers carry
+(``u_cmd.g_slot[0].tid[0]$_DFF_P_``). The release does not hold it, so it
+is read from a free input like any other new register. Any other load of a
+deleted spare means that the map misses a used spare, and the copy is
+refused with those loads listed, because the checker would otherwise see a
+net without a driver.
+
 3. Variables
 ============
 
@@ -79,6 +93,8 @@ Variable              Default                                   Meaning
 ``ECO_REPAIR``        0                                         1 repairs and legalizes after the route
 ``ECO_PREFIX``        ``eco_``                                  Prefix of new cell and net names
 ``ECO_REMOVED_PORTS`` none                                      Output ports left out of the proof
+``ECO_MAP``           none                                      Map of the spares that the change uses, empty
+                                                                for a change that adds cells
 ``ECO_FAULT_UNITS``   ``u_result. u_cmd.``                      Units searched for the fault's gate
 ===================== ========================================= ================================================
 
@@ -105,6 +121,26 @@ and on their clock and reset trees. The route then runs with
 metal and vias change. A timing failure is mended with spare buffers and
 delay cells, never by the route step.
 
+The change's mapping step writes its map of used spares as a CSV file.
+Lines that start with ``#`` are comments, and a header row is followed by
+one row per used spare. The proof reads the columns below, and checks that
+each spare exists with the cell that the map gives.
+
+============== ===================================================
+Column         Use in the proof
+============== ===================================================
+``spare``      Instance name, ``spare_<cluster>_<kind><n>``
+``cell``       Master of the instance, never changed
+``cluster``    Cluster of the instance, as in its name
+``role``       ``register`` for a spare flop that stands for a
+               register of the changed RTL, else ``gate``
+``stands_for`` The register with its bit index
+               (``u_cmd.g_slot[1].tid[2]``), or the synthesized
+               gate
+============== ===================================================
+
+The proof does not read the columns ``x_um``, ``y_um`` and ``function``.
+
 5. Checks of the Steps
 ======================
 
@@ -115,3 +151,25 @@ route step routed the same 156 nets, and 33 more after its repair, with no
 router or antenna violation. The proof of ECO 1's final netlist against
 release 1.1 was equivalent in 2 s, and not equivalent on the fault copy
 and on a run with no register cut.
+
+The proof with a map was tried on a copy of release 2.0's final netlist in
+which spares of cluster c091 imitate a change of bit 27: two spare flops
+hold a register's value through spare mux2 cells, and a nand2, an and2 and
+an or2 join one of them into the data of ``u_result.out_entry1[27]`` and
+``u_result.res_data[27]``. The table gives the proof's result on each
+input, with bit 27 left out and its two registers cut.
+
+=============================== ============================================
+Input                           Result
+=============================== ============================================
+Copy and its map                Equivalent, 2 s, 16,170 registers paired
+Fault copy and the map          Not equivalent, at ``u_result.res_data[61]``
+Copy without a map              Not equivalent, at the two spare flops
+Map without the or2             Refused before the proof, two loads listed
+Map without one mux2            Refused before the proof, one load listed
+=============================== ============================================
+
+Without the refusal the checker still stops. It refused a copy with the
+or2 deleted and its net left without a driver, since logic that is not
+compared reads the net. Run without a map on ECO 1's
+netlists, the script writes the same copies as before, byte for byte.

@@ -87,18 +87,24 @@ ECO_FINAL         ?= $(ECO_FINAL_DIR)/fme_final.v
 # Units searched, in order, for the gate that the fault run swaps
 ECO_FAULT_UNITS   ?= u_result. u_cmd.
 
+# Map of the spare cells that the change uses. With a map, both copies lose
+# every other spare, and the spare flops that stand for registers take
+# their names. A change that adds cells leaves it empty.
+ECO_MAP           ?=
+ECO_SPARES         = $(if $(strip $(ECO_MAP)),--map $(ECO_MAP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)))
+
 ECO_PREPARE = python3 scripts/eco_netlists.py prepare --top $(DESIGN_TOP) \
   $(foreach port,$(ECO_REMOVED_PORTS) $(SCAN_OUT_PORTS),--remove-port '$(port)') \
-  $(foreach register,$(ECO_CUT_REGISTERS),--cut '$(register)')
+  $(foreach register,$(ECO_CUT_REGISTERS),--cut '$(register)') $(ECO_SPARES)
 
-eco-equiv: $(ECO_FINAL) $(ECO_GOLDEN)
+eco-equiv: $(ECO_FINAL) $(ECO_GOLDEN) $(ECO_MAP)
 	rm -rf $(ECO_EQUIV_DIR)
 	$(ECO_PREPARE) --netlist $(ECO_GOLDEN) --candidate $(ECO_FINAL) --out $(ECO_EQUIV_DIR)/in/golden.v
 	$(ECO_PREPARE) --netlist $(ECO_FINAL) --golden $(ECO_GOLDEN) --out $(ECO_EQUIV_DIR)/in/eco.v
 	$(call run_eco_equiv,$(ECO_EQUIV_DIR),pass)
 
 # The same proof on a copy with one gate changed, which must fail
-eco-equiv-fault: $(ECO_FINAL) $(ECO_GOLDEN)
+eco-equiv-fault: $(ECO_FINAL) $(ECO_GOLDEN) $(ECO_MAP)
 	rm -rf $(ECO_FAULT_DIR)
 	python3 scripts/eco_netlists.py fault --top $(DESIGN_TOP) --netlist $(ECO_FINAL) \
 	  --out $(ECO_FAULT_DIR)/fault/$(DESIGN_TOP)_fault.v $(foreach unit,$(ECO_FAULT_UNITS),--unit $(unit)) \

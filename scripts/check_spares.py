@@ -16,6 +16,8 @@ import numpy
 SPARE_NAME = re.compile(r"^spare_(c\d{3}|ft\d+)_([a-z]+?)(\d+)$")
 TIE_NET = {"tielo": "lo", "tiehi": "hi"}
 PHYSICAL_CELLS = ("sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antenna*", "*tap*")
+MAP_COLUMNS = ["spare", "cell", "cluster", "x_um", "y_um", "role", "stands_for", "function"]
+FLOP_KEPT_PINS = ("CLK", "RESET_B", "SCE", "SCD")
 
 
 class Unreadable(Exception):
@@ -206,6 +208,52 @@ def cluster_centres(spares):
     return {cluster: tuple(numpy.mean(points, axis=0)) for cluster, points in sorted(places.items())}
 
 
+def touches_spare(connections):
+    return any(instance.startswith("spare_") for instance, _ in connections)
+
+
+def pins_by_instance(nets):
+    pins_on = defaultdict(dict)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pins_on[instance][pin] = net
+    return pins_on
+
+
+# ----------------------------------------------------------------------------
+# Map of used spares
+# ----------------------------------------------------------------------------
+
+def read_map(path):
+    try:
+        with open(path) as handle:
+            reader = csv.DictReader(line for line in handle if not line.startswith("#"))
+            rows = list(reader)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    if reader.fieldnames != MAP_COLUMNS:
+        raise Unreadable(f"{path} has the columns {','.join(reader.fieldnames or [])}, "
+                         f"not {','.join(MAP_COLUMNS)}")
+    used = {}
+    for number, row in enumerate(rows, 1):
+        if None in row or None in row.values():
+            raise Unreadable(f"{path} row {number} does not have {len(MAP_COLUMNS)} fields")
+        try:
+            row["x_um"], row["y_um"] = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise Unreadable(f"{path} row {number} gives no place in um ({row['x_um']} {row['y_um']})")
+        if row["spare"] in used:
+            raise Unreadable(f"{path} lists {row['spare']} twice")
+        used[row["spare"]] = row
+    return used
+
+
+def read_release(path, cells):
+    layout = read_def(path, touches_spare)
+    return {"spares": {spare["name"]: spare for spare in spare_cells(layout, cells)},
+            "pins": pins_by_instance(layout["nets"]), "nets": layout["nets"], "dbu": layout["dbu"]}
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -250,7 +298,7 @@ def check_names(spares, mix, feed_clusters, failures):
     return core + [cluster for cluster in feed_clusters if cluster in clusters]
 
 
-def check_counts(spares, mix, clusters, failures):
+def check_counts(spares, mix, clusters, failures, used=None):
     counts = defaultdict(Counter)
     for spare in spares:
         if spare["kind"] in mix:
@@ -265,34 +313,102 @@ def check_counts(spares, mix, clusters, failures):
     if incomplete:
         failures.append(f"incomplete clusters: {len(incomplete)} ({' '.join(incomplete[:5])})")
 
-    print(f"{'cell':<24} {'kind':<6} {'per cluster':>11} {'expected':>9} {'found':>7}")
+    # Used and free columns only with a map
     totals = Counter(spare["cell"] for spare in spares)
+    taken = Counter(spare["cell"] for spare in spares if used is not None and spare["name"] in used)
+
+    def split(cell_count, used_count):
+        return "" if used is None else f" {used_count:>6} {cell_count - used_count:>6}"
+
+    print(f"{'cell':<24} {'kind':<6} {'per cluster':>11} {'expected':>9} {'found':>7}"
+          + ("" if used is None else f" {'used':>6} {'free':>6}"))
     expected_cells = Counter()
     for kind, (cell, count) in mix.items():
         expected_cells[cell] += count * len(clusters)
-        print(f"{cell:<24} {kind:<6} {count:>11} {count * len(clusters):>9} {totals[cell]:>7}")
+        print(f"{cell:<24} {kind:<6} {count:>11} {count * len(clusters):>9} {totals[cell]:>7}"
+              + split(totals[cell], taken[cell]))
     print(f"{'all':<24} {'':<6} {sum(count for _, count in mix.values()):>11} "
-          f"{sum(expected_cells.values()):>9} {len(spares):>7}")
+          f"{sum(expected_cells.values()):>9} {len(spares):>7}" + split(len(spares), sum(taken.values())))
     if totals != expected_cells:
         failures.append(f"{len(spares)} spare cells, {sum(expected_cells.values())} expected "
                         f"for {len(clusters)} clusters")
 
 
-def check_ties(spares, mix, nets, masters, cells, tie_loads, high_kinds, failures):
-    by_name = {spare["name"]: spare for spare in spares}
-    pins_on = defaultdict(dict)
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            pins_on[instance][pin] = net
+def print_cluster_use(spares, used, clusters):
+    by_cluster = defaultdict(list)
+    for spare in spares:
+        by_cluster[spare["cluster"]].append(spare)
+    busy = [cluster for cluster in clusters if any(spare["name"] in used for spare in by_cluster[cluster])]
+    print(f"clusters with used spares: {len(busy)} of {len(clusters)}")
+    print(f"  {'cluster':<8} {'cells':>5} {'used':>5} {'free':>5} {'free flops':>11} {'free gates':>11}")
+    for cluster in busy:
+        free = [spare for spare in by_cluster[cluster] if spare["name"] not in used]
+        flops = sum(spare["kind"] == "flop" for spare in free)
+        gates = sum(spare["kind"] not in TIE_NET and spare["kind"] != "flop" for spare in free)
+        print(f"  {cluster:<8} {len(by_cluster[cluster]):>5} {len(by_cluster[cluster]) - len(free):>5} "
+              f"{len(free):>5} {flops:>11} {gates:>11}")
+    print(f"  every cell of the other {len(clusters) - len(busy)} clusters is free")
 
-    # Each tie and what it drives
-    tie_nets = {}
+
+def check_map(spares, spare_map, cells, dbu, failures):
+    by_name = {spare["name"]: spare for spare in spares}
+    for name, row in spare_map.items():
+        spare = by_name.get(name)
+        if spare is None:
+            failures.append(f"the map lists {name}, which is not a spare of the DEF")
+            continue
+        if row["cell"] != spare["cell"]:
+            failures.append(f"the map gives {name} as {row['cell']}, the DEF as {spare['cell']}")
+        if row["cluster"] != spare["cluster"]:
+            failures.append(f"the map puts {name} in cluster {row['cluster']}")
+        if spare["kind"] in TIE_NET:
+            failures.append(f"the map lists the tie {name}")
+        elif row["role"] != ("register" if spare["kind"] == "flop" else "gate"):
+            failures.append(f"the map gives {name} the role {row['role'] or 'none'}")
+        if not row["stands_for"]:
+            failures.append(f"the map does not say what {name} stands for")
+
+        # The map may give the origin or the centre, so any point of the cell is accepted
+        if spare["location"] is not None and spare["cell"] in cells:
+            x, y, orientation = spare["location"]
+            width, height = cells[spare["cell"]]["size"]
+            if orientation in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            left, bottom = x / dbu, y / dbu
+            if not (left - 0.01 <= row["x_um"] <= left + width + 0.01
+                    and bottom - 0.01 <= row["y_um"] <= bottom + height + 0.01):
+                failures.append(f"the map places {name} at {row['x_um']:.2f} {row['y_um']:.2f}, "
+                                f"off its cell at {left:.2f} {bottom:.2f}")
+
+    roles = Counter(row["role"] for row in spare_map.values())
+    print(f"used spares: {len(spare_map)} in the map, {roles['register']} registers and {roles['gate']} gates")
+    for name, row in sorted(spare_map.items()):
+        print(f"  {name:<22} {row['cell']:<22} {row['role']:<9} {row['stands_for']}")
+
+
+def tie_outputs(spares, pins_on, cells):
+    """Each spare tie by name, with the net on its output or None."""
+    ties = {}
     for spare in spares:
         if spare["kind"] not in TIE_NET or spare["cell"] not in cells:
             continue
         outputs = [pin for pin, direction in cells[spare["cell"]]["pins"].items() if direction == "OUTPUT"]
-        net = pins_on[spare["name"]].get(outputs[0]) if outputs else None
+        ties[spare["name"]] = (spare, pins_on[spare["name"]].get(outputs[0]) if outputs else None)
+    return ties
+
+
+def check_ties(spares, nets, cells, tie_loads, failures, spare_map=None, release=None):
+    by_name = {spare["name"]: spare for spare in spares}
+    pins_on = pins_by_instance(nets)
+
+    # Each tie and what it drives
+    tie_nets = {}
+    idle = 0
+    for spare, net in tie_outputs(spares, pins_on, cells).values():
         expected = f"spare_{spare['cluster']}_{TIE_NET[spare['kind']]}{spare['index']}"
+        if net is None and spare_map is not None:
+            idle += 1
+            continue
         if net is None:
             failures.append(f"tie {spare['name']} drives no net")
             continue
@@ -311,36 +427,178 @@ def check_ties(spares, mix, nets, masters, cells, tie_loads, high_kinds, failure
                 failures.append(f"tie {spare['name']} drives {instance} of another cluster")
     print(f"ties: {len(tie_nets)} tie nets, at most "
           f"{max((len(nets[net]) - 1 for net in tie_nets), default=0)} loads on one")
+    if spare_map is None:
+        return tie_nets
+
+    # Loads taken off or added against the release
+    line = f"  ties that drive no net: {idle}"
+    if release is not None:
+        before = tie_outputs(release["spares"].values(), release["pins"], cells)
+        lost = added = touched = 0
+        for name, (spare, net) in tie_outputs(spares, pins_on, cells).items():
+            old_net = before.get(name, (None, None))[1]
+            now = {load for load in nets.get(net, []) if load[0] != name}
+            then = {load for load in release["nets"].get(old_net, []) if load[0] != name}
+            lost += len(then - now)
+            added += len(now - then)
+            touched += now != then
+        line += f"; against the release, {touched} ties lost {lost} loads and gained {added}"
+    print(line)
+    return tie_nets
+
+
+def free_faults(spare, pins, connected, tie_nets, tied, high_kinds):
+    faults = []
+    if spare["kind"] == "flop":
+        tie = tie_nets.get(connected.get("D"))
+        if tie is None or tie["kind"] != "tielo":
+            faults.append(f"{spare['name']} D is on {connected.get('D', 'no net')}, not a spare tie-low")
+        for pin in ("CLK", "RESET_B"):
+            net = connected.get(pin)
+            if net is None or net in tied:
+                faults.append(f"{spare['name']} {pin} is on {net or 'no net'}, not on its tree")
+        return faults
+    level = "tiehi" if spare["kind"] in high_kinds else "tielo"
+    for pin, direction in pins.items():
+        net = connected.get(pin)
+        if direction == "OUTPUT" and net is not None:
+            faults.append(f"{spare['name']} output {pin} is on {net}")
+        elif direction == "INPUT":
+            tie = tie_nets.get(net)
+            if tie is None or tie["kind"] != level:
+                faults.append(f"{spare['name']} {pin} is on {net or 'no net'}, not a spare {level}")
+    return faults
+
+
+def in_use(spare, pins, connected, tied):
+    """A flop whose D, or a gate whose input, is on a signal, or a gate whose output is on a net."""
+    if spare["kind"] == "flop":
+        return connected.get("D") is not None and connected["D"] not in tied
+    for pin, direction in pins.items():
+        net = connected.get(pin)
+        if net is not None and (direction == "OUTPUT" or (direction == "INPUT" and net not in tied)):
+            return True
+    return False
+
+
+def net_ends(net, nets, masters, cells, own):
+    """Drivers, loads and top ports of a net other than the pin own."""
+    drivers, loads, ports = [], [], []
+    for instance, pin in nets.get(net, []):
+        if (instance, pin) == own:
+            continue
+        direction = cells.get(masters.get(instance, ""), {}).get("pins", {}).get(pin)
+        if instance == "PIN":
+            ports.append(pin)
+        elif direction == "OUTPUT":
+            drivers.append(f"{instance} {pin}")
+        elif direction == "INPUT":
+            loads.append(f"{instance} {pin}")
+    return drivers, loads, ports
+
+
+def driven(net, nets, masters, cells, own):
+    drivers, _, ports = net_ends(net, nets, masters, cells, own)
+    return bool(drivers or ports)
+
+
+def check_used(spare, pins, connected, nets, masters, cells, tied, dbu, release, failures):
+    name = spare["name"]
+    if spare["kind"] == "flop":
+        net = connected.get("D")
+        if net is None:
+            failures.append(f"used flop {name} D is on no net")
+        elif net in tied:
+            failures.append(f"{name} is in the map, but its D is still on {net}")
+        elif not driven(net, nets, masters, cells, (name, "D")):
+            failures.append(f"used flop {name} D is on {net}, which nothing drives")
+        for pin in ("CLK", "RESET_B"):
+            net = connected.get(pin)
+            if net is None or net in tied:
+                failures.append(f"{name} {pin} is on {net or 'no net'}, not on its tree")
+    else:
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        for pin in inputs:
+            net = connected.get(pin)
+            if net is None:
+                failures.append(f"used gate {name} input {pin} is on no net")
+            elif net not in tied and not driven(net, nets, masters, cells, (name, pin)):
+                failures.append(f"used gate {name} input {pin} is on {net}, which nothing drives")
+        if inputs and all(connected.get(pin) in tied for pin in inputs):
+            failures.append(f"{name} is in the map, but every input is still on a tie")
+        for pin in [pin for pin, direction in pins.items() if direction == "OUTPUT"]:
+            net = connected.get(pin)
+            if net is None:
+                failures.append(f"{name} is in the map, but its output {pin} is open")
+                continue
+            if net in tied:
+                failures.append(f"used gate {name} output {pin} is on the tie net {net}")
+
+            drivers, loads, ports = net_ends(net, nets, masters, cells, (name, pin))
+            if drivers:
+                failures.append(f"used gate {name} output {pin} shares {net} with the driver {drivers[0]}")
+            if not loads and not ports:
+                failures.append(f"used gate {name} output {pin} drives no load on {net}")
+
+    # Same cell, place and kept nets as the release
+    if release is None:
+        return
+    before = release["spares"].get(name)
+    if before is None:
+        failures.append(f"{name} is used but not a spare of the release")
+        return
+    if before["cell"] != spare["cell"]:
+        failures.append(f"used cell {name} is {spare['cell']}, and {before['cell']} in the release")
+    now, then = placement(spare["location"], dbu), placement(before["location"], release["dbu"])
+    if now != then:
+        failures.append(f"used cell {name} is placed at {' '.join(map(str, now or ['nowhere']))}, "
+                        f"and at {' '.join(map(str, then or ['nowhere']))} in the release")
+    if spare["kind"] == "flop":
+        for pin in FLOP_KEPT_PINS:
+            now, then = connected.get(pin), release["pins"][name].get(pin)
+            if now != then:
+                failures.append(f"used flop {name} {pin} is on {now or 'no net'}, "
+                                f"and on {then or 'no net'} in the release")
+
+
+def placement(location, dbu):
+    if location is None:
+        return None
+    x, y, orientation = location
+    return round(x / dbu, 3), round(y / dbu, 3), orientation
+
+
+def check_pins(spares, mix, nets, masters, cells, tie_nets, high_kinds, dbu, failures,
+               spare_map=None, release=None):
+    pins_on = pins_by_instance(nets)
 
     # Gate inputs tied and outputs open; flop D tied low, clock and reset not
     tied = {net for net, connections in nets.items()
             if any(fnmatch.fnmatch(masters.get(instance, ""), "sg13g2_tie*") for instance, _ in connections)}
     flops = 0
+    used = Counter()
     for spare in spares:
         if spare["kind"] in TIE_NET or spare["kind"] not in mix or spare["cell"] not in cells:
             continue
         pins = cells[spare["cell"]]["pins"]
         connected = pins_on[spare["name"]]
-        if spare["kind"] == "flop":
-            flops += 1
-            tie = tie_nets.get(connected.get("D"))
-            if tie is None or tie["kind"] != "tielo":
-                failures.append(f"{spare['name']} D is on {connected.get('D', 'no net')}, not a spare tie-low")
-            for pin in ("CLK", "RESET_B"):
-                net = connected.get(pin)
-                if net is None or net in tied:
-                    failures.append(f"{spare['name']} {pin} is on {net or 'no net'}, not on its tree")
+        if spare_map is not None and spare["name"] in spare_map:
+            used["flops" if spare["kind"] == "flop" else "gates"] += 1
+            check_used(spare, pins, connected, nets, masters, cells, tied, dbu, release, failures)
             continue
-        level = "tiehi" if spare["kind"] in high_kinds else "tielo"
-        for pin, direction in pins.items():
-            net = connected.get(pin)
-            if direction == "OUTPUT" and net is not None:
-                failures.append(f"{spare['name']} output {pin} is on {net}")
-            elif direction == "INPUT":
-                tie = tie_nets.get(net)
-                if tie is None or tie["kind"] != level:
-                    failures.append(f"{spare['name']} {pin} is on {net or 'no net'}, not a spare {level}")
-    print(f"flops: {flops} spare flops checked for D, CLK and RESET_B")
+        flops += spare["kind"] == "flop"
+        faults = free_faults(spare, pins, connected, tie_nets, tied, high_kinds)
+        if faults and spare_map is not None and in_use(spare, pins, connected, tied):
+            print(f"  {spare['name']} is used but not in the map: {faults[0]}")
+            failures.append(f"{spare['name']} is used but not in the map")
+        else:
+            failures.extend(faults)
+    if spare_map is None:
+        print(f"flops: {flops} spare flops checked for D, CLK and RESET_B")
+        return
+    print(f"flops: {flops} free spare flops checked for D, CLK and RESET_B")
+    print(f"used: {used['flops']} flops and {used['gates']} gates checked for their pins"
+          + (", and for cell, place, CLK, RESET_B, SCE and SCD against the release" if release else ""))
 
 
 def check_places(spares, layout, cells, failures):
@@ -368,7 +626,7 @@ def check_places(spares, layout, cells, failures):
         failures.append("spares in " + ", ".join(f"{kind} {count}" for kind, count in sorted(inside.items())))
 
 
-def check_distance(layout, cells, centres, max_distance, failures):
+def check_distance(layout, cells, centres, max_distance, failures, free_only=False):
     names, points = [], []
     for name, master, status, location in layout["components"]:
         if name.startswith("spare_") or is_physical(master) or cells[master]["class"].startswith("BLOCK"):
@@ -388,7 +646,8 @@ def check_distance(layout, cells, centres, max_distance, failures):
         block = cells_xy[start:start + 20000, None, :] - clusters_xy[None, :, :]
         nearest[start:start + 20000] = numpy.sqrt((block ** 2).sum(axis=2)).min(axis=1)
     farthest = int(nearest.argmax())
-    print(f"distance from {len(points)} cells to the nearest of {len(centres)} cluster centres (um):")
+    print(f"distance from {len(points)} cells to the nearest of {len(centres)} cluster centres"
+          + (" of free spares" if free_only else "") + " (um):")
     print(f"  {'median':>8} {'90%':>8} {'99%':>8} {'99.9%':>8} {'max':>8}")
     print("  " + " ".join(f"{numpy.percentile(nearest, share):8.1f}" for share in (50, 90, 99, 99.9))
           + f" {nearest.max():8.1f}")
@@ -402,7 +661,7 @@ def check_distance(layout, cells, centres, max_distance, failures):
                         f"(max {nearest.max():.1f} um at {names[farthest]})")
 
 
-def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures):
+def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures, free_only=False):
     try:
         with open(eco_path) as handle:
             rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
@@ -427,7 +686,7 @@ def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures):
     near_centroid = Counter(role(spare) for spare, distance in zip(usable, to_centroid) if distance <= radius)
     clusters = len({spare["cluster"] for spare, distance in zip(usable, to_cells) if distance <= radius})
 
-    print(f"spares within {radius:g} um of the {len(eco)} ECO 1 cells:")
+    print(("free spares" if free_only else "spares") + f" within {radius:g} um of the {len(eco)} ECO 1 cells:")
     print(f"  {'':<12} {'flops':>6} {'gates':>6} {'buffers':>8}")
     print(f"  {'needed':<12} {minimum['flops']:>6} {minimum['gates']:>6} {minimum['buffers']:>8}")
     print(f"  {'any cell':<12} {near_cells['flops']:>6} {near_cells['gates']:>6} {near_cells['buffers']:>8}"
@@ -448,9 +707,7 @@ def run(args):
     failures = []
     mix = parse_mix(args.mix)
     cells = read_lef(args.lef)
-
-    def touches_spare(connections):
-        return any(instance.startswith("spare_") for instance, _ in connections)
+    spare_map = read_map(args.map) if args.map else None
 
     layout = read_def(args.def_file, touches_spare)
     spares = spare_cells(layout, cells)
@@ -460,17 +717,35 @@ def run(args):
     if unknown:
         raise Unreadable(f"no LEF for {' '.join(unknown)}")
     print(f"{args.def_file}: {len(layout['components'])} components, {len(spares)} spares")
+    release = None
+    if args.release:
+        release = read_release(args.release, cells)
+        if not release["spares"]:
+            raise Unreadable(f"no spare_ cells in {args.release}")
+        print(f"release: {args.release}, {len(release['spares'])} spares")
 
     clusters = check_names(spares, mix, args.feed_clusters, failures)
-    check_counts(spares, mix, clusters, failures)
+    check_counts(spares, mix, clusters, failures, spare_map)
+    if spare_map is not None:
+        print_cluster_use(spares, spare_map, clusters)
+        check_map(spares, spare_map, cells, layout["dbu"], failures)
     masters = {name: master for name, master, _, _ in layout["components"]}
-    check_ties(spares, mix, layout["nets"], masters, cells, args.max_tie_loads, args.tie_high, failures)
+    tie_nets = check_ties(spares, layout["nets"], cells, args.max_tie_loads, failures, spare_map, release)
+    check_pins(spares, mix, layout["nets"], masters, cells, tie_nets, args.tie_high, layout["dbu"], failures,
+               spare_map, release)
     check_places(spares, layout, cells, failures)
-    centres = cluster_centres(spares)
-    check_distance(layout, cells, centres, args.max_distance, failures)
+
+    # Reach and sizing count free spares only, and a cluster with no free flop or gate has no centre
+    free = spares
+    if spare_map is not None:
+        free = [spare for spare in spares if spare["name"] not in spare_map]
+        usable = {spare["cluster"] for spare in free if spare["kind"] not in TIE_NET}
+        free = [spare for spare in free if spare["cluster"] in usable]
+    centres = cluster_centres(free)
+    check_distance(layout, cells, centres, args.max_distance, failures, spare_map is not None)
     minimum = {"flops": args.eco_needs[0], "gates": args.eco_needs[1], "buffers": args.eco_needs[2]}
-    check_eco_reach(spares, args.eco_cells, args.eco_radius, minimum, args.buffers, failures)
-    return failures, len(clusters), len(spares)
+    check_eco_reach(free, args.eco_cells, args.eco_radius, minimum, args.buffers, failures, spare_map is not None)
+    return failures, len(clusters), len(spares), spare_map
 
 
 def main():
@@ -488,10 +763,14 @@ def main():
     parser.add_argument("--eco-radius", type=float, default=300.0, help="um")
     parser.add_argument("--eco-needs", nargs=3, type=int, default=[18, 53, 17],
                         metavar=("FLOPS", "GATES", "BUFFERS"))
+    parser.add_argument("--map", metavar="CSV", help="used spares of a change, each with what it stands for")
+    parser.add_argument("--release", metavar="DEF", help="final DEF of the release that the change starts from")
     args = parser.parse_args()
+    if args.release and not args.map:
+        parser.error("--release needs --map")
 
     try:
-        failures, clusters, count = run(args)
+        failures, clusters, count, spare_map = run(args)
     except Unreadable as error:
         print(f"spare check: FAIL: {error}")
         sys.exit(2)
@@ -499,7 +778,8 @@ def main():
         print(f"spare check: FAIL: {'; '.join(failures[:8])}"
               + (f"; and {len(failures) - 8} more" if len(failures) > 8 else ""))
         sys.exit(1)
-    print(f"spare check: PASS ({clusters} clusters, {count} spare cells)")
+    used = "" if spare_map is None else f", {len(spare_map)} used"
+    print(f"spare check: PASS ({clusters} clusters, {count} spare cells{used})")
 
 
 if __name__ == "__main__":

@@ -5,8 +5,10 @@
 # ============================================================================
 
 import argparse
+import csv
 import re
 import sys
+from collections import Counter, defaultdict
 from pathlib import Path
 
 
@@ -241,6 +243,258 @@ def free_registers(text, top, outputs, remove):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE = re.compile(r"spare_([A-Za-z0-9]+)_([a-z]+)(\d+)")
+MAP_COLUMNS = ["spare", "cell", "cluster", "x_um", "y_um", "role", "stands_for", "function"]
+
+
+def read_cells(paths):
+    """Input and output pins of every library cell, and whether its one
+    output follows its one input (a buffer)."""
+    cells = {}
+    for path in paths:
+        cell = pin = None
+        depth = cell_depth = pin_depth = 0
+        for line in read(path).splitlines():
+            line = line.strip()
+            if cell is None:
+                match = re.match(r'cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', line)
+                if match:
+                    cell = cells.setdefault(match.group(1), {})
+                    cell_depth = depth
+            elif pin is None:
+                match = re.match(r'pin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', line)
+                if match:
+                    pin = cell.setdefault(match.group(1), {})
+                    pin_depth = depth
+            elif depth == pin_depth + 1:
+                match = re.match(r'(direction|function)\s*:\s*"?([^";]*)"?\s*;', line)
+                if match:
+                    pin[match.group(1)] = match.group(2).replace(" ", "")
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+
+    kinds = {}
+    for name, pins in cells.items():
+        inputs = {pin for pin, data in pins.items() if data.get("direction") == "input"}
+        outputs = [pin for pin, data in pins.items() if data.get("direction") == "output"]
+        follows = len(inputs) == 1 and len(outputs) == 1 and pins[outputs[0]].get("function") in inputs
+        kinds[name] = {"inputs": inputs, "outputs": outputs, "follows": follows}
+    return kinds
+
+
+def read_map(path):
+    """Used spares by instance name, from the change's map."""
+    lines = [line for line in read(path).splitlines() if line.strip() and not line.startswith("#")]
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != MAP_COLUMNS:
+        fail(f"{path}: the header must read {','.join(MAP_COLUMNS)}")
+
+    used = {}
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(MAP_COLUMNS):
+            fail(f"{path}: row {number} has {len(row)} fields")
+        entry = dict(zip(MAP_COLUMNS, (field.strip() for field in row)))
+        name = SPARE.fullmatch(entry["spare"])
+        if not name or name.group(1) != entry["cluster"]:
+            fail(f"{path}: {entry['spare']} is no spare of cluster {entry['cluster']}")
+        if entry["role"] not in ("register", "gate"):
+            fail(f"{path}: {entry['spare']} has role {entry['role']}, not register or gate")
+        if not entry["stands_for"]:
+            fail(f"{path}: {entry['spare']} stands for nothing")
+        if entry["spare"] in used:
+            fail(f"{path}: {entry['spare']} is listed twice")
+        used[entry["spare"]] = entry
+
+    registers = Counter(entry["stands_for"] for entry in used.values() if entry["role"] == "register")
+    twice = sorted(name for name, count in registers.items() if count > 1)
+    if twice:
+        fail(f"{path}: more than one spare flop stands for {', '.join(twice)}")
+    return used
+
+
+def output_bits(body):
+    bits = set()
+    for found in re.finditer(r"^\s*output\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\w+)\s*;", body, flags=re.M):
+        name = found.group(4).strip()
+        if found.group(1):
+            low, high = sorted((int(found.group(2)), int(found.group(3))))
+            bits.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+        else:
+            bits.add(name)
+    return bits
+
+
+def register_name(register, golden):
+    """Instance name for a spare flop that stands for a register: the
+    golden's own name where it holds the register, else the RTL name with
+    the suffix that most of the golden's registers carry ($_DFF_P_)."""
+    names = [name for name in golden if name == register or name.startswith(register + "$")]
+    if len(names) == 1:
+        return names[0]
+    suffixes = Counter(found.group(0) for found in (re.search(r"\$\w+$", name) for name in golden) if found)
+    return register + (suffixes.most_common(1)[0][0] if suffixes else "")
+
+
+def take_spares(text, top, cells, used, removed_ports, label, golden=None, quiet=False):
+    """Delete every spare that the map does not name, with the scan path
+    joined around each deleted spare flop, and rename the spare flops that
+    stand for registers.
+
+    A tie stays while a kept cell reads it. Any other load of a deleted
+    spare means that the map misses a used spare, and the copy is refused.
+    """
+    header, ports, end = split_top(text, top)
+    body = text[header.end():end]
+    found = list(instances(body))
+    by_name = {name: (match, pins) for match, name, pins in found}
+    spares = {name for name in by_name if name.startswith("spare_")}
+
+    def say(line):
+        if not quiet:
+            print(f"eco netlists: {line}")
+
+    missing = sorted(set(used) - spares)
+    if missing:
+        fail(f"the map names {len(missing)} spares that the netlist lacks, such as {missing[0]}")
+    for name in sorted(spares):
+        cell = by_name[name][0].group(1)
+        if cell not in cells:
+            fail(f"spare {name} is a {cell}, which no library holds")
+        if name in used and used[name]["cell"] != cell:
+            fail(f"spare {name} is a {cell}, but the map gives {used[name]['cell']}")
+        if name in used and used[name]["role"] == "register" and "CLK" not in cells[cell]["inputs"]:
+            fail(f"spare {name} ({cell}) stands for register {used[name]['stands_for']}, but is no flop")
+    if not spares:
+        say("no spares in the netlist")
+        return text
+
+    def outputs(name):
+        return cells.get(by_name[name][0].group(1), {}).get("outputs", [])
+
+    loads = defaultdict(list)
+    for match, name, pins in found:
+        for pin, net in pins.items():
+            if net and not net.startswith("{") and pin not in outputs(name):
+                loads[net].append((name, pin))
+    port_bits = output_bits(body)
+
+    def removed_port(net):
+        return net in removed_ports or net.split("[")[0] in removed_ports
+
+    # Ties keep their constant for the used spares.
+    kept = set(used)
+    for name in spares - kept:
+        if not cells[by_name[name][0].group(1)]["inputs"]:
+            nets = [by_name[name][1].get(pin, "") for pin in outputs(name)]
+            if any(load not in spares or load in used for net in nets for load, _ in loads[net]):
+                kept.add(name)
+    removed = spares - kept
+
+    # A deleted flop's scan loads move to the net on its SCD, past any
+    # deleted flops in front of it.
+    flop_by_q = {by_name[name][1].get("Q"): name for name in removed if "SCD" in by_name[name][1]}
+
+    def scan_source(name):
+        seen = set()
+        while name not in seen:
+            seen.add(name)
+            source = by_name[name][1].get("SCD", "")
+            if source not in flop_by_q:
+                return source
+            name = flop_by_q[source]
+        return ""
+
+    def scan_load(name, pin, depth=0):
+        kind = cells.get(by_name[name][0].group(1))
+        if kind is None or depth > 64:
+            return False
+        if pin == "SCD" and "SCD" in kind["inputs"]:
+            return True
+        if not kind["follows"]:
+            return False
+        net = by_name[name][1].get(kind["outputs"][0], "")
+        if not net or (net in port_bits and not removed_port(net)):
+            return False
+        return all(scan_load(load, load_pin, depth + 1) for load, load_pin in loads[net] if load not in removed)
+
+    edits = {}
+    floating = []
+    for name in sorted(removed):
+        pins = by_name[name][1]
+        source = scan_source(name) if "SCD" in pins else ""
+        for pin in outputs(name):
+            net = pins.get(pin, "")
+            if not net:
+                continue
+            users = [(load, load_pin) for load, load_pin in loads[net] if load not in removed]
+            if net in port_bits and not removed_port(net):
+                users.append(("port", net))
+            for load, load_pin in users:
+                if pin == "Q" and source and load != "port" and scan_load(load, load_pin):
+                    edits[(load, load_pin)] = source
+                else:
+                    floating.append(f"{name}/{pin} drives {load}/{load_pin} on net {net}")
+    if floating:
+        for line in floating:
+            print(f"eco netlists: {line}")
+        fail(f"in the {label}, spares that the map does not name drive the loads above, which would float")
+
+    renamed = {}
+    if golden is not None:
+        golden_registers = register_outputs(golden[split_top(golden, top)[0].end():])
+        for name in sorted(used):
+            if used[name]["role"] == "register":
+                renamed[name] = register_name(used[name]["stands_for"], golden_registers)
+        clashes = sorted(set(renamed.values()) & (set(by_name) - set(renamed)))
+        if clashes:
+            fail(f"a spare flop cannot take the name {clashes[0]}, which the netlist uses already")
+
+    # Nets that only deleted spares used lose their wires.
+    referenced = set(port_bits)
+    for name, (match, pins) in by_name.items():
+        if name not in removed:
+            referenced.update(edits.get((name, pin), net) for pin, net in pins.items())
+    orphans = {net for name in removed for net in by_name[name][1].values()} - referenced
+
+    parts = []
+    position = 0
+    for match, name, pins in found:
+        parts.append(body[position:match.start()])
+        position = match.end()
+        if name in removed:
+            if body.startswith("\n", position):
+                position += 1
+            continue
+        statement = match.group(0)
+        offset = match.start()
+        for pin in sorted(pin for pin in pins if (name, pin) in edits):
+            statement = re.sub(r"(\.%s\s*\()[^()]*(\))" % re.escape(pin),
+                               lambda found: found.group(1) + net_text(edits[(name, pin)]) + found.group(2),
+                               statement, count=1)
+        if name in renamed:
+            start, stop = match.start(2) - offset, match.end(2) - offset
+            statement = statement[:start] + escaped(renamed[name]) + statement[stop:]
+        parts.append(statement)
+    parts.append(body[position:])
+    body = re.sub(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(\\\S+\s|[A-Za-z_][\w$]*)\s*;\n",
+                  lambda found: "" if found.group(1).strip() in orphans else found.group(0),
+                  "".join(parts), flags=re.M)
+
+    say(f"{len(removed)} spares taken out, {len(kept)} kept ({len(used)} in the map, "
+        f"{len(kept) - len(used)} ties that they read)")
+    say(f"{len(edits)} scan loads moved to the scan inputs of the spare flops taken out")
+    for name in sorted(renamed):
+        say(f"spare {name} stands for register {renamed[name]}")
+    return text[:header.end()] + body + text[end:]
+
+
+# ----------------------------------------------------------------------------
 # Injected fault
 # ----------------------------------------------------------------------------
 
@@ -296,6 +550,8 @@ def main():
     pairing = prepare.add_mutually_exclusive_group()
     pairing.add_argument("--golden", help="free the registers that this golden netlist lacks")
     pairing.add_argument("--candidate", help="add the inputs for the new registers of this candidate")
+    prepare.add_argument("--map", help="used spares of the candidate; every other spare is taken out")
+    prepare.add_argument("--lib", action="append", default=[], help="Liberty file, for the cells' pins")
 
     fault = commands.add_parser("fault", help="copy with one AND gate swapped to an OR")
     fault.add_argument("--netlist", required=True)
@@ -309,12 +565,32 @@ def main():
     text = read(args.netlist)
 
     if args.command == "prepare":
+        golden = read(args.golden) if args.golden else None
+        candidate = read(args.candidate) if args.candidate else None
+
+        # The map describes the candidate. The golden is a release whose
+        # spares are all free, so it loses them all.
+        if args.map:
+            if not args.lib:
+                fail("--map needs the libraries (--lib)")
+            if not (golden or candidate):
+                fail("--map needs --golden or --candidate")
+            cells = read_cells(args.lib)
+            used = read_map(args.map)
+            removed = set(args.remove_port)
+            if golden:
+                golden = take_spares(golden, args.top, cells, {}, removed, "golden", quiet=True)
+                text = take_spares(text, args.top, cells, used, removed, "candidate", golden)
+            else:
+                text = take_spares(text, args.top, cells, {}, removed, "golden")
+                candidate = take_spares(candidate, args.top, cells, used, removed, "candidate", text, quiet=True)
+
         text = remove_ports(text, args.top, args.remove_port)
         text = cut_registers(text, args.top, args.cut, args.pin)
-        if args.golden:
-            text = free_registers(text, args.top, new_registers(read(args.golden), text, args.top), True)
-        if args.candidate:
-            text = free_registers(text, args.top, new_registers(text, read(args.candidate), args.top), False)
+        if golden:
+            text = free_registers(text, args.top, new_registers(golden, text, args.top), True)
+        if candidate:
+            text = free_registers(text, args.top, new_registers(text, candidate, args.top), False)
     else:
         text = inject_fault(text, args.top, args.unit, set(args.exclude), args.pin)
 
