@@ -178,14 +178,16 @@ equiv-spare-fault: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 
 include flow/backend.mk
 include eco/eco.mk
+include eco/eco2.mk
+include eco/masks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function ci-eco2 ci-flow ci-early
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-eco2 ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -201,6 +203,10 @@ ci:
 ci-function:
 	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 
+# ECO 2's bench on its patched RTL, model and cases
+ci-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/fme_eco2.toml --only design,bench --out $(BUILD)/ci_eco2
+
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
 
@@ -209,10 +215,13 @@ ci-early:
 # ----------------------------------------------------------------------------
 
 # The layout that the sign-off, its checks, the hand-off and the integration
-# notes judge
-SIGNED_BUILD  ?= $(BUILD)
-SIGNED_CONFIG ?= signoff/fme.toml
-SIGNED_RTL    ?= $(RTL_FILES)
+# notes judge: release 2.1, which is ECO 2 on the layout of release 2.0.
+# SIGNED_BUILD=build/fme SIGNED_CONFIG=signoff/fme.toml SIGNED_RTL='$(RTL_FILES)'
+# judge release 2.0 alone.
+SIGNED_BUILD  ?= $(ECO2_BUILD)
+SIGNED_CONFIG ?= signoff/fme_eco2.toml
+SIGNED_RTL    ?= $(ECO2_RTL)
+SIGNED_ECO     = $(filter $(ECO2_BUILD),$(SIGNED_BUILD))
 
 SIGNOFF_DIR   := $(SIGNED_BUILD)/signoff
 CHECKS_DIR    := $(SIGNED_BUILD)/checks
@@ -227,12 +236,13 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIGNOFF_CHECKS := signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares
+SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares \
+                 $(if $(SIGNED_ECO),signoff-equiv signoff-masks)
 
 # Every check runs, whatever came before it, and the target fails at the end
 # if any of them did.
 .PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
-signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(FINAL_DIR)/fme_pins.csv
+signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(SIGNED_BUILD)/final/fme_pins.csv
 	@failed=""; \
 	for step in signoff-run $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -269,6 +279,15 @@ signoff-clocks:
 signoff-topmetal:
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(DESIGN_TOP)
 
+# A change's proof against the release it starts from, and the masks that it
+# changes
+.PHONY: signoff-equiv signoff-masks
+signoff-equiv:
+	$(MAKE) --no-print-directory eco2-equiv
+
+signoff-masks:
+	$(MAKE) --no-print-directory gds-layers GDS_BASE=$(FINAL_DIR)/fme_final.gds GDS_CHANGED=$(FINAL_GDS)
+
 # Spare cells: the cells of one cluster, as KIND=CELL:COUNT
 SPARE_MIX := flop=sg13g2_sdfrbpq_1:2 mux=sg13g2_mux2_1:2 nand=sg13g2_nand2_1:2 nor=sg13g2_nor2_1:2 \
              inv=sg13g2_inv_2:2 xor=sg13g2_xor2_1:1 aoi=sg13g2_a21oi_1:1 oai=sg13g2_o21ai_1:1 \
@@ -276,16 +295,35 @@ SPARE_MIX := flop=sg13g2_sdfrbpq_1:2 mux=sg13g2_mux2_1:2 nand=sg13g2_nand2_1:2 n
              tielo=sg13g2_tielo:4 tiehi=sg13g2_tiehi:1
 SPARE_MAX_DISTANCE ?= 200
 
+# A change on spare cells gives its map of used spares and the release DEF
+SPARE_MAP         ?= $(if $(SIGNED_ECO),$(ECO2_MAP_DIR)/spare_map.csv)
+SPARE_RELEASE_DEF ?= $(if $(SIGNED_ECO),$(FINAL_DIR)/fme_final.def)
+
 signoff-spares:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) --mix $(SPARE_MIX) \
-	  --max-distance $(SPARE_MAX_DISTANCE) --eco-cells doc/eco1_cells.csv > $(CHECKS_DIR)/spares.log 2>&1; \
+	  --max-distance $(SPARE_MAX_DISTANCE) --eco-cells doc/eco1_cells.csv \
+	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) $(if $(SPARE_RELEASE_DEF),--release $(SPARE_RELEASE_DEF)) \
+	  > $(CHECKS_DIR)/spares.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status
+
+# The cells that ECO 1 added, which the spare check's sizing rule reads, from
+# the final DEFs of releases 1.1 and 1.2 that a checkout of commit 6e2d1c2
+# builds in the folder ECO1_CHECKOUT
+ECO1_CHECKOUT ?=
+
+.PHONY: eco1-cells
+eco1-cells:
+	@test -n "$(ECO1_CHECKOUT)" || { echo "ECO1_CHECKOUT must name a built checkout of commit 6e2d1c2"; exit 1; }
+	PYTHONPATH=scripts python3 scripts/eco1_cells.py --root $(ECO1_CHECKOUT) --commit 6e2d1c2 \
+	  --before $(ECO1_CHECKOUT)/build/fme/final/fme_final.def --after $(ECO1_CHECKOUT)/build/seed/final/fme_final.def \
+	  --lef $(CELL_LEF) $(MACRO_LEFS) -o doc/eco1_cells.csv
 
 # The spare table is committed from the final layout.
 .PHONY: spare-table
 spare-table:
-	python3 scripts/spare_table.py $(FINAL_DEF) --lef $(CELL_LEF) --run $(SIGNOFF_RUN) -o doc/spare_cells.rst
+	python3 scripts/spare_table.py $(FINAL_DEF) --lef $(CELL_LEF) --run $(SIGNOFF_RUN) \
+	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) -o doc/spare_cells.rst
 
 # Each mode at each corner in a session of its own
 SLEW_LIBS_slow := $(TIMING_SLOW_LIBS)

@@ -90,6 +90,9 @@ set sram_m5_offset  5.00
 set signal_layers   Metal1-TopMetal1
 set clock_layers    Metal2-Metal5
 
+# A metal-only change keeps Via4 and above as the release drew them
+set eco_signal_layers Metal1-Metal4
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
