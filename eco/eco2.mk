@@ -132,7 +132,7 @@ ECO2_PORTS   := $(foreach bit,24 25 26 27,res_data[$(bit)])
 
 .PHONY: eco2-equiv
 eco2-equiv: $(ECO2_FINAL_DIR)/fme_final.def
-	$(MAKE) --no-print-directory eco-equiv eco-equiv-fault ECO_RELEASE=$(BUILD) ECO_BUILD=$(ECO2_BUILD) \
+	$(MAKE) --no-print-directory eco-equiv eco-equiv-fault ECO_RELEASE=$(BUILD) ECO_BUILD=$(ECO2_BUILD)/proof \
 	  ECO_FINAL=$(ECO2_FINAL_DIR)/fme_final.v ECO_MAP=$(ECO2_MAP_DIR)/spare_map.csv \
 	  ECO_REGISTERS='$(ECO2_CHANGED)' ECO_REMOVED_PORTS='$(ECO2_PORTS)'
 
