@@ -46,6 +46,7 @@ foreach name [read_lines $env(ECO_NETS)] {
 set itr   [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set branch_layers {Metal2 Metal3 Metal4}
+set branch_min_length [expr {2 * [$tech getDbUnitsPerMicron]}]
 set branch_segment [dict create]
 foreach line [read_lines $env(ECO_BRANCHES)] {
     set name [lindex $line 0]
@@ -77,7 +78,10 @@ foreach line [read_lines $env(ECO_BRANCHES)] {
     set index 0
     $itr begin [$net getWire]
     while {[$itr next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] in $branch_layers} {
+        # Wire segments only: the router's small patches are left out, as
+        # extraction does not read them
+        if {![$shape isVia] && [[$shape getTechLayer] getName] in $branch_layers
+            && max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) >= $branch_min_length} {
             set dx [expr {max([$shape xMin] - $cx, $cx - [$shape xMax], 0)}]
             set dy [expr {max([$shape yMin] - $cy, $cy - [$shape yMax], 0)}]
             set distance [expr {$dx + $dy}]
