@@ -147,3 +147,28 @@ eco2-picture: $(ECO2_FINAL_DIR)/fme_final.def scripts/eco_picture.py
 	PYTHONPATH=scripts $(PYTHON_EXE) scripts/eco_picture.py $< --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --map $(ECO2_MAP_DIR)/spare_map.csv --nets $(ECO2_MAP_DIR)/touched.txt --out $(ECO2_PICTURE) \
 	  --caption "ECO 2 on release 2.0: used spares and the wires of the nets routed again, final DEF of $(ECO2_BUILD)"
+
+# The map of used spares, committed for the integration notes and the spare
+# table's readers
+.PHONY: eco2-map-doc
+eco2-map-doc: $(ECO2_MAP_DIR)/spare_map.csv
+	cp $< doc/eco2_spares.csv
+
+# Worst paths through the used spares, on the sign-off's parasitics, in the
+# functional mode at each corner: a session each
+ECO2_PATHS_DIR := $(ECO2_BUILD)/checks/eco_paths
+ECO2_SPEF_slow := $(ECO2_BUILD)/signoff/parasitics/slow_1p08V_125C.spef
+ECO2_SPEF_typ  := $(ECO2_BUILD)/signoff/parasitics/typ_1p20V_25C.spef
+ECO2_SPEF_fast := $(ECO2_BUILD)/signoff/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: eco2-paths
+eco2-paths:
+	mkdir -p $(ECO2_PATHS_DIR)
+	@failed=0; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(TIMING_SLOW_LIBS)"; spef=$(ECO2_SPEF_slow);; \
+	    typ) libs="$(TIMING_TYP_LIBS)"; spef=$(ECO2_SPEF_typ);; fast) libs="$(TIMING_FAST_LIBS)"; spef=$(ECO2_SPEF_fast);; esac; \
+	  $(LAYOUT_ENV) IN_DEF=$(ECO2_FINAL_DIR)/fme_final.def IN_SPEF=$$spef CHECK_LIBS="$$libs" CHECK_MODE=func \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) SPARE_MAP=$(ECO2_MAP_DIR)/spare_map.csv \
+	    $(call run_layout,scripts/eco_paths.tcl,$(ECO2_PATHS_DIR)/func_$$corner.log) || failed=1; \
+	  grep '^eco paths' $(ECO2_PATHS_DIR)/func_$$corner.log | head -1; \
+	done; exit $$failed
