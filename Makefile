@@ -216,12 +216,12 @@ ci-early:
 
 # The layout that the sign-off, its checks, the hand-off and the integration
 # notes judge: release 2.1, which is ECO 2 on the layout of release 2.0.
-# SIGNED_BUILD=build/fme SIGNED_CONFIG=signoff/fme.toml SIGNED_RTL='$(RTL_FILES)'
-# judge release 2.0 alone.
+# SIGNED_BUILD=build/fme SIGNED_CONFIG=signoff/fme.toml judge release 2.0
+# alone.
 SIGNED_BUILD  ?= $(ECO2_BUILD)
 SIGNED_CONFIG ?= signoff/fme_eco2.toml
-SIGNED_RTL    ?= $(ECO2_RTL)
 SIGNED_ECO     = $(filter $(ECO2_BUILD),$(SIGNED_BUILD))
+SIGNED_RTL    ?= $(if $(SIGNED_ECO),$(ECO2_RTL),$(RTL_FILES))
 
 SIGNOFF_DIR   := $(SIGNED_BUILD)/signoff
 CHECKS_DIR    := $(SIGNED_BUILD)/checks

@@ -110,16 +110,33 @@ The cones step, for example, is run as follows.
 
 Release 2.0 places clusters of spare cells, named
 ``spare_<cluster>_<kind><n>`` (``flow/spares.tcl``). A change that must
-keep the base layers maps each gate and register of its cones onto a spare
-cell of the same function near the cone's loads, in its edit step, instead
-of creating cells. The cones step lists the cells by type, and synthesis
-picks types (such as ``a22oi`` or ``nand2b``) that no cluster holds, so the
-cone is either mapped by hand onto the spare kinds or synthesized with
-every other cell barred. The spare flops already sit on the scan chains
-and on their clock and reset trees. The route then runs with
-``ECO_REPAIR`` at 0, which leaves fill and placement as they are, so only
-metal and vias change. A timing failure is mended with spare buffers and
-delay cells, never by the route step.
+keep the base layers is built from them in place of new cells. ECO 2
+(``eco/eco2.mk``) does so in four steps:
+
+- ``scripts/eco_spares.py`` maps the change. It simulates the release's
+  final netlist and the changed RTL's synthesized netlist on random values
+  of their common sources, ends the change's cones at nets whose function
+  the release already has, splits the new logic at the changed RTL's named
+  nets, builds each term from one or two free spares of the nearest
+  cluster, and joins each input to the nearest copy of its signal with
+  room for a load. A register of the change goes on a spare flop whose
+  clock and reset are the register's, with its clock, reset and scan pins
+  left as they are. It checks the edited release netlist against the
+  changed one, and writes the edits, the nets to route and the map of used
+  spares.
+- ``flow/eco2_edit.tcl`` makes the edits on the release's final database,
+  clearing dont_touch on the used spares and the ties whose nets change.
+- ``flow/eco2_route.tcl`` routes the change's nets on Metal1 to Metal4 in a
+  session where every other net keeps its wires as fixed shapes; nets
+  that only gain pins keep their wires and get a branch.
+  ``scripts/eco_splice.py`` puts the new wires into the edited DEF, and
+  router violations on a used spare send the mapping to other spares.
+- ``flow/eco2_finish.tcl`` marks dont_touch again, bridges antennas and
+  writes the layout; fill and placement stay as they are.
+
+A timing failure would be mended with spare buffers and delay cells, never
+by the route step. The method and its results are given in the fme
+Fractional Motion Refinement Engine datasheet, section 12.
 
 The change's mapping step writes its map of used spares as a CSV file.
 Lines that start with ``#`` are comments, and a header row is followed by

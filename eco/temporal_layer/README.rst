@@ -111,3 +111,15 @@ The sign-off fault ``tests/faults/eco2_tid_other_slot.patch`` adds
 and makes the header take ``tid`` from the slot that is not the current
 one. It is built with ``make eco2-src``. Every run of the design fails on
 it at the first result header whose two slots hold different layers.
+
+4. Layout
+=========
+
+The layout of the change is made by the targets of ``eco/eco2.mk`` from
+release 2.0's final database, which ``make`` builds in the same checkout:
+the mapping onto free spares, the edit, the route of the change's nets on
+Metal1 to Metal4 with every other wire held, and the finish step. The
+method and the change's targets are given in the fme Fractional Motion
+Refinement Engine datasheet, section 12, and the map of the used spares in
+``doc/eco2_spares.csv``. ``make signoff`` builds release 2.0, then the
+change, and signs off the change's layout with ``signoff/fme_eco2.toml``.
