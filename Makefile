@@ -285,7 +285,7 @@ signoff-topmetal:
 signoff-equiv:
 	$(MAKE) --no-print-directory eco2-equiv
 
-signoff-masks:
+signoff-masks: $(FINAL_DIR)/fme_final.gds $(FINAL_GDS)
 	$(MAKE) --no-print-directory gds-layers GDS_BASE=$(FINAL_DIR)/fme_final.gds GDS_CHANGED=$(FINAL_GDS)
 
 # Spare cells: the cells of one cluster, as KIND=CELL:COUNT

@@ -79,7 +79,7 @@ $(ECO2_ROUTE_DIR)/fme_eco_route.def: $(ECO2_RELEASE)/fme_final.def $(ECO2_SYNTH_
     scripts/eco_spares.py scripts/eco_route_check.py scripts/eco_splice.py flow/eco2_edit.tcl flow/eco2_route.tcl \
     flow/eco2_check.tcl flow/settings.tcl
 	mkdir -p $(ECO2_MAP_DIR) $(ECO2_EDIT_DIR) $(ECO2_ROUTE_DIR)
-	rm -f $(ECO2_AVOID) $@; touch $(ECO2_AVOID)
+	rm -f $(ECO2_AVOID) $@ $(ECO2_ROUTE_DIR)/round*_drc.rpt; touch $(ECO2_AVOID)
 	@round=1; \
 	while :; do \
 	  echo "eco2 round $$round: mapping, edit and route"; \
