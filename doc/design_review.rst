@@ -255,3 +255,61 @@ Flops added to a core chain  about 28     31 on the longest chain
 ============================ ============ ======================
 
 The fixes of DR-17 to DR-21 are part of release 2.0.
+
+7. Release 2.1 Review
+=====================
+
+Release 2.1 makes ECO 2, the temporal layer and the residual prediction
+flag in the result header, as a metal-only change on release 2.0's spare
+cells (datasheet, section 12). The plan's ECO section, the released
+project's change steps, spare stage and checks were reviewed before the
+change was made. Its findings are listed in the following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-22 The cone step treats a new flop's reset like   high     A register of the change that goes on a spare  The mapping step of run eco2_route (six
+      its data, follows it through the reset                  flop is checked, not copied: its clock must    registers on ``clk`` with the spare flops'
+      synchronizer's bypass mux to the ports and              be ``clk`` from the port through buffers and   reset; 222 of 226 spare flops fit); the
+      stops; past that, its clock would join the              inverter pairs, and its reset must have the    sign-off's ``[frozen]`` clock tree item
+      clock root off the spare flop's balanced leaf           spare flops' reset values. Only fitting spare  and the spare check's comparison of each
+                                                              flops are taken, and no edit is written for    used flop's CLK, RESET_B, SCE and SCD with
+                                                              their clock, reset and scan pins               release 2.0
+DR-23 Spare gates and ties are dont_touch, so the    high     The edit step clears dont_touch on the used    The edit step of run eco2_route, which
+      edit cannot rewire them, and the route's net            spares and on the ties whose nets change, and  stops on a dont_touch cell; the finish
+      refresh stops on a tie                                  the finish step sets it again on every cell    step, which marks the 2,272 cells of the
+                                                              that release 2.0 marked. The route step does   release again
+                                                              no net refresh: it routes in a scratch
+                                                              session
+DR-24 The route tears up every net on a used cell's  high     Only the change's new nets, the ties whose     The sign-off's ``[frozen]`` layers and
+      pins, clock leaves and upper-layer wires                loads move and the nets that lose a pin are    clock tree items and the nets rerouted
+      included                                                routed again, on Metal1 to Metal4, in a        goal; the layer-by-layer GDS comparison
+                                                              session where every other net's wires are      (``make gds-layers``)
+                                                              fixed shapes. Nets that only gain pins, the
+                                                              used flops' outputs among them, keep their
+                                                              wires and get a branch. A tap is taken only
+                                                              from a net with no shape on Via4 or above,
+                                                              and a release net with such shapes keeps its
+                                                              route: an input of its driver takes the term
+DR-25 Taps on buffer roots push result-unit nets     high     Each input joins the nearest copy of its       The mapping step's tap report (at most
+      over the fanout limit of eight                          signal with fewer than eight loads; a signal   eight loads on a tapped net); the
+                                                              with no room is built from its cone, one that  sign-off's electrical check
+                                                              more inputs need than its copies take goes
+                                                              through one spare buf_4, and the step stops
+                                                              when neither serves
+DR-26 The spare check fails on every used spare      high     The check reads the map of used spares: a      The spare check on the ECO layout, which
+                                                              used spare must match the map with clock,      passes with 28 used spares; the same
+                                                              reset, scan and place as in release 2.0, free  check on a copy of the map without one
+                                                              spares keep release 2.0's rules, and reach     used spare, which fails (run
+                                                              counts free spares only                        eco2_checks)
+DR-27 The copied cones rebuild the partition mux,    low      The cones end at nets of the changed netlist   The cell count of datasheet section 12.5
+      the output mux and the slot enable decode               whose values equal a release net's, and the    (22 gates against the plan's 13, for the
+                                                              RTL keeps the change's boundary nets under     reasons given there)
+                                                              their names
+DR-28 The paired proof deletes every spare, so the   low      The proof's copy keeps the spares of the map,  ``make eco2-equiv``: equivalent on the
+      used spares' loads float and the new                    the flops under the names of the registers     ECO netlist, not equivalent on the copy
+      registers have no partner                               that they stand for, and still takes the       with one gate changed, refused on a map
+                                                              free ones out                                  without a used spare
+===== ============================================== ======== ============================================== ==========================================
+
+The fixes of DR-22 to DR-28 are part of release 2.1.

@@ -19,6 +19,15 @@ The loads enter on the south edge, commands and results leave on the north
 edge in the pin order of mode decision, and the deblocking filter's bus
 crosses from west to east through a two-stage feedthrough on ``fab_clk``.
 
+Release 2.1 is release 2.0 with ECO 2, made on release 2.0's spare cells
+in metal alone: the header of every result record now carries the
+command's temporal layer ``tid`` in bits 26:24 and its residual prediction
+flag ``rp`` in bit 27, and an error record keeps bits 63:24 at 0 (fme
+Interface Description, section 6). A receiver written for release 2.0 that
+ignores reserved bits is unaffected. The block's cells, their places, the
+clock tree, pins and outline are release 2.0's, and the masks that changed
+are listed in section 9.
+
 The outline, pin, supply, clock, drop and power tables below are generated
 from the final layout and the sign-off report by the scripts that they name,
 and state the run that they come from. The layout will still change, so they
@@ -99,6 +108,22 @@ corner, the smallest load and the fastest clock edge, against 2.58 ns for
 signal as ``res_data[63]``, since all three were constant. Since release
 1.2 the models give them arcs of their own, and ``res_data[63:61]`` keep
 that mark.
+
+The views of release 2.1 differ from release 2.0's as follows, in run
+handoff_release21 against the views of release 2.0's layout. The GDS
+differs on Metal1 to Metal4 and Via1 to Via3 only (section 9). The LEF
+holds the same pins, straps and obstructions, written in another order,
+since it is written from a database read from DEF. The netlists differ in
+the pins of the 28 used spares and the 70 nets that the change routed
+again, and the SPEF in those nets and, through coupling, in their
+neighbours. The timing models of every mode differ by at most 1.6 ps on a
+port arc, and the clock's minimum pulse width by 6.5 ps at the slow
+corner (4.2 typical, 2.7 fast): the clock tree is release 2.0's, but the
+change's wires run beside some of its wires and add coupling in the
+extraction. The SDC files name another register clock pin of the same
+group as the reference of the port budgets
+(``u_engine.u_interp.g_pair[7].stored[390]`` for ``stored[406]``), the
+one now nearest to the mean clock arrival.
 
 The SDC files are stand-alone copies of the constraints that the block was
 closed to. Their port budgets refer to a register clock pin at the mean
@@ -388,8 +413,48 @@ the pins, the clock and reset trees and the chains of section 7.2 as they
 are. A change that needs more cells than the clusters near its loads hold
 cannot be made in metal alone.
 
-A change that only reconnects existing cells touches the masks given in
-the following table.
+Release 2.1 uses 28 of the spare cells for ECO 2 and leaves the others
+free, as given in the following table by cell. The used spares and what
+each stands for are listed in the generated map ``doc/eco2_spares.csv``
+and marked in the spare table. The two feedthrough clusters are on
+``fab_clk``, so their four flops serve that domain alone.
+
+===================== ===== ==== =====
+Cell                  Total Used Free
+===================== ===== ==== =====
+sg13g2_sdfrbpq_1      226   6    220
+sg13g2_mux2_1         226   9    217
+sg13g2_nand2_1        226   4    222
+sg13g2_nor2_1         226   3    223
+sg13g2_inv_2          226   0    226
+sg13g2_xor2_1         113   0    113
+sg13g2_a21oi_1        113   1    112
+sg13g2_o21ai_1        113   4    109
+sg13g2_and2_1         113   0    113
+sg13g2_or2_1          113   0    113
+sg13g2_buf_4          113   1    112
+sg13g2_dlygate4sd3_1  113   0    113
+===================== ===== ==== =====
+
+ECO 2 changed the masks given in the following table, from a layer-by-layer
+comparison of the GDS of releases 2.0 and 2.1 (``make gds-layers``, run
+run signoff_release21). Every other layer of the GDS, and every label, is
+unchanged.
+
+=============== ========== ================== ========
+Layer           GDS        Area of difference Polygons
+=============== ========== ================== ========
+Metal1          8/0        5.8 um2            185
+Via1            19/0       4.6 um2            366
+Metal2          10/0       278.1 um2          1,863
+Via2            29/0       8.4 um2            817
+Metal3          30/0       1,543.9 um2        953
+Via3            49/0       3.9 um2            107
+Metal4          50/0       465.6 um2          179
+=============== ========== ================== ========
+
+A later change that only reconnects existing cells touches the masks given
+in the following table.
 
 =============================== ================================================
 Masks                           Changed by the change
@@ -423,5 +488,7 @@ wherever it can, so that it changes Metal1 as little as possible.
   block has no TopMetal2.
 - The timing models were not timed at the top level here, and no chip-level
   timing of the port budgets was run.
-- No change has yet been made on the spare cells. The change steps were run
-  only on the inputs of ECO 1, which added cells.
+- ECO 2 was routed while every other wire of release 2.0 was held, so the
+  router could not reach two spare muxes under another net's Metal2 wire,
+  and the mapping took others. A later change may meet the same around
+  other crowded spares.

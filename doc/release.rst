@@ -19,6 +19,7 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
+2.1     tag v2.1   df6f683    signoff_release21  run after the release commit
 2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed
                                                  (``runs/release_check_20.rst``)
 1.2     6e2d1c2    dc1da33    signoff_release12  85 minutes, every check passed
@@ -51,14 +52,46 @@ ba5e156 with the assertion change of commit 790dc05.
 Release 2.0 (commit decc6cd, tag v2.0) is built from its own commit with
 ``make signoff handoff handoff-check`` in the same way, in 91 minutes in
 run release_check_20, and its ``build/fme`` holds the layout,
-sign-off and views. Its RTL is the RTL of release 1.2 and its layout is
+sign-off and views. From release 2.1 on, ``make`` also builds release 2.0's
+layout from the unchanged sources in ``build/fme`` of the same checkout,
+since ECO 2 starts from it, and ``make signoff SIGNED_BUILD=build/fme
+SIGNED_CONFIG=signoff/fme.toml`` signs off that layout alone. Its RTL is the RTL of release 1.2 and its layout is
 built again from synthesis. The model, the cases and the testbench hold the
 seed source bits themselves, so the patches of ECO 1, its layout stage, its
 sign-off configuration and its CI step are gone from that commit on. The
 steps that a later change on a released layout can reuse are described in
 fme Netlist Change Steps.
 
-2. Changes in Release 2.0
+2. Changes in Release 2.1
+=========================
+
+Release 2.1 is release 2.0 with ECO 2, made in metal alone on release
+2.0's spare cells, so that the camera chip keeps release 2.0's base masks.
+The changes are listed below, each with its reason.
+
+- Temporal layer and residual prediction flag in the result header. Mode
+  decision keeps its settings by temporal layer and had to keep a table of
+  layers by tag. Header bits 26:24 carry the command's ``tid`` and bit 27
+  its ``rp``; error records keep bits 63:24 at 0 (fme Interface
+  Description, section 6). The RTL, model, cases and testbench changes are
+  patches in ``eco/temporal_layer``, applied to a copy, so ``rtl/`` stays
+  equal to the lock; the bench adds the layers run.
+- A metal-only change. No cell was added, removed, moved or resized: the
+  change uses 28 spares (6 flops, 22 gates) chosen by a scripted mapping
+  from the changed RTL's synthesis, and routes 70 nets on Metal1 to
+  Metal4 while every other wire of release 2.0 is held. The masks that
+  changed are Metal1 to Metal4 and Via1 to Via3 (fme Specification,
+  section 12, and the integration notes, section 9).
+- Its own sign-off. ``signoff/fme_eco2.toml`` includes the locked limits
+  and holds base layers, clock tree, ports, pins, pin order, outline and
+  the layers from Via4 up to release 2.0's final DEF, with zero cells
+  added, removed, moved or resized and a bound on nets rerouted as goals.
+  The change's own proof shows the ECO netlist equal to release 2.0's
+  outside the new bits, and the spare check holds the used spares to the
+  map of used spares. ``make signoff`` builds release 2.0, then the
+  change, and signs off the change's layout.
+
+3. Changes in Release 2.0
 =========================
 
 Release 2.0 is a new base of the block for the next tape-out of the
@@ -90,7 +123,7 @@ changes are listed below, each with its reason.
   fast one, as the sign-off does. On the nominal values the first layout
   missed setup at the sign-off by 38 ps (``runs/corner_capacitance.rst``).
 
-3. Changes in Release 1.2
+4. Changes in Release 1.2
 =========================
 
 Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
@@ -121,7 +154,7 @@ changes are listed below, each with its reason.
   definition. It took the place of the second core reset run, which moved
   to the extra bench, since the bench takes twelve runs at most.
 
-4. Changes in Release 1.1
+5. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -154,7 +187,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-5. Contents
+6. Contents
 ===========
 
 The release holds the following parts.
@@ -174,6 +207,10 @@ Spare cells            ``flow/spares.tcl``, their check
                        table ``doc/spare_cells.rst``
 Change steps           ``eco/``: the generic steps of a later change on a
                        released layout, and ``flow/eco_route.tcl``
+ECO 2                  ``eco/temporal_layer`` (patches and change note),
+                       ``eco/eco2.mk``, ``flow/eco2_*.tcl``,
+                       ``scripts/eco_spares.py`` and the map of used spares
+                       ``doc/eco2_spares.csv``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -183,11 +220,12 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-6. Views
+7. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
-``build/fme/handoff`` (``build/seed/handoff`` in release 1.2). The
+``build/eco2/handoff`` (``build/fme/handoff`` in release 2.0,
+``build/seed/handoff`` in release 1.2). The
 integration notes give their corners, pins, supplies, clocks and budgets.
 
 ======================== ==========================================================
@@ -210,53 +248,63 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-7. Figures
+8. Figures
 ==========
 
-The main figures of the four releases are given below. Those of 2.0 are
-from run signoff_release20 on the layout of commit 8e6c621 and its power
-runs, and the README lists them with their targets.
+The main figures of the releases are given below. Those of 2.1 are from
+run signoff_release21 on the layout of commit df6f683 and its power runs,
+and the README lists them with their targets.
 
-================================ ================== ================== ================== ====================
-Figure                           Release 2.0        Release 1.2        Release 1.1        Release 1.0
-================================ ================== ================== ================== ====================
-Setup slack, slow, ``clk``       +0.098 ns          +0.335 ns          +0.335 ns          +0.382 ns
-Setup slack, slow, ``fab_clk``   +3.073 ns          +2.927 ns          +2.927 ns          +3.028 ns
-Hold slack, fast                 +0.040 ns          +0.041 ns          +0.041 ns          +0.067 ns
-Scan shift mode, setup / hold    +14.024 / +0.040   +13.827 / +0.041   +13.827 / +0.041   +14.229 / +0.067
-Scan capture mode, setup / hold  +7.679 / +0.040    +7.592 / +0.041    +7.593 / +0.041    not timed
-Clock skew, insertion (own)      0.289 / 1.745 ns   0.254 / 2.159 ns   0.254 / 2.159 ns   0.226 / 1.778 ns
-Throughput, cycles/MB            485                485                485                485
-Synthesized cells                78,076             78,076             78,017             78,072
-Placed cells, fill aside         97,151, of them    94,222             94,109             not recorded
-                                 2,486 spares
-Die                              2,523.36 x         2,523.36 x         2,523.36 x         2,523.36 x
-                                 1,682.10 um        1,682.10 um        1,682.10 um        1,682.10 um
-Utilization                      58.1%              57.1%              57.1%              57.0%
-Hold buffers                     197                254                254                214
-Scan chains, core                2,290 and 2,291    2,259 and 2,260    2,256 and 2,257    2,256 and 2,257
-Power, slow / typ / fast (mW)    64.3 / 76.4 / 93.7 60.3 / 71.7 / 88.3 60.3 / 71.7 / 88.3 52.2 / 71.5 / 76.8
-                                                                                          (slow and fast by
-                                                                                          the layout tool)
-Power of scan shift, typical     54.4 mW            53.7 mW            53.6 mW            not given
-Static drop, worst rail          0.15%              0.09%              0.09%              0.10%
-DRC, LVS, antennas               clean              clean              clean              clean
-================================ ================== ================== ================== ====================
+================================ ================== ================== ================== ================== ===================
+Figure                           Release 2.1        Release 2.0        Release 1.2        Release 1.1        Release 1.0
+================================ ================== ================== ================== ================== ===================
+Setup slack, slow, ``clk``       +0.098 ns          +0.098 ns          +0.335 ns          +0.335 ns          +0.382 ns
+Setup slack, slow, ``fab_clk``   +3.073 ns          +3.073 ns          +2.927 ns          +2.927 ns          +3.028 ns
+Hold slack, fast                 +0.040 ns          +0.040 ns          +0.041 ns          +0.041 ns          +0.067 ns
+Scan shift mode, setup / hold    +14.024 / +0.040   +14.024 / +0.040   +13.827 / +0.041   +13.827 / +0.041   +14.229 / +0.067
+Scan capture mode, setup / hold  +7.679 / +0.040    +7.679 / +0.040    +7.592 / +0.041    +7.593 / +0.041    not timed
+Clock skew, insertion (own)      0.289 / 1.745 ns   0.289 / 1.745 ns   0.254 / 2.159 ns   0.254 / 2.159 ns   0.226 / 1.778 ns
+Throughput, cycles/MB            485                485                485                485                485
+Synthesized cells                78,217, changed    78,076             78,076             78,017             78,072
+                                 RTL
+Placed cells, fill aside         97,151, of them    97,151, of them    94,222             94,109             not recorded
+                                 28 spares used     2,486 spares
+Die                              2,523.36 x         2,523.36 x         2,523.36 x         2,523.36 x         2,523.36 x
+                                 1,682.10 um        1,682.10 um        1,682.10 um        1,682.10 um        1,682.10 um
+Utilization                      58.1%              58.1%              57.1%              57.1%              57.0%
+Hold buffers                     197                197                254                254                214
+Scan chains, core                2,290 and 2,291    2,290 and 2,291    2,259 and 2,260    2,256 and 2,257    2,256 and 2,257
+Power, slow / typ / fast (mW)    64.3 / 76.4 / 93.7 64.3 / 76.4 / 93.7 60.3 / 71.7 / 88.3 60.3 / 71.7 / 88.3 52.2 / 71.5 / 76.8
+                                                                                                             (slow and fast by
+                                                                                                             the layout tool)
+Power of scan shift, typical     54.4 mW            54.4 mW            53.7 mW            53.6 mW            not given
+Static drop, worst rail          0.15%              0.15%              0.09%              0.09%              0.10%
+DRC, LVS, antennas               clean              clean              clean              clean              clean
+Masks changed from the last      Metal1 to Metal4,  all, new layout    all, ECO with new  all, new layout    first release
+                                 Via1 to Via3                          cells
+================================ ================== ================== ================== ================== ===================
 
 The slacks of release 1.1 are lower than those of 1.0 because its clock
 tree is longer on the new placement. ECO 1 moved no slack of any mode or
 corner by more than 1 ps. Release 2.0 is a new placement with 226 more
 flops on the clock tree; its core clock keeps less setup slack, and its
 power rises by 4.7 mW at the typical corner, 2.9 mW of it in the spare
-flops' clock pins and the tree that reaches them. Every figure stays
-inside its limit.
+flops' clock pins and the tree that reaches them. ECO 2 moved no worst
+path of release 2.0 by more than 0.2 ps and its power by under 0.01 mW.
+Every figure stays inside its limit.
 
-8. Known Weaknesses
+9. Known Weaknesses
 ===================
 
+- Release 2.1: two spare muxes under another net's Metal2 wire could not
+  be reached while every other wire was held, so the mapping took others
+  in a second round; other crowded spares may be out of reach for a later
+  change in the same way. The ``rp`` select reads the slots' registers
+  over about 780 um. The change's proof frees the six new registers, whose
+  next state only the sign-off's own proof against the changed RTL covers.
 - Release 2.0: the core clock keeps +0.098 ns of setup at the slow corner,
-  on a path with one stage at 1.80 ns of slew. No change has yet been made
-  with the spares. Spare flops end every chain and gather on a few chains.
+  on a path with one stage at 1.80 ns of slew. Spare flops end every chain
+  and gather on a few chains.
 - Release 1.2: 13 of the ECO's 18 new flops reach their chains by scan hops
   of 114 to 770 um, because the chains must end within one flop of each
   other and only two pass the cost unit. Its seed source run placed the
@@ -283,10 +331,11 @@ inside its limit.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-9. Items Left Open
-==================
+10. Items Left Open
+===================
 
-The items below are open in releases 1.1, 1.2 and 2.0, each with its reason.
+The items below are open in releases 1.1, 1.2, 2.0 and 2.1, each with its
+reason.
 
 ============================================ ===============================================
 Item                                         Reason

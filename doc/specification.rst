@@ -959,3 +959,240 @@ ungated tree and is cleared by its domain's reset, so a new register that
 would sit under a clock gate in the RTL takes its enable through a mux. The
 steps of such a change are given in the fme Netlist Change Steps, section
 4, and the masks that it touches in the fme Integration Notes, section 9.
+
+12. ECO 2: Temporal Layer
+=========================
+
+12.1 Request
+------------
+
+Mode decision keeps its own lambda and thresholds for each temporal layer.
+With release 2.0 it must keep a table of layers by tag to know the layer of
+each result. Release 2.1 carries the layer, and whether residual prediction
+was on, in the header of every result record. The camera chip's base masks
+are made from release 2.0, so the change costs metal masks only: it is made
+from release 2.0's spare cells, with no cell added, removed, moved or
+resized, and routed on Metal1 to Metal4 alone.
+
+12.2 Function
+-------------
+
+Four reserved bits of the result header get names, as given in the
+following table. Partition beats, error records, every other bit and the
+record order are those of release 2.0.
+
+===== ======= ================================================================
+Bits  Field   Value
+===== ======= ================================================================
+26:24 ``tid`` The temporal layer of the macroblock command, header bits 18:16,
+              the layer that selected its lambda
+27    ``rp``  The command's residual prediction flag, header bit 20
+63:28         Reserved, 0
+===== ======= ================================================================
+
+An error record keeps bits 63:24 at 0. Release 2.0 drives header bits 27:24
+as 0, so a receiver written for release 2.0 that ignores reserved bits is
+unaffected. The fields are placed in the fme Interface Description, section
+6.
+
+12.3 Change by Unit
+-------------------
+
+The command slots hold ``rp`` already, and ``current.rp`` reaches the
+engine. They do not hold ``tid``: the decoder copies only the lambda that
+``tid`` selects. The command decoder (``fme_cmd``) therefore gives each of
+the two slots a 3-bit ``tid`` register, loaded from ``header_tid`` when the
+slot is allocated. A spare flop sits on the ungated tree and is cleared by
+the core's synchronized reset, so the register takes that reset and a hold
+mux rather than the slot's clock gate; the RTL describes what is built. The
+engine (``fme_engine``) selects the current slot's ``tid`` and ``rp`` as it
+selects the slot's other fields, and the result unit (``fme_result``) ORs
+them into bits 27:24 of the header beat that enters the output buffer. The
+registers of the change are listed in the following table.
+
+====================================== ========== ===== =================================
+Registers                              Unit       Count Change
+====================================== ========== ===== =================================
+``g_slot[s].tid[2:0]``                 fme_cmd    6     new, on spare flops
+``u_result.out_entry1[27:24]``         fme_result 4     input cone
+``u_result.res_data[27:24]``           fme_result 4     input cone
+====================================== ========== ===== =================================
+
+The RTL keeps four nets of the change under their names, so that synthesis
+leaves them in place and the cones of section 12.4 end there: each slot's
+load enable ``slot_load``, the selected ``current_tid`` and ``current_rp``,
+and ``layer_base``, bits 27:24 of the beat without the new fields.
+
+12.4 Method
+-----------
+
+The ECO starts from the final database that the unchanged sources of
+release 2.0 build in the same checkout. The RTL, model, cases and testbench
+changes are patches in ``eco/temporal_layer`` that ``make`` applies to a
+copy, so ``rtl/`` stays equal to the lock. The patched RTL is synthesized
+with the flow's script and libraries. The steps that follow are targets of
+``eco/eco2.mk``.
+
+The mapping step (``scripts/eco_spares.py``) simulates the release's final
+netlist and the changed netlist together on 1,024 random values of their
+common sources: input ports, registers paired by name and macro outputs.
+A net of the changed netlist whose values equal those of a release net, or
+their complement, keeps its function, and the cones of the change end there
+(design review DR-27). Registers whose next state differs and registers
+that only the changed netlist holds are the change: the 6 new and 8
+changed registers of section 12.3, and nothing else. The new registers'
+clock is ``clk`` straight from the port and their reset has the values of
+the spare flops' reset, so they go onto spare flops whose clock, reset and
+scan pins stay as they are (DR-22).
+
+For each changed release register the step finds the release net whose
+loads move to a new term, by substituting the changed netlist's values
+into the release cone. For bit 24 that is the old beat bit, whose two
+loads, ``out_entry1[24]``'s D and the output mux's input, move to the new
+term. The old beat bits 25 to 27 have shapes on Via4 and above, so their
+route must stay: one input of each one's driver (a nand3) takes a new term
+instead, whose values are found where the driver's output depends on that
+input. The new logic is split at the named nets of section 12.3, and each
+term is built from one spare or a pair of spares of the cluster nearest to
+the pins that it joins, with a Metal2 wire over a spare counting as 20 um
+of distance. Every input joins the nearest copy of its signal (the net or
+a buffered copy of it, in the polarity that the term needs) that has fewer
+than eight loads and no shape on Via4 or above. A signal whose copies have
+no room is built again from its own cone (slot 1's load enable), and one
+that more inputs need than its copies can take is taken once by a spare
+buf_4 (the header beat's start, for 7 inputs). The step reports each tap's
+load count and stops when no copy has room (DR-25). It then simulates the
+edited release netlist against the changed one at every register and
+output, and writes the edits, the nets to route and the map of used spares
+(``doc/eco2_spares.csv``).
+
+The edit step clears dont_touch on the used spares and on the ties whose
+nets change, rewires their pins and takes the wires off every touched net
+but those that only gain pins. The route runs in a scratch session from the
+edited DEF, in which every other net keeps its wires as fixed shapes, so
+that the router moves nothing of the release. A net that only gains pins
+(a tapped signal, or a used flop's output, which is its scan path) keeps
+its wires: its new pins join a branch that ends on its nearest segment.
+The change's nets are routed with Metal4 as the top layer, and their wires
+are put into the edited DEF; a net with a shape on Via4 or above is never
+touched (DR-24). Router violations on a used spare send the mapping to
+other spares, up to eight rounds. The finish step reads the spliced DEF,
+sets dont_touch again as the release had it (DR-23), cures antenna
+violations with metal bridges on Metal1 to Metal4, since no diode can be
+added, and writes the layout. Fill stays as the release placed it.
+
+The spare check of section 11.4 reads the map (DR-26): a used spare must
+be in the map with its cell and cluster, keep release 2.0's place, clock,
+reset and scan nets, and have its output and inputs on driven nets; a
+free spare keeps every rule of section 11.4, and the reach and the sizing
+rule count free spares only. On the layout of run signoff_release21 every
+cell lies within 167.5 um of a cluster, and the free spares within 300 um
+of ECO 1's cells are 98 flops, 652 gates and 103 buffers.
+
+12.5 Spares Used
+----------------
+
+The plan estimated 6 flops, 6 hold muxes, 3 slot selects and 4 and-or
+terms. The cells that the map uses are given in the following table by
+type, with the reasons for the difference.
+
+===================== ========= ==== ==================================================
+Cell                  Plan      Used Terms
+===================== ========= ==== ==================================================
+sg13g2_sdfrbpq_1      6         6    the slot ``tid`` registers
+sg13g2_mux2_1         9         9    4 hold muxes, 3 ``tid`` selects, 1 ``rp`` select,
+                                     1 half of bit 24's and-or term
+sg13g2_nand2_1        \-        4    halves of bits 25 to 27's terms and of slot 0's
+                                     hold mux of bit 2
+sg13g2_o21ai_1        \-        4    the other halves of the same four terms
+sg13g2_nor2_1         \-        3    half of bit 24's term, half of slot 1's hold mux
+                                     of bit 2, slot 1's load enable
+sg13g2_a21oi_1        \-        1    the other half of that hold mux
+sg13g2_buf_4          \-        1    the header beat's start for 7 inputs
+Total                 19        28
+===================== ========= ==== ==================================================
+
+The plan counted the and-or terms as single cells; no cluster holds an
+and-or cell, so each is a pair. The release has no net with the ``rp`` of
+the current slot, so it has its own select. ``header_tid[2]`` has room for
+a load only on its inverted copy, so the two hold muxes of bit 2 are pairs.
+The copies of slot 1's load enable have no room, so it is built again with
+one nor from the inverted allocation pointer and the inverted allocation,
+nets that the release holds.
+
+12.6 ECO Targets
+----------------
+
+The change's own targets follow from the request: no cell added, removed,
+moved or resized, and no route touched but the change's. The bound on the
+nets routed again was set from the mapping step's own count, before the
+first route, as given in the following table. The nets that lose a pin
+are bit 24's old beat and the three driver inputs of bits 25 to 27. The
+allowance is for a hold repair with spare delay cells, each of which makes
+one new net and changes one more.
+
+============================================================ =====
+Nets routed again                                            Count
+============================================================ =====
+New nets, one on each used spare gate's output                  22
+Release nets that gain a branch (taps, used flops' outputs)     18
+Tie nets whose loads move                                       26
+Release nets that lose a pin                                     4
+Allowance for four spare delay cells                             8
+Bound                                                           78
+============================================================ =====
+
+The targets are given in the following table, with the figures of run
+signoff_release21.
+
+========================== ==================================== ====================================
+Target                     Limit                                Measured
+========================== ==================================== ====================================
+Cells added                0                                    0
+Cells removed              0                                    0
+Cells moved                0                                    0
+Cells resized              0                                    0
+Nets rerouted              78 at most                           70
+Base layers                unchanged                            0 changes
+Clock tree                 unchanged                            0 changes
+Ports, pins, pin order     unchanged                            0 changes
+Outline                    unchanged                            0 changes
+Layers Via4 and above      unchanged                            0 changes
+Masks changed              Metal1 to Metal4, Via1 to Via3       Metal1 to Metal4, Via1 to Via3
+Throughput                 560 cycles a macroblock at most      485, as in release 2.0
+Chains                     unchanged                            six of 2,291 flops, one of 2,290,
+                                                                264 on chain 7
+========================== ==================================== ====================================
+
+Every limit and goal of release 2.0 holds as well (section 11 and the
+sign-off's configuration).
+
+12.7 Equivalence with Release 2.0
+---------------------------------
+
+The final netlist of the ECO was proved equal to that of release 2.0 with
+``test_mode`` and ``scan_en`` held at 0 (``make eco2-equiv``). Both copies
+lose every spare that the map does not name, with the scan path joined
+around each removed spare flop, and the ECO's copy keeps the 28 used spares,
+the six flops renamed to the registers that they stand for. The registers
+are paired by name. The points left out are given in the following table;
+the six new registers are free inputs, so the proof fails wherever a
+compared point reads one.
+
+==================================================== ===================================
+Left out of the proof                                Reason
+==================================================== ===================================
+Ports ``res_data[27:24]``                            The new header fields
+Registers ``res_data[27:24]``, ``out_entry1[27:24]`` Next state, input cones changed
+Ports ``scan_out[7:0]``                              Scan shift test
+==================================================== ===================================
+
+The results are given in the following table.
+
+============================================================ ============== ====
+ECO netlist                                                  Result         Time
+============================================================ ============== ====
+Final netlist of run signoff_release21                       Equivalent     2 s
+Same, an AND before ``res_data[61]`` made OR                 Not equivalent 3 s
+Same, with a map that omits a used spare                     Refused        \-
+============================================================ ============== ====

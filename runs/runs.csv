@@ -82,3 +82,15 @@ spare_checks,91c7320,spare check on bad DEF copies and pin table fault (each cop
 equiv_spares,3a3781f,proof of a trial stitch with 1914 spares taken out (EQUIVALENT) and its copy with a spare on a register (refused),,,,,,
 ci_release20,decc6cd,CI on a clean clone of the release commit with empty HOME (3 passed; 0 failed; 8.6 min),,,,,,
 release_check_20,decc6cd,clean clone make signoff handoff handoff-check (SIGNOFF PASS 31; all own checks and the read-back pass; 91 min; figures unchanged),0.098,0.000,0.040,0,0,1789492
+eco2_map_first,9617eb1,ECO 2 mapping on release 2.0 (stopped: a signal with no room on its copies; old beat bits 25 to 27 on Metal5; a 4-input term),,,,,,
+eco2_route_held,9fd0c5f,ECO 2 route with every other wire held (failed: 10 router violations; 5 shorts and 5 spacings when spliced; extraction refused),,,,,10,
+eco2_route_branches,9fd0c5f,ECO 2 route with branches on nets that only gain pins (failed: 7 violations at three spare muxes),,,,,7,
+eco2_antenna,9fd0c5f,ECO 2 finish (2 antenna nets on Metal3 bridged on Metal4; 0 left),,,,,0,
+eco2_probe,9fd0c5f,ECO 2 partial sign-off (failed parasitics: a branch on a router patch left _009198_ open; the rest passed),0.098,0.000,0.040,,0,1789492
+signoff_release21,df6f683,make signoff of ECO 2 (SIGNOFF PASS 32; frozen 0 changes; 70 nets rerouted; all own checks pass),0.098,0.000,0.040,0,0,1789492
+power_corners_21,df6f683,sign-off power and drop at three corners on ECO 2 (pass; 64.29 / 76.41 / 93.69 mW),,,,,,
+shift_power_21,df6f683,sign-off power and drop in the shift mode on ECO 2 (pass; 54.40 mW),,,,,,
+eco2_checks,df6f683,bad inputs for the spare check with a map and the change proof (each fails or is refused; clean inputs pass),,,,,,
+ci_eco2,658c375,CI on a clean clone with empty HOME with ECO 2's bench (4 passed; 0 failed; 7.6 min),,,,,,
+handoff_release21_first,df6f683,hand-off views and read-back of ECO 2 during its sign-off (failed: the sign-off's report was not written yet; models and layout passed),0.098,0.000,0.040,,,
+handoff_release21,df6f683,hand-off read-back of ECO 2 after its sign-off (pass),0.098,0.000,0.040,,,

@@ -27,3 +27,17 @@ fme_eco1,setup_slack_ns,0.33527
 fme_eco1,synth_cells,78069
 fme_eco1,timed_endpoints,100110
 fme_eco1,wire_length_um,6.6778e+06
+fme_eco2,bench_cycles_per_mb,485
+fme_eco2,cell_area_um2,1.78949e+06
+fme_eco2,core_area_um2,4.12859e+06
+fme_eco2,die_area_um2,4.24454e+06
+fme_eco2,excepted_endpoints,2774
+fme_eco2,exceptions,18
+fme_eco2,hold_slack_ns,0.039946
+fme_eco2,max_delays_ns,28.5
+fme_eco2,period_ns,7.142
+fme_eco2,power_mw,76.4137
+fme_eco2,setup_slack_ns,0.098076
+fme_eco2,synth_cells,78217
+fme_eco2,timed_endpoints,101484
+fme_eco2,wire_length_um,7.02853e+06
