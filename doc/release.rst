@@ -19,7 +19,8 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-2.1     tag v2.1   df6f683    signoff_release21  run after the release commit
+2.1     e781766    df6f683    signoff_release21  97 minutes, every check passed
+                                                 (``runs/release_check_21.rst``)
 2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed
                                                  (``runs/release_check_20.rst``)
 1.2     6e2d1c2    dc1da33    signoff_release12  85 minutes, every check passed
@@ -48,6 +49,11 @@ final database of release 1.1, which is the start of ECO 1, and its
 Releases 1.1 and 1.0 are rebuilt from commits 7b084d5 and a1299cd in the
 same way. The RTL of release 1.0 is the RTL of 1.1, frozen at commit
 ba5e156 with the assertion change of commit 790dc05.
+
+Release 2.1 (commit e781766, tag v2.1) is built from its own commit with
+``make signoff handoff handoff-check`` in the same way, in 97 minutes in
+run release_check_21; its ``build/fme`` then holds release 2.0's layout
+and its ``build/eco2`` the layout, sign-off and views of release 2.1.
 
 Release 2.0 (commit decc6cd, tag v2.0) is built from its own commit with
 ``make signoff handoff handoff-check`` in the same way, in 91 minutes in

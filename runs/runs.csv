@@ -94,3 +94,5 @@ eco2_checks,df6f683,bad inputs for the spare check with a map and the change pro
 ci_eco2,658c375,CI on a clean clone with empty HOME with ECO 2's bench (4 passed; 0 failed; 7.6 min),,,,,,
 handoff_release21_first,df6f683,hand-off views and read-back of ECO 2 during its sign-off (failed: the sign-off's report was not written yet; models and layout passed),0.098,0.000,0.040,,,
 handoff_release21,df6f683,hand-off read-back of ECO 2 after its sign-off (pass),0.098,0.000,0.040,,,
+ci_release21,e781766,CI on a clean clone of the release commit with HOME unset (4 passed; 0 failed; 6.6 min),,,,,,
+release_check_21,e781766,clean clone make signoff handoff handoff-check (SIGNOFF PASS 32; all own checks and the read-back pass; 97 min; figures unchanged),0.098,0.000,0.040,0,0,1789492

@@ -109,6 +109,24 @@ The change's logic works once a macroblock, so it adds no power that the
 checks resolve; the six used flops already toggled their clock pins in
 release 2.0.
 
+The spares that the change used are given by type in the following table
+(map ``doc/eco2_spares.csv``; datasheet, section 12.5). The other spare
+gates are the inverters, xor, and, or and delay cells; the 565 ties are
+not counted. Release 2.0 used none.
+
+===================== ===== ==== =====
+Cell                  Total Used Free
+===================== ===== ==== =====
+sg13g2_sdfrbpq_1      226   6    220
+sg13g2_mux2_1         226   9    217
+sg13g2_nand2_1        226   4    222
+sg13g2_nor2_1         226   3    223
+sg13g2_o21ai_1        113   4    109
+sg13g2_a21oi_1        113   1    112
+sg13g2_buf_4          113   1    112
+Other spare gates     678   0    678
+===================== ===== ==== =====
+
 4. Paths Through the Change
 ===========================
 
