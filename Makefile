@@ -178,16 +178,16 @@ equiv-spare-fault: $(PLACE_DIR)/fme_$(EQUIV_STAGE).odb
 
 include flow/backend.mk
 include eco/eco.mk
-include eco/eco2.mk
+include eco/change.mk
 include eco/masks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-eco2 ci-flow ci-early
+CI_STEPS := ci-function ci-flow ci-early
 
-.PHONY: ci ci-function ci-eco2 ci-early
+.PHONY: ci ci-function ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -203,10 +203,6 @@ ci:
 ci-function:
 	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 
-# ECO 2's bench on its patched RTL, model and cases
-ci-eco2: $(ECO2_SRC)/design.json
-	signoff run signoff/fme_eco2.toml --only design,bench --out $(BUILD)/ci_eco2
-
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
 
@@ -215,13 +211,12 @@ ci-early:
 # ----------------------------------------------------------------------------
 
 # The layout that the sign-off, its checks, the hand-off and the integration
-# notes judge: release 2.1, which is ECO 2 on the layout of release 2.0.
-# SIGNED_BUILD=build/fme SIGNED_CONFIG=signoff/fme.toml judge release 2.0
-# alone.
-SIGNED_BUILD  ?= $(ECO2_BUILD)
-SIGNED_CONFIG ?= signoff/fme_eco2.toml
-SIGNED_ECO     = $(filter $(ECO2_BUILD),$(SIGNED_BUILD))
-SIGNED_RTL    ?= $(if $(SIGNED_ECO),$(ECO2_RTL),$(RTL_FILES))
+# notes judge: the block's own. A metal-only change on it is judged with
+# SIGNED_BUILD=$(CHANGE_BUILD) and a configuration of its own.
+SIGNED_BUILD  ?= $(BUILD)
+SIGNED_CONFIG ?= signoff/fme.toml
+SIGNED_ECO     = $(filter $(CHANGE_BUILD),$(SIGNED_BUILD))
+SIGNED_RTL    ?= $(if $(SIGNED_ECO),$(CHANGE_RTL),$(RTL_FILES))
 
 SIGNOFF_DIR   := $(SIGNED_BUILD)/signoff
 CHECKS_DIR    := $(SIGNED_BUILD)/checks
@@ -283,7 +278,7 @@ signoff-topmetal:
 # changes
 .PHONY: signoff-equiv signoff-masks
 signoff-equiv:
-	$(MAKE) --no-print-directory eco2-equiv
+	$(MAKE) --no-print-directory change-equiv
 
 signoff-masks: $(FINAL_DIR)/fme_final.gds $(FINAL_GDS)
 	$(MAKE) --no-print-directory gds-layers GDS_BASE=$(FINAL_DIR)/fme_final.gds GDS_CHANGED=$(FINAL_GDS)
@@ -296,7 +291,7 @@ SPARE_MIX := flop=sg13g2_sdfrbpq_1:2 mux=sg13g2_mux2_1:2 nand=sg13g2_nand2_1:2 n
 SPARE_MAX_DISTANCE ?= 200
 
 # A change on spare cells gives its map of used spares and the release DEF
-SPARE_MAP         ?= $(if $(SIGNED_ECO),$(ECO2_MAP_DIR)/spare_map.csv)
+SPARE_MAP         ?= $(if $(SIGNED_ECO),$(CHANGE_MAP_DIR)/spare_map.csv)
 SPARE_RELEASE_DEF ?= $(if $(SIGNED_ECO),$(FINAL_DIR)/fme_final.def)
 
 signoff-spares:

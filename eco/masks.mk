@@ -4,7 +4,7 @@
 # ============================================================================
 
 GDS_BASE       ?= $(FINAL_DIR)/$(DESIGN_TOP)_final.gds
-GDS_CHANGED    ?= $(ECO2_FINAL_DIR)/$(DESIGN_TOP)_final.gds
+GDS_CHANGED    ?= $(CHANGE_FINAL_DIR)/$(DESIGN_TOP)_final.gds
 LAYERS_OUT     ?= $(dir $(GDS_CHANGED))masks
 
 # A metal-only change may touch every datatype of these layers

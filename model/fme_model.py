@@ -77,6 +77,8 @@ ERR_ORG_LENGTH, ERR_ORG_STRAY, ERR_ORG_SKIP = 6, 7, 8
 COST_BITS = 24
 BS_BIT = 59                 # best of steps 1 and 2 is a step 1 candidate
 QP_BIT = 60                 # final best is a step 3 candidate
+TID_SHIFT = 24              # result header: temporal layer, bits 26:24
+RP_BIT = 27                 # result header: residual prediction flag
 
 M16 = 0xFFFF
 M64 = (1 << 64) - 1
@@ -662,9 +664,12 @@ def decode_config(beats: Sequence[int]) -> Config:
                   ymin=sx(rng >> 32, 16), ymax=sx(rng >> 48, 16))
 
 
-def result_beats(tag: int, parts) -> List[Tuple[int, int]]:
-    """Six beats of a result record; parts are (mvx, mvy, cost, bs, qp)."""
-    out = [(REC_RESULT | (tag & 0xFF) << 8, 0)]
+def result_beats(tag: int, parts, tid: int = 0,
+                 rp: int = 0) -> List[Tuple[int, int]]:
+    """Six beats of a result record; parts are (mvx, mvy, cost, bs, qp).
+    The header carries the command's tid and rp."""
+    out = [(REC_RESULT | (tag & 0xFF) << 8 | (tid & 7) << TID_SHIFT
+            | (rp & 1) << RP_BIT, 0)]
     for p, (mx, my, cost, bs, qp) in enumerate(parts):
         if not 0 <= cost < 1 << COST_BITS:
             raise ModelError("cost out of field")
@@ -826,9 +831,10 @@ class StreamOutcome:
     walks: dict
 
     def result_beats(self):
+        done = [m.slot for m in self.mbs if m.status == "result"]
         out = []
-        for tag, parts in self.results:
-            out += result_beats(tag, parts)
+        for slot, (tag, parts) in zip(done, self.results):
+            out += result_beats(tag, parts, slot.tid, slot.rp)
         return out
 
     def error_beats(self):

@@ -128,10 +128,13 @@ def summarize(name, out):
     qpel = sum(p[4] for p in parts)
     pct = 100.0 * frac / len(parts) if parts else 0.0
     codes = sorted(c for c, _ in out.errors)
+    done = [m.slot for m in out.mbs if m.status == "result"]
+    tids = "".join(str(t) for t in sorted({s.tid for s in done}))
+    rps = "".join(str(r) for r in sorted({s.rp for s in done}))
     return (f"{name:8s} MBs {len(out.mbs):3d}  results {len(out.results):3d}"
             f"  errors {len(out.errors):3d}  fractional winners "
             f"{frac:3d}/{len(parts):3d} ({pct:5.1f}%)  quarter {quarter:3d}"
-            f"  bs {base:3d}  qp {qpel:3d}"
+            f"  bs {base:3d}  qp {qpel:3d}  tid {tids or '-'}  rp {rps or '-'}"
             + (f"  codes {codes}" if codes else ""))
 
 
@@ -1042,6 +1045,108 @@ def case_source_b():
     return c
 
 
+# ---------------------------------------------------------------------------
+# Temporal layer cases
+# ---------------------------------------------------------------------------
+
+# (tid, rp) of the result MBs of layers_a in command order: every pair once,
+# rp alternating in each half, and every tid different from both neighbours
+LAYER_ORDER = ((0, 0), (7, 1), (1, 0), (6, 1), (2, 0), (5, 1), (3, 0),
+               (4, 1), (7, 0), (0, 1), (6, 0), (1, 1), (5, 0), (2, 1),
+               (4, 0), (3, 1))
+
+
+def layer_mb(tex, rng, cfg, tag, tid, rp, column, row):
+    mv = frac_mv(rng, 48)
+    cmd, win, org, resid = ct.realistic_mb(
+        tex, rng, 16 * column, 16 * row, tag=tag, tid=tid, rp=rp,
+        bt8=rng.randrange(2), mv_true=mv, mvp_spread=12)
+    check_legal(cmd, cfg)
+    return cmd, win, org, resid
+
+
+def reserved_junk(rng, rp):
+    """Random reserved header bits with bit 19 the inverse of rp, so that a
+    header taking rp from the wrong bit differs."""
+    junk = rng.getrandbits(64) & ~(1 << 19)
+    return junk | (1 - rp) << 19
+
+
+def case_layers_a():
+    c = Case("layers_a", "every temporal layer with both residual prediction "
+             "flags, the two slots alternating, error records between results")
+    rng = random.Random(1111)
+    tex = texture()
+    cfg = fm.Config(lambdas=(3, 5, 7, 9, 11, 13, 15, 17))
+    c.config(cfg)
+    c.items.append("configuration: lambda 3, 5, 7, 9, 11, 13, 15, 17 by tid, "
+                   "s1en = qen = 1, default range")
+    tags = iter(range(0xC0, 0xD0))
+    for i, (tid, rp) in enumerate(LAYER_ORDER):
+        tag = next(tags)
+        cmd, win, org, resid = layer_mb(tex, rng, cfg, tag, tid, rp, i, 12)
+        junk = reserved_junk(rng, rp) if i % 4 != 0 else 0
+        c.mb(cmd, win, org, resid, junk=junk)
+        c.items.append(f"{tag:#04x}: tid {tid} rp {rp}"
+                       + (", reserved header bits set" if junk else ""))
+        if i == 2:
+            # Decoded only once the first record frees a slot, so its
+            # error record falls between results.
+            cut = cmd_of(0xD8, 7, 1, 1, (0, 0), (0, 0), (0, 0), (0, 0))
+            c.cmd += [(d, int(k == 3)) for k, (d, _) in
+                      enumerate(fm.encode_mb_cmd(cut)[:4])]
+            c.items.append("MB command tag 0xd8, tid 7 and rp 1, cut after 4 "
+                           "beats: error 1 (0xd8) behind three MB commands")
+        if i == 6:
+            bad, win, org, resid = layer_mb(tex, rng, cfg, 0xD9, 7, 1, i,
+                                            13)
+            c.command(bad)
+            c.win += [(d, 0) for d, _ in
+                      fm.encode_window(bad.tag, win)[:1 + 100]]
+            c.win[-1] = (c.win[-1][0], 1)
+            c.original(bad.tag, org, resid)
+            c.items.append("0xd9: tid 7 rp 1, window load of 100 data beats: "
+                           "error 3 (0xd9) from a slot that holds tid 7")
+        if i == 11:
+            c.cmd += [(0x17_DA05, 0), (0, 0), (0, 1)]
+            c.items.append("packet of type 5 with tag field 0xda and header "
+                           "bits 20 and 18:16 set: error 2 (0xda)")
+
+    out = fm.run_streams(c.cmd, c.win, c.org)
+    done = [m.slot for m in out.mbs if m.status == "result"]
+    assert [(s.tid, s.rp) for s in done] == list(LAYER_ORDER)
+    slots = [m.slot.tid for m in out.mbs]
+    assert all(a != b for a, b in zip(slots, slots[1:])), slots
+    assert sorted(out.errors) == [(1, 0xD8), (2, 0xDA), (3, 0xD9)]
+    c.note("A configuration packet, then sixteen MBs with results, tags 0xc0 "
+           "to 0xcf, in which every (tid, rp) pair comes once and each "
+           "command's tid differs from those of the commands before and "
+           "after it, the failed one included. Three of every four MB "
+           "command headers carry random reserved bits, with bit 19 the "
+           "inverse of rp. The layers run resets the core inside the record "
+           "of the last MB, 0xcf, after its header and two partition beats. "
+           "In stream order:")
+    return c
+
+
+def case_layers_b():
+    c = Case("layers_b", "the macroblocks that follow the core reset of the "
+             "layers run")
+    rng = random.Random(1212)
+    tex = texture()
+    for i, (tid, rp) in enumerate(((5, 1), (2, 0), (6, 1))):
+        tag = 0xD0 + i
+        cmd, win, org, resid = layer_mb(tex, rng, DEFAULT, tag, tid, rp, i,
+                                        14)
+        c.mb(cmd, win, org, resid)
+        c.items.append(f"{tag:#04x}: tid {tid} rp {rp}")
+    assert c.cmd[0][0] & 0xF == fm.PKT_MB
+    c.note("No configuration packet, so lambda is 0 for every tid. The first "
+           "MB command is on the port in the first cycle after the reset, and "
+           "its tid and rp differ from the values after reset.")
+    return c
+
+
 CASES = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -1053,6 +1158,8 @@ CASES = {
     "reset_b": lambda: case_reset("reset_b", 808, 0xB0, False),
     "source_a": case_source_a,
     "source_b": case_source_b,
+    "layers_a": case_layers_a,
+    "layers_b": case_layers_b,
 }
 
 
@@ -1072,7 +1179,8 @@ Every file in this folder is generated by ``{cmd}`` (run from the
 repository root; it needs Python 3 and NumPy only). Do not edit them: change
 the generator and run it again. The expected files come from the reference
 model applied to the very input files beside them, so every partition beat
-carries the seed source bits ``bs`` (bit 59) and ``qp`` (bit 60).
+carries the seed source bits ``bs`` (bit 59) and ``qp`` (bit 60), and every
+result header the command's ``tid`` (bits 26:24) and ``rp`` (bit 27).
 
 1. Files
 ========
@@ -1095,7 +1203,8 @@ streams are independent: the expected outcome does not depend on how they
 are interleaved or throttled (fme Interface Description, section 5). Where
 a note suggests delaying a load, the delay exercises another path in the
 block but leaves the outcome the same. In each summary, ``bs`` and ``qp``
-count the partition beats that carry the bit set.
+count the partition beats that carry the bit set, and ``tid`` and ``rp``
+list the values that the result headers carry.
 
 ``python3 model/fme_model.py check tests/cases/NAME``
 recomputes a case's expected files from its inputs, and ``python3

@@ -446,6 +446,11 @@ def test_beat_layout_hand():
     assert rec[4] == (0xFFFF | 2 << 16 | 5 << 32 | 3 << 56 | 1 << 59, 0)
     assert rec[5] == (0xFFFF | 2 << 16 | 5 << 32 | 4 << 56 | 1 << 60, 1)
     assert fm.error_beat(5, 0x12) == (0x051202, 1)
+    # tid 5 and rp 1 in the header: 0x1201 | 5 << 24 | 1 << 27
+    rec = fm.result_beats(0x12, [(0, 0, 0, 0, 0)] * 5, tid=5, rp=1)
+    assert rec[0] == (0x0D00_1201, 0)
+    assert fm.result_beats(0xFF, [(0, 0, 0, 0, 0)] * 5, tid=7,
+                           rp=0)[0] == (0x0700_FF01, 0)
     # residual sample -1 with junk in bits 15:9 still reads -1
     data = fm.org_data_beats(FLAT_O, [[-1] * 8] * 8,
                              resid_junk=[[0x55] * 8] * 8)
@@ -483,6 +488,26 @@ def test_config_applies_from_next_command():
     # lambda 0: S1 centre (6, -2) kept; lambda 9: rate decides, (0, 0)
     assert out.results[0][1][0] == (6, -2, 0, 1, 0)
     assert out.results[1][1][0] == (0, 0, 18, 0, 0)
+
+
+def test_header_layer_fields():
+    # Each result header takes tid and rp from its own command. A failed
+    # MB and a cut command with tid 7 and rp 1 give error records with
+    # bits 63:24 at 0.
+    m = [make_cmd(tag=0x20 + i, tid=t, rp=r)
+         for i, (t, r) in enumerate(((6, 1), (1, 0), (7, 1), (0, 1)))]
+    cmd, win, org = stream(m)
+    cut = [(d, int(i == 2)) for i, (d, _) in
+           enumerate(fm.encode_mb_cmd(make_cmd(tag=0x2F, tid=7, rp=1))[:3])]
+    cmd = cmd[:14] + cut + cmd[14:]
+    short = [(d, 0) for d, _ in fm.encode_window(0x22, FLAT_W)[:9]]
+    short[-1] = (short[-1][0], 1)
+    win = (fm.encode_window(0x20, FLAT_W) + fm.encode_window(0x21, FLAT_W)
+           + short + fm.encode_window(0x23, FLAT_W))
+    out = fm.run_streams(cmd, win, org)
+    heads = [d for d, _ in out.result_beats()[::6]]
+    assert heads == [0x0E00_2001, 0x0100_2101, 0x0800_2301]
+    assert sorted(out.error_beats()) == [(0x01_2F02, 1), (0x03_2202, 1)]
 
 
 def test_load_matching_rules():

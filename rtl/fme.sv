@@ -88,6 +88,7 @@ module fme
   logic [1:0]  slot_ready;
   logic [1:0]  slot_org_ready;
   logic [1:0]  slot_release;
+  logic [1:0][2:0] slot_tid;
 
   logic        win_due_valid;
   logic        win_due_slot;
@@ -123,6 +124,8 @@ module fme
   logic               result_valid;
   logic               result_slot;
   logic [7:0]         result_tag;
+  logic [2:0]         result_tid;
+  logic               result_rp;
   part_result_t [4:0] result;
   logic [4:0]         result_bs;
   logic [4:0]         result_qp;
@@ -141,6 +144,7 @@ module fme
     .slot_ready       (slot_ready),
     .slot_org_ready   (slot_org_ready),
     .slot_release     (slot_release),
+    .slot_tid         (slot_tid),
     .win_due_valid    (win_due_valid),
     .win_due_slot     (win_due_slot),
     .win_due_tag      (win_due_tag),
@@ -364,6 +368,7 @@ module fme
     .slot_ready     (slot_ready),
     .slot_org_ready (slot_org_ready),
     .slot_release   (slot_release),
+    .slot_tid       (slot_tid),
     .win_rd_en      (win_rd_en),
     .win_rd_set     (win_rd_set),
     .win_rd_addr0   (win_rd_addr0),
@@ -383,6 +388,8 @@ module fme
     .result_valid   (result_valid),
     .result_slot    (result_slot),
     .result_tag     (result_tag),
+    .result_tid     (result_tid),
+    .result_rp      (result_rp),
     .result         (result),
     .result_bs      (result_bs),
     .result_qp      (result_qp),
@@ -404,6 +411,8 @@ module fme
     .res_last         (res_last),
     .result_valid     (result_valid),
     .result_tag       (result_tag),
+    .result_tid       (result_tid),
+    .result_rp        (result_rp),
     .result           (result),
     .result_bs        (result_bs),
     .result_qp        (result_qp),

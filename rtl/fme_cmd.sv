@@ -28,6 +28,7 @@ module fme_cmd
   output logic [1:0]  slot_ready,
   output logic [1:0]  slot_org_ready,
   output logic [1:0]  slot_release,
+  output logic [1:0][2:0] slot_tid,
 
   output logic        win_due_valid,
   output logic        win_due_slot,
@@ -393,10 +394,13 @@ module fme_cmd
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic  slot_clk;
     slot_t contents;
+    (* keep *) logic slot_load;
+
+    assign slot_load = alloc_slot && alloc_pointer == 1'(s);
 
     fme_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (alloc_slot && alloc_pointer == 1'(s)),
+      .enable      (slot_load),
       .test_enable (test_mode),
       .gated_clk   (slot_clk)
     );
@@ -405,6 +409,19 @@ module fme_cmd
       contents <= slot_new;
 
     assign slot_q[s] = contents;
+
+    // Temporal layer, on the core reset and the free-running clock with a
+    // hold mux, as the spare flops that hold it are
+    logic [2:0] tid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        tid <= 3'd0;
+      else if (slot_load)
+        tid <= header_tid;
+    end
+
+    assign slot_tid[s] = tid;
   end
 
   // Load port faults on their due slot

@@ -17,6 +17,7 @@ module fme_engine
   input  logic [1:0]          slot_ready,
   input  logic [1:0]          slot_org_ready,
   input  logic [1:0]          slot_release,
+  input  logic [1:0][2:0]     slot_tid,
 
   // Window macros
   output logic                win_rd_en,
@@ -42,6 +43,8 @@ module fme_engine
   output logic                result_valid,
   output logic                result_slot,
   output logic [7:0]          result_tag,
+  output logic [2:0]          result_tid,
+  output logic                result_rp,
   output part_result_t [4:0]  result,
   output logic [4:0]          result_bs,
   output logic [4:0]          result_qp,
@@ -155,6 +158,15 @@ module fme_engine
 
   assign result_slot = slot_select;
   assign result_tag  = current.tag;
+
+  // Header fields of the current slot, kept apart from the engine's logic
+  (* keep *) logic [2:0] current_tid;
+  (* keep *) logic       current_rp;
+
+  assign current_tid = slot_tid[slot_select];
+  assign current_rp  = current.rp;
+  assign result_tid  = current_tid;
+  assign result_rp   = current_rp;
   assign result      = best;
   assign result_bs   = best_bs;
   assign result_qp   = best_qp;

@@ -22,6 +22,8 @@ module fme_result
 
   input  logic               result_valid,
   input  logic [7:0]         result_tag,
+  input  logic [2:0]         result_tid,
+  input  logic               result_rp,
   input  part_result_t [4:0] result,
   input  logic [4:0]         result_bs,
   input  logic [4:0]         result_qp,
@@ -105,15 +107,27 @@ module fme_result
   assign part_qp       = part_index[2] ? result_qp[4] : result_qp[{1'b0, part_index[1:0]}];
   assign result_accept = space && record_active && part_index == 3'd4;
 
+  // The header's layer fields are ORed into bits 27:24, which the other
+  // beats of the record use and the header and error beats leave at 0.
+  logic [63:0] beat_base;
+  (* keep *) logic [3:0] layer_base;
+
   always_comb begin
     beat_push = start_result | send_error | (space & record_active);
     beat_last = send_error | result_accept;
     if (record_active)
-      beat_data = {3'd0, part_qp, part_bs, part_index, part.cost, part.mvy, part.mvx};
+      beat_base = {3'd0, part_qp, part_bs, part_index, part.cost, part.mvy, part.mvx};
     else if (start_result)
-      beat_data = {40'd0, 8'd0, result_tag, 4'd0, REC_RESULT};
+      beat_base = {40'd0, 8'd0, result_tag, 4'd0, REC_RESULT};
     else
-      beat_data = {40'd0, error_code, error_tag, 4'd0, REC_ERROR};
+      beat_base = {40'd0, error_code, error_tag, 4'd0, REC_ERROR};
+  end
+
+  assign layer_base = beat_base[27:24];
+
+  always_comb begin
+    beat_data        = beat_base;
+    beat_data[27:24] = layer_base | ({4{start_result}} & {result_rp, result_tid});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

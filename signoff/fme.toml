@@ -29,8 +29,8 @@ corner   = "$power_corner"
 mode     = "$power_mode"
 workload = "$power_workload"
 
-# The design takes twelve runs at most, so the second core reset run stands
-# here. The random-start runs repeat the four reset cases with registers,
+# The design takes twelve runs at most, so the second core reset run and the
+# second mixed run stand here. The random-start runs repeat the four reset cases with registers,
 # memories and bench variables drawn from the simulator's seed, where the
 # design's runs start from zeros.
 [[extra_bench]]
@@ -38,6 +38,7 @@ top      = "fme_tb"
 files    = ["tb/fme_tb.sv"]
 plusargs = [
   "+test=reset_core +seed=2",
+  "+test=mixed +seed=2",
   "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
   "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+12",
   "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+13",
@@ -61,4 +62,11 @@ fails = "rebuilt"
 [[fault]]
 name  = "dr12_bs_lost"
 patch = "tests/faults/dr12_bs_lost.patch"
+fails = "bench"
+
+# The result header takes tid from the command slot that is not the current
+# one
+[[fault]]
+name  = "tid_other_slot"
+patch = "tests/faults/tid_other_slot.patch"
 fails = "bench"

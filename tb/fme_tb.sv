@@ -133,6 +133,7 @@ module fme_tb;
   int    block_res_tag      = 0;
   bit    scan_shift_run     = 0;
   bit    source_run         = 0;
+  bit    layers_run         = 0;
   int    shift_count        = 0;
   bit    setup_done         = 0;
 
@@ -212,10 +213,28 @@ module fme_tb;
   int res_count = 0;
   int err_count = 0;
 
+  // Cases are read beside the bench's own source tree, so that a patched
+  // copy of the sources (an ECO's) runs on its own cases while the
+  // simulator still starts in the project's root.
+  function automatic string case_root();
+    string path;
+    int    slashes;
+
+    path    = `__FILE__;
+    slashes = 0;
+    for (int i = path.len() - 1; i >= 0; i--) begin
+      if (path[i] == "/")
+        slashes++;
+      if (slashes == 2)
+        return {path.substr(0, i), "tests/cases/"};
+    end
+    return "tests/cases/";
+  endfunction
+
   task automatic load_case(input string name);
     string dir;
 
-    dir = {"tests/cases/", name, "/"};
+    dir = {case_root(), name, "/"};
 
     // The counts are preset to all ones, so that a missing or short file
     // fails from any start state instead of running a short case.
@@ -497,13 +516,58 @@ module fme_tb;
     return 1'b1;
   endfunction
 
+  // Header fields seen at res_*: tid values, rp values, and changes of tid
+  // from one result record to the next
+  logic [7:0] tid_seen     = 8'd0;
+  logic [1:0] rp_seen      = 2'd0;
+  int         tid_changes  = 0;
+  int         tid_records  = 0;
+  int         previous_tid = -1;
+
+  function automatic void note_layer(input logic [64:0] beat);
+    if ($isunknown(beat[27:24]))
+      return;
+    tid_seen[beat[26:24]] = 1'b1;
+    rp_seen[beat[27]]     = 1'b1;
+    if (previous_tid >= 0) begin
+      tid_records++;
+      if (int'(beat[26:24]) != previous_tid)
+        tid_changes++;
+    end
+    previous_tid = int'(beat[26:24]);
+  endfunction
+
+  function automatic string layer_text();
+    string text;
+
+    text = " tid=";
+    for (int value = 0; value < 8; value++)
+      text = {text, tid_seen[value] ? "1" : "0"};
+    text = {text, " rp="};
+    for (int value = 0; value < 2; value++)
+      text = {text, rp_seen[value] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // The layers run holds res_ready low across most record headers, for a
+  // drawn number of cycles once the header is on the port.
+  int header_wait  = 0;
+  bit header_held  = 0;
+  int headers_held = 0;
+
+  function automatic void draw_header_wait();
+    header_held = 1'b0;
+    if (layers_run)
+      header_wait = pick(RNG_RES, 4) == 0 ? 0 : 1 + int'(pick(RNG_RES, 12));
+  endfunction
+
   function automatic void take_error(input logic [64:0] beat);
     for (int i = 0; i < err_count; i++) begin
       if (!err_seen[i] && err_mem[i] === beat) begin
         err_seen[i] = 1'b1;
         err_matched++;
         total_errors++;
-        if (source_run) begin
+        if (source_run || layers_run) begin
           $display("error record tag %h code %0d after %0d result records of case %s",
                    beat[15:8], beat[23:16], records_checked, case_name);
           if (records_checked > 0 && res_ptr < res_count)
@@ -541,6 +605,8 @@ module fme_tb;
     end
     if (position != 0)
       note_source(beat, position - 1);
+    else
+      note_layer(beat);
     res_ptr++;
     at_header = beat[64];
 
@@ -560,6 +626,8 @@ module fme_tb;
       take_error(beat);
     else
       take_result(beat, cycle_now);
+    if (beat[64])
+      draw_header_wait();
   endfunction
 
   task automatic start_case(input string name);
@@ -595,6 +663,7 @@ module fme_tb;
     handed_out     = 1'b0;
     engine_start   = -1;
     engine_cycles  = 0;
+    draw_header_wait();
   endtask
 
   // ==========================================================================
@@ -658,13 +727,13 @@ module fme_tb;
         trigger_armed = 1'b0;
       end
 
-      if (source_run && first_command && traffic_cycle == 1)
+      if ((source_run || layers_run) && first_command && traffic_cycle == 1)
         $display("after the core reset: beat 0 of case %s on the command port, cmd_valid %b cmd_ready %b at clk edge %0d",
                  case_name, cmd_valid, cmd_ready, core_edges + 1);
 
       // Input transfers
       if (cmd_valid && cmd_ready) begin
-        if (source_run && first_command) begin
+        if ((source_run || layers_run) && first_command) begin
           $display("command beat %0d of case %s taken at clk edge %0d after the core reset release",
                    cmd_idx, case_name, core_edges + 1);
           first_command = 1'b0;
@@ -742,6 +811,11 @@ module fme_tb;
                        res_held, res_valid, {res_last, res_data}));
       if (res_valid && $isunknown({res_last, res_data}))
         fail($sformatf("unknown res_data or res_last while valid: %h", {res_last, res_data}));
+      if (res_valid && !res_ready && at_header && !header_held) begin
+        header_held = 1'b1;
+        if (res_data[3:0] != REC_ERROR)
+          headers_held++;
+      end
 
       // Engine time of each MB
       if (handed_out && win_loads > records_checked && org_loads > records_checked) begin
@@ -778,6 +852,10 @@ module fme_tb;
       if (res_block > 0) begin
         res_block--;
         res_ready_next = 1'b0;
+      end else if (layers_run && at_header && header_wait > 0) begin
+        if (res_valid && !res_ready)
+          header_wait--;
+        res_ready_next = header_wait == 0;
       end else if (!throttle) begin
         res_ready_next = 1'b1;
       end else if (res_stall > 0) begin
@@ -1132,6 +1210,23 @@ module fme_tb;
     core_reset(edge_clear_offset(RNG_CTL, period_ns), "source_b");
   endtask
 
+  // One core reset inside the record of the last MB of layers_a, once its
+  // header and two partition beats have been taken. layers_b is on the ports
+  // from the release.
+  task automatic layers_reset();
+    logic [7:0] victim;
+
+    wait (res_ptr == res_count - 3);
+    victim = res_mem[res_count - 6][15:8];
+    if (err_matched != err_count)
+      fail($sformatf("%0d of %0d error records of case %s before the reset",
+                     err_matched, err_count, case_name));
+    @(posedge clk);
+    trigger_text = $sformatf(", inside the record of MB %h after %0d of its 6 beats",
+                             victim, res_ptr % 6);
+    core_reset(edge_clear_offset(RNG_CTL, period_ns), "layers_b");
+  endtask
+
   // Fabric resets in mid-traffic while the core runs its case untouched.
   task automatic fabric_reset_series(input int count, input bit patterns);
     logic [3:0] pattern;
@@ -1343,6 +1438,10 @@ module fme_tb;
         case_name  = "source_a";
         source_run = 1'b1;
       end
+      "layers": begin
+        case_name  = "layers_a";
+        layers_run = 1'b1;
+      end
       default: ;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1350,8 +1449,8 @@ module fme_tb;
       throttle = 1'b1;
 
     fab_offset_ns = edge_clear_offset(RNG_CTL, fab_period_ns);
-    $display("fme_tb: test %s, case %s, seed %0d, clk %0.3f ns, fab_clk %0.1f ns from %0.3f ns",
-             test_name, case_name, seed, period_ns, fab_period_ns, fab_offset_ns);
+    $display("fme_tb: test %s, case %s in %s, seed %0d, clk %0.3f ns, fab_clk %0.1f ns from %0.3f ns",
+             test_name, case_name, case_root(), seed, period_ns, fab_period_ns, fab_offset_ns);
   endtask
 
   task automatic finish_run();
@@ -1374,10 +1473,18 @@ module fme_tb;
     $display("result records %0d, error records %0d, feedthrough beats %0d",
              total_records, total_errors, ft_checked);
     $display("seed source coverage, P0 to P4:%s", source_text());
+    $display("temporal layer coverage:%s, tid changed in %0d of %0d successive result records",
+             layer_text(), tid_changes, tid_records);
     if (source_run && !source_complete())
       fail("a seed source value was not seen in every partition");
-    if (source_run && errors_between == 0)
+    if ((source_run || layers_run) && errors_between == 0)
       fail("no error record came out between two result records");
+    if (layers_run && (tid_seen != 8'hff || rp_seen != 2'b11))
+      fail($sformatf("a tid or rp value was not seen in a result header:%s", layer_text()));
+    if (layers_run)
+      $display("result headers held with res_ready low: %0d", headers_held);
+    if (layers_run && headers_held == 0)
+      fail("no result header was held with res_ready low");
     if (release_pattern)
       $display("release beats: %0d at edge 2 dropped, %0d at edge 3 passed",
                release_dropped, release_passed);
@@ -1440,6 +1547,8 @@ module fme_tb;
 
       if (source_run)
         source_reset();
+      if (layers_run)
+        layers_reset();
       if (core_resets > 0)
         core_reset_series(core_resets, 1'b0);
       if (both_resets > 0)

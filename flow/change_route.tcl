@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2_route.tcl
+# change_route.tcl
 # Route of a metal-only change's nets in a scratch session: every other net
 # keeps its wires as fixed special shapes, so that the router moves nothing
 # of the release, and the change's nets take Metal4 at most

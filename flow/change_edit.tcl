@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2_edit.tcl
+# change_edit.tcl
 # Edits of a metal-only change on the release's final database: spare inputs
 # off their ties, outputs and taps on the change's nets, and the wires of
 # every touched net taken off

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2_check.tcl
+# change_check.tcl
 # Design rules of a change's spliced layout, with every net as it will be
 # written
 # ============================================================================

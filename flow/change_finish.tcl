@@ -1,5 +1,5 @@
 # ============================================================================
-# eco2_finish.tcl
+# change_finish.tcl
 # Final checks and outputs of a metal-only change: the spliced DEF is read,
 # the release's dont_touch cells are marked again, and fill stays as the
 # release placed it
