@@ -23,6 +23,11 @@ synth = "$build/synth/fme_synth.v"
 def   = "$build/final/fme_final.def"
 gds   = "$build/final/fme_final.gds"
 
+# The specification's data transition limit of release 3.0, which every
+# mode's constraints set
+[timing]
+max_slew_ns = 1.0
+
 # Power and static drop
 [power]
 corner   = "$power_corner"
@@ -70,3 +75,13 @@ fails = "bench"
 name  = "tid_other_slot"
 patch = "tests/faults/tid_other_slot.patch"
 fails = "bench"
+
+# Targets of release 3.0: power on the workload run at the typical corner,
+# and the workload's throughput
+[[goal]]
+figure = "power_mw"
+max = 68.7
+
+[[goal]]
+figure = "bench_cycles_per_mb"
+max = 485
