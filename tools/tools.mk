@@ -61,7 +61,8 @@ SIM_COMMAND    = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS
 
 LAYOUT_THREADS ?= 8
 
-LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl HOLD_HOOK=tools/hooks/hold.tcl
+LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl HOLD_HOOK=tools/hooks/hold.tcl \
+                 METAL_ROUTE_HOOK=tools/hooks/metal_route.tcl
 
 # run_layout SCRIPT LOG
 define run_layout
