@@ -179,9 +179,12 @@ set_routing_layers -signal $eco_signal_layers
 set bottom_layer [lindex [split $eco_signal_layers -] 0]
 set top_layer    [lindex [split $eco_signal_layers -] 1]
 global_route -guide_file $env(OUT_DIR)/fme_eco_route.guide -verbose
-# Antennas are cured by metal bridges alone, since the change adds no cell,
-# and the change's few nets are routed without timing weights or repeaters.
-set route_options [list -droute_end_iter $env(ECO_ROUTE_ITERATIONS) -bridge_antennas -no_timing]
+# Antennas must be cured by metal alone, since the change adds no cell.
+# Hooks of the layout tool give its router the options for that.
+set route_options [list -droute_end_iter $env(ECO_ROUTE_ITERATIONS)]
+if {[info exists env(METAL_ROUTE_HOOK)]} {
+    source $env(METAL_ROUTE_HOOK)
+}
 detailed_route -output_drc $env(OUT_DIR)/fme_eco_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 {*}$route_options
 set violations [detailed_route_num_drvs]
