@@ -53,7 +53,11 @@ ba5e156 with the assertion change of commit 790dc05.
 Release 2.1 (commit e781766, tag v2.1) is built from its own commit with
 ``make signoff handoff handoff-check`` in the same way, in 97 minutes in
 run release_check_21; its ``build/fme`` then holds release 2.0's layout
-and its ``build/eco2`` the layout, sign-off and views of release 2.1.
+and its ``build/eco2`` the layout, sign-off and views of release 2.1. Only
+that commit rebuilds release 2.1: from release 3.0 on, ECO 2's RTL, model,
+cases and testbench changes are part of the sources, its patch folder and
+its own sign-off configuration are gone, and its steps stay as the generic
+metal-only change steps of ``eco/change.mk``.
 
 Release 2.0 (commit decc6cd, tag v2.0) is built from its own commit with
 ``make signoff handoff handoff-check`` in the same way, in 91 minutes in

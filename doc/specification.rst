@@ -95,6 +95,18 @@ copies its lambda entry, the enables and the range into its command slot
 when it is decoded, so a configuration packet takes effect from the next
 command on and never inside a macroblock.
 
+2.4 Result Header
+-----------------
+
+The header beat of every result record carries the temporal layer ``tid``
+(bits 26:24) and the residual prediction flag ``rp`` (bit 27) of the
+macroblock command that the record answers, so that mode decision needs no
+table of layers by tag. The command decoder keeps ``tid`` in each command
+slot beside the slot's lambda entry, and the engine takes ``tid`` and
+``rp`` of the current slot into the header. Error records keep header bits
+63:24 at 0. The fields are given in the fme Interface Description,
+section 6.
+
 3. Units
 ========
 
@@ -962,6 +974,12 @@ steps of such a change are given in the fme Netlist Change Steps, section
 
 12. ECO 2: Temporal Layer
 =========================
+
+The header fields of section 2.4 were added to release 2.0 as a metal-only
+change, which made release 2.1. From release 3.0 they are part of the
+block's RTL, model, cases and testbench, and this section keeps the change
+as it was made. Release 2.1 is rebuilt from its own tag (the fme Release
+Notes).
 
 12.1 Request
 ------------
