@@ -420,6 +420,18 @@ shift-power:
 
 # The tables read what power-corners and shift-power left, and fail where
 # a report is missing.
+# Power of each unit and cell class from a power check's folder, for the
+# specification's power section
+POWER_BREAKDOWN_DIR ?= $(INTEGRATION_DIR)/power_typ
+POWER_BREAKDOWN_RUN ?= $(POWER_RUN)
+POWER_BREAKDOWN_OUT ?= doc/power_breakdown.rst
+
+.PHONY: power-breakdown
+power-breakdown: $(FINAL_DEF) scripts/power_breakdown.py scripts/cell_units.py
+	python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_DIR) --def $(FINAL_DEF) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --run $(POWER_BREAKDOWN_RUN) \
+	  -o $(POWER_BREAKDOWN_OUT) --csv $(POWER_BREAKDOWN_OUT:.rst=.csv)
+
 .PHONY: integration-tables unit-picture
 integration-tables:
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
@@ -429,7 +441,7 @@ integration-tables:
 	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 
-unit-picture: $(FINAL_DEF) scripts/unit_picture.py
+unit-picture: $(FINAL_DEF) scripts/unit_picture.py scripts/cell_units.py
 	python3 scripts/unit_picture.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --out doc/images/fme_units.png --caption "fme, final DEF of run $(SIGNOFF_RUN), cells coloured by unit"
 
