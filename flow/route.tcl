@@ -137,7 +137,13 @@ report_stage "global route after repair"
 write_db  $env(OUT_DIR)/fme_grt.odb
 write_def $env(OUT_DIR)/fme_grt.def
 
-if {$overflow_gcells > 0} {
+# A trial layout that is only measured may go on past a few gcells over
+# capacity (ROUTE_OVERFLOW_ALLOWED); a release layout has none.
+set overflow_allowed 0
+if {[info exists env(ROUTE_OVERFLOW_ALLOWED)]} {
+    set overflow_allowed $env(ROUTE_OVERFLOW_ALLOWED)
+}
+if {$overflow_gcells > $overflow_allowed} {
     error "global route leaves $overflow_gcells gcells over capacity, so detailed routing is not started"
 }
 
