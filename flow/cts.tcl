@@ -404,6 +404,17 @@ if {[info exists env(REPAIR_HOOK)]} {
     source $env(REPAIR_HOOK)
 }
 
+# Power recovery, which a trial may set with RECOVER_POWER_PERCENT
+if {[info exists env(RECOVER_POWER_PERCENT)]} {
+    set recover_power_percent $env(RECOVER_POWER_PERCENT)
+}
+if {$recover_power_percent > 0} {
+    report_design_area
+    repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+    report_design_area
+    report_worst_slack -max -digits 3
+}
+
 detailed_placement
 check_placement -verbose
 

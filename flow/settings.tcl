@@ -84,6 +84,15 @@ set sram_m5_pitch   20.00
 set sram_m5_offset  5.00
 
 # ----------------------------------------------------------------------------
+# Power recovery after the clock trees
+# ----------------------------------------------------------------------------
+
+# Share of the paths with setup slack to spare whose cells may be sized
+# down, and the setup slack that the recovery keeps in hand for routing
+set recover_power_percent 0
+set recover_power_margin  0.30
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
