@@ -94,13 +94,37 @@ module fme_align (
     .gated_clk   (capture_clk)
   );
 
+  // Only the set being read is captured
+  logic capture_a_clk;
+  logic capture_b_clk;
+
+  fme_clock_gate u_capture_a_gate (
+    .clk         (clk),
+    .enable      (request_valid & ~request_set),
+    .test_enable (test_mode),
+    .gated_clk   (capture_a_clk)
+  );
+
+  fme_clock_gate u_capture_b_gate (
+    .clk         (clk),
+    .enable      (request_valid & request_set),
+    .test_enable (test_mode),
+    .gated_clk   (capture_b_clk)
+  );
+
   // The macro outputs arrive late in the cycle, so they go straight into
   // these registers.
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge capture_a_clk) begin
     capture_a0 <= win_a0_dout;
     capture_a1 <= win_a1_dout;
+  end
+
+  always_ff @(posedge capture_b_clk) begin
     capture_b0 <= win_b0_dout;
     capture_b1 <= win_b1_dout;
+  end
+
+  always_ff @(posedge capture_clk) begin
     tag_second <= request_second;
     tag_set    <= request_set;
     tag_swap   <= request_swap;
