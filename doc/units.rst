@@ -52,14 +52,16 @@ slot                  in    ``slot_t [1:0]``, the two command slots
 slot_ready[1:0]       in    Command valid, both loads complete and good
 slot_org_ready[1:0]   in    Original load of the slot complete and good
 slot_release[1:0]     in    Slot freed this cycle (done or failed)
-win_rd_en             out   Window read, both banks of set ``win_rd_set``
+win_rd_en             out   Window read of set ``win_rd_set``
 win_rd_set            out   Window set of the read
+win_rd_bank[1:0]      out   Banks of the read whose word the row keeps
 win_rd_addr0, _addr1  out   Word address in bank 0 and bank 1
 win_a0_dout ... b1    in    Read data of the four window macros
 org_rd_en[1:0]        out   Read of u_org0, u_org1
 org_rd_addr0, _addr1  out   Word address in u_org0, u_org1
 org0_dout, org1_dout  in    Read data
-bres_rd_en            out   Read of u_bres
+bres_rd_en            out   Read slot of u_bres, which holds off the load
+bres_rd_keep          out   The read slot reads, for residual prediction
 bres_rd_addr          out   Word address in u_bres
 bres_dout             in    Read data
 result_valid          out   Result of the current macroblock is ready
@@ -78,6 +80,13 @@ accepted. ``result_valid`` stays high with the payload stable until
 ``result_accept``; ``fme_cmd`` releases the slot in that cycle. The engine
 reads the original and base residual of the slot that it refines, at the
 start of the macroblock, so it does not use ``slot_org_ready``.
+
+A window read spans two cycles per row, and each cycle reads one word of
+each bank. The second cycle enables only the banks in ``win_rd_bank``: the
+word of pixels 24 to 31 is read only in a wide pass with a rotation of 3 or
+more, and in a narrow pass the word of pixels 16 to 23 only with a rotation
+of 3 or more. ``u_bres`` is read only for a macroblock with residual
+prediction, but its read slot still holds off the load's writes.
 
 SRAM reads take effect at the rising edge at which the request is presented;
 the macro's output is valid after that edge and is captured by the engine's

@@ -177,6 +177,7 @@ module fme
 
   logic             win_rd_en;
   logic             win_rd_set;
+  logic [1:0]       win_rd_bank;
   logic [7:0]       win_rd_addr0;
   logic [7:0]       win_rd_addr1;
   logic [63:0]      win_a0_dout;
@@ -213,6 +214,7 @@ module fme
     .error_accept (win_error_accept),
     .rd_en        (win_rd_en),
     .rd_set       (win_rd_set),
+    .rd_bank      (win_rd_bank),
     .rd_addr0     (win_rd_addr0),
     .rd_addr1     (win_rd_addr1),
     .sram_men     (win_men),
@@ -272,6 +274,7 @@ module fme
   logic [63:0]      org0_dout;
   logic [63:0]      org1_dout;
   logic             bres_rd_en;
+  logic             bres_rd_keep;
   logic [7:0]       bres_rd_addr;
   logic [31:0]      bres_dout;
 
@@ -311,6 +314,7 @@ module fme
     .rd_addr0     (org_rd_addr0),
     .rd_addr1     (org_rd_addr1),
     .bres_rd_en   (bres_rd_en),
+    .bres_rd_keep (bres_rd_keep),
     .bres_rd_addr (bres_rd_addr),
     .org_men      (org_men),
     .org_wen      (org_wen),
@@ -371,6 +375,7 @@ module fme
     .slot_tid       (slot_tid),
     .win_rd_en      (win_rd_en),
     .win_rd_set     (win_rd_set),
+    .win_rd_bank    (win_rd_bank),
     .win_rd_addr0   (win_rd_addr0),
     .win_rd_addr1   (win_rd_addr1),
     .win_a0_dout    (win_a0_dout),
@@ -383,6 +388,7 @@ module fme
     .org0_dout      (org0_dout),
     .org1_dout      (org1_dout),
     .bres_rd_en     (bres_rd_en),
+    .bres_rd_keep   (bres_rd_keep),
     .bres_rd_addr   (bres_rd_addr),
     .bres_dout      (bres_dout),
     .result_valid   (result_valid),

@@ -12,6 +12,7 @@ module fme_align (
   input  logic          rd_valid,
   input  logic          rd_second,
   input  logic          rd_set,
+  input  logic [1:0]    rd_bank,
   input  logic          rd_swap,
   input  logic [2:0]    rd_rotate,
   input  logic [4:0]    rd_row,
@@ -39,6 +40,7 @@ module fme_align (
   logic          request_valid;
   logic          request_second;
   logic          request_set;
+  logic [1:0]    request_bank;
   logic          request_swap;
   logic [2:0]    request_rotate;
   logic [4:0]    request_row;
@@ -80,6 +82,7 @@ module fme_align (
   always_ff @(posedge request_clk) begin
     request_second <= rd_second;
     request_set    <= rd_set;
+    request_bank   <= rd_bank;
     request_swap   <= rd_swap;
     request_rotate <= rd_rotate;
     request_row    <= rd_row;
@@ -94,35 +97,35 @@ module fme_align (
     .gated_clk   (capture_clk)
   );
 
-  // Only the set being read is captured
-  logic capture_a_clk;
-  logic capture_b_clk;
+  // Only the macros that were read are captured
+  logic [3:0] capture_enable;
+  logic [3:0] capture_word_clk;
 
-  fme_clock_gate u_capture_a_gate (
-    .clk         (clk),
-    .enable      (request_valid & ~request_set),
-    .test_enable (test_mode),
-    .gated_clk   (capture_a_clk)
-  );
+  assign capture_enable = {request_bank & {2{request_valid & request_set}},
+                           request_bank & {2{request_valid & ~request_set}}};
 
-  fme_clock_gate u_capture_b_gate (
-    .clk         (clk),
-    .enable      (request_valid & request_set),
-    .test_enable (test_mode),
-    .gated_clk   (capture_b_clk)
-  );
+  for (genvar index = 0; index < 4; index++) begin : g_capture
+    fme_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_enable[index]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_word_clk[index])
+    );
+  end
 
   // The macro outputs arrive late in the cycle, so they go straight into
   // these registers.
-  always_ff @(posedge capture_a_clk) begin
+  always_ff @(posedge capture_word_clk[0])
     capture_a0 <= win_a0_dout;
-    capture_a1 <= win_a1_dout;
-  end
 
-  always_ff @(posedge capture_b_clk) begin
+  always_ff @(posedge capture_word_clk[1])
+    capture_a1 <= win_a1_dout;
+
+  always_ff @(posedge capture_word_clk[2])
     capture_b0 <= win_b0_dout;
+
+  always_ff @(posedge capture_word_clk[3])
     capture_b1 <= win_b1_dout;
-  end
 
   always_ff @(posedge capture_clk) begin
     tag_second <= request_second;

@@ -23,6 +23,7 @@ module fme_former #(
   input  logic [63:0]               org0_dout,
   input  logic [63:0]               org1_dout,
   output logic                      bres_rd_en,
+  output logic                      bres_rd_keep,
   output logic [7:0]                bres_rd_addr,
   input  logic [31:0]               bres_dout,
 
@@ -94,7 +95,11 @@ module fme_former #(
   assign upsample_step = step - 6'd9;
   assign upsample_row  = upsample_step[4:1];
 
+  // The base residual is read and upsampled only when the macroblock uses
+  // residual prediction. The read slot stays, so the load's writes to
+  // u_bres wait exactly as before.
   assign bres_rd_en    = residual_read;
+  assign bres_rd_keep  = rp;
   assign bres_rd_addr  = {2'b00, slot, step[4:0]};
   assign org_rd_en[0]  = original_read & ~original_row[1];
   assign org_rd_en[1]  = original_read & original_row[1];
@@ -124,7 +129,7 @@ module fme_former #(
       original_capture <= 1'b0;
       original_write   <= 1'b0;
     end else begin
-      residual_capture <= residual_read;
+      residual_capture <= residual_read & rp;
       residual_write   <= residual_capture;
       original_capture <= original_read;
       original_write   <= original_capture;
@@ -244,7 +249,7 @@ module fme_former #(
 
   fme_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (loading & (step >= 6'd8) & ~select_step[0]),
+    .enable      (loading & rp & (step >= 6'd8) & ~select_step[0]),
     .test_enable (test_mode),
     .gated_clk   (select_clk)
   );
@@ -254,7 +259,7 @@ module fme_former #(
     second_selected <= base_rows[second_row];
   end
 
-  assign upsample_valid = loading & (step >= 6'd9) & ~upsample_step[0];
+  assign upsample_valid = loading & rp & (step >= 6'd9) & ~upsample_step[0];
   assign upsample_even  = ~upsample_row[0];
   assign upsample_bt8   = bt8;
   assign base_first     = first_selected;

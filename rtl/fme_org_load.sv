@@ -34,6 +34,7 @@ module fme_org_load
   input  logic [7:0]       rd_addr0,
   input  logic [7:0]       rd_addr1,
   input  logic             bres_rd_en,
+  input  logic             bres_rd_keep,
   input  logic [7:0]       bres_rd_addr,
 
   // u_org0 and u_org1
@@ -327,9 +328,9 @@ module fme_org_load
   assign sample_low  = second_half ? beat[40:32] : beat[8:0];
   assign sample_high = second_half ? beat[56:48] : beat[24:16];
 
-  assign bres_men  = bres_rd_en | residual_write;
+  assign bres_men  = (bres_rd_en & bres_rd_keep) | residual_write;
   assign bres_wen  = residual_write;
-  assign bres_ren  = bres_rd_en;
+  assign bres_ren  = bres_rd_en & bres_rd_keep;
   assign bres_addr = bres_rd_en ? bres_rd_addr : {2'b00, load_slot, beat_count[3:0], second_half};
   assign bres_din  = {{7{sample_high[8]}}, sample_high, {7{sample_low[8]}}, sample_low};
 

@@ -32,6 +32,7 @@ module fme_sched
   output logic                      rd_valid,
   output logic                      rd_second,
   output logic                      rd_set,
+  output logic [1:0]                rd_bank,
   output logic [7:0]                rd_addr0,
   output logic [7:0]                rd_addr1,
   output logic                      rd_swap,
@@ -404,6 +405,24 @@ module fme_sched
   logic [2:0] read_group;
   logic [5:0] read_y;
 
+  // Words of the second read that the row keeps. The row holds pixels
+  // rotate to rotate + 21 of 32, of which a narrow pass uses only the first
+  // 14, so pixels 16 to 23 are needed by a wide pass or from rotate 3 on, and
+  // pixels 24 to 31 only by a wide pass from rotate 3 on. With group odd
+  // (swap) the low word of a read comes from bank 1.
+  logic       read_wide;
+  logic       rotate_far;
+  logic       keep_low;
+  logic       keep_high;
+  logic [1:0] bank_read;
+
+  // Row count 22 marks a wide pass, 14 a narrow one
+  assign read_wide  = row_count[4];
+  assign rotate_far = rotate[2] | (rotate[1] & rotate[0]);
+  assign keep_low   = !second || read_wide || rotate_far;
+  assign keep_high  = !second || (read_wide && rotate_far);
+  assign bank_read  = group[0] ? {keep_low, keep_high} : {keep_high, keep_low};
+
   assign read_group    = second ? group + 3'd2 : group;
   assign read_y        = window_y + 6'(row);
   assign rd_valid      = read_issue;
@@ -412,6 +431,7 @@ module fme_sched
   assign rd_addr0      = {read_y, 2'b00} + {5'd0, 3'(({1'b0, read_group} + 4'd1) >> 1)};
   assign rd_addr1      = {read_y, 2'b00} + {6'd0, read_group[2:1]};
   assign rd_swap       = group[0];
+  assign rd_bank       = bank_read;
   assign rd_rotate     = rotate;
   assign rd_row        = row;
   assign rd_px         = px;

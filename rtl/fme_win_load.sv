@@ -32,6 +32,7 @@ module fme_win_load
 
   input  logic             rd_en,
   input  logic             rd_set,
+  input  logic [1:0]       rd_bank,
   input  logic [7:0]       rd_addr0,
   input  logic [7:0]       rd_addr1,
 
@@ -247,18 +248,21 @@ module fme_win_load
   // ==========================================================================
 
   // The load writes only the set of a slot that the engine is not refining,
-  // so a read and a write never meet in one macro.
+  // so a read and a write never meet in one macro. A bank whose word the
+  // row drops is not enabled, but it keeps the read address.
+  logic [3:0] read_set;
   logic [3:0] read_macro;
   logic [3:0] write_macro;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      read_macro[index]  = rd_en && rd_set == 1'(index / 2);
+      read_set[index]    = rd_en && rd_set == 1'(index / 2);
+      read_macro[index]  = read_set[index] && rd_bank[index % 2];
       write_macro[index] = write && load_slot == 1'(index / 2);
       sram_men[index]    = read_macro[index] | write_macro[index];
       sram_wen[index]    = write_macro[index];
       sram_ren[index]    = read_macro[index];
-      if (read_macro[index])
+      if (read_set[index])
         sram_addr[index] = (index % 2 == 0) ? rd_addr0 : rd_addr1;
       else
         sram_addr[index] = beat_count;
