@@ -302,9 +302,18 @@ module fme_cmd
     assign body[index] = stored;
   end
 
-  // Configuration registers stay on the free-running clock, so their reset
-  // acts even when no negative edge of the reset reaches them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The configuration clock also runs during reset, so the reset acts even
+  // when no negative edge of the reset reaches these registers.
+  logic config_clk;
+
+  fme_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (commit_config | !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       lambda_table <= 64'd0;
       config_flips <= 64'd0;

@@ -325,7 +325,16 @@ module fme_former #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ready_clk;
+
+  fme_clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (mb_start | store_write),
+    .test_enable (test_mode),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_ready <= '0;
     end else if (mb_start) begin

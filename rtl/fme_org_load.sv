@@ -123,8 +123,9 @@ module fme_org_load
   end
 
   // The entries load the port whether or not it is valid, which keeps the
-  // late valid input off the enables of the wide data registers.
-  assign load_entry0 = entry_valid[1] ? pop : (!entry_valid[0] | pop);
+  // late valid input off the enables of the wide data registers. Entry 0
+  // loads the port only while the port takes data beats.
+  assign load_entry0 = entry_valid[1] ? pop : ((!entry_valid[0] | pop) & buffer_ready & in_data);
   assign load_entry1 = !entry_valid[1] & entry_valid[0] & !pop;
 
   logic entry0_clk;

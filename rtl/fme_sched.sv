@@ -306,16 +306,8 @@ module fme_sched
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_state      <= SETUP_IDLE;
-      pass_index       <= 4'd0;
-      centre           <= '0;
-      staged_row_count <= 5'd0;
-      staged_window_y  <= 6'd0;
-      staged_group     <= 3'd0;
-      staged_rotate    <= 3'd0;
-      staged_px        <= 1'b0;
-      staged_py        <= 1'b0;
-      staged_push      <= '0;
+      setup_state <= SETUP_IDLE;
+      pass_index  <= 4'd0;
     end else begin
       case (setup_state)
         SETUP_IDLE: begin
@@ -334,27 +326,13 @@ module fme_sched
           end
         end
         SETUP_CLAMP: begin
-          centre      <= clamped;
           setup_state <= SETUP_WINDOW;
         end
         SETUP_WINDOW: begin
-          if (!entry_quarter) begin
-            centre <= windowed;
-          end
           setup_state <= SETUP_PLACE;
         end
         SETUP_PLACE: begin
-          staged_window_y  <= 6'(top);
-          staged_group     <= left[5:3];
-          staged_rotate    <= left[2:0];
-          staged_px        <= ~place_x[1];
-          staged_py        <= ~place_y[1];
-          staged_row_count <= entry_wide ? 5'd22 : 5'd14;
-          staged_push      <= {centre, entry_partition, entry_base, entry_quarter, entry_wide,
-                               pass_index == last_index, ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9,
-                               (entry_partition == 3'd2 || entry_partition == 3'd4),
-                               (entry_partition == 3'd3 || entry_partition == 3'd4)};
-          setup_state      <= SETUP_READY;
+          setup_state <= SETUP_READY;
         end
         default: begin
           if (take) begin
@@ -363,6 +341,59 @@ module fme_sched
           end
         end
       endcase
+    end
+  end
+
+  // Centre and staged pass, clocked only in the setup steps that write them
+  logic centre_write;
+  logic place_write;
+  logic centre_clk;
+  logic place_clk;
+
+  assign centre_write = setup_state == SETUP_CLAMP || (setup_state == SETUP_WINDOW && !entry_quarter);
+  assign place_write  = setup_state == SETUP_PLACE;
+
+  fme_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (centre_write),
+    .test_enable (test_mode),
+    .gated_clk   (centre_clk)
+  );
+
+  fme_clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (place_write),
+    .test_enable (test_mode),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge centre_clk or negedge rst_n) begin
+    if (!rst_n)
+      centre <= '0;
+    else
+      centre <= (setup_state == SETUP_CLAMP) ? clamped : windowed;
+  end
+
+  always_ff @(posedge place_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_row_count <= 5'd0;
+      staged_window_y  <= 6'd0;
+      staged_group     <= 3'd0;
+      staged_rotate    <= 3'd0;
+      staged_px        <= 1'b0;
+      staged_py        <= 1'b0;
+      staged_push      <= '0;
+    end else begin
+      staged_window_y  <= 6'(top);
+      staged_group     <= left[5:3];
+      staged_rotate    <= left[2:0];
+      staged_px        <= ~place_x[1];
+      staged_py        <= ~place_y[1];
+      staged_row_count <= entry_wide ? 5'd22 : 5'd14;
+      staged_push      <= {centre, entry_partition, entry_base, entry_quarter, entry_wide,
+                           pass_index == last_index, ~place_x[1], ~place_y[1], entry_quarter ? 4'd8 : 4'd9,
+                           (entry_partition == 3'd2 || entry_partition == 3'd4),
+                           (entry_partition == 3'd3 || entry_partition == 3'd4)};
     end
   end
 
@@ -630,11 +661,13 @@ module fme_sched
   logic [2*SATD_LANES-1:0] select_column_block;
   logic [1:0]              select_row_block;
 
+  // The selects depend only on the queue, task_base and block_row, which
+  // change only with a push or an issue.
   logic select_clk;
 
   fme_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      ((queue_count != 2'd0) || push),
+    .enable      (issue || push),
     .test_enable (test_mode),
     .gated_clk   (select_clk)
   );
