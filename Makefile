@@ -185,7 +185,7 @@ include eco/masks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function monitor ci-flow ci-early
 
 .PHONY: ci ci-function ci-early
 ci:
@@ -231,7 +231,7 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares \
+SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares signoff-monitor \
                  $(if $(SIGNED_ECO),signoff-equiv signoff-masks)
 
 # Every check runs, whatever came before it, and the target fails at the end
@@ -273,6 +273,24 @@ signoff-clocks:
 
 signoff-topmetal:
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(DESIGN_TOP)
+
+# The testbench runs with the activity monitor bound, which counts SRAM
+# accesses and clock gate duty and holds the rules of the power levers. The
+# sign-off's bench must not reach inside the design, so these runs are the
+# project's own.
+MONITOR_DIR ?= $(BUILD)/monitor
+
+.PHONY: monitor signoff-monitor gate-table
+monitor:
+	python3 scripts/monitor_runs.py --models $(SIM_MODELS) --simulator "$(SIM_COMMAND)" \
+	  --work $(MONITOR_DIR) --report $(MONITOR_DIR)/workload.txt
+
+signoff-monitor:
+	$(MAKE) --no-print-directory monitor MONITOR_DIR=$(CHECKS_DIR)/monitor
+
+# Registers behind each clock gate, from the synthesized netlist
+gate-table: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v scripts/gate_registers.py
+	python3 scripts/gate_registers.py $< -o tb/monitor/fme_gate_table.sv
 
 # A change's proof against the release it starts from, and the masks that it
 # changes

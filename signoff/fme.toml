@@ -85,3 +85,12 @@ max = 68.7
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 485
+
+# Window macro u_win_a0 read in every read of its set, also for a word that
+# the row drops. No result changes, so the bench passes and the activity
+# monitor's runs catch it.
+[[fault]]
+name    = "window_read_on"
+patch   = "tests/faults/window_read_on.patch"
+command = "make monitor"
+says    = "A_MEN only for a stored beat or a kept word broken"
