@@ -18,6 +18,7 @@ module fme_align (
   input  logic [4:0]    rd_row,
   input  logic          rd_px,
   input  logic          rd_py,
+  input  logic          rd_wide,
 
   // Window macros
   input  logic [63:0]   win_a0_dout,
@@ -30,7 +31,8 @@ module fme_align (
   output logic [175:0]  row_pixels,
   output logic [4:0]    row_index,
   output logic          row_px,
-  output logic          row_py
+  output logic          row_py,
+  output logic          row_wide
 );
 
   // --------------------------------------------------------------------------
@@ -46,6 +48,7 @@ module fme_align (
   logic [4:0]    request_row;
   logic          request_px;
   logic          request_py;
+  logic          request_wide;
   logic          capture_clk;
   logic [63:0]   capture_a0;
   logic [63:0]   capture_a1;
@@ -59,6 +62,7 @@ module fme_align (
   logic [4:0]    tag_row;
   logic          tag_px;
   logic          tag_py;
+  logic          tag_wide;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,6 +92,7 @@ module fme_align (
     request_row    <= rd_row;
     request_px     <= rd_px;
     request_py     <= rd_py;
+    request_wide   <= rd_wide;
   end
 
   fme_clock_gate u_capture_gate (
@@ -135,6 +140,7 @@ module fme_align (
     tag_row    <= request_row;
     tag_px     <= request_px;
     tag_py     <= request_py;
+    tag_wide   <= request_wide;
   end
 
   // --------------------------------------------------------------------------
@@ -177,5 +183,6 @@ module fme_align (
   assign row_index  = tag_row;
   assign row_px     = tag_px;
   assign row_py     = tag_py;
+  assign row_wide   = tag_wide;
 
 endmodule

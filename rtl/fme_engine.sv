@@ -80,6 +80,7 @@ module fme_engine
   logic [4:0]          rd_row;
   logic                rd_px;
   logic                rd_py;
+  logic                rd_wide;
   logic                rd_block_last;
   logic [3:0]          pair_count;
   logic                pair_written;
@@ -133,6 +134,7 @@ module fme_engine
     .rd_row             (rd_row),
     .rd_px              (rd_px),
     .rd_py              (rd_py),
+    .rd_wide            (rd_wide),
     .rd_block_last      (rd_block_last),
     .pair_count         (pair_count),
     .row_ready          (row_ready),
@@ -183,6 +185,7 @@ module fme_engine
   logic [4:0]    row_index;
   logic          row_px;
   logic          row_py;
+  logic          row_wide;
   logic [2375:0] lines;
 
   fme_align u_align (
@@ -198,6 +201,7 @@ module fme_engine
     .rd_row      (rd_row),
     .rd_px       (rd_px),
     .rd_py       (rd_py),
+    .rd_wide     (rd_wide),
     .win_a0_dout (win_a0_dout),
     .win_a1_dout (win_a1_dout),
     .win_b0_dout (win_b0_dout),
@@ -206,7 +210,8 @@ module fme_engine
     .row_pixels  (row_pixels),
     .row_index   (row_index),
     .row_px      (row_px),
-    .row_py      (row_py)
+    .row_py      (row_py),
+    .row_wide    (row_wide)
   );
 
   fme_interp u_interp (
@@ -218,6 +223,7 @@ module fme_engine
     .row_index    (row_index),
     .row_px       (row_px),
     .row_py       (row_py),
+    .row_wide     (row_wide),
     .shift_four   (shift_four),
     .shift_five   (shift_five),
     .lines        (lines),

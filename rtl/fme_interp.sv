@@ -14,6 +14,7 @@ module fme_interp (
   input  logic [4:0]      row_index,
   input  logic            row_px,
   input  logic            row_py,
+  input  logic            row_wide,
 
   // Block row release
   input  logic            shift_four,
@@ -71,8 +72,19 @@ module fme_interp (
   // Line buffer
   // --------------------------------------------------------------------------
 
-  logic [175:0] line_rows [5];
-  logic         line_clk;
+  // A narrow pass uses only columns 0 to 13 and samples 0 to 8, so the
+  // right columns and the second half of stage B are clocked only for the
+  // rows of a wide pass. A wide pass fills all five rows before its first
+  // filtered row.
+  logic [175:0]                line_rows  [5];
+  logic [8*LEFT-1:0]           line_left  [5];
+  logic [8*(COLUMNS-LEFT)-1:0] line_right [5];
+  logic                        line_clk;
+  logic                        line_right_clk;
+
+  for (genvar r = 0; r < 5; r++) begin : g_line_row
+    assign line_rows[r] = {line_right[r], line_left[r]};
+  end
 
   fme_clock_gate u_line_gate (
     .clk         (clk),
@@ -81,16 +93,30 @@ module fme_interp (
     .gated_clk   (line_clk)
   );
 
+  fme_clock_gate u_line_right_gate (
+    .clk         (clk),
+    .enable      (row_valid & row_wide),
+    .test_enable (test_mode),
+    .gated_clk   (line_right_clk)
+  );
+
   // The right columns of the row that leaves the buffer are kept for the
   // second cycle of the vertical filter
   logic [8*(COLUMNS-LEFT)-1:0] leaving_row;
 
   always_ff @(posedge line_clk) begin
     for (int r = 0; r < 4; r++) begin
-      line_rows[r] <= line_rows[r + 1];
+      line_left[r] <= line_left[r + 1];
     end
-    line_rows[4] <= row_pixels;
-    leaving_row  <= line_rows[0][8*LEFT +: 8*(COLUMNS-LEFT)];
+    line_left[4] <= row_pixels[0 +: 8*LEFT];
+  end
+
+  always_ff @(posedge line_right_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      line_right[r] <= line_right[r + 1];
+    end
+    line_right[4] <= row_pixels[8*LEFT +: 8*(COLUMNS-LEFT)];
+    leaving_row   <= line_right[0];
   end
 
   // --------------------------------------------------------------------------
@@ -103,6 +129,7 @@ module fme_interp (
   logic                    vertical_valid;
   logic                    vertical_px;
   logic                    vertical_py;
+  logic                    vertical_wide;
   logic [175:0]            centre_row;
   logic signed [14:0]      vertical_sum [COLUMNS];
   logic signed [14:0]      left_sum [LEFT];
@@ -146,7 +173,7 @@ module fme_interp (
 
   fme_clock_gate u_right_gate (
     .clk         (clk),
-    .enable      (vertical_valid),
+    .enable      (vertical_valid & vertical_wide),
     .test_enable (test_mode),
     .gated_clk   (right_clk)
   );
@@ -154,9 +181,10 @@ module fme_interp (
   // With py set the pair is the h/j line of sample row r followed by the
   // G/b line of row r + 1, so the integer row comes one row later.
   always_ff @(posedge left_clk) begin
-    vertical_px <= row_px;
-    vertical_py <= row_py;
-    centre_row  <= row_py ? line_rows[3] : line_rows[2];
+    vertical_px   <= row_px;
+    vertical_py   <= row_py;
+    vertical_wide <= row_wide;
+    centre_row    <= row_py ? line_rows[3] : line_rows[2];
     for (int c = 0; c < LEFT; c++) begin
       left_sum[c] <= column_sum[c];
     end
@@ -186,6 +214,7 @@ module fme_interp (
   logic                 lattice_valid;
   logic                 horizontal_px;
   logic                 horizontal_py;
+  logic                 horizontal_wide;
   logic [7:0]           integer_value  [SAMPLES];
   logic [7:0]           vertical_value [SAMPLES];
   logic signed [9:0]    half_value     [SAMPLES];
@@ -252,14 +281,15 @@ module fme_interp (
 
   fme_clock_gate u_second_half_gate (
     .clk         (clk),
-    .enable      (second_half),
+    .enable      (second_half & horizontal_wide),
     .test_enable (test_mode),
     .gated_clk   (second_half_clk)
   );
 
   always_ff @(posedge first_half_clk) begin
-    horizontal_px <= vertical_px;
-    horizontal_py <= vertical_py;
+    horizontal_px   <= vertical_px;
+    horizontal_py   <= vertical_py;
+    horizontal_wide <= vertical_wide;
     for (int s = 0; s < HALF; s++) begin
       integer_first[s]  <= integer_next[s];
       vertical_first[s] <= vertical_next[s];

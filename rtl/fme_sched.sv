@@ -40,6 +40,7 @@ module fme_sched
   output logic [4:0]                rd_row,
   output logic                      rd_px,
   output logic                      rd_py,
+  output logic                      rd_wide,
   output logic                      rd_block_last,
 
   // Phase buffer and residual store
@@ -467,6 +468,7 @@ module fme_sched
   assign rd_row        = row;
   assign rd_px         = px;
   assign rd_py         = py;
+  assign rd_wide       = read_wide;
   assign rd_block_last = second && row >= 5'd9 && row[1:0] == 2'd1;
 
   // --------------------------------------------------------------------------
