@@ -6,8 +6,8 @@
 
 package fme_gate_table;
 
-  localparam int REGISTERS = 16082;
-  localparam int GATES     = 104;
+  localparam int REGISTERS = 16086;
+  localparam int GATES     = 105;
 
   function automatic int registers(input string gate);
     case (gate)
@@ -31,9 +31,9 @@ package fme_gate_table;
       "u_engine.u_align.g_capture[1].u_capture_gate":        return 64;
       "u_engine.u_align.g_capture[2].u_capture_gate":        return 64;
       "u_engine.u_align.g_capture[3].u_capture_gate":        return 64;
-      "u_engine.u_align.u_capture_gate":                     return 13;
+      "u_engine.u_align.u_capture_gate":                     return 14;
       "u_engine.u_align.u_first_gate":                       return 128;
-      "u_engine.u_align.u_request_gate":                     return 15;
+      "u_engine.u_align.u_request_gate":                     return 16;
       "u_engine.u_bilin.u_upsample_gate":                    return 144;
       "u_engine.u_cost.g_accumulator[0].u_accumulator_gate": return 61;
       "u_engine.u_cost.g_accumulator[1].u_accumulator_gate": return 61;
@@ -100,9 +100,10 @@ package fme_gate_table;
       "u_engine.u_interp.g_pair[6].u_pair_gate":             return 528;
       "u_engine.u_interp.g_pair[7].u_pair_gate":             return 528;
       "u_engine.u_interp.g_pair[8].u_pair_gate":             return 528;
-      "u_engine.u_interp.u_first_half_gate":                 return 326;
-      "u_engine.u_interp.u_left_gate":                       return 388;
-      "u_engine.u_interp.u_line_gate":                       return 944;
+      "u_engine.u_interp.u_first_half_gate":                 return 327;
+      "u_engine.u_interp.u_left_gate":                       return 389;
+      "u_engine.u_interp.u_line_gate":                       return 560;
+      "u_engine.u_interp.u_line_right_gate":                 return 384;
       "u_engine.u_interp.u_right_gate":                      return 120;
       "u_engine.u_interp.u_second_half_gate":                return 288;
       "u_engine.u_sched.g_queue[0].u_entry_gate":            return 47;
