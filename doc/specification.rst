@@ -1214,3 +1214,180 @@ Final netlist of run signoff_release21                       Equivalent     2 s
 Same, an AND before ``res_data[61]`` made OR                 Not equivalent 3 s
 Same, with a map that omits a used spare                     Refused        \-
 ============================================================ ============== ====
+
+13. Power
+=========
+
+13.1 Target
+-----------
+
+Release 3.0 gives back a tenth of the block's power at the same function,
+clock and throughput. The figure is the sign-off's power check on the
+workload run (``test=workload``) at the typical corner (1.20 V, 25 C) in
+the functional mode, with extracted parasitics and without glitches. The
+targets of release 3.0 are given in the following table. The power and
+throughput targets are goals of the block's sign-off configuration, and
+scan shift power is checked by ``make signoff`` from the shift run's
+report.
+
+================================= ================== ==================
+Figure                            Release 2.1        Release 3.0
+================================= ================== ==================
+Power, func, typ, workload        76.41 mW           68.7 mW at most
+Throughput of the workload run    485 cycles per MB  485 at most
+Power, scan shift at 25 MHz, typ  54.40 mW           54.40 mW at most
+Data transition, every mode and   library's 2.507 ns 1.0 ns at most
+corner
+================================= ================== ==================
+
+13.2 Breakdown of Release 2.1
+-----------------------------
+
+The power check was run on release 2.1's layout before any change (run
+power_breakdown_21, 76.41 mW, equal to run power_corners_21). Its groups
+are given in the following table.
+
+=================== ========== =====
+Group               Power (mW) Share
+=================== ========== =====
+Clock network       10.31      13.5%
+Registers           30.34      39.7%
+Combinational logic 23.48      30.7%
+SRAM macros         12.28      16.1%
+Leakage (in all)    0.02       0.0%
+Total               76.41      100%
+=================== ========== =====
+
+``scripts/power_breakdown.py`` sums the check's instance table by unit
+and by cell class (``make power-breakdown``). A flat-named cell takes the
+unit of the named cells that it drives. The classes are given in the
+following table, and every table of the run is in the generated
+``doc/power_release21.rst``.
+
+=========================== ======= ========== =====
+Class                       Cells   Power (mW) Share
+=========================== ======= ========== =====
+Flops                       16,074  28.99      37.9%
+SRAM macros                 7       12.28      16.1%
+Logic                       59,566  14.32      18.7%
+Clock buffers and inverters 3,081   10.00      13.1%
+Repair and hold cells       15,659  9.16       12.0%
+Spare cells (flops)         2,486   1.35       1.8%
+Clock gates                 96      0.31       0.4%
+Reset tree buffers          186     0.00       0.0%
+=========================== ======= ========== =====
+
+The units that take the most are given in the following table.
+
+====================== ======= ========== =====
+Unit                   Cells   Power (mW) Share
+====================== ======= ========== =====
+Interpolator           35,083  18.08      23.7%
+SRAM macros            1,365   12.28      16.1%
+Residual former        23,136  11.06      14.5%
+Clock trees and resets 3,297   10.04      13.1%
+SATD lanes (two)       9,199   8.68       11.4%
+Feedthrough            677     3.88       5.1%
+Aligner                1,572   3.49       4.6%
+Cost and decision      7,963   2.45       3.2%
+Window load            917     1.75       2.3%
+Spare cell clusters    2,486   1.35       1.8%
+Scheduler              2,692   1.29       1.7%
+Command decoder        2,736   1.07       1.4%
+Original load          927     0.84       1.1%
+Others                 5,087   0.16       0.2%
+====================== ======= ========== =====
+
+A flop costs about 5.9 uW when its clock runs in every cycle (the spare
+flops, 1.35 mW for 226, with no data activity), so the registers' power
+follows the share of cycles in which their clocks run. Each window macro
+costs about 3.0 mW. The check takes a macro's clock-pin energy (49.6 pJ a
+read, 63.4 pJ a write) from the product of its enable duties, so fewer
+enabled cycles and fewer reads both count.
+
+13.3 Activity
+-------------
+
+The activity monitor (fme Testbench, section 11) was run on the workload
+with release 2.1's RTL (``make monitor``). Its SRAM counts per macroblock
+are given in the following table. Every write is a stored beat and every
+enabled cycle reads or writes.
+
+===================================== ====== ======= =======
+Macro                                 Reads  Writes  Neither
+===================================== ====== ======= =======
+``u_win_a0`` to ``u_win_b1``, each    178    128     0
+``u_org0`` and ``u_org1``, each       16     16      0
+``u_bres``                            32     32      0
+===================================== ====== ======= =======
+
+Of the 16,080 registers of the synthesized RTL, 15,333 sit behind 96 clock
+gates and 747 run in every cycle. An average cycle clocks 3,067 registers
+(19%). The groups that the levers below act on are given in the following
+table.
+
+=========================================== ========= ===============
+Gate or group                               Registers Share of cycles
+=========================================== ========= ===============
+``u_interp.u_line_gate`` (line buffer)      944       35.7%
+``u_align.u_capture_gate`` (capture)        269       71.3%
+``u_interp`` left, first and second half    1,002     24.6%
+``u_org_load.u_entry0_gate``                65        96.6%
+``u_sched.u_select_gate``                   37        93.6%
+SATD lanes and former lanes                 1,088     68.9%
+``u_cmd`` lambda table and enables          128       100% (ungated)
+``u_sched`` centre and staged fields        79        100% (ungated)
+``u_former`` row-ready                      16        100% (ungated)
+Spare flops                                 226       100% (ungated)
+=========================================== ========= ===============
+
+The rows that the aligner reads are two cycles of two 64-bit words each,
+of which the row keeps pixels ``rotate`` to ``rotate`` + 21 of 32, and a
+narrow pass only the first 14. In the second read the word of pixels 24
+to 31 is therefore never used by a narrow pass nor below ``rotate`` 3,
+and that of pixels 16 to 23 not by a narrow pass below ``rotate`` 3, while
+release 2.1 read both words of both macros of the set and captured all
+four macros' outputs.
+
+13.4 Levers and Estimates
+-------------------------
+
+Each lever's saving was estimated from the figures above before a layout
+was changed, from the registers and the share of cycles that a gate takes
+away (5.9 uW a register at full duty, plus its part of the tree) or the
+macro accesses that it saves. The estimates are given in the following
+table, and add up to 9.3 mW, which leaves 67.1 mW, below the target of
+68.7 mW.
+
+=============================================================== =========
+Lever                                                           Estimate
+=============================================================== =========
+Data transition limit and ECO 2 in the RTL (new base)           0.5 mW
+Aligner: each window set captured on its own gate               0.8 mW
+Window macros: no read of a dropped word, capture by macro      2.3 mW
+Registers gated on their writes (configuration, original entry
+0, scheduler setup, row-ready)                                  1.9 mW
+Interpolator: right columns and second half only in wide passes 1.75 mW
+Load ports: header fields held while data beats flow            0.1 mW
+Spare flops behind a clock gate per cluster                     1.7 mW
+Power recovery of repair (cells sized down with slack to spare) 0.3 mW
+Total                                                           9.3 mW
+=============================================================== =========
+
+The datapath lever of the plan, operands held by a gate enabled by the
+stage before, was already in place: the SATD lanes' and the former's lane
+gates open only with a valid operand (344 issues per macroblock), so it
+saves nothing more. An operand hold by a D-input mux is never used, since
+the kit has no enable flop and stages 5 and 9 have no slack for a mux.
+
+13.5 Data Transition Limit
+--------------------------
+
+Every mode's constraints set a data transition limit of 1.0 ns, and the
+sign-off configuration sets the same limit (``max_slew_ns``). The
+libraries' delay tables have their last two points at 1.263 and 2.507 ns,
+so above 1.263 ns a delay is taken from the last, widest step of the
+table. A limit of 1.0 ns keeps every data arc inside the range below
+1.263 ns with a fifth in hand, and is 14% of the core period of 7.142 ns.
+Release 2.0 had 1,669 pins above 1.0 ns at the slow corner, the worst an
+``sg13g2_o21ai_1`` at 1.80 ns on the critical path.
