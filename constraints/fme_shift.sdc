@@ -32,6 +32,12 @@ set_max_transition 1.0 [current_design]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The clock gates of the spare flops have their enable on a tie-low, which
+# the timer takes for a stopped clock without reading the test enable. Their
+# enable is set high as scan_en makes it, so that the shift paths through
+# the spare flops are timed.
+set_case_analysis 1 [get_pins -quiet spare_*_gate0/GATE]
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------

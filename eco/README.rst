@@ -110,8 +110,8 @@ The cones step, for example, is run as follows.
 
 Release 2.0 places clusters of spare cells, named
 ``spare_<cluster>_<kind><n>`` (``flow/spares.tcl``). A change that must
-keep the base layers is built from them in place of new cells. ECO 2
-(``eco/eco2.mk``) does so in four steps:
+keep the base layers is built from them in place of new cells. The steps
+of ``eco/change.mk``, with which ECO 2 was made, take four stages:
 
 - ``scripts/eco_spares.py`` maps the change. It simulates the release's
   final netlist and the changed RTL's synthesized netlist on random values
@@ -121,17 +121,17 @@ keep the base layers is built from them in place of new cells. ECO 2
   cluster, and joins each input to the nearest copy of its signal with
   room for a load. A register of the change goes on a spare flop whose
   clock and reset are the register's, with its clock, reset and scan pins
-  left as they are. It checks the edited release netlist against the
-  changed one, and writes the edits, the nets to route and the map of used
-  spares.
-- ``flow/eco2_edit.tcl`` makes the edits on the release's final database,
+  left as they are, and the flop's clock gate is enabled (section 4.1).
+  It checks the edited release netlist against the changed one, and
+  writes the edits, the nets to route and the map of used spares.
+- ``flow/change_edit.tcl`` makes the edits on the release's final database,
   clearing dont_touch on the used spares and the ties whose nets change.
-- ``flow/eco2_route.tcl`` routes the change's nets on Metal1 to Metal4 in a
+- ``flow/change_route.tcl`` routes the change's nets on Metal1 to Metal4 in a
   session where every other net keeps its wires as fixed shapes; nets
   that only gain pins keep their wires and get a branch.
   ``scripts/eco_splice.py`` puts the new wires into the edited DEF, and
   router violations on a used spare send the mapping to other spares.
-- ``flow/eco2_finish.tcl`` marks dont_touch again, bridges antennas and
+- ``flow/change_finish.tcl`` marks dont_touch again, bridges antennas and
   writes the layout; fill and placement stay as they are.
 
 A timing failure would be mended with spare buffers and delay cells, never
@@ -150,13 +150,65 @@ Column         Use in the proof
 ``cell``       Master of the instance, never changed
 ``cluster``    Cluster of the instance, as in its name
 ``role``       ``register`` for a spare flop that stands for a
-               register of the changed RTL, else ``gate``
+               register of the changed RTL or is held at 0, else
+               ``gate``
 ``stands_for`` The register with its bit index
-               (``u_cmd.g_slot[1].tid[2]``), or the synthesized
-               gate
+               (``u_cmd.g_slot[1].tid[2]``), the flop's own name
+               for a flop held at 0, or the synthesized gate
 ============== ===================================================
 
 The proof does not read the columns ``x_um``, ``y_um`` and ``function``.
+The spare check reads ``function``, in which ``held at 0`` marks a flop
+that no register uses but whose clock gate is enabled.
+
+4.1 Spare Flops and Their Clock Gate
+------------------------------------
+
+Since release 3.0 the two flops of a cluster are clocked through a clock
+gate of their own, ``spare_<cluster>_gate0`` (sg13g2_slgcp_1), which is
+placed in the cluster. Its GATE pin is on a tie-low of the cluster, its SCE
+pin on ``scan_en`` and its CLK pin on the cluster's clock, and its GCLK pin
+drives the CLK pins of the two flops alone. Free flops therefore get no
+clock in operation and shift with the chains in test. Like the flops, the
+gate is not dont_touch. The clock tree builder reaches a dont_touch gate as
+well, but it then built 254 more buffers on ``clk``.
+
+A change that puts a register on a spare flop must clock it. The mapping
+therefore moves the GATE pin of that cluster's gate from its tie-low to the
+cluster's tie-high, which has a free load. The other flop of the cluster is
+then clocked as well, and after one clock it holds 0 from its tied D pin
+instead of keeping its value. Unless the change uses it too, the map lists
+it as a register held at 0, so that the proof and the count of free spares
+leave it out, and the map lists the gate (design review DR-31). The rows
+that a cluster with one used flop adds to the map are given below.
+
+======================= ============ ============================================= ================
+``spare``               ``role``     ``stands_for``                                ``function``
+======================= ============ ============================================= ================
+``spare_c081_flop0``    ``register`` ``u_cmd.g_slot[1].tid[1]``                    ``hold register``
+``spare_c081_flop1``    ``register`` ``spare_c081_flop1``                          ``held at 0``
+``spare_c081_gate0``    ``gate``     ``clock of spare_c081_flop0 and                ``clock gate``
+                                     spare_c081_flop1``
+======================= ============ ============================================= ================
+
+In the proof, both flops are kept and renamed as registers that the release
+does not hold, so they are read from free inputs and never compared. The
+held flop's output drives only the scan path, which the proof cuts with
+``scan_en`` at 0. The enabled gate is taken out of the change's copy and its
+flops join its clock net, which is what the gate passes with ``scan_en`` at
+0. The equivalence checker would otherwise take the gate's latch for a
+register without a pair.
+
+The spare check (``make signoff-spares``) holds every gate to these
+connections. A free flop must sit behind a gate on a tie-low, a gate on a
+tie-high needs a map that lists it and both of its flops, and a flop held at
+0 must keep its D pin on a tie-low of its cluster.
+
+The timer reads a clock gate whose GATE pin is tied low as a stopped clock,
+whatever its SCE pin does. The shift mode's constraints and the layout
+stages that time the shift paths with ``scan_en`` free therefore set the
+GATE pins of the spare gates high by case analysis, so that the shift paths
+through the spare flops are timed and repaired.
 
 5. Checks of the Steps
 ======================
@@ -190,3 +242,22 @@ Without the refusal the checker still stops. It refused a copy with the
 or2 deleted and its net left without a driver, since logic that is not
 compared reads the net. Run without a map on ECO 1's
 netlists, the script writes the same copies as before, byte for byte.
+
+The clock gates were tried with a change of one new register on a layout of
+release 3.0's sources with the gates in every cluster. The register toggles
+on each new result and flips bit 0 of ``res_data``. The mapping put it on
+``spare_c085_flop0``, moved ``spare_c085_gate0`` to the tie-high, held
+``spare_c085_flop1`` at 0 and built the two terms from spare xor2 cells. The
+route left no router violation. The results are given in the following
+table.
+
+=============================================== ==================================
+Input                                           Result
+=============================================== ==================================
+Change and its map, proof                       Equivalent, 2 s
+Fault copy and the map, proof                   Not equivalent
+Change and its map, spare check                 Pass, 115 gates, 1 enabled
+Map without the held flop, spare check          Fail at ``spare_c085_flop1``
+Map without the gate, spare check               Fail at ``spare_c085_gate0``
+Change without a map, spare check               Fail at the used spares
+=============================================== ==================================

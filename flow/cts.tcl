@@ -298,8 +298,10 @@ estimate_parasitics -placement
 proc clock_arrivals {clock srams} {
     set sum 0.0
     set count 0
+    # The spare flops' gates are tied off, so no clock reaches them here.
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq $clock} {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_property $pin is_register_clock] && [get_name $clocks] eq $clock} {
             set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
             incr count
         }
@@ -373,6 +375,11 @@ read_capture_mode
 # scan_en is left free so that the shift paths get hold repair too.
 # Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# The spare flops' clock gates pass the clock while scan_en is high, but the
+# timer reads only their tied-low enable and stops the clock, so the enable
+# is set high for the shift paths through them.
+set_case_analysis 1 [get_pins -quiet spare_*_gate0/GATE]
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -34,6 +34,11 @@ source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
+# The spare flops' clock gates pass the clock while scan_en is high, but the
+# timer reads only their tied-low enable and stops the clock, so the enable
+# is set high for the shift paths through them.
+set_case_analysis 1 [get_pins -quiet spare_*_gate0/GATE]
+
 set block [ord::get_db_block]
 file mkdir $env(OUT_DIR)
 

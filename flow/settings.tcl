@@ -129,6 +129,16 @@ set spare_pitch         200.0
 set spare_pitch_control 130.0
 set spare_control_units {u_cmd u_engine.u_sched u_engine.u_cost u_result}
 
+# The control areas are those of release 2.0's placement (the box of the
+# central 90% of each unit's registers), so that the grid and its 113
+# clusters stay release 2.0's while the units' registers move.
+set spare_control_boxes {
+    u_cmd            {44 1127 805 1405}
+    u_engine.u_sched {426 860 852 1178}
+    u_engine.u_cost  {167 606 644 1154}
+    u_result         {774 1249 953 1552}
+}
+
 # Cells of one cluster: kind, count, cell
 set spare_cells {
     flop 2 sg13g2_sdfrbpq_1

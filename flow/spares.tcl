@@ -80,6 +80,12 @@ foreach {kind count cell} $spare_cells {
         }
     }
 }
+
+# Clock gate of the cluster's flops, its enable on a tie-low
+set spare_gate_cell sg13g2_slgcp_1
+lappend members [list gate0 [[ord::get_db] findMaster $spare_gate_cell]]
+incr low_pins
+
 set low_ties  [expr {($low_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 set high_ties [expr {($high_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 for {set index 0} {$index < $low_ties} {incr index} {
@@ -121,7 +127,7 @@ set half_height [expr {[llength $rows] * $row_height / 2.0 + 2.0}]
 # ----------------------------------------------------------------------------
 
 # Each control unit's area is the box of the central 90% of its registers
-# after global placement.
+# after global placement, unless the settings hold it.
 proc percentile {values fraction} {
     set sorted [lsort -real $values]
     lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
@@ -142,6 +148,10 @@ foreach unit $spare_control_units {
     }
     set box [list [percentile $xs 0.05] [percentile $ys 0.05] [percentile $xs 0.95] [percentile $ys 0.95]]
     puts [format "control unit %-16s %5d registers in {%.0f %.0f %.0f %.0f}" $unit [llength $xs] {*}$box]
+    if {[dict exists $spare_control_boxes $unit]} {
+        set box [dict get $spare_control_boxes $unit]
+        puts [format "control unit %-16s area held at {%.0f %.0f %.0f %.0f}" $unit {*}$box]
+    }
     lappend control $box
 }
 
@@ -355,15 +365,24 @@ proc add_cluster {name x y clock reset} {
     }
     set loads {low 0 high 0}
 
-    # Inputs on the ties, outputs open; flops on the clock, reset and scan
-    # enable of their domain
+    # Gated clock of the flops
+    set gate [dict get $created gate0]
+    set gated_clock [odb::dbNet_create $block spare_${name}_gclk]
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $gated_clock
+
+    # Inputs on the ties, outputs open; flops on the gated clock, reset and
+    # scan enable of their domain
     foreach kind [lsort -dictionary [dict keys $created]] {
         if {[string match tie* $kind]} continue
         set inst [dict get $created $kind]
         set side [expr {[regsub {\d+$} $kind {}] in $spare_tie_high ? "high" : "low"}]
-        if {[[$inst getMaster] isSequential]} {
+        if {$kind eq "gate0"} {
+            set tied [list [$inst findITerm GATE]]
+        } elseif {[[$inst getMaster] isSequential]} {
             set tied [list [$inst findITerm D]]
-            [$inst findITerm CLK] connect $clock
+            [$inst findITerm CLK] connect $gated_clock
             [$inst findITerm RESET_B] connect $reset
             [$inst findITerm SCE] connect $scan_enable
         } else {
@@ -379,13 +398,15 @@ proc add_cluster {name x y clock reset} {
     }
 
     # Repair and sizing leave the gates and ties alone. The flops stay free,
-    # because the clock tree builder must reach them.
+    # because the clock tree builder must reach them. The clock gate stays
+    # free too: marked dont_touch, it was still reached, but the tree of clk
+    # took 254 more buffers.
     dict for {kind inst} $created {
-        if {![[$inst getMaster] isSequential]} {
+        if {$kind ne "gate0" && ![[$inst getMaster] isSequential]} {
             $inst setDoNotTouch 1
         }
     }
-    return [dict size $created]
+    expr {[dict size $created] - 1}
 }
 
 set spare_count 0
@@ -409,7 +430,7 @@ foreach fence $fences {
     incr index
     puts [format "cluster ft%s beside %s at %.1f %.1f" $stage $name {*}$place]
 }
-puts "spare clusters: $index, spare cells: $spare_count"
+puts "spare clusters: $index, spare cells: $spare_count, clock gates: $index"
 
 global_connect
 

@@ -47,6 +47,11 @@ read_def $env(IN_DEF)
 read_sdc $env(FUNC_SDC)
 unset_timing_derate
 set_propagated_clock [all_clocks]
+
+# The spare flops' clock gates have their enable tied low, which the timer
+# takes for a stopped clock. Their enable is set high, so that the spare
+# flops count among the registers at the arrival that they see in shift.
+set_case_analysis 1 [get_pins -quiet spare_*_gate0/GATE]
 read_spef $env(IN_SPEF)
 
 set block [ord::get_db_block]

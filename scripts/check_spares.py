@@ -18,6 +18,10 @@ TIE_NET = {"tielo": "lo", "tiehi": "hi"}
 PHYSICAL_CELLS = ("sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antenna*", "*tap*")
 MAP_COLUMNS = ["spare", "cell", "cluster", "x_um", "y_um", "role", "stands_for", "function"]
 FLOP_KEPT_PINS = ("CLK", "RESET_B", "SCE", "SCD")
+GATE_KIND = "gate"
+HELD_AT_0 = "held at 0"
+BUFFER_CELLS = ("sg13g2_buf_*", "sg13g2_clkbuf_*", "sg13g2_dlygate*")
+INVERTER_CELLS = ("sg13g2_inv_*", "sg13g2_clkinv_*")
 
 
 class Unreadable(Exception):
@@ -561,6 +565,18 @@ def check_used(spare, pins, connected, nets, masters, cells, tied, dbu, release,
                                 f"and on {then or 'no net'} in the release")
 
 
+def check_held(spare, row, connected, tie_nets, failures):
+    """A free partner behind an enabled gate: D still on a tie-low of its cluster."""
+    name = spare["name"]
+    if spare["kind"] != "flop" or row["role"] != "register" or row["stands_for"] != name:
+        failures.append(f"the map holds {name} at 0, but only a spare flop standing for itself "
+                        f"with the role register may be held")
+        return
+    tie = tie_nets.get(connected.get("D"))
+    if tie is None or tie["kind"] != "tielo" or tie["cluster"] != spare["cluster"]:
+        failures.append(f"{name} is held at 0 in the map, but its D is on {connected.get('D', 'no net')}")
+
+
 def placement(location, dbu):
     if location is None:
         return None
@@ -583,6 +599,10 @@ def check_pins(spares, mix, nets, masters, cells, tie_nets, high_kinds, dbu, fai
         pins = cells[spare["cell"]]["pins"]
         connected = pins_on[spare["name"]]
         if spare_map is not None and spare["name"] in spare_map:
+            if spare_map[spare["name"]]["function"] == HELD_AT_0:
+                used["held"] += 1
+                check_held(spare, spare_map[spare["name"]], connected, tie_nets, failures)
+                continue
             used["flops" if spare["kind"] == "flop" else "gates"] += 1
             check_used(spare, pins, connected, nets, masters, cells, tied, dbu, release, failures)
             continue
@@ -597,8 +617,119 @@ def check_pins(spares, mix, nets, masters, cells, tie_nets, high_kinds, dbu, fai
         print(f"flops: {flops} spare flops checked for D, CLK and RESET_B")
         return
     print(f"flops: {flops} free spare flops checked for D, CLK and RESET_B")
-    print(f"used: {used['flops']} flops and {used['gates']} gates checked for their pins"
+    print(f"used: {used['flops']} flops and {used['gates']} gates checked for their pins, "
+          f"{used['held']} flops held at 0 for their D"
           + (", and for cell, place, CLK, RESET_B, SCE and SCD against the release" if release else ""))
+
+
+# ----------------------------------------------------------------------------
+# Clock gates of the spare flops
+# ----------------------------------------------------------------------------
+
+def source_port(net, nets, pins_on, masters, cells, limit=64):
+    """The top port behind a net through buffers and inverters, with the
+    number of inversions, or None where another cell drives it."""
+    inversions = 0
+    for _ in range(limit):
+        ends = nets.get(net, [])
+        ports = [pin for instance, pin in ends if instance == "PIN"]
+        if ports:
+            return ports[0], inversions
+        drivers = [instance for instance, pin in ends if instance != "PIN"
+                   and cells.get(masters.get(instance, ""), {}).get("pins", {}).get(pin) == "OUTPUT"]
+        if len(drivers) != 1:
+            return None, inversions
+        master = masters[drivers[0]]
+        if is_physical(master, INVERTER_CELLS):
+            inversions += 1
+        elif not is_physical(master, BUFFER_CELLS):
+            return None, inversions
+        inputs = [pin for pin, direction in cells[master]["pins"].items() if direction == "INPUT"]
+        net = pins_on[drivers[0]].get(inputs[0]) if len(inputs) == 1 else None
+        if net is None:
+            return None, inversions
+    return None, inversions
+
+
+def check_gates(spares, gates, clusters, nets, masters, cells, tie_nets, gate_cell, scan_enable,
+                clocks, failures, spare_map=None):
+    pins_on = pins_by_instance(nets)
+    by_cluster = defaultdict(list)
+    for gate in gates:
+        by_cluster[gate["cluster"]].append(gate)
+    flops_of = defaultdict(list)
+    for spare in spares:
+        if spare["kind"] == "flop":
+            flops_of[spare["cluster"]].append(spare["name"])
+
+    states = Counter()
+    for cluster in clusters:
+        found = by_cluster.pop(cluster, [])
+        if len(found) != 1 or found[0]["index"] != 0:
+            failures.append(f"cluster {cluster} has {len(found)} clock gates, not one named spare_{cluster}_gate0")
+            continue
+        gate = found[0]
+        name = gate["name"]
+        connected = pins_on[name]
+        if gate["cell"] != gate_cell:
+            failures.append(f"{name} is a {gate['cell']}, not a {gate_cell}")
+            continue
+
+        # Enable on a tie of the cluster, test enable on scan_en, clock ungated
+        tie = tie_nets.get(connected.get("GATE"))
+        if tie is None or tie["cluster"] != cluster:
+            failures.append(f"{name} GATE is on {connected.get('GATE', 'no net')}, not a tie of its cluster")
+            state = "open"
+        else:
+            state = tie["kind"]
+        states[state] += 1
+        port, inversions = source_port(connected.get("SCE"), nets, pins_on, masters, cells)
+        if port != scan_enable or inversions % 2:
+            failures.append(f"{name} SCE is on {connected.get('SCE', 'no net')}, not on {scan_enable}")
+        clock = clocks[1] if cluster.startswith("ft") else clocks[0]
+        port, inversions = source_port(connected.get("CLK"), nets, pins_on, masters, cells)
+        if port != clock or inversions % 2:
+            failures.append(f"{name} CLK is on {connected.get('CLK', 'no net')}, not on the ungated tree of {clock}")
+
+        # The gated clock reaches the cluster's two flops and nothing else
+        gated = connected.get("GCLK")
+        loads = {(instance, pin) for instance, pin in nets.get(gated, []) if (instance, pin) != (name, "GCLK")}
+        for flop in flops_of[cluster]:
+            if (flop, "CLK") not in loads:
+                failures.append(f"{flop} CLK is on {pins_on[flop].get('CLK', 'no net')}, "
+                                f"not on {name}'s gated clock")
+        others = sorted(loads - {(flop, "CLK") for flop in flops_of[cluster]})
+        if gated is None:
+            failures.append(f"{name} GCLK is open")
+        elif others:
+            failures.append(f"{name} GCLK also drives {' '.join(f'{i}/{p}' for i, p in others[:3])}")
+
+        # A free flop sits behind a gate tied off. An enabled gate needs both
+        # flops in the map, the unused one held at 0 (DR-31).
+        if state == "tiehi":
+            if spare_map is None:
+                failures.append(f"{name} is enabled by a tie-high, and no map says why")
+                continue
+            if name not in spare_map:
+                failures.append(f"{name} is enabled by a tie-high, but the map does not list it")
+            for flop in flops_of[cluster]:
+                if flop not in spare_map:
+                    failures.append(f"{flop} is free behind the enabled gate {name}; "
+                                    f"the map must list it as a register {HELD_AT_0}")
+            if all(spare_map.get(flop, {}).get("function", HELD_AT_0) == HELD_AT_0 for flop in flops_of[cluster]):
+                failures.append(f"{name} is enabled, but no flop behind it stands for a register")
+        elif state == "tielo":
+            for flop in flops_of[cluster]:
+                if spare_map is not None and flop in spare_map and spare_map[flop]["function"] != HELD_AT_0:
+                    failures.append(f"{flop} stands for {spare_map[flop]['stands_for']}, "
+                                    f"but {name} is tied off")
+            if spare_map is not None and name in spare_map:
+                failures.append(f"the map lists {name}, whose GATE is still on a tie-low")
+    for cluster, extra in sorted(by_cluster.items()):
+        failures.append(f"clock gates outside the clusters: {' '.join(gate['name'] for gate in extra)}")
+    print(f"clock gates: {sum(states.values())} of {len(clusters)} clusters, {states['tielo']} tied off, "
+          f"{states['tiehi']} enabled, {states['open']} on another net")
+    return states
 
 
 def check_places(spares, layout, cells, failures):
@@ -709,14 +840,18 @@ def run(args):
     cells = read_lef(args.lef)
     spare_map = read_map(args.map) if args.map else None
 
-    layout = read_def(args.def_file, touches_spare)
-    spares = spare_cells(layout, cells)
-    if not spares:
+    # Every net, so that the gates' clock and scan enable can be traced to their ports
+    layout = read_def(args.def_file, lambda connections: True)
+    everything = spare_cells(layout, cells)
+    if not everything:
         raise Unreadable(f"no spare_ cells in {args.def_file}")
+    gates = [spare for spare in everything if spare["kind"] == GATE_KIND]
+    spares = [spare for spare in everything if spare["kind"] != GATE_KIND]
     unknown = sorted({master for _, master, _, _ in layout["components"] if master not in cells})
     if unknown:
         raise Unreadable(f"no LEF for {' '.join(unknown)}")
-    print(f"{args.def_file}: {len(layout['components'])} components, {len(spares)} spares")
+    print(f"{args.def_file}: {len(layout['components'])} components, {len(spares)} spares, "
+          f"{len(gates)} clock gates")
     release = None
     if args.release:
         release = read_release(args.release, cells)
@@ -728,12 +863,14 @@ def run(args):
     check_counts(spares, mix, clusters, failures, spare_map)
     if spare_map is not None:
         print_cluster_use(spares, spare_map, clusters)
-        check_map(spares, spare_map, cells, layout["dbu"], failures)
+        check_map(everything, spare_map, cells, layout["dbu"], failures)
     masters = {name: master for name, master, _, _ in layout["components"]}
-    tie_nets = check_ties(spares, layout["nets"], cells, args.max_tie_loads, failures, spare_map, release)
+    tie_nets = check_ties(everything, layout["nets"], cells, args.max_tie_loads, failures, spare_map, release)
     check_pins(spares, mix, layout["nets"], masters, cells, tie_nets, args.tie_high, layout["dbu"], failures,
                spare_map, release)
-    check_places(spares, layout, cells, failures)
+    check_gates(spares, gates, clusters, layout["nets"], masters, cells, tie_nets, args.gate_cell,
+                args.scan_enable, args.clocks, failures, spare_map)
+    check_places(everything, layout, cells, failures)
 
     # Reach and sizing count free spares only, and a cluster with no free flop or gate has no centre
     free = spares
@@ -745,7 +882,7 @@ def run(args):
     check_distance(layout, cells, centres, args.max_distance, failures, spare_map is not None)
     minimum = {"flops": args.eco_needs[0], "gates": args.eco_needs[1], "buffers": args.eco_needs[2]}
     check_eco_reach(free, args.eco_cells, args.eco_radius, minimum, args.buffers, failures, spare_map is not None)
-    return failures, len(clusters), len(spares), spare_map
+    return failures, len(clusters), len(spares), len(gates), spare_map
 
 
 def main():
@@ -765,12 +902,15 @@ def main():
                         metavar=("FLOPS", "GATES", "BUFFERS"))
     parser.add_argument("--map", metavar="CSV", help="used spares of a change, each with what it stands for")
     parser.add_argument("--release", metavar="DEF", help="final DEF of the release that the change starts from")
+    parser.add_argument("--gate-cell", default="sg13g2_slgcp_1", help="clock gate of each cluster's flops")
+    parser.add_argument("--scan-enable", default="scan_en", help="port on each clock gate's SCE")
+    parser.add_argument("--clocks", nargs=2, default=["clk", "fab_clk"], metavar=("CORE", "FABRIC"))
     args = parser.parse_args()
     if args.release and not args.map:
         parser.error("--release needs --map")
 
     try:
-        failures, clusters, count, spare_map = run(args)
+        failures, clusters, count, gates, spare_map = run(args)
     except Unreadable as error:
         print(f"spare check: FAIL: {error}")
         sys.exit(2)
@@ -779,7 +919,7 @@ def main():
               + (f"; and {len(failures) - 8} more" if len(failures) > 8 else ""))
         sys.exit(1)
     used = "" if spare_map is None else f", {len(spare_map)} used"
-    print(f"spare check: PASS ({clusters} clusters, {count} spare cells{used})")
+    print(f"spare check: PASS ({clusters} clusters, {count} spare cells, {gates} clock gates{used})")
 
 
 if __name__ == "__main__":

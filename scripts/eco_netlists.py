@@ -283,8 +283,11 @@ def read_cells(paths):
     for name, pins in cells.items():
         inputs = {pin for pin, data in pins.items() if data.get("direction") == "input"}
         outputs = [pin for pin, data in pins.items() if data.get("direction") == "output"]
-        follows = len(inputs) == 1 and len(outputs) == 1 and pins[outputs[0]].get("function") in inputs
-        kinds[name] = {"inputs": inputs, "outputs": outputs, "follows": follows}
+        function = pins[outputs[0]].get("function") if len(outputs) == 1 else None
+        follows = len(inputs) == 1 and function in inputs
+        bare = (function or "").replace("(", "").replace(")", "")
+        inverts = len(inputs) == 1 and bare in {f"!{pin}" for pin in inputs} | {f"{pin}'" for pin in inputs}
+        kinds[name] = {"inputs": inputs, "outputs": outputs, "follows": follows, "inverts": inverts}
     return kinds
 
 
@@ -387,8 +390,13 @@ def take_spares(text, top, cells, used, removed_ports, label, golden=None, quiet
     def removed_port(net):
         return net in removed_ports or net.split("[")[0] in removed_ports
 
+    # An enabled clock gate of spare flops passes its clock while scan_en is
+    # held at 0, so it is taken out and its flops join its clock net. The
+    # checker would otherwise take its latch for a register without a pair.
+    passed = {name for name in used if "GCLK" in by_name[name][1] and "CLK" in by_name[name][1]}
+
     # Ties keep their constant for the used spares.
-    kept = set(used)
+    kept = set(used) - passed
     for name in spares - kept:
         if not cells[by_name[name][0].group(1)]["inputs"]:
             nets = [by_name[name][1].get(pin, "") for pin in outputs(name)]
@@ -416,7 +424,8 @@ def take_spares(text, top, cells, used, removed_ports, label, golden=None, quiet
             return False
         if pin == "SCD" and "SCD" in kind["inputs"]:
             return True
-        if not kind["follows"]:
+        # Repair puts buffers and inverter pairs on the scan path
+        if not (kind["follows"] or kind["inverts"]):
             return False
         net = by_name[name][1].get(kind["outputs"][0], "")
         if not net or (net in port_bits and not removed_port(net)):
@@ -438,6 +447,8 @@ def take_spares(text, top, cells, used, removed_ports, label, golden=None, quiet
             for load, load_pin in users:
                 if pin == "Q" and source and load != "port" and scan_load(load, load_pin):
                     edits[(load, load_pin)] = source
+                elif name in passed and pin == "GCLK" and load in used and load_pin == "CLK":
+                    edits[(load, load_pin)] = pins["CLK"]
                 else:
                     floating.append(f"{name}/{pin} drives {load}/{load_pin} on net {net}")
     if floating:
@@ -486,8 +497,10 @@ def take_spares(text, top, cells, used, removed_ports, label, golden=None, quiet
                   lambda found: "" if found.group(1).strip() in orphans else found.group(0),
                   "".join(parts), flags=re.M)
 
-    say(f"{len(removed)} spares taken out, {len(kept)} kept ({len(used)} in the map, "
-        f"{len(kept) - len(used)} ties that they read)")
+    say(f"{len(removed)} spares taken out, {len(kept)} kept ({len(used) - len(passed)} in the map, "
+        f"{len(kept) - len(used) + len(passed)} ties that they read)")
+    for name in sorted(passed):
+        say(f"enabled clock gate {name} taken out, its flops on {by_name[name][1]['CLK']}")
     say(f"{len(edits)} scan loads moved to the scan inputs of the spare flops taken out")
     for name in sorted(renamed):
         say(f"spare {name} stands for register {renamed[name]}")

@@ -52,6 +52,8 @@ GATE_KINDS = {
     "oai":  ("sg13g2_o21ai_1", ["A1", "A2", "B1"], "Y"),
 }
 FLOP_KIND = "flop"
+GATE_KIND = "gate"
+HELD_AT_0 = "held at 0"
 # Kinds that the hold and select terms need most are used last elsewhere
 SCARCE_KINDS = {"mux", "buf"}
 # Tiles of the Metal2 index, and the distance in um that each Metal2 wire
@@ -602,13 +604,18 @@ def main():
             return (driver[0], driver[1], master)
 
     def clock_root(design, net):
-        """The port behind a clock net through buffers and inverter pairs."""
+        """The port behind a clock net through buffers, inverter pairs and
+        the clock gate of a spare cluster."""
         inversions = 0
         for _ in range(200):
             driver = design.driver.get(net)
             if driver is None or driver[0] == "":
                 return net if inversions % 2 == 0 else None
             master = design.instances[driver[0]][0]
+            spare = SPARE_NAME.match(driver[0])
+            if spare and spare.group(2) == GATE_KIND:
+                net = design.instances[driver[0]][1].get("CLK")
+                continue
             if not master.startswith(("sg13g2_buf", "sg13g2_clkbuf", "sg13g2_inv", "sg13g2_clkinv")):
                 return None
             if "inv" in master:
@@ -1304,6 +1311,37 @@ def main():
         d_net = changed.instances[changed_registers[key]][1]["D"]
         connections.append((flop, "D", term_net[d_net]))
         dont_touch_ties.add(release.instances[flop][1]["D"])
+
+    # Each cluster whose flop takes a register gets its clock gate's enable
+    # moved from the tie-low to the cluster's tie-high. The other flop of
+    # the cluster is then clocked too and loads 0 from its tied D, so the
+    # map holds it at 0 (DR-31).
+    enabled_gates = []
+    held_flops = []
+    for cluster in sorted({SPARE_NAME.match(flop).group(1) for flop in register_flop.values()}):
+        gate = f"spare_{cluster}_{GATE_KIND}0"
+        if gate not in release.instances:
+            fail(f"cluster {cluster} has no clock gate {gate}")
+        enable = release.instances[gate][1].get("GATE")
+        high = tie_nets.get((cluster, TIE_KINDS["tiehi"]))
+        if high is None:
+            fail(f"cluster {cluster} has no tie-high for {gate}")
+        if enable != high:
+            tie = SPARE_NAME.match(release.driver.get(enable, ("", ""))[0] or "")
+            if not tie or tie.group(1) != cluster or tie.group(2) != "tielo":
+                fail(f"{gate} GATE is on {enable}, not a tie-low of its cluster")
+            connections.append((gate, "GATE", high))
+            dont_touch_ties.update({enable, high})
+        flops = spares[(cluster, FLOP_KIND)]
+        enabled_gates.append((gate, flops))
+
+        # A flop that an earlier change uses keeps its D and is not held
+        for flop in flops:
+            driver = SPARE_NAME.match(release.driver.get(release.instances[flop][1].get("D"), ("", ""))[0] or "")
+            if flop not in register_flop.values() and driver and driver.group(2) == "tielo":
+                held_flops.append(flop)
+        say(f"clock gate {gate}: GATE from {enable} to {high}, "
+            f"flops {' '.join(flops)}, held at 0: {' '.join(f for f in flops if f in held_flops) or 'none'}")
     for m in moves:
         if m["held"]:
             term = next(t for t in terms if t["output"] == m["new"])
@@ -1392,6 +1430,10 @@ def main():
     used_cells = []
     for key in new_registers:
         used_cells.append((register_flop[key], "register", key, "hold register"))
+    for flop in held_flops:
+        used_cells.append((flop, "register", flop, HELD_AT_0))
+    for gate, flops in enabled_gates:
+        used_cells.append((gate, "gate", f"clock of {' and '.join(flops)}", "clock gate"))
     for term in terms:
         if "rectify" in term:
             gate, pin, c_net = term["rectify"]
