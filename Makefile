@@ -232,6 +232,7 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares signoff-monitor \
+                 signoff-shift-power \
                  $(if $(SIGNED_ECO),signoff-equiv signoff-masks)
 
 # Every check runs, whatever came before it, and the target fails at the end
@@ -435,6 +436,14 @@ shift-power:
 	  -D power_mode=shift -D power_workload="$(SHIFT_WORKLOAD)" \
 	  -j $(POWER_THREADS) --out $(SHIFT_DIR) > $(INTEGRATION_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF| +note:)' $(INTEGRATION_DIR)/shift.log; exit $$status
+
+# Scan shift power at the typical corner, held to release 2.1's figure
+SHIFT_POWER_MAX ?= 54.40
+
+.PHONY: signoff-shift-power
+signoff-shift-power:
+	$(MAKE) --no-print-directory shift-power
+	python3 scripts/check_power_limit.py $(SHIFT_DIR)/report.json --max-mw $(SHIFT_POWER_MAX) --mode shift
 
 # The tables read what power-corners and shift-power left, and fail where
 # a report is missing.
