@@ -313,3 +313,43 @@ DR-28 The paired proof deletes every spare, so the   low      The proof's copy k
 ===== ============================================== ======== ============================================== ==========================================
 
 The fixes of DR-22 to DR-28 are part of release 2.1.
+
+8. Release 3.0 Review
+=====================
+
+Release 3.0 is a new base layout of release 2.1's function with a tenth
+less power and a 1.0 ns data transition limit (datasheet, section 13). The
+plan's power levers, the locked testbench and the spare stage were
+reviewed before the first changed layout. Its findings are listed in the
+following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-29 Operand holds become D-input muxes on the      high     Operands are held only by clock gates          The SATD lanes' and the former's lane
+      slow stages 5 and 9, since the kit has no               (``fme_clock_gate``) enabled from registers    gates were found already enabled by the
+      enable flop, and the +0.098 ns of margin has            of the stage before; no register of the levers valid bit of the stage before (section
+      no room for a mux                                       has a hold mux. The gates' enables are timed   13.4), so no operand hold was added; the
+                                                              by the clock-gating check                      sign-off's setup and clock-gating checks
+                                                                                                             at the slow corner on the release 3.0
+                                                                                                             layout, and the worst paths of run
+                                                                                                             signoff_release30
+DR-30 The locked bench can neither count activity    high     A monitor of the project's own, bound to the   ``make monitor`` in CI and in ``make
+      nor catch a wrong enable: a bank read kept on           macros, the clock gate cells and the units,    signoff``: 12 of 12 runs pass on the
+      for a dropped word changes no result                    counts accesses and gate duty and asserts each release 3.0 RTL and 11 of 12 fail on
+                                                              lever's rule in every cycle. The sign-off's    release 2.1's; the sign-off's fault
+                                                              bench refuses a bench that reaches inside the  ``window_read_on``, caught by those runs;
+                                                              design, so the monitor runs in the project's   each held-register rule seen to fail on a
+                                                              own runs of the twelve cases                   copy of the RTL with its gate opened
+DR-31 One gate per cluster breaks the metal-only     medium   A change that ties a cluster's gate high maps  The spare check with a map that enables
+      proof for a one-flop change: the free partner           both flops, the unused partner as a register   one cluster's gate for one flop (pass),
+      is clocked and loads 0                                  held at 0, and the spare check holds a free    and without the partner's row (fail);
+                                                              flop to a gate tied off. The proof's copy      a test change on the release 3.0
+                                                              takes an enabled gate out and joins its flops  flow's layout mapped onto one flop,
+                                                              to its clock                                   proved equivalent (``eco/README.rst``)
+===== ============================================== ======== ============================================== ==========================================
+
+The fixes of DR-29 to DR-31 are part of release 3.0. The plan's monitor
+was to be listed with the bench's files, which the sign-off's bench check
+does not allow, so its runs are the project's own and the sign-off's
+mutants and coverage do not reach the monitor's rules.

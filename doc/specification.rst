@@ -777,6 +777,11 @@ sg13g2_tielo          4     tielo         constant 0 for 26 inputs
 sg13g2_tiehi          1     tiehi         constant 1 for 6 inputs
 ===================== ===== ====== ====== =====================================
 
+From release 3.0 each cluster also holds one clock gate,
+``sg13g2_slgcp_1`` (``spare_<cluster>_gate0``), which clocks the
+cluster's two flops, so a cluster holds 23 cells and the 113 clusters
+2,486 spare and tie cells and 113 gates.
+
 Every cell is named ``spare_<cluster>_<kind><n>``, with n counted from 0
 within the cluster, for example ``spare_c042_mux1`` or
 ``spare_ft1_tielo3``. The tie nets are ``spare_<cluster>_lo<n>`` and
@@ -787,7 +792,8 @@ two clusters beside the feedthrough stages are ``ft1`` and ``ft2``.
 11.2 Connections
 ----------------
 
-Every gate input and the D pin of both flops are tied, 32 pins a cluster.
+Every gate input, the D pin of both flops and the enable of the clock gate
+are tied, 33 pins a cluster.
 NAND and AND inputs are tied high and all others low, so that a NAND, AND,
 NOR, OR or XOR whose second input stays on its tie passes or inverts the
 first. A tie drives at most seven spare inputs of its own cluster and no
@@ -800,15 +806,37 @@ The spare flops are connected as given in the following table.
 Pin        Clusters ``c000`` to ``c110``          Clusters ``ft1`` and ``ft2``
 ========== ====================================== ==============================
 D          a tie-low of its cluster               a tie-low of its cluster
-CLK        ``clk``, ungated tree                  ``fab_clk``
+CLK        GCLK of the cluster's clock gate       GCLK of the cluster's clock
+                                                  gate
 RESET_B    core reset synchronizer's output,      fabric reset synchronizer's
            after its test bypass                  output
 SCE        ``scan_en``                            ``scan_en``
 SCD, Q     scan chains 0 to 6                     scan chain 7
 ========== ====================================== ==============================
 
-The spare flops are not dont_touch, because the clock tree builder must
-reach their clock pins. They are ordinary sinks of the clock and reset
+The cluster's clock gate is connected as given in the following table.
+
+========== ====================================== ==============================
+Pin        Clusters ``c000`` to ``c110``          Clusters ``ft1`` and ``ft2``
+========== ====================================== ==============================
+GATE       a tie-low of its cluster               a tie-low of its cluster
+SCE        ``scan_en``                            ``scan_en``
+CLK        ``clk``, ungated tree                  ``fab_clk``
+GCLK       CLK of the cluster's two flops only    the same
+========== ====================================== ==============================
+
+A free spare flop therefore gets no clock in operation and in capture, and
+shifts with its chain while ``scan_en`` is high. The timer takes a gate
+whose enable is tied low for a stopped clock and does not read its test
+enable, so the shift constraints, the flow's timing sessions and the clock
+tree check set the gates' enable to 1 by case analysis, as ``scan_en``
+makes it. A change that uses a cluster's flops moves the gate's enable
+from its tie-low to the cluster's tie-high and maps both flops, the unused
+one as a register held at 0 (fme Netlist Change Steps, design review
+DR-31).
+
+The spare flops and the clock gates are not dont_touch, because the clock
+tree builder must reach their clock pins. They are ordinary sinks of the clock and reset
 trees, which are built and balanced with them, so a change never has to
 join a tree whose leaves already drive eight loads (design review DR-18).
 Their Q pins drive only the scan path. The reset tree walk of
@@ -847,7 +875,9 @@ The fine grid keeps only its points inside the control area. Each control
 unit's part of it is the box that holds the central 90% of the unit's
 registers after global placement. The boxes of the layout of run
 signoff_release20 are given in the following table, in um from the die's
-lower left corner.
+lower left corner. From release 3.0 the flow's settings hold these boxes,
+so the grid keeps release 2.0's 113 clusters while the units' registers
+move with the RTL.
 
 ==================== ======================================
 Unit                 Box (x, y of lower left to upper right)
