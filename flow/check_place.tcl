@@ -40,6 +40,11 @@ foreach line [split $sdc_messages \n] {
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 
+# Free spare flops get no clock in operation and capture, since their
+# gate's enable is tied low, and scan shift clocks them. They are timed as
+# in shift, so that their scan paths count as constrained paths here.
+set_case_analysis 1 [get_pins -quiet spare_*_gate0/GATE]
+
 source [file join [file dirname [info script]] rc.tcl]
 estimate_parasitics -placement
 

@@ -96,3 +96,15 @@ handoff_release21_first,df6f683,hand-off views and read-back of ECO 2 during its
 handoff_release21,df6f683,hand-off read-back of ECO 2 after its sign-off (pass),0.098,0.000,0.040,,,
 ci_release21,e781766,CI on a clean clone of the release commit with HOME unset (4 passed; 0 failed; 6.6 min),,,,,,
 release_check_21,e781766,clean clone make signoff handoff handoff-check (SIGNOFF PASS 32; all own checks and the read-back pass; 97 min; figures unchanged),0.098,0.000,0.040,0,0,1789492
+ci_item1,f9537f6,CI on a clean clone with HOME unset after ECO 2 was folded into the sources (3 passed; 0 failed; 9.0 min),,,,,,
+power_breakdown_21,ce04be0,sign-off power and drop of release 2.1's layout for the breakdown (pass; 76.41 mW),,,,,,
+monitor_release21,cd6c91d,activity monitor's runs on release 2.1's RTL (failed as it must: 11 of 12 runs break the window rule),,,,,,
+base30_first,422730c,new base with ECO 2 in the RTL and the 1.0 ns transition limit (failed: global route 1 gcell over capacity),,,,1,,
+lever_base30,422730c,trial layout of the new base (1 gcell over capacity allowed) and sign-off power (75.95 mW),,,,1,,
+lever_capture,c160ade,trial layout with the capture per window set and sign-off power (75.13 mW; kept),,,,0,,
+lever_window,45d3301,trial layout with no read of a dropped word and sign-off power (72.32 mW; kept),,,,0,,
+lever_registers,0733233,trial layout with registers gated on their writes and sign-off power (70.51 mW; kept),,,,0,,
+lever_interp,1bace81,trial layout with the interpolator's wide-pass gates and sign-off power (68.22 mW; kept; slack and electrical pass),0.344,0.000,0.022,0,,
+lever_peek,1bace81,trial layout with the RTL of 1bace81 and the load ports' header fields gated (not committed) and sign-off power (68.59 mW; not kept),,,,0,,
+lever_recover,10b8326,trial layout of lever_peek's RTL with RECOVER_POWER_PERCENT=100 and sign-off power (68.69 mW; not kept),,,,0,,
+lever_spares,7cdc491,trial layout with the spare flops' clock gates and sign-off power (66.55 mW; kept; slack and electrical pass),0.481,0.000,0.048,0,,
