@@ -25,7 +25,7 @@ SDC_COMMANDS = {
     "set_timing_derate", "set_units", "set_wire_load_model",
 }
 QUERY_COMMANDS = {
-    "all_clocks", "all_inputs", "all_outputs", "all_registers", "get_cells",
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells",
     "get_clocks", "get_lib_cells", "get_lib_pins", "get_nets", "get_pins",
     "get_ports",
 }
