@@ -437,6 +437,18 @@ shift-power:
 	  -j $(POWER_THREADS) --out $(SHIFT_DIR) > $(INTEGRATION_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF| +note:)' $(INTEGRATION_DIR)/shift.log; exit $$status
 
+# Data pins above 0.8 and 1.0 ns at the slow corner, on the sign-off's
+# parasitics, for the run records
+SLEW_COUNT_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: slew-count
+slew-count:
+	mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(SLEW_COUNT_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_LIBS="$(TIMING_SLOW_LIBS)" SLEW_BOUNDS="0.8 1.0" \
+	  $(call run_layout,scripts/slew_count.tcl,$(CHECKS_DIR)/slew_count.log); \
+	  status=$$?; grep '^slew count' $(CHECKS_DIR)/slew_count.log; exit $$status
+
 # Scan shift power at the typical corner, held to release 2.1's figure
 SHIFT_POWER_MAX ?= 54.40
 
