@@ -113,6 +113,45 @@ repair_design -slew_margin 15 -cap_margin 15
 if {[info exists env(REPAIR_HOOK)]} {
     source $env(REPAIR_HOOK)
 }
+# Clock-path slew. Repair leaves the clock nets alone, and the clock pins
+# must stay within 0.20 ns at every corner, which the tree builder's
+# estimate missed by 5 ps at two inputs of a gated tree on the first
+# release 3.0 layout. A tree driver whose loads read over 0.18 ns on the
+# extraction is sized up one step.
+set clock_slew_target 0.18
+set clock_drivers_upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} continue
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_target} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind strength] || $strength >= 16} {
+        puts [format "clock slew: %s (%s) drives %.3f ns and has no larger size" [$driver getName] $master $worst]
+        continue
+    }
+    set larger sg13g2_${kind}_[expr {$strength * 2}]
+    puts [format "clock slew: %s %s to %s for %.3f ns on %s" [$driver getName] $master $larger $worst [$net getName]]
+    replace_cell [$driver getName] $larger
+    incr clock_drivers_upsized
+}
+puts "clock slew: $clock_drivers_upsized tree drivers sized up"
+
 set setup_margin 0.0
 set hold_margin  0.05
 repair_timing -setup -setup_margin $setup_margin
