@@ -130,8 +130,9 @@ foreach net [$block getNets] {
             set driver [$iterm getInst]
             continue
         }
+        # The reset trees are built by the tree builder too, but carry data
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} continue
+        if {$pin eq "" || [llength [get_property $pin clocks]] == 0} continue
         foreach edge {rise fall} {
             set slew [get_property $pin slew_max_$edge]
             if {[string is double -strict $slew] && $slew > $worst} {
