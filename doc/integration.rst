@@ -125,6 +125,18 @@ group as the reference of the port budgets
 (``u_engine.u_interp.g_pair[7].stored[390]`` for ``stored[406]``), the
 one now nearest to the mean clock arrival.
 
+Release 3.0 is a new layout of the block on the same outline, so every
+mask differs from release 2.1's, and so do the LEF's obstructions, the
+netlists, the SPEF and the timing models of every mode and corner, which
+the top must read again. The ports, the pins, their layers and places,
+the supply pins and the budgets are release 1.2's, unchanged. Every mode's
+SDC now sets a data transition limit of 1.0 ns, and the shift SDC sets the
+enables of the spare flops' clock gates to 1, as ``scan_en`` makes them
+(fme Specification, section 11.2). The block draws about 13% less power
+than release 2.1 at every corner (section 8), so the top's power and
+static drop figures for the block must be taken again from the tables of
+section 8.
+
 The SDC files are stand-alone copies of the constraints that the block was
 closed to. Their port budgets refer to a register clock pin at the mean
 clock arrival (section 5). The capture SDC sets the functional budgets
@@ -398,60 +410,32 @@ weighs the registers' conditional clock-pin internal power lower
 9. Spare Cells
 ==============
 
-Release 2.0 holds 113 clusters of spare cells over the core, 111 on a grid
-and one beside each feedthrough stage. Each cluster holds two scan flops,
-13 gates, a buf_4, a delay cell and five tie cells. Their rules are given
+Release 2.0 and later hold 113 clusters of spare cells over the core, 111
+on a grid and one beside each feedthrough stage. Each cluster holds two
+scan flops, 13 gates, a buf_4, a delay cell and five tie cells, and from
+release 3.0 the flops' clock gate. Their rules are given
 in the fme Fractional Motion Refinement Engine datasheet, section 11. The
 generated table fme spare cells lists the centre of every cluster and the
 place of every spare cell in the final layout. ``make spare-table`` writes
 it into ``doc/`` from the final DEF.
 
 A later change can use the spares for new registers, enables, logic, hold
-delay and buffering without new cells. The spare flops already sit on
-their domain's clock tree, reset and scan chain, so such a change leaves
+delay and buffering without new cells. The spare flops already sit behind
+their cluster's gate on their domain's clock tree, and on its reset and
+scan chain, so such a change leaves
 the pins, the clock and reset trees and the chains of section 7.2 as they
 are. A change that needs more cells than the clusters near its loads hold
 cannot be made in metal alone.
 
-Release 2.1 uses 28 of the spare cells for ECO 2 and leaves the others
-free, as given in the following table by cell. The used spares and what
-each stands for are listed in the generated map ``doc/eco2_spares.csv``
-and marked in the spare table. The two feedthrough clusters are on
+Since release 3.0 each cluster's two flops are clocked through a clock
+gate of the cluster, whose enable is tied low, so the free spare flops draw
+no clock power in operation and shift with their chains in test. A change
+that uses a spare flop moves its cluster's gate enable to the cluster's
+tie-high on Metal1 or Metal2 (``eco/README.rst``). Release 3.0 is a new
+layout, so all 2,486 spare cells and the 113 gates are free, in the places
+of the generated table. ECO 2 of release 2.1 is part of release 3.0's
+cells, so its spares are free again. The two feedthrough clusters are on
 ``fab_clk``, so their four flops serve that domain alone.
-
-===================== ===== ==== =====
-Cell                  Total Used Free
-===================== ===== ==== =====
-sg13g2_sdfrbpq_1      226   6    220
-sg13g2_mux2_1         226   9    217
-sg13g2_nand2_1        226   4    222
-sg13g2_nor2_1         226   3    223
-sg13g2_inv_2          226   0    226
-sg13g2_xor2_1         113   0    113
-sg13g2_a21oi_1        113   1    112
-sg13g2_o21ai_1        113   4    109
-sg13g2_and2_1         113   0    113
-sg13g2_or2_1          113   0    113
-sg13g2_buf_4          113   1    112
-sg13g2_dlygate4sd3_1  113   0    113
-===================== ===== ==== =====
-
-ECO 2 changed the masks given in the following table, from a layer-by-layer
-comparison of the GDS of releases 2.0 and 2.1 (``make gds-layers``, run
-run signoff_release21). Every other layer of the GDS, and every label, is
-unchanged.
-
-=============== ========== ================== ========
-Layer           GDS        Area of difference Polygons
-=============== ========== ================== ========
-Metal1          8/0        5.8 um2            185
-Via1            19/0       4.6 um2            366
-Metal2          10/0       278.1 um2          1,863
-Via2            29/0       8.4 um2            817
-Metal3          30/0       1,543.9 um2        953
-Via3            49/0       3.9 um2            107
-Metal4          50/0       465.6 um2          179
-=============== ========== ================== ========
 
 A later change that only reconnects existing cells touches the masks given
 in the following table.

@@ -19,6 +19,8 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
+3.0     tag v3.0   4beae66    signoff_release30, ``runs/release_check_30.rst``
+                              release_check_30
 2.1     e781766    df6f683    signoff_release21  97 minutes, every check passed
                                                  (``runs/release_check_21.rst``)
 2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed
@@ -32,7 +34,9 @@ Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
 
 Each release is rebuilt from its own commit, in a clone beside the
-project folder. Release 1.2 (commit 6e2d1c2, tag v1.2) is built as
+project folder. Release 3.0 (tag v3.0) is built from its own commit with
+``make signoff handoff handoff-check``, and its ``build/fme`` holds the
+layout, sign-off and views. Release 1.2 (commit 6e2d1c2, tag v1.2) is built as
 follows, from the project folder. The whole build took 85 minutes in run
 release_check_12, of which the read-back of the views (``handoff-check``,
 which can be left out) took 23. The clone's ``build/fme`` then holds the
@@ -72,7 +76,41 @@ sign-off configuration and its CI step are gone from that commit on. The
 steps that a later change on a released layout can reuse are described in
 fme Netlist Change Steps.
 
-2. Changes in Release 2.1
+2. Changes in Release 3.0
+=========================
+
+Release 3.0 is a new base layout of release 2.1's function for the camera
+chip's next tape-out, so every mask may change. It gives back about an
+eighth of the block's power at the same function, clocks and throughput,
+and keeps every data transition within 1.0 ns. The changes are listed
+below, each with its reason.
+
+- ECO 2 in the sources. The header fields ``tid`` and ``rp`` stand in the
+  RTL, model, cases and testbench, which equal the locked testbench and
+  workload. ECO 2's patch folder, its sign-off configuration and its CI
+  step are gone; its steps stay as the generic metal-only change steps of
+  ``eco/change.mk``.
+- Power. The sign-off's power check on release 2.1 was broken down by
+  group, unit and cell class, and the activity monitor counted the SRAM
+  accesses and the clock gates' duty (fme Specification, section 13).
+  Five levers were kept, each on the saving that its own layout showed:
+  each window set captured on its own gate, no window macro read for a
+  word that the row drops, registers gated on their writes, the
+  interpolator's right columns and second half clocked only in wide
+  passes, and the spare flops behind a clock gate per cluster. Two were
+  tried and not kept (``runs/power_levers.rst``).
+- Data transition limit. Every mode's constraints and the sign-off
+  configuration set 1.0 ns, which the layout meets at every corner.
+- Activity monitor. ``tb/monitor`` counts the SRAM accesses and gate duty
+  and holds each lever's rule in every cycle; ``make monitor`` runs it in
+  CI and in ``make signoff``, and a sign-off fault that reads a window
+  macro for a dropped word is caught by it.
+- Spare flops' clock gates. Each of the 113 clusters holds a clock gate
+  for its two flops, enabled by a tie-low and by ``scan_en``; a change
+  that uses a flop moves the enable to the cluster's tie-high and maps the
+  partner as held at 0 (design review DR-31).
+
+3. Changes in Release 2.1
 =========================
 
 Release 2.1 is release 2.0 with ECO 2, made in metal alone on release
@@ -101,7 +139,7 @@ The changes are listed below, each with its reason.
   map of used spares. ``make signoff`` builds release 2.0, then the
   change, and signs off the change's layout.
 
-3. Changes in Release 2.0
+4. Changes in Release 2.0
 =========================
 
 Release 2.0 is a new base of the block for the next tape-out of the
@@ -133,7 +171,7 @@ changes are listed below, each with its reason.
   fast one, as the sign-off does. On the nominal values the first layout
   missed setup at the sign-off by 38 ps (``runs/corner_capacitance.rst``).
 
-4. Changes in Release 1.2
+5. Changes in Release 1.2
 =========================
 
 Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
@@ -164,7 +202,7 @@ changes are listed below, each with its reason.
   definition. It took the place of the second core reset run, which moved
   to the extra bench, since the bench takes twelve runs at most.
 
-5. Changes in Release 1.1
+6. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -197,7 +235,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-6. Contents
+7. Contents
 ===========
 
 The release holds the following parts.
@@ -217,10 +255,13 @@ Spare cells            ``flow/spares.tcl``, their check
                        table ``doc/spare_cells.rst``
 Change steps           ``eco/``: the generic steps of a later change on a
                        released layout, and ``flow/eco_route.tcl``
-ECO 2                  ``eco/temporal_layer`` (patches and change note),
-                       ``eco/eco2.mk``, ``flow/eco2_*.tcl``,
-                       ``scripts/eco_spares.py`` and the map of used spares
-                       ``doc/eco2_spares.csv``
+Metal-only changes     ``eco/change.mk``, ``flow/change_*.tcl``,
+                       ``scripts/eco_spares.py``; release 2.1's map of used
+                       spares ``doc/eco2_spares.csv``
+Activity monitor       ``tb/monitor``, ``scripts/monitor_runs.py``, its
+                       register table from ``scripts/gate_registers.py``
+Power breakdown        ``scripts/power_breakdown.py``, release 2.1's tables
+                       ``doc/power_release21.rst``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -230,11 +271,11 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-7. Views
+8. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
-``build/eco2/handoff`` (``build/fme/handoff`` in release 2.0,
+``build/fme/handoff`` (``build/eco2/handoff`` in release 2.1,
 ``build/seed/handoff`` in release 1.2). The
 integration notes give their corners, pins, supplies, clocks and budgets.
 
@@ -258,8 +299,39 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-8. Figures
+9. Figures
 ==========
+
+The main figures of release 3.0 are given below beside release 2.1's.
+Those of 3.0 are from the sign-off's slack, electrical, clock and power
+checks on the layout of commit 4beae66 (runs signoff_release30,
+power_corners_30 and shift_power_30) and from the clean-clone check.
+
+================================ ========================= ==================
+Figure                           Release 3.0               Release 2.1
+================================ ========================= ==================
+Power, typical, workload         66.60 mW                  76.41 mW
+Power, slow / fast, workload     56.01 / 81.74 mW          64.29 / 93.69 mW
+Power of scan shift, typical     54.06 mW                  54.40 mW
+Setup slack, slow, ``clk``       +0.480 ns                 +0.098 ns
+Setup slack, slow, ``fab_clk``   +3.122 ns                 +3.073 ns
+Hold slack, fast                 +0.047 ns                 +0.040 ns
+Scan shift mode, setup / hold    +13.826 / +0.047          +14.024 / +0.040
+Scan capture mode, setup / hold  +7.679 / +0.047           +7.679 / +0.040
+Worst data transition, slow      0.993 ns                  2.15 ns
+Data pins above 1.0 / 0.8 ns,    0 / 0                     1,678 / 3,810
+slow (own count)
+Clock skew, insertion (own)      0.305 / 2.007 ns          0.289 / 1.745 ns
+Synthesized cells                78,492                    78,217
+Utilization                      58.8%                     58.1%
+Clock gates, spare gates aside   105                       96
+Spare cells, gates               2,486, 113 gates          2,486, none
+Static drop, worst rail          0.11%                     0.15%
+Masks changed from the last      all, new layout           Metal1 to Metal4,
+                                                           Via1 to Via3
+================================ ========================= ==================
+
+The table below gives the earlier releases.
 
 The main figures of the releases are given below. Those of 2.1 are from
 run signoff_release21 on the layout of commit df6f683 and its power runs,
@@ -303,8 +375,16 @@ flops' clock pins and the tree that reaches them. ECO 2 moved no worst
 path of release 2.0 by more than 0.2 ps and its power by under 0.01 mW.
 Every figure stays inside its limit.
 
-9. Known Weaknesses
-===================
+10. Known Weaknesses
+====================
+
+- Release 3.0: the activity monitor runs in the project's own runs, since
+  the sign-off's bench refuses a bench that binds into the design, so the
+  sign-off's mutants do not reach it and one mutant of the capture enable
+  survives there (caught by the monitor). The data transition limit is met
+  with 7 ps in hand at a clock gate's ``SCE``, and its slew repair added
+  about 1,350 buffers. The metal-only steps with the spare gates were run
+  once on a trial layout, not on the release layout.
 
 - Release 2.1: two spare muxes under another net's Metal2 wire could not
   be reached while every other wire was held, so the mapping took others
@@ -341,7 +421,7 @@ Every figure stays inside its limit.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-10. Items Left Open
+11. Items Left Open
 ===================
 
 The items below are open in releases 1.1, 1.2, 2.0 and 2.1, each with its

@@ -1421,3 +1421,30 @@ table. A limit of 1.0 ns keeps every data arc inside the range below
 1.263 ns with a fifth in hand, and is 14% of the core period of 7.142 ns.
 Release 2.0 had 1,669 pins above 1.0 ns at the slow corner, the worst an
 ``sg13g2_o21ai_1`` at 1.80 ns on the critical path.
+
+13.6 Results
+------------
+
+Each lever was tried on a layout of its own and kept only where the
+sign-off's power figure showed its saving (``runs/power_levers.rst``).
+The measured savings are given in the following table beside the
+estimates of section 13.4.
+
+=============================================================== ========= ==========
+Lever                                                           Estimate  Measured
+=============================================================== ========= ==========
+Data transition limit and ECO 2 in the RTL (new base)           0.5 mW    0.46 mW
+Aligner: each window set captured on its own gate               0.8 mW    0.82 mW
+Window macros: no read of a dropped word, capture by macro      2.3 mW    2.81 mW
+Registers gated on their writes                                 1.9 mW    1.81 mW
+Interpolator: right columns and second half only in wide passes 1.75 mW   2.29 mW
+Load ports: header fields held while data beats flow            0.1 mW    not kept
+Spare flops behind a clock gate per cluster                     1.7 mW    1.68 mW
+Power recovery of repair                                        0.3 mW    not kept
+=============================================================== ========= ==========
+
+The release layout draws 66.60 mW at the typical corner (run
+power_corners_30), 9.81 mW or 12.8% less than release 2.1, and 54.06 mW
+in scan shift. Its tables by unit and class are generated into
+``doc/power_release30.rst``. The slew repair of the 1.0 ns limit added
+1.74 mW of buffers, which the new base's figure already contains.

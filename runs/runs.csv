@@ -108,3 +108,9 @@ lever_interp,1bace81,trial layout with the interpolator's wide-pass gates and si
 lever_peek,1bace81,trial layout with the RTL of 1bace81 and the load ports' header fields gated (not committed) and sign-off power (68.59 mW; not kept),,,,0,,
 lever_recover,10b8326,trial layout of lever_peek's RTL with RECOVER_POWER_PERCENT=100 and sign-off power (68.69 mW; not kept),,,,0,,
 lever_spares,7cdc491,trial layout with the spare flops' clock gates and sign-off power (66.55 mW; kept; slack and electrical pass),0.481,0.000,0.048,0,,
+ci_spares_first,b5c2f0d,CI on a clean clone with HOME unset (failed: the placed stage's constraint check counted 226 unclocked spare flop pins and 261 endpoints after them; 3 passed; 1 failed),,,,,,
+ci_item3,1a080ac,CI on a clean clone with HOME unset with the levers and the spare gates and the monitor runs (4 passed; 0 failed; 10.1 min),,,,,,
+signoff_release30_first,1a080ac,whole sign-off of release 3.0's first layout (SIGNOFF PASS 31; own clock slew check failed: 2 pins of a gated tree at 0.205 ns over 0.20 at slow; other own checks pass; 74 min),0.481,0.000,0.048,0,0,1819009
+signoff_release30,4beae66,sign-off slack and electrical and clock checks of the release 3.0 layout with the clock-path slew repair (pass; own checks pass),0.480,0.000,0.047,0,,1819201
+power_corners_30,4beae66,sign-off power and drop at three corners on release 3.0 (pass; 56.01 / 66.60 / 81.74 mW),,,,,,
+shift_power_30,4beae66,sign-off power and drop in the shift mode on release 3.0 (pass; 54.06 mW),,,,,,

@@ -76,7 +76,9 @@ def write_clocks(path, report, report_path, run):
         for corner, full in CORNERS.items():
             arrival = figure(report, f"clock_arrival_{clock}_func_{full}_ns")
             shift = figure(report, f"clock_arrival_{clock}_shift_{full}_ns")
-            if abs(shift - arrival) > 1e-6:
+            # Scan shift also clocks the spare flops, whose gates are off in
+            # operation, which moves the mean by about a picosecond.
+            if abs(shift - arrival) > 0.002:
                 fail(f"{clock} arrives at {arrival} ns in func and {shift} ns in shift at {full}")
             spread = leading_number(item(report, "clocks", f"port_skew/func/{full}/{clock}"), "port skew")
             rows.append([f"``{clock}``", full, f"{arrival:.3f}", f"{spread:.3f}"])
@@ -86,8 +88,8 @@ def write_clocks(path, report, report_path, run):
         f"The arrivals below are the sign-off's figures of run {run}, at each corner with its "
         "own extraction. The mean arrival is taken from the clock pin to the clock pins of the "
         "block's registers, midway between the early and late derated arrival. The spread is "
-        "the largest distance of a port register's arrival from that mean. The scan shift mode "
-        "has the same arrivals."))
+        "the largest distance of a port register's arrival from that mean. The scan shift mode, "
+        "which also clocks the spare flops, has the same arrivals within 2 ps."))
     parts.append(table(["Clock", "Corner", "Mean arrival (ns)", "Port register spread (ns)"], rows))
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
