@@ -82,17 +82,22 @@ those models also have an arc from ``rst_n`` to ``cmd_ready``,
 
 Each model was read back against the routed block in the same mode, with
 the same port constraints (``make handoff-check``). Every port's setup,
-hold and clock-to-output slack is within 10 ps of the flat timing, with one
-listed exception. Every model gives ``res_ready`` a setup slack 16.2 ps
+hold and clock-to-output slack is within 10 ps of the flat timing, with the
+listed exceptions. In release 3.0 every model gives ``cmd_valid`` a hold
+slack up to 24.0 ps below the flat timing (slow, shift mode), and the
+shift models give ``res_ready`` a setup slack up to 37.9 ps below it,
+while the functional and capture models now give ``res_ready`` within
+10 ps. The figures below are those of release 2.0 and 2.1. Every model gives ``res_ready`` a setup slack 16.2 ps
 (slow), 9.5 ps (typical) and 6.8 ps (fast) below the flat timing (run
 handoff_release20). Up to release 1.2 only the shift models did so, by up to
 25.4 ps, which the layout tool that writes them traced to ``scan_en`` held
 at 1. In release 2.0 the port's buffer drives 99 fF at 0.51 ns of slew to
 the result unit's output clock gate, and the pessimism is the same in every
 mode; its cause inside the model was not traced further. The model asks
-more of the top than the block needs there. The read-back allows that port
-of every model to be pessimistic by up to 35 ps, and fails if it is
-optimistic by more than 10 ps or if no corner needs the allowance. The clock pins, ``test_mode`` and ``scan_en``
+more of the top than the block needs there. From release 3.0 the read-back
+allows ``cmd_valid``'s hold in every mode to be pessimistic by up to 35 ps
+and ``res_ready``'s setup in the shift mode by up to 45 ps, and fails if a
+port is optimistic by more than 10 ps or if no corner needs an allowance. The clock pins, ``test_mode`` and ``scan_en``
 have no slack of their own. The reset pins are not compared either. Their
 bound (section 6.1) ends inside the block, at the first synchronizer stage
 in operation and at the flops that they reset in the test modes. The

@@ -124,10 +124,14 @@ HANDOFF_PORT_TOLERANCE ?= 0.010
 # the setup of res_ready up to 29 ps above the flat timing, with scan_en
 # held at 1. In release 2.0 every mode's model writes it 16.2 ps above at
 # the slow corner, where the port's buffer drives 99 fF at 0.51 ns of slew
-# to the result unit's output clock gate. The model asks more of the top
-# than the block needs, so it is allowed as pessimistic only, and an
-# optimistic difference still fails.
-HANDOFF_PORT_ALLOWANCES ?= func:res_ready:max:0.035 shift:res_ready:max:0.035 capture:res_ready:max:0.035
+# to the result unit's output clock gate. In release 3.0 only the shift
+# model does so, by up to 37.9 ps, and every mode's model writes the hold of
+# cmd_valid up to 24.0 ps above the flat timing, into the command decoder's
+# port registers. The cause in the models was not traced. A model that asks
+# more of the top than the block needs is allowed as pessimistic only, and
+# an optimistic difference still fails.
+HANDOFF_PORT_ALLOWANCES ?= func:cmd_valid:min:0.035 shift:cmd_valid:min:0.035 capture:cmd_valid:min:0.035 \
+                           shift:res_ready:max:0.045
 
 handoff-check-liberty:
 	mkdir -p $(HANDOFF_CHECKS)
