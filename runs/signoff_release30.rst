@@ -83,6 +83,8 @@ Total, slow / fast              64.29 / 93.69 mW  56.01 / 81.74 mW
 Scan shift, typical             54.40 mW          54.06 mW
 Static drop, worst rail, typ    0.146%            0.099%
 Cells at synthesis              78,217            78,492
+Hold buffers (power)            197 (0.14 mW)     230 (0.16 mW)
+Slew repair buffers (power)     2,629 (0.73 mW)   3,979 (2.47 mW)
 Clock gates (RTL), registers    96, 15,333        105, 15,581
 behind them
 Utilization                     58.1%             58.8%
