@@ -116,3 +116,4 @@ power_corners_30,4beae66,sign-off power and drop at three corners on release 3.0
 shift_power_30,4beae66,sign-off power and drop in the shift mode on release 3.0 (pass; 54.06 mW),,,,,,
 ci_release30,169ed76,CI on a clean clone of the release commit with HOME unset (4 passed; 0 failed; 10.5 min),,,,,,
 handoff_release30_first,4beae66,hand-off views and read-back of release 3.0 (failed: models pessimistic on cmd_valid hold by 24.0 ps and res_ready setup in shift by 37.9 ps; func res_ready allowance stale),0.480,0.000,0.047,,,
+handoff_release30,4beae66,hand-off read-back of release 3.0 with the cmd_valid and shift res_ready allowances (pass; 22 min),0.480,0.000,0.047,,,
