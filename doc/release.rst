@@ -19,8 +19,11 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-3.0     tag v3.0   4beae66    signoff_release30, ``runs/release_check_30.rst``
-                              release_check_30
+3.0     8554130    4beae66    signoff_release30, sign-off and own checks passed on a
+                              release_check_30a  clean clone of 169ed76; the release
+                                                 commit's whole run in one piece is
+                                                 still to be made
+                                                 (``runs/release_check_30.rst``)
 2.1     e781766    df6f683    signoff_release21  97 minutes, every check passed
                                                  (``runs/release_check_21.rst``)
 2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed

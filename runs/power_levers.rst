@@ -34,21 +34,21 @@ had one.
 
 The figures of each run are given in the following table, in mW.
 
-================= ============================== ===== ====== ====== ====== ====== ======
-Run               Layout                         Total Clock  Regs   Comb   Macros Saving
-================= ============================== ===== ====== ====== ====== ====== ======
-power_breakdown_21 Release 2.1                   76.41 10.31  30.34  23.48  12.28  \-
-lever_base30      ECO 2 in RTL, 1.0 ns limit     75.95 10.69  29.23  23.75  12.28  0.46
-lever_capture     + capture per window set       75.13 10.02  28.86  23.97  12.28  0.82
-lever_window      + no read of a dropped word    72.32 9.98   28.52  23.74  10.08  2.81
-lever_registers   + registers gated on writes    70.51 9.58   26.84  24.02  10.08  1.81
-lever_interp      + wide-pass interpolator gates 68.22 9.48   24.98  23.69  10.08  2.29
-lever_peek        + load port header fields      68.59 10.19  25.04  23.28  10.08  -0.36
-lever_recover     + power recovery after the     68.69 10.14  25.08  23.39  10.08  -0.10
-                  tree (on lever_peek)
-lever_spares      lever_interp + spare flop      66.55 8.62   23.64  24.21  10.08  1.68
-                  gates
-================= ============================== ===== ====== ====== ====== ====== ======
+================== ============================== ===== ====== ====== ====== ====== ======
+Run                Layout                         Total Clock  Regs   Comb   Macros Saving
+================== ============================== ===== ====== ====== ====== ====== ======
+power_breakdown_21 Release 2.1                    76.41 10.31  30.34  23.48  12.28  \-
+lever_base30       ECO 2 in RTL, 1.0 ns limit     75.95 10.69  29.23  23.75  12.28  0.46
+lever_capture      + capture per window set       75.13 10.02  28.86  23.97  12.28  0.82
+lever_window       + no read of a dropped word    72.32 9.98   28.52  23.74  10.08  2.81
+lever_registers    + registers gated on writes    70.51 9.58   26.84  24.02  10.08  1.81
+lever_interp       + wide-pass interpolator gates 68.22 9.48   24.98  23.69  10.08  2.29
+lever_peek         + load port header fields      68.59 10.19  25.04  23.28  10.08  -0.36
+lever_recover      lever_peek with power          68.69 10.14  25.08  23.39  10.08  -0.10
+                   recovery after the tree
+lever_spares       lever_interp + spare flop      66.55 8.62   23.64  24.21  10.08  1.68
+                   gates
+================== ============================== ===== ====== ====== ====== ====== ======
 
 Kept: the capture per set, the window words, the registers gated on their
 writes, the interpolator's wide-pass gates and the spare flops' gates,
