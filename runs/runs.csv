@@ -119,3 +119,4 @@ handoff_release30_first,4beae66,hand-off views and read-back of release 3.0 (fai
 handoff_release30,4beae66,hand-off read-back of release 3.0 with the cmd_valid and shift res_ready allowances (pass; 22 min),0.480,0.000,0.047,,,
 release_check_30a,169ed76,clean clone make signoff handoff handoff-check of the first release commit (SIGNOFF PASS 31; every own check passed; power corners equal; stopped in handoff-check after the in-tree read-back failed on the models' allowances),0.480,0.000,0.047,0,0,
 release_check_30b,8554130,clean clone of the release commit make signoff handoff handoff-check (failed: the sign-off command was killed by the memory limit; every own check passed; views and read-back then passed against release_check_30a's sign-off in 24 min),0.480,0.000,0.047,,,
+ci_release30,959006f,CI on a clean clone of the record commit with HOME unset (4 passed; 0 failed; 7.3 min),,,,,,
