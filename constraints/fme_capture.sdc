@@ -20,8 +20,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks fab_clk]
 # 150 ps at the clock pins and what the slow corner adds
 set_max_transition -clock_path 0.20 [all_clocks]
 
-# Data transition at every corner: 14% of the core period, and inside the
-# range of 1.263 ns to which the libraries are characterized
+# Data transition at every corner: the functional mode's limit (16% of the
+# 6.25 ns core period), so that one repair serves every mode, and inside
+# the range of 1.263 ns to which the libraries are characterized
 set_max_transition 1.0 [current_design]
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,18 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 7.142 [get_ports clk]
+# Core clock: 6.25 ns (160 MHz), the speed grade of release 4.0. The same
+# layout is timed for the 140 MHz grade (7.142 ns, the longest period that
+# the specification allows) by giving FME_CLK_PERIOD, as a Tcl or
+# environment variable; synthesis keeps its 7.142 ns setting that way.
+if {[info exists ::FME_CLK_PERIOD]} {
+    set clk_period $::FME_CLK_PERIOD
+} elseif {[info exists ::env(FME_CLK_PERIOD)]} {
+    set clk_period $::env(FME_CLK_PERIOD)
+} else {
+    set clk_period 6.25
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -19,8 +30,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks fab_clk]
 # 150 ps at the clock pins and what the slow corner adds
 set_max_transition -clock_path 0.20 [all_clocks]
 
-# Data transition at every corner: 14% of the core period, and inside the
-# range of 1.263 ns to which the libraries are characterized
+# Data transition at every corner: 16% of the 6.25 ns core period (14% of
+# 7.142 ns), and inside the range of 1.263 ns to which the libraries are
+# characterized
 set_max_transition 1.0 [current_design]
 
 # ----------------------------------------------------------------------------
@@ -62,9 +74,10 @@ set_output_delay {*}$fab_outside -min 0.0 [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous to clk and only clears the synchronizer, which
-# releases it on clk. Bound the wire to the synchronizer to half a period
-# and drop the hold check, which has no meaning for an asynchronous pin.
-set_max_delay 3.5 -ignore_clock_latency -from [get_ports rst_n]
+# releases it on clk. Bound the wire to the synchronizer to half the core
+# period (3.125 ns at 6.25 ns, 3.571 ns at 7.142 ns) and drop the hold
+# check, which has no meaning for an asynchronous pin.
+set_max_delay [expr {$clk_period / 2.0}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # fab_rst_n is asynchronous to fab_clk in the same way, with the bound at

@@ -41,6 +41,7 @@ $(CHANGE_SRC)/design.json: $(CHANGE_PATCHES) $(CHANGE_SOURCES) scripts/eco_tree.
 $(CHANGE_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: RTL_FILES := $(CHANGE_RTL)
 $(CHANGE_RTL): $(CHANGE_SRC)/design.json ;
 
+$(CHANGE_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: export FME_CLK_PERIOD = $(SYNTH_CLK_PERIOD)
 $(CHANGE_SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(CHANGE_RTL) $(FUNC_SDC) constraints/fme_ports.sdc tools/synth.tcl $(SLOW_LIBS)
 	mkdir -p $(CHANGE_SYNTH_DIR)
 	$(call run_synth,$(CHANGE_SYNTH_DIR))

@@ -11,6 +11,11 @@ design  = "design.json"
 [vars]
 build = "build/fme"
 
+# The core clock's period in the functional mode: 6.25 ns, the 160 MHz grade
+# of release 4.0. The same layout's 140 MHz figures come from a run with
+# -D clk_period=7.142.
+clk_period = "6.25"
+
 # The power and drop checks run at another corner with -D power_corner=CORNER,
 # and in another mode on another testbench run with -D power_mode=MODE and
 # -D power_workload=PLUSARGS.
@@ -94,3 +99,8 @@ name    = "window_read_on"
 patch   = "tests/faults/window_read_on.patch"
 command = "make monitor"
 says    = "A_MEN only for a stored beat or a kept word broken"
+
+# Release 4.0's clock: the functional mode's core clock at 6.25 ns at most
+[[goal]]
+figure = "period_ns"
+max = 6.25

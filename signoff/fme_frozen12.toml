@@ -10,6 +10,11 @@ design  = "design.json"
 # -D start=. Release 1.2's commit builds its final DEF into build/seed.
 [vars]
 build = "build/fme"
+
+# The core clock's period in the functional mode: 6.25 ns, the 160 MHz grade
+# of release 4.0. The same layout's 140 MHz figures come from a run with
+# -D clk_period=7.142.
+clk_period = "6.25"
 start = "build/seed"
 
 [files]

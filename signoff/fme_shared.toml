@@ -14,6 +14,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc  = ["constraints/fme_func.sdc"]
+vars = { FME_CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
