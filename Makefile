@@ -505,3 +505,33 @@ unit-size: $(RTL_FILES) $(FUNC_SDC) constraints/fme_ports.sdc tools/unit_size.tc
 
 include flow/handoff.mk
 
+
+# ----------------------------------------------------------------------------
+# Timing profile at the slow corner
+# ----------------------------------------------------------------------------
+
+# Setup slack of every endpoint of clk by unit and pipeline stage, the worst
+# paths of each stage, a histogram and the SRAMs' read and input slack, from
+# a layout and the sign-off's slow-corner parasitics of it. PROFILE_PERIOD
+# sets the core clock.
+PROFILE_DEF    ?= $(FINAL_DEF)
+PROFILE_SPEF   ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+PROFILE_DIR    ?= $(BUILD)/profile
+PROFILE_PERIOD ?= 6.25
+
+# run_profile PATHS_FILE LOG
+define run_profile
+	$(LAYOUT_ENV) IN_DEF=$(PROFILE_DEF) IN_SPEF=$(PROFILE_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_LIBS="$(TIMING_SLOW_LIBS)" FME_CLK_PERIOD=$(PROFILE_PERIOD) PROFILE_OUT=$(PROFILE_DIR) \
+	  PROFILE_PATHS=$(1) $(call run_layout,scripts/timing_profile.tcl,$(2))
+endef
+
+.PHONY: timing-profile
+timing-profile:
+	mkdir -p $(PROFILE_DIR)
+	$(call run_profile,,$(PROFILE_DIR)/profile_ends.log)
+	python3 scripts/timing_profile.py ends --folder $(PROFILE_DIR) > $(PROFILE_DIR)/worst_ends.txt
+	$(call run_profile,$(PROFILE_DIR)/worst_ends.txt,$(PROFILE_DIR)/profile_paths.log)
+	python3 scripts/timing_profile.py report --folder $(PROFILE_DIR) --period $(PROFILE_PERIOD) \
+	  > $(PROFILE_DIR)/profile.rst
+	cat $(PROFILE_DIR)/profile.rst
