@@ -238,7 +238,7 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares signoff-monitor \
-                 signoff-shift-power \
+                 signoff-shift-power signoff-grade \
                  $(if $(SIGNED_ECO),signoff-equiv signoff-masks)
 
 # Every check runs, whatever came before it, and the target fails at the end
@@ -462,6 +462,26 @@ SHIFT_POWER_MAX ?= 54.40
 signoff-shift-power:
 	$(MAKE) --no-print-directory shift-power
 	python3 scripts/check_power_limit.py $(SHIFT_DIR)/report.json --max-mw $(SHIFT_POWER_MAX) --mode shift
+
+# The 140 MHz grade of the same layout: the sign-off's slack and power checks
+# with the core clock at 7.142 ns, every functional slack item at every
+# corner met and the power at the typical corner within release 3.0's target
+GRADE_PERIOD    ?= 7.142
+GRADE_POWER_MAX ?= 68.7
+GRADE_DIR       := $(INTEGRATION_DIR)/grade_140
+
+.PHONY: grade-140 signoff-grade
+grade-140:
+	mkdir -p $(INTEGRATION_DIR)
+	signoff run $(SIGNED_CONFIG) --only slack,power -D build=$(POWER_BUILD) -D clk_period=$(GRADE_PERIOD) \
+	  -D power_corner=$(CORNER_typ) -j $(POWER_THREADS) --out $(GRADE_DIR) > $(INTEGRATION_DIR)/grade_140.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/grade_140.log; exit $$status
+
+signoff-grade:
+	$(MAKE) --no-print-directory grade-140
+	python3 scripts/check_grade.py $(GRADE_DIR)/report.json --period $(GRADE_PERIOD) --label "140 MHz grade"
+	python3 scripts/check_power_limit.py $(GRADE_DIR)/report.json --max-mw $(GRADE_POWER_MAX) --mode func \
+	  --label "140 MHz grade"
 
 # The tables read what power-corners and shift-power left, and fail where
 # a report is missing.
