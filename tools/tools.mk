@@ -61,8 +61,9 @@ SIM_COMMAND    = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS
 
 LAYOUT_THREADS ?= 8
 
+VIEWS_HOOK_FILE := tools/hooks/views.tcl
 LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl HOLD_HOOK=tools/hooks/hold.tcl \
-                 METAL_ROUTE_HOOK=tools/hooks/metal_route.tcl
+                 METAL_ROUTE_HOOK=tools/hooks/metal_route.tcl VIEWS_HOOK=$(VIEWS_HOOK_FILE)
 
 # run_layout SCRIPT LOG
 define run_layout
