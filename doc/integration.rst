@@ -82,28 +82,30 @@ those models also have an arc from ``rst_n`` to ``cmd_ready``,
 
 Each model was read back against the routed block in the same mode, with
 the same port constraints (``make handoff-check``). Every port's setup,
-hold and clock-to-output slack is within 10 ps of the flat timing, with the
-listed exceptions. In release 3.0 every model gives ``cmd_valid`` a hold
-slack up to 24.0 ps below the flat timing (slow, shift mode), and the
-shift models give ``res_ready`` a setup slack up to 37.9 ps below it,
-while the functional and capture models now give ``res_ready`` within
-10 ps. The figures below are those of release 2.0 and 2.1. Every model gives ``res_ready`` a setup slack 16.2 ps
-(slow), 9.5 ps (typical) and 6.8 ps (fast) below the flat timing (run
-handoff_release20). Up to release 1.2 only the shift models did so, by up to
-25.4 ps, which the layout tool that writes them traced to ``scan_en`` held
-at 1. In release 2.0 the port's buffer drives 99 fF at 0.51 ns of slew to
-the result unit's output clock gate, and the pessimism is the same in every
-mode; its cause inside the model was not traced further. The model asks
-more of the top than the block needs there. From release 3.0 the read-back
-allows ``cmd_valid``'s hold in every mode to be pessimistic by up to 35 ps
-and ``res_ready``'s setup in the shift mode by up to 45 ps, and fails if a
-port is optimistic by more than 10 ps or if no corner needs an allowance. The clock pins, ``test_mode`` and ``scan_en``
-have no slack of their own. The reset pins are not compared either. Their
-bound (section 6.1) ends inside the block, at the first synchronizer stage
-in operation and at the flops that they reset in the test modes. The
-sign-off met it there, and a model cannot express it. A timer that reads
-the models should check recovery, removal and clock gating, as the block's
-sign-off does.
+hold and clock-to-output slack is within 10 ps of the flat timing, and the
+read-back fails on any port beyond that.
+
+The models are written with each input of a gate timed alone, as the
+block's sign-off times it. The layout tool that writes them otherwise
+counts two inputs of one gate that carry one signal as switching together,
+which shortens early delays and, in the shift mode, lengthens some setup
+arcs. The models of release 3.0 were written that way, so they ask more of
+the top than the block needs on two ports at the slow corner: ``cmd_valid``
+has a hold slack 19.1 ps (functional and capture) and 24.2 ps (shift) below
+the flat timing, and the shift models' ``res_ready`` a setup slack 37.9 ps
+below it. Written from the same layout the sign-off's way, every model is
+within 2.7 ps of the flat timing on every port, and those two within
+0.5 ps (``runs/handoff_views.rst``, section 13). The models of releases 1.1
+to 2.1 gave ``res_ready`` up to 25.4 ps of pessimism, likely for the same
+reason. A top whose timer counts inputs that switch together gets shorter
+early delays outside the block than these models hold inside it.
+
+The clock pins, ``test_mode`` and ``scan_en`` have no slack of their own.
+The reset pins are not compared either. Their bound (section 6.1) ends
+inside the block, at the first synchronizer stage in operation and at the
+flops that they reset in the test modes. The sign-off met it there, and a
+model cannot express it. A timer that reads the models should check
+recovery, removal and clock gating, as the block's sign-off does.
 
 Since release 1.2, ``res_data[60:59]`` carry the seed source bits (fme
 Interface Description, section 6). In the release 2.0 models their
@@ -143,10 +145,14 @@ static drop figures for the block must be taken again from the tables of
 section 8.
 
 The SDC files are stand-alone copies of the constraints that the block was
-closed to. Their port budgets refer to a register clock pin at the mean
-clock arrival (section 5). The capture SDC sets the functional budgets
-first and the tester's after them, which replace them port by port, in the
-order of the block's own constraints.
+closed to. The functional SDC clocks ``clk`` at 6.25 ns (160 MHz), written
+out as a number, with the bound on ``rst_n`` at half of it. A top that runs
+the block at 140 MHz sets its own clock of 7.142 ns and a bound of
+3.571 ns. The timing models are the same at either period. Their port
+budgets refer to a register clock pin at the mean clock arrival
+(section 5). The capture SDC sets the functional budgets first and the
+tester's after them, which replace them port by port, in the order of the
+block's own constraints.
 
 The corners are the following. The kit has no SRAM view at -40 C, so the fast
 corner pairs the cells at -40 C with the SRAM view at -55 C.
@@ -297,7 +303,7 @@ and the path through the bypass to the port readies.
 ============= ============== ============ ============
 Pin           Functional     Scan shift   Capture
 ============= ============== ============ ============
-``rst_n``     3.5 ns         20.0 ns      20.0 ns
+``rst_n``     3.125 ns       20.0 ns      20.0 ns
 ``fab_rst_n`` 5.0 ns         20.0 ns      20.0 ns
 ============= ============== ============ ============
 

@@ -106,7 +106,7 @@ congestion:
 # ----------------------------------------------------------------------------
 
 # One session for each corner
-$(VIEWS_DIR)/fme_%.lib: $(FINAL_DIR)/fme_final.def flow/views.tcl $(BACKEND_TCL)
+$(VIEWS_DIR)/fme_%.lib: $(FINAL_DIR)/fme_final.def flow/views.tcl $(VIEWS_HOOK_FILE) $(BACKEND_TCL)
 	mkdir -p $(VIEWS_DIR)
 	$(BACKEND_ENV) IN_DB=$(FINAL_DIR)/fme_final.odb VIEW_SPEF=$(FINAL_DIR)/fme_final.spef \
 	  VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" OUT_DIR=$(VIEWS_DIR) \

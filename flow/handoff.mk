@@ -74,8 +74,19 @@ $(HANDOFF_WORK)/arrival_%.txt: constraints/fme_%.sdc constraints/fme_ports.sdc $
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/arrival_$(mode).txt)
 
+# The functional SDC writes out the core period, 6.25 ns unless
+# FME_CLK_PERIOD is given. The period in use is kept in a file that changes
+# only with it, so that another period writes the SDC and models again.
+HANDOFF_PERIOD := $(HANDOFF_WORK)/clk_period.txt
+
+.PHONY: handoff-period
+$(HANDOFF_PERIOD): handoff-period
+	@mkdir -p $(@D)
+	@echo "$(if $(FME_CLK_PERIOD),$(FME_CLK_PERIOD),default)" | cmp -s - $@ || \
+	  echo "$(if $(FME_CLK_PERIOD),$(FME_CLK_PERIOD),default)" > $@
+
 $(HANDOFF_DIR)/fme_%.sdc: $(HANDOFF_WORK)/arrival_%.txt constraints/fme_%.sdc constraints/fme_ports.sdc \
-                          scripts/handoff_sdc.py
+                          scripts/handoff_sdc.py $(HANDOFF_PERIOD)
 	python3 scripts/handoff_sdc.py --sdc constraints/fme_$*.sdc --mode $* --arrivals $< --out $@
 
 # ----------------------------------------------------------------------------
@@ -86,7 +97,7 @@ $(HANDOFF_DIR)/fme_%.sdc: $(HANDOFF_WORK)/arrival_%.txt constraints/fme_%.sdc co
 # corner's own parasitics
 define handoff_model
 $(HANDOFF_DIR)/$(call model_name,$(1),$(2)).lib: $(HANDOFF_DIR)/fme_$(1).sdc $(HANDOFF_DIR)/fme_$(2).spef \
-    $(HANDOFF_DEF) flow/views.tcl $(BACKEND_TCL) flow/handoff.mk
+    $(HANDOFF_DEF) flow/views.tcl $(VIEWS_HOOK_FILE) $(BACKEND_TCL) flow/handoff.mk
 	$$(HANDOFF_ENV) IN_DB=$$(HANDOFF_ODB) VIEW_SPEF=$(HANDOFF_DIR)/fme_$(2).spef VIEW_SDC=$(HANDOFF_DIR)/fme_$(1).sdc \
 	  VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$$(TIMING_LIBS_$(2))" OUT_DIR=$$(HANDOFF_DIR) VIEW_WORK=$$(HANDOFF_WORK) \
 	  $$(call run_layout,flow/views.tcl,$$(HANDOFF_WORK)/views_$(1)_$(2).log)
@@ -120,18 +131,15 @@ handoff-check:
 HANDOFF_PORT_TOLERANCE ?= 0.010
 
 # Ports whose model may be pessimistic beyond the tolerance, as
-# mode:port:side:bound in ns. Up to release 1.2 only the shift model wrote
-# the setup of res_ready up to 29 ps above the flat timing, with scan_en
-# held at 1. In release 2.0 every mode's model writes it 16.2 ps above at
-# the slow corner, where the port's buffer drives 99 fF at 0.51 ns of slew
-# to the result unit's output clock gate. In release 3.0 only the shift
-# model does so, by up to 37.9 ps, and every mode's model writes the hold of
-# cmd_valid up to 24.0 ps above the flat timing, into the command decoder's
-# port registers. The cause in the models was not traced. A model that asks
-# more of the top than the block needs is allowed as pessimistic only, and
-# an optimistic difference still fails.
-HANDOFF_PORT_ALLOWANCES ?= func:cmd_valid:min:0.035 shift:cmd_valid:min:0.035 capture:cmd_valid:min:0.035 \
-                           shift:res_ready:max:0.045
+# mode:port:side:bound in ns, each with its traced cause. None is needed
+# since the models are written with every gate input timed alone, as the
+# sign-off times them (VIEWS_HOOK). Before that, the layout tool counted
+# inputs of one gate that carry one signal as switching together, and
+# release 3.0's models put cmd_valid's hold up to 24.2 ps and the shift
+# models' res_ready setup up to 37.9 ps above the flat timing. A model that
+# asks more of the top than the block needs may be allowed here, while an
+# optimistic difference always fails.
+HANDOFF_PORT_ALLOWANCES ?=
 
 handoff-check-liberty:
 	mkdir -p $(HANDOFF_CHECKS)

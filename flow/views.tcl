@@ -58,6 +58,11 @@ read_spef $env(VIEW_SPEF)
 # Views
 # ----------------------------------------------------------------------------
 
+# Hooks of the layout tool, which make the model's delays those of sign-off
+if {[info exists env(VIEWS_HOOK)]} {
+    source $env(VIEWS_HOOK)
+}
+
 write_timing_model -library_name $view_name -cell_name fme $env(OUT_DIR)/$view_name.lib
 
 # The abstract is the same in every view, so the functional slow session

@@ -115,8 +115,11 @@ signoff_release30,4beae66,sign-off slack and electrical and clock checks of the 
 power_corners_30,4beae66,sign-off power and drop at three corners on release 3.0 (pass; 56.01 / 66.60 / 81.74 mW),,,,,,
 shift_power_30,4beae66,sign-off power and drop in the shift mode on release 3.0 (pass; 54.06 mW),,,,,,
 ci_release30,169ed76,CI on a clean clone of the release commit with HOME unset (4 passed; 0 failed; 10.5 min),,,,,,
-handoff_release30_first,4beae66,hand-off views and read-back of release 3.0 (failed: models pessimistic on cmd_valid hold by 24.0 ps and res_ready setup in shift by 37.9 ps; func res_ready allowance stale),0.480,0.000,0.047,,,
+handoff_release30_first,4beae66,hand-off views and read-back of release 3.0 (failed: models pessimistic on cmd_valid hold by 24.2 ps and res_ready setup in shift by 37.9 ps; func res_ready allowance stale),0.480,0.000,0.047,,,
 handoff_release30,4beae66,hand-off read-back of release 3.0 with the cmd_valid and shift res_ready allowances (pass; 22 min),0.480,0.000,0.047,,,
 release_check_30a,169ed76,clean clone make signoff handoff handoff-check of the first release commit (SIGNOFF PASS 31; every own check passed; power corners equal; stopped in handoff-check after the in-tree read-back failed on the models' allowances),0.480,0.000,0.047,0,0,
 release_check_30b,8554130,clean clone of the release commit make signoff handoff handoff-check (failed: the sign-off command was killed by the memory limit; every own check passed; views and read-back then passed against release_check_30a's sign-off in 24 min),0.480,0.000,0.047,,,
 ci_release30,959006f,CI on a clean clone of the record commit with HOME unset (4 passed; 0 failed; 7.3 min),,,,,,
+handoff_r30,673eb20,hand-off views and read-back of release 3.0's layout at 7.142 ns with the new SDC generator (pass with the four allowances; models equal release 3.0's; cmd_valid hold 24.2 ps and shift res_ready setup 37.9 ps pessimistic; 15 min),0.480,0.000,0.047,,,
+handoff_r30_fix,673eb20,the same with each gate input timed alone in the model sessions and no allowance (pass; every port within 2.7 ps; cmd_valid and res_ready within 0.5 ps; 15 min),0.480,0.000,0.047,,,
+handoff_r30_625,673eb20,hand-off views of release 3.0's layout at the default 6.25 ns (functional SDC with the period and rst_n bound written out; models equal handoff_r30_fix's; not read back),,,,,,

@@ -5,6 +5,8 @@
 # ============================================================================
 
 import argparse
+import ast
+import os
 import pathlib
 import re
 import sys
@@ -35,6 +37,9 @@ INLINE_SOURCE = re.compile(r"^source\s+\[file join \[file dirname \[info script\
 CONCAT = re.compile(r"^\[\s*concat\s+(.*)\]$")
 SECTION_RULE = "# " + "-" * 76
 PORT_QUERY = re.compile(r"\s*\[get_ports\s+(\{[^{}]*\}|[^\s\[\]{}]+)\s*\]")
+EXISTS = re.compile(r"^\[\s*info\s+exists\s+::(?:env\((\w+)\)|(\w+))\s*\]$")
+EXPR_CALL = re.compile(r"\[\s*expr\s+\{([^{}\[\]]*)\}\s*\]")
+NUMBER = re.compile(r"^[+-]?(\d+\.?\d*|\.\d+)([eE][+-]?\d+)?$")
 
 
 def fail(message):
@@ -89,6 +94,147 @@ def arrivals(path):
 
 
 # ----------------------------------------------------------------------------
+# Tcl that the constraints use
+# ----------------------------------------------------------------------------
+
+def tcl_words(text, where):
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        start = index
+        if text[index] in "{[":
+            opening = text[index]
+            closing = "}" if opening == "{" else "]"
+            depth = 0
+            while index < len(text):
+                if text[index] == opening:
+                    depth += 1
+                elif text[index] == closing:
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            if depth:
+                fail(f"{where}: unbalanced '{opening}'")
+            index += 1
+            word = text[start:index]
+            words.append(word[1:-1] if opening == "{" else word)
+        else:
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def numeric(value, where):
+    if not NUMBER.match(value):
+        fail(f"{where}: '{value}' is not a number")
+    return value
+
+
+def resolve_if(text, where):
+    """The variable and value that an if-block of settings gives.
+
+    Only a chain of 'info exists' tests on a global or an environment
+    variable is read, each branch one 'set' of the same variable. No Tcl
+    interpreter runs here, so a global never exists; an environment variable
+    does if the generator's environment has it.
+    """
+    words = tcl_words(text, where)
+    branches = []
+    position = 0
+    while position < len(words):
+        keyword = words[position]
+        if keyword == "else" and branches and position + 2 == len(words):
+            branches.append((None, words[position + 1]))
+            break
+        if keyword != ("elseif" if branches else "if") or position + 3 > len(words):
+            fail(f"{where}: cannot read the if-block at '{keyword}'")
+        branches.append((words[position + 1], words[position + 2]))
+        position += 3
+
+    names = set()
+    choices = []
+    for condition, body in branches:
+        statement = body.strip()
+        if "\n" in statement or ";" in statement:
+            fail(f"{where}: an if-branch holds more than one command: '{statement}'")
+        parts = statement.split()
+        if len(parts) != 3 or parts[0] != "set":
+            fail(f"{where}: an if-branch that is not one 'set': '{statement}'")
+        names.add(parts[1])
+        value = parts[2]
+        if condition is None:
+            choices.append((True, numeric(value, where), "the constraints' default"))
+            continue
+        test = EXISTS.match(condition.strip())
+        if not test:
+            fail(f"{where}: cannot read the condition '{condition.strip()}'")
+        environment, variable = test.groups()
+        if variable is not None:
+            if value != f"$::{variable}":
+                fail(f"{where}: a branch on ::{variable} sets '{value}'")
+            choices.append((False, None, None))
+        else:
+            if value != f"$::env({environment})":
+                fail(f"{where}: a branch on the environment's {environment} sets '{value}'")
+            given = os.environ.get(environment)
+            choices.append((given is not None, given and given.strip(), f"{environment} in the environment"))
+    if len(names) != 1:
+        fail(f"{where}: the branches of an if-block set different variables")
+
+    for taken, value, origin in choices:
+        if taken:
+            return names.pop(), numeric(value, where), origin
+    fail(f"{where}: the if-block sets {names.pop()} in no branch")
+
+
+def tcl_arithmetic(node, where):
+    # Tcl's expr divides two integers rounding down, and everything else as
+    # floating point.
+    if isinstance(node, ast.Constant) and type(node.value) in (int, float):
+        return node.value
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, (ast.UAdd, ast.USub)):
+        value = tcl_arithmetic(node.operand, where)
+        return -value if isinstance(node.op, ast.USub) else value
+    if isinstance(node, ast.BinOp) and isinstance(node.op, (ast.Add, ast.Sub, ast.Mult, ast.Div)):
+        left, right = tcl_arithmetic(node.left, where), tcl_arithmetic(node.right, where)
+        if isinstance(node.op, ast.Add):
+            return left + right
+        if isinstance(node.op, ast.Sub):
+            return left - right
+        if isinstance(node.op, ast.Mult):
+            return left * right
+        if right == 0:
+            fail(f"{where}: division by zero")
+        if isinstance(left, int) and isinstance(right, int):
+            return left // right
+        return left / right
+    fail(f"{where}: cannot compute '{ast.unparse(node)}'")
+
+
+def resolve_expr(text, where):
+    # A braced expression of numbers is computed and written as a number.
+    def compute(match):
+        formula = match.group(1).strip()
+        try:
+            tree = ast.parse(formula, mode="eval")
+        except SyntaxError:
+            fail(f"{where}: cannot compute the expression '{formula}'")
+        result = tcl_arithmetic(tree.body, where)
+        if isinstance(result, int):
+            return str(result)
+        return f"{result:.6f}".rstrip("0").rstrip(".")
+    resolved = EXPR_CALL.sub(compute, text)
+    if re.search(r"\[\s*expr\b", resolved):
+        fail(f"{where}: cannot compute the expression in '{text}'")
+    return resolved
+
+
+# ----------------------------------------------------------------------------
 # Rewriting
 # ----------------------------------------------------------------------------
 
@@ -98,6 +244,9 @@ def substitute(text, variables, where):
         if name not in variables:
             fail(f"{where}: ${name} is not set by the constraints")
         return variables[name]
+    # A dollar sign inside braces is part of a name, such as a register's.
+    if "$" in VARIABLE.sub("", re.sub(r"\{[^{}]*\}", "{}", text)):
+        fail(f"{where}: cannot resolve the variable in '{text}'")
     return VARIABLE.sub(replace, text)
 
 
@@ -153,7 +302,10 @@ def rewrite(path, variables, clocks, helper, output, inlined=False):
         lines = without_banner(lines)
     title = None
     reopen = None
-    for index, (number, line) in enumerate(lines):
+    index = -1
+    while index + 1 < len(lines):
+        index += 1
+        number, line = lines[index]
         where = f"{path}:{number}"
         text = line.strip()
 
@@ -184,6 +336,22 @@ def rewrite(path, variables, clocks, helper, output, inlined=False):
             reopen = title
             continue
 
+        # The block is read up to the brace that closes its last branch, and
+        # the variable that it sets is written out as a literal.
+        if re.match(r"if\s*\{", text):
+            block = [text]
+            depth = text.count("{") - text.count("}")
+            while depth > 0:
+                index += 1
+                if index == len(lines):
+                    fail(f"{where}: if-block without its closing brace")
+                block.append(lines[index][1].strip())
+                depth += block[-1].count("{") - block[-1].count("}")
+            name, value, origin = resolve_if("\n".join(block), where)
+            variables[name] = value
+            output.append(f"# {name} written out as {value} ({origin}), since this file reads no variable")
+            continue
+
         if text.startswith("set ") and not text.startswith("set_"):
             parts = text.split(None, 2)
             if len(parts) != 3:
@@ -195,10 +363,10 @@ def rewrite(path, variables, clocks, helper, output, inlined=False):
                     fail(f"{where}: no arrival was resolved for clock {call.group(1)}")
                 variables[name] = clocks[call.group(1)]
             else:
-                variables[name] = merge_ports(substitute(value, variables, where), where)
+                variables[name] = merge_ports(resolve_expr(substitute(value, variables, where), where), where)
             continue
 
-        resolved = substitute(text, variables, where)
+        resolved = resolve_expr(substitute(text, variables, where), where)
         check_plain(resolved, where)
         output.append(line[: len(line) - len(line.lstrip())] + resolved)
 
