@@ -63,7 +63,8 @@ LAYOUT_THREADS ?= 8
 
 VIEWS_HOOK_FILE := tools/hooks/views.tcl
 LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl HOLD_HOOK=tools/hooks/hold.tcl \
-                 METAL_ROUTE_HOOK=tools/hooks/metal_route.tcl VIEWS_HOOK=$(VIEWS_HOOK_FILE)
+                 METAL_ROUTE_HOOK=tools/hooks/metal_route.tcl VIEWS_HOOK=$(VIEWS_HOOK_FILE) \
+                 SETUP_HOOK=tools/hooks/setup.tcl
 
 # run_layout SCRIPT LOG
 define run_layout

@@ -3,6 +3,7 @@
 # Layout tool repair hook after electrical repair
 # ============================================================================
 
-# Ports under case analysis keep all their loads unless named here, and
-# scan_en reaches every flop, so it gets its buffer tree now.
+# Ports under case analysis keep all their loads unless named here.
+# scan_en and test_mode already have the flow's own buffer trees, which are
+# left untouched, so this repairs any other such port.
 repair_design -case_ports
