@@ -396,7 +396,13 @@ set hold_margin     0.05
 set sram_hold_extra 0.05
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] \
     [get_pins [lmap macro $srams {string cat [$macro getName] /A_CLK}]]
-repair_timing -setup -setup_margin $setup_margin
+set setup_options [list -setup_margin $setup_margin]
+# Hooks of the layout tool may replace the plain setup repair
+if {[info exists env(SETUP_HOOK)]} {
+    source $env(SETUP_HOOK)
+} else {
+    repair_timing -setup {*}$setup_options
+}
 set hold_options [list -hold_margin $hold_margin -max_buffer_percent 20]
 # Hooks of the layout tool may replace the plain hold repair
 if {[info exists env(HOLD_HOOK)]} {

@@ -155,7 +155,13 @@ puts "clock slew: $clock_drivers_upsized tree drivers sized up"
 
 set setup_margin 0.0
 set hold_margin  0.05
-repair_timing -setup -setup_margin $setup_margin
+set setup_options [list -setup_margin $setup_margin]
+# Hooks of the layout tool may replace the plain setup repair
+if {[info exists env(SETUP_HOOK)]} {
+    source $env(SETUP_HOOK)
+} else {
+    repair_timing -setup {*}$setup_options
+}
 set hold_options [list -hold_margin $hold_margin]
 # Hooks of the layout tool may replace the plain hold repair
 if {[info exists env(HOLD_HOOK)]} {
