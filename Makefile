@@ -104,7 +104,7 @@ $(PLACE_DIR)/fme_spares.odb: $(PLACE_DIR)/fme_global.odb flow/spares.tcl $(FLOW_
 $(PLACE_DIR)/fme_stitched.odb: $(PLACE_DIR)/fme_spares.odb flow/scan_stitch.tcl $(FLOW_TCL)
 	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/scan_stitch.tcl,$(PLACE_DIR)/scan_stitch.log)
 
-$(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl $(FLOW_TCL)
+$(PLACE_DIR)/fme_placed.odb: $(PLACE_DIR)/fme_stitched.odb flow/detail_place.tcl flow/scan_enable_tree.tcl $(FLOW_TCL)
 	$(LAYOUT_ENV) IN_DB=$< OUT_DIR=$(PLACE_DIR) $(call run_layout,flow/detail_place.tcl,$(PLACE_DIR)/detail_place.log)
 
 $(PLACE_DIR)/fme_placed.png: $(PLACE_DIR)/fme_placed.odb flow/picture.tcl
@@ -454,6 +454,18 @@ slew-count:
 	  CHECK_LIBS="$(TIMING_SLOW_LIBS)" SLEW_BOUNDS="0.8 1.0" \
 	  $(call run_layout,scripts/slew_count.tcl,$(CHECKS_DIR)/slew_count.log); \
 	  status=$$?; grep '^slew count' $(CHECKS_DIR)/slew_count.log; exit $$status
+
+# Buffer trees of scan_en and test_mode at the slow corner, on the same
+# parasitics, for the run records
+TREE_PORTS ?= scan_en test_mode
+
+.PHONY: scan-enable-report
+scan-enable-report:
+	mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_ENV) IN_DEF=$(FINAL_DEF) IN_SPEF=$(SLEW_COUNT_SPEF) CHECK_SDC=$(FUNC_SDC) \
+	  CHECK_LIBS="$(TIMING_SLOW_LIBS)" TREE_PORTS="$(TREE_PORTS)" \
+	  $(call run_layout,scripts/scan_enable_report.tcl,$(CHECKS_DIR)/scan_enable_report.log); \
+	  status=$$?; grep '^\(tree\|scan enable\)' $(CHECKS_DIR)/scan_enable_report.log; exit $$status
 
 # Scan shift power at the typical corner, held to release 2.1's figure
 SHIFT_POWER_MAX ?= 54.40

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 buffer_ports
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 repair_design
 
 # Hooks of the layout tool, such as buffering ports under case analysis

@@ -114,6 +114,34 @@ set scan_cells      {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfr
 set sync_first      {\.stage1(\$|_reg|$)}
 
 # ----------------------------------------------------------------------------
+# Scan enable trees
+# ----------------------------------------------------------------------------
+
+# Ports whose loads get a buffer tree at placement. test_mode drives the
+# test enable of every clock gate in the RTL.
+set scan_tree_ports {scan_en test_mode}
+
+# Loads of each buffer, the library's fanout limit, and the half perimeter
+# of the loads' box (um) above which a buffer of more than two loads is
+# split. The span keeps the long upper nets within 0.3 ns.
+set scan_tree_group 8
+set scan_tree_span  800.0
+
+# Each buffer takes the smallest cell whose limit covers its estimated load
+# (pF), since over 2,000 leaves drive tens of um of wire and the upper levels
+# drive hundreds. The limits are the loads that each cell drives within
+# 0.26 ns at the slow corner, from the library's transition tables.
+set scan_tree_cells {
+    sg13g2_buf_2  0.075
+    sg13g2_buf_4  0.150
+    sg13g2_buf_8  0.300
+}
+
+# Slew at every load of a tree at the slow corner, in ns, on the placement
+# estimate. A buffer whose loads read above it is sized up one step.
+set scan_tree_slew  0.30
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
