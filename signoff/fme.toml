@@ -81,15 +81,15 @@ name  = "tid_other_slot"
 patch = "tests/faults/tid_other_slot.patch"
 fails = "bench"
 
-# Targets of release 3.0: power on the workload run at the typical corner,
-# and the workload's throughput
+# Targets of release 4.0: power on the workload run at the typical corner
+# with the core clock at 6.25 ns, and the workload's throughput
 [[goal]]
 figure = "power_mw"
-max = 68.7
+max = 78.5
 
 [[goal]]
 figure = "bench_cycles_per_mb"
-max = 485
+max = 490
 
 # Window macro u_win_a0 read in every read of its set, also for a word that
 # the row drops. No result changes, so the bench passes and the activity
