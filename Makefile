@@ -409,6 +409,7 @@ INTEGRATION_DIR := $(SIGNED_BUILD)/integration
 SIGNOFF_RUN     ?= signoff
 POWER_RUN       ?= power_corners
 SHIFT_RUN       ?= shift_power
+GRADE_RUN       ?= grade_140
 
 # The sign-off's own power and drop checks, once at each corner, on the
 # layout that the sign-off judges
@@ -477,7 +478,8 @@ signoff-shift-power:
 
 # The 140 MHz grade of the same layout: the sign-off's slack and power checks
 # with the core clock at 7.142 ns, every functional slack item at every
-# corner met and the power at the typical corner within release 3.0's target
+# corner met and the power at the typical corner within release 3.0's target,
+# with its static drop for the integration tables
 GRADE_PERIOD    ?= 7.142
 GRADE_POWER_MAX ?= 68.7
 GRADE_DIR       := $(INTEGRATION_DIR)/grade_140
@@ -485,7 +487,7 @@ GRADE_DIR       := $(INTEGRATION_DIR)/grade_140
 .PHONY: grade-140 signoff-grade
 grade-140:
 	mkdir -p $(INTEGRATION_DIR)
-	signoff run $(SIGNED_CONFIG) --only slack,power -D build=$(POWER_BUILD) -D clk_period=$(GRADE_PERIOD) \
+	signoff run $(SIGNED_CONFIG) --only slack,power,ir -D build=$(POWER_BUILD) -D clk_period=$(GRADE_PERIOD) \
 	  -D power_corner=$(CORNER_typ) -j $(POWER_THREADS) --out $(GRADE_DIR) > $(INTEGRATION_DIR)/grade_140.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/grade_140.log; exit $$status
 
@@ -516,6 +518,7 @@ integration-tables:
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
 	  --limits signoff/fme.limits.toml --def $(FINAL_DEF) --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
 	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
+	  --grade $(GRADE_DIR)/report.json --grade-run $(GRADE_RUN) --grade-period $(GRADE_PERIOD) \
 	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py scripts/cell_units.py

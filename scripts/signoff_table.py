@@ -91,6 +91,22 @@ def write_clocks(path, report, report_path, run):
         "the largest distance of a port register's arrival from that mean. The scan shift mode, "
         "which also clocks the spare flops, has the same arrivals within 2 ps."))
     parts.append(table(["Clock", "Corner", "Mean arrival (ns)", "Port register spread (ns)"], rows))
+    if grade is not None:
+        parts.append(paragraph(
+            f"The same layout serves parts whose core clock runs at {grade['period']:g} ns. Its power and "
+            f"drop were taken by the same checks in run {grade_run}, with that clock in the functional "
+            f"constraints, at {CORNERS['typ']} on the same workload. The following table gives it beside "
+            f"the figures at {figure(report, 'period_clk_ns'):g} ns."))
+        rows = []
+        for figures, period in ((corners["typ"], figure(report, "period_clk_ns")), (grade, grade["period"])):
+            power = figures["power"]
+            drops = {net: millivolts for net, _, millivolts, _ in figures["drops"]}
+            rows.append([f"{period:g} ns ({1000 / period:.0f} MHz)", f"{power['internal']:.2f}",
+                         f"{power['switching']:.2f}", f"{power['leakage']:.3f}", f"{power['total']:.2f}",
+                         f"{drops['VDD']:.2f}", f"{drops['VSS']:.2f}"])
+        parts.append(table(
+            ["Core clock", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
+             "``VDD`` drop (mV)", "``VSS`` drop (mV)"], rows))
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
 
@@ -190,7 +206,20 @@ def shift_figures(path, layout):
     return figures
 
 
-def write_power(path, report, report_path, run, limit, power_paths, power_run, shift, shift_path, shift_run):
+def grade_figures(path, layout, period):
+    figures = corner_figures(path, CORNERS["typ"], layout)
+    if figures["mode"] != "func":
+        fail(f"{path} holds the power of the {figures['mode']} mode, not of func")
+    report = read_json(path)
+    timed = figure(report, "period_clk_ns")
+    if abs(timed - period) > 1e-6:
+        fail(f"{path} timed clk at {timed} ns, not {period} ns")
+    figures["period"] = timed
+    return figures
+
+
+def write_power(path, report, report_path, run, limit, power_paths, power_run, shift, shift_path, shift_run,
+                grade=None, grade_path=None, grade_run=None):
     layout = layout_hash(report, report_path)
     corners = {corner: corner_figures(power_path, full, layout)
                for (corner, full), power_path in zip(CORNERS.items(), power_paths)}
@@ -199,7 +228,7 @@ def write_power(path, report, report_path, run, limit, power_paths, power_run, s
         fail(f"the corners were taken on different workloads or modes: {sorted(workloads)}")
     workload, mode = workloads.pop()
 
-    sources = ", ".join([report_path, *power_paths, shift_path])
+    sources = ", ".join([report_path, *power_paths, shift_path] + ([grade_path] if grade_path else []))
     parts = [banner(path.split("/")[-1], "Generated power and static drop tables of fme", sources)]
     parts.append(paragraph(
         f"The sign-off's own power and static drop checks were run once at each corner in run "
@@ -246,6 +275,22 @@ def write_power(path, report, report_path, run, limit, power_paths, power_run, s
     parts.append(table(
         ["Mode", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
          "``VDD`` drop (mV)", "``VSS`` drop (mV)"], rows))
+    if grade is not None:
+        parts.append(paragraph(
+            f"The same layout serves parts whose core clock runs at {grade['period']:g} ns. Its power and "
+            f"drop were taken by the same checks in run {grade_run}, with that clock in the functional "
+            f"constraints, at {CORNERS['typ']} on the same workload. The following table gives it beside "
+            f"the figures at {figure(report, 'period_clk_ns'):g} ns."))
+        rows = []
+        for figures, period in ((corners["typ"], figure(report, "period_clk_ns")), (grade, grade["period"])):
+            power = figures["power"]
+            drops = {net: millivolts for net, _, millivolts, _ in figures["drops"]}
+            rows.append([f"{period:g} ns ({1000 / period:.0f} MHz)", f"{power['internal']:.2f}",
+                         f"{power['switching']:.2f}", f"{power['leakage']:.3f}", f"{power['total']:.2f}",
+                         f"{drops['VDD']:.2f}", f"{drops['VSS']:.2f}"])
+        parts.append(table(
+            ["Core clock", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
+             "``VDD`` drop (mV)", "``VSS`` drop (mV)"], rows))
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
 
@@ -260,6 +305,9 @@ def main():
     parser.add_argument("--power-run", required=True, help="name of the power and drop runs")
     parser.add_argument("--shift", required=True, help="report.json of the power and drop run in shift")
     parser.add_argument("--shift-run", required=True, help="name of that run")
+    parser.add_argument("--grade", help="report.json of the power and drop run with the core clock of another grade")
+    parser.add_argument("--grade-run", help="name of that run")
+    parser.add_argument("--grade-period", type=float, help="core clock period of that run, in ns")
     parser.add_argument("--def", dest="judged_def", help="final DEF that the reports judged, as they name it")
     parser.add_argument("--clocks-out", required=True)
     parser.add_argument("--power-out", required=True)
@@ -274,9 +322,16 @@ def main():
         fail(f"{args.limits} sets no ir_drop_pct")
     shift = shift_figures(args.shift, layout_hash(report, args.report))
 
+    grade = None
+    if args.grade:
+        if not args.grade_run or args.grade_period is None:
+            fail("--grade needs --grade-run and --grade-period")
+        grade = grade_figures(args.grade, layout_hash(report, args.report), args.grade_period)
+
     write_clocks(args.clocks_out, report, args.report, args.run)
     write_power(args.power_out, report, args.report, args.run, float(limits["limits"]["ir_drop_pct"]),
-                args.power, args.power_run, shift, args.shift, args.shift_run)
+                args.power, args.power_run, shift, args.shift, args.shift_run,
+                grade, args.grade, args.grade_run)
     print(f"sign-off table: written {args.clocks_out} and {args.power_out}")
 
 
