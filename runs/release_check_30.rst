@@ -94,11 +94,56 @@ equal. Every slack of the nine modes and corners equals the README's and
 ``runs/signoff_release30.rst``'s to the picosecond, since the sign-off's
 slack check of the project folder judged the same DEF.
 
-4. Not Run
-==========
+4. Whole Run of the Release Commit
+==================================
 
-A whole ``make signoff handoff handoff-check`` of the release commit in
-one piece has not been made: the release commit's sign-off command was
-killed, and the first clone's read-back stopped. The release's sign-off
-therefore rests on the first clone's whole sign-off of the same layout,
-and its read-back on the project folder's and the second clone's.
+A third clean clone of the release commit 8554130 (run
+release_check_30c) ran ``make signoff handoff handoff-check`` in one piece,
+in an empty folder with an empty build folder and ``HOME`` set to an
+empty folder of its own. Beside it ran only layout trials of four to
+eight threads, the sign-off's slack checks and power checks with their own
+output folders, and the read-back of a copy of release 3.0's views, none
+of them a whole sign-off. The least free memory read during the run was
+9 GB. It took 5,704 s (95 minutes) and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3603 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 29 s
+   SIGNOFF PASS fme: 31 passed; not applicable: frozen, levels, record
+   scan shift: PASS, 8 chains, 16312 flops
+   reset unknowns: rtl: PASS
+   reset unknowns: netlist: PASS
+   clock tree: PASS
+   topmetal2: PASS
+   clock slew: PASS every clock pin within its limit (nine modes and corners)
+   spare check: PASS (113 clusters, 2486 spare cells, 113 clock gates)
+   monitor runs: 12 of 12 runs passed with every rule kept
+   shift power: PASS: 54.06 mW, at most 54.40 mW
+   sign-off and its checks passed
+   shift slow: 402 setup, 400 hold, 412 clock-to-output arcs; 1212 port slacks compared, largest difference -37.9 ps at res_ready max
+   hand-off slacks equal the sign-off's within 2 ps
+   hand-off read-back passed
+
+Its final DEF and synthesized netlist equal the project folder's release
+3.0 layout byte for byte. Its figures equal the README's of release 3.0:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_mb=485 synth_cells=78492 die_area_um2=4.2445e+06
+   core_area_um2=4.1286e+06 cell_area_um2=1.8192e+06 wire_length_um=6.8573e+06
+   power_mw=66.597 period_ns=7.142 setup_slack_ns=0.47986 hold_slack_ns=0.046613
+
+Coverage was 99.862% of lines and 99.006% of branches, mutants 28 of 30
+and 19 of 20 (survivor 12, the aligner's capture enable of set b stuck at
+1), the proof of the final netlist equal on 198 outputs and 16,086
+registers, and DRC and LVS clean. Its read-back passed with the release
+commit's four allowances, which the models used: ``cmd_valid``'s hold
+19.1 ps (functional and capture) and 24.2 ps (shift) and the shift models'
+``res_ready`` setup 37.9 ps below the flat timing at the slow corner. Their
+cause was traced later to the layout tool's joint counting of gate inputs
+(``runs/handoff_views.rst``, section 13).
+
+The whole run of the release commit in one piece is therefore made, and
+release 3.0's open item on it is closed.

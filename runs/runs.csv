@@ -123,3 +123,4 @@ ci_release30,959006f,CI on a clean clone of the record commit with HOME unset (4
 handoff_r30,673eb20,hand-off views and read-back of release 3.0's layout at 7.142 ns with the new SDC generator (pass with the four allowances; models equal release 3.0's; cmd_valid hold 24.2 ps and shift res_ready setup 37.9 ps pessimistic; 15 min),0.480,0.000,0.047,,,
 handoff_r30_fix,673eb20,the same with each gate input timed alone in the model sessions and no allowance (pass; every port within 2.7 ps; cmd_valid and res_ready within 0.5 ps; 15 min),0.480,0.000,0.047,,,
 handoff_r30_625,673eb20,hand-off views of release 3.0's layout at the default 6.25 ns (functional SDC with the period and rst_n bound written out; models equal handoff_r30_fix's; not read back),,,,,,
+release_check_30c,8554130,clean clone of the release commit make signoff handoff handoff-check in one piece (SIGNOFF PASS 31; every own check passed; read-back passed with the release's allowances; 95 min),0.480,0.000,0.047,0,0,
