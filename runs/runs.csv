@@ -120,7 +120,17 @@ handoff_release30,4beae66,hand-off read-back of release 3.0 with the cmd_valid a
 release_check_30a,169ed76,clean clone make signoff handoff handoff-check of the first release commit (SIGNOFF PASS 31; every own check passed; power corners equal; stopped in handoff-check after the in-tree read-back failed on the models' allowances),0.480,0.000,0.047,0,0,
 release_check_30b,8554130,clean clone of the release commit make signoff handoff handoff-check (failed: the sign-off command was killed by the memory limit; every own check passed; views and read-back then passed against release_check_30a's sign-off in 24 min),0.480,0.000,0.047,,,
 ci_release30,959006f,CI on a clean clone of the record commit with HOME unset (4 passed; 0 failed; 7.3 min),,,,,,
-handoff_r30,673eb20,hand-off views and read-back of release 3.0's layout at 7.142 ns with the new SDC generator (pass with the four allowances; models equal release 3.0's; cmd_valid hold 24.2 ps and shift res_ready setup 37.9 ps pessimistic; 15 min),0.480,0.000,0.047,,,
-handoff_r30_fix,673eb20,the same with each gate input timed alone in the model sessions and no allowance (pass; every port within 2.7 ps; cmd_valid and res_ready within 0.5 ps; 15 min),0.480,0.000,0.047,,,
-handoff_r30_625,673eb20,hand-off views of release 3.0's layout at the default 6.25 ns (functional SDC with the period and rst_n bound written out; models equal handoff_r30_fix's; not read back),,,,,,
+handoff_r30,fcf9c41,hand-off views and read-back of release 3.0's layout at 7.142 ns with the new SDC generator and without the views hook (pass with the four allowances; models equal release 3.0's; cmd_valid hold 24.2 ps and shift res_ready setup 37.9 ps pessimistic; 15 min),0.480,0.000,0.047,,,
+handoff_r30_fix,fcf9c41,the same with each gate input timed alone in the model sessions and no allowance (pass; every port within 2.7 ps; cmd_valid and res_ready within 0.5 ps; 15 min),0.480,0.000,0.047,,,
+handoff_r30_625,fcf9c41,hand-off views of release 3.0's layout at the default 6.25 ns (functional SDC with the period and rst_n bound written out; models equal handoff_r30_fix's; not read back),,,,,,
 release_check_30c,8554130,clean clone of the release commit make signoff handoff handoff-check in one piece (SIGNOFF PASS 31; every own check passed; read-back passed with the release's allowances; 95 min),0.480,0.000,0.047,0,0,
+profile_625,20c3afb,sign-off slack check of release 3.0's layout (4beae66) with the core clock at 6.25 ns and make timing-profile (failed setup: 298 of 32705 endpoints; every other item passed),-0.412,-29.670,0.047,,,2427773
+lever40_clock,20c3afb,the flow at 6.25 ns to the final layout with sign-off slack and electrical (pass) and power at typ 77.40 mW and in shift 54.55 mW (over 54.40; one TopMetal1 gcell over capacity at global route),0.097,0.000,0.056,1,0,2473555
+lever40_advance,0a22da2,lever40_clock with the SRAM advance aimed at 0.6 ns (stopped at global route: the same delay cells and database as lever40_clock),0.169,,,1,,2473555
+lever40_margin,0a22da2,lever40_clock with setup margins 0.15/0.10/0.05 ns (sign-off slack and electrical pass; 77.80 mW at typ; not kept),0.139,0.000,0.039,0,0,
+lever40_recover,0a22da2,lever40_clock with power recovery after the tree (electrical failed: 7 test_mode pins at 1.028 ns; shift 54.60 mW; not kept),0.154,0.000,0.059,0,0,2474366
+lever40_skip_remap,0a22da2,lever40_clock with setup repair that rebuilds no logic (shift 54.81 mW; not kept; no sign-off slack run),0.009,,,0,0,2485213
+lever40_few_cells,0a22da2,lever40_clock with setup repair in small timed steps (shift 54.12 mW; sign-off slack pass; electrical failed on 8 test_mode pins; kept),0.033,0.000,0.045,0,0,2461430
+lever40_trees,673eb20,lever40_clock with the scan_en and test_mode trees (sign-off slack and electrical pass; worst sink 0.231 and 0.253 ns; kept),0.042,0.000,0.028,0,0,
+candidate40,a760531,release candidate: lever40_few_cells and lever40_trees; sign-off slack and electrical pass; 76.24 mW at typ and 160 MHz; shift 54.25 mW,0.067,0.000,0.061,0,0,2463014
+ci40,aecb7a1,CI on a clean clone with HOME unset (4 passed; 0 failed; 10.9 min),,,,,,
