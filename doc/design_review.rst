@@ -353,3 +353,45 @@ The fixes of DR-29 to DR-31 are part of release 3.0. The plan's monitor
 was to be listed with the bench's files, which the sign-off's bench check
 does not allow, so its runs are the project's own and the sign-off's
 mutants and coverage do not reach the monitor's rules.
+
+9. Release 4.0 Review
+=====================
+
+Release 4.0 closes release 3.0's function at 6.25 ns on the same outline
+and pins (datasheet, section 14). The plan's levers and budgets were
+reviewed before the first changed layout. Its findings are listed in the
+following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-32 Stage balance named the capture stage as a     high     The capture stage takes no logic; a stage that The read slack of each SRAM in the
+      receiver: a set select moved there (a mux2              receives moved logic is named from the timing  timing profile (run profile_625, +0.232
+      joining two macros about 220 um apart) would            profile. No logic was moved, since the layout  to +0.346 ns) and on the release layout
+      fail the read                                           met 6.25 ns without RTL levers                 (``runs/signoff_release40.rst``)
+DR-33 The read budget was overstated and the clock   high     The budget is restated (0.25 to 0.30 ns for    The profile's read and SRAM input slack
+      advance priced backwards: a larger advance              the wire to the capture register), and the     at 6.25 ns, and the own clock tree
+      costs setup on every path into the macros and           advance is chosen between the read slack and   check's advance figure on the release
+      saves hold delay on their inputs                        the input setup slack, both in the profile.    layout; trial lever40_advance
+                                                              The advance stays at release 3.0's aim, since
+                                                              neither side binds
+DR-34 Scan shift power has about 225 flops of room   medium   Each lever counts its added registers and      The shift power check of ``make signoff``
+                                                              cells against the shift power room before its  on the release layout; the trials'
+                                                              layout; the repair's own sizing was found to   shift power in
+                                                              use the room and was cut to small timed steps  ``runs/speed_grade_levers.rst``
+DR-35 The outline leaves 1.8% of synthesized area    medium   Synthesis keeps its settings, 7.142 ns         The floorplan check in CI; the release's
+                                                              included, so the synthesized netlist is        synthesized netlist byte-equal to
+                                                              release 3.0's and the faster clock is met by   release 3.0's (78,492 cells)
+                                                              the layout's sizing
+DR-36 Carry-save does nothing for the cost unit's    low      The predictor would be selected and            The profile's cost unit paths before
+      vector difference                                       registered a cycle early. Not needed: the      (-0.127 ns) and after (``runs/timing_
+                                                              layout met the cost unit's paths at 6.25 ns    profile.rst``)
+DR-37 Period-derived constraint values go stale      low      The functional SDC sets the period from one    The SDC read in every sign-off run and
+                                                              variable, bounds ``rst_n`` at half of it       by the hand-off's generator; the
+                                                              (3.125 ns) and gives the transition limit's    specification's derivations (sections
+                                                              share at 6.25 ns (16%)                         13.5 and 14.1)
+===== ============================================== ======== ============================================== ==========================================
+
+The fixes of DR-32 to DR-37 are part of release 4.0. The RTL levers of
+the plan (control a cycle ahead, stage balance, carry-save sums) were not
+needed, so DR-32's and DR-36's fixes stand as rules for a later change.

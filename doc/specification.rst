@@ -24,7 +24,8 @@ the vector difference.
 The block is one flat hard macro on IHP SG13G2 with seven single-port SRAM
 macros. From release 2.0 it also holds clusters of spare cells, so that a
 later change can be made in the metal and via layers alone (section 11).
-Its core clock ``clk`` runs at 140 MHz. The fabric clock ``fab_clk``
+Its core clock ``clk`` runs at 160 MHz from release 4.0, and the same
+layout serves 140 MHz parts. The fabric clock ``fab_clk``
 runs at 100 MHz and clocks only the two-stage feedthrough of the deblocking
 filter's bus, which crosses the block from west to east. There are no paths
 between the two clocks.
@@ -34,10 +35,12 @@ The main figures are given in the following table.
 ============================== =================================================
 Figure                         Value
 ============================== =================================================
-Core clock                     140 MHz (7.142 ns)
+Core clock                     160 MHz (6.25 ns); 140 MHz (7.142 ns) parts
 Fabric clock                   100 MHz (10.0 ns)
 Throughput                     one macroblock per 560 cycles or fewer, sustained
+                               (485 on the workload run)
 Macroblock rate at 140 MHz     250,000 per second or more (244,800 required)
+Macroblock rate at 160 MHz     326,400 per second (1080p40) at 490 cycles
 Window                         64 x 64 integer pixels per macroblock
 SATD lanes                     ``SATD_LANES``, 2 or 3
 Datapath depth                 10 stages from window read to partition cost
@@ -259,14 +262,16 @@ them, so no exception joins or separates them.
 ========= ============ ============= ============= ====================================
 Clock     Period (ns)  Setup unc.    Hold unc.     Loads
 ========= ============ ============= ============= ====================================
-clk       7.142        0.21 ns       0.05 ns       every register but the feedthrough,
+clk       6.25         0.21 ns       0.05 ns       every register but the feedthrough,
                                                    the seven SRAM macros
 fab_clk   10.0         0.3 ns        0.05 ns       the feedthrough stages, their
                                                    reset synchronizer and the spare
                                                    flops of clusters ft1 and ft2
 ========= ============ ============= ============= ====================================
 
-Both clocks run at 40 ns in the scan shift and capture modes. Timing is closed at
+The core clock's period is 6.25 ns (160 MHz) since release 4.0, and the
+same layout is timed at 7.142 ns (140 MHz) for the present chip's parts
+(section 14). Both clocks run at 40 ns in the scan shift and capture modes. Timing is closed at
 slow_1p08V_125C for setup and at slow_1p08V_125C and fast_1p32V_m40C for
 hold, with 5% early and late derates on cells and nets. The ``clk`` pin sits
 at the centre of the north edge and the ``fab_clk`` pin on the west edge.
@@ -536,7 +541,7 @@ arrival by the advance given.
 
 The derates of section 6.1 add to each check about 10% of the clock path
 that its launch and capture registers do not share. At the insertion limits
-this is at most 0.25 ns on ``clk``, 3.5% of its period, and 0.15 ns on
+this is at most 0.25 ns on ``clk``, 4.0% of its 6.25 ns period, and 0.15 ns on
 ``fab_clk``. The fabric clock drives only 264 registers (the feedthrough,
 its synchronizer and four spare flops), so its tree is shallow and its
 targets are tighter.
@@ -1418,7 +1423,9 @@ sign-off configuration sets the same limit (``max_slew_ns``). The
 libraries' delay tables have their last two points at 1.263 and 2.507 ns,
 so above 1.263 ns a delay is taken from the last, widest step of the
 table. A limit of 1.0 ns keeps every data arc inside the range below
-1.263 ns with a fifth in hand, and is 14% of the core period of 7.142 ns.
+1.263 ns with a fifth in hand. It is 16% of the core period of 6.25 ns
+of release 4.0 (14% of 7.142 ns), and no data arc of the release layout
+needs more.
 Release 2.0 had 1,669 pins above 1.0 ns at the slow corner, the worst an
 ``sg13g2_o21ai_1`` at 1.80 ns on the critical path.
 
@@ -1448,3 +1455,154 @@ power_corners_30), 9.81 mW or 12.8% less than release 2.1, and 54.06 mW
 in scan shift. Its tables by unit and class are generated into
 ``doc/power_release30.rst``. The slew repair of the 1.0 ns limit added
 1.74 mW of buffers, which the new base's figure already contains.
+
+14. Speed Grade of 160 MHz
+==========================
+
+14.1 Target
+-----------
+
+Release 4.0 closes release 3.0's function at 6.25 ns (160 MHz) on the same
+outline and pins, for a derivative of the camera chip with a 1080p40
+traffic mode. 1080p40 is 8,160 macroblocks a frame and 326,400 a second,
+so at 160 MHz the block may take 490 cycles a macroblock. The same layout
+serves the 140 MHz parts of the present chip. The targets of release 4.0
+are given in the following table, at the slow corner for setup and the
+fast corner for hold unless named.
+
+============================== ======================== ==========================
+Figure                         Release 3.0              Release 4.0
+============================== ======================== ==========================
+``clk`` period in ``func``     7.142 ns                 6.25 ns at most
+Uncertainty, derates           0.21 / 0.05 ns, 5%       unchanged
+Setup and hold, 3 modes,       +0.480 / +0.047 ns       at least 0 at 6.25 ns;
+3 corners                                               shift and capture at 40 ns
+Throughput, workload run       485 cycles per MB        490 at most
+Read-to-cost latency           10 cycles, compare-and-  unchanged
+                               update in 1 cycle
+Power, func, typ, workload     66.60 mW at 140 MHz      78.5 mW at most at 160 MHz
+Power of the same layout at    66.60 mW                 68.7 mW at most
+140 MHz, typ
+Scan shift power, typ          54.06 mW                 54.40 mW at most
+Port budgets                   win 3.9, org/res 3.2,    unchanged in ns
+                               cmd 2.9, ft 5.0 ns
+============================== ======================== ==========================
+
+78.5 mW is release 3.0's target of 68.7 mW at the same energy a cycle
+(68.7 x 160 / 140). The port budgets stay in ns, since the wires outside
+the block do not get faster with its clock. The data transition limit, the
+clock-path slew, skew and insertion targets, the outline, the die area
+goal, the pins, the static drop, scan, the spare grid and TopMetal2 keep
+release 3.0's values. The specification's limit on the core clock is the
+longest period that the functional constraints may give (7.142 ns), so
+the 6.25 ns clock is held by the design's clock target and a period goal
+in the block's sign-off configuration, and the 140 MHz figures come from
+the sign-off's slack and power checks on the same layout with the core
+clock at 7.142 ns (``make signoff``, step ``signoff-grade``).
+
+14.2 Timing Profile of Release 3.0
+----------------------------------
+
+Release 3.0's routed layout was timed with the core clock at 6.25 ns by
+the sign-off's slack check (run profile_625), and the endpoints were
+sorted by unit and pipeline stage of section 5.2 with ``make
+timing-profile`` on the sign-off's extracted parasitics of the slow
+corner. The sign-off found the setup of 298 of 32,705 endpoints missed, by
+0.412 ns at worst and 29.67 ns in all. Every other mode and corner, hold
+included, passed. The failing endpoints are counted by stage in the
+following table (the profile's own count, 295 endpoints, leaves out the
+SRAM clock pins).
+
+============================================== ========= ======= ==========
+Stage (unit)                                   Endpoints Failing Worst (ns)
+============================================== ========= ======= ==========
+0 Read issue (``fme_sched``)                   561       7       -0.040
+0 Inputs of the SRAMs                          485       0       +0.575
+1 Capture beside the window SRAMs              509       0       +0.232
+1 Capture beside the original and residual     290       0       +0.311
+SRAMs
+2-3 Vertical six-tap (``fme_interp``)          2,699     57      -0.294
+3-4 Horizontal b and j filters                 1,310     114     -0.239
+5 Clip, lattice lines, phase buffer write      9,641     0       +0.253
+6 Candidate select, residual (``fme_former``)  7,430     75      -0.412
+6 Bilinear average (``fme_bilin``)             288       15      -0.160
+7 Hadamard rows                                772       0       +0.405
+8 Hadamard columns                             899       9       -0.118
+9 Absolute sum                                 74        5       -0.137
+10 Partition accumulation                      1,096     0       +0.022
+10-11 Cost pipeline (vector, difference, rate) 1,169     13      -0.127
+11 Compare-and-update                          579       0       +0.327
+Interfaces, resets and output ports            4,288     0       +0.049
+============================================== ========= ======= ==========
+
+The slack of the 32,740 endpoints is spread as follows: 1 below -0.4 ns, 2
+from -0.4 to -0.3 ns, 20 from -0.3 to -0.2 ns, 110 from -0.2 to -0.1 ns,
+162 from -0.1 to 0, 180 from 0 to +0.1 ns, 222 from +0.1 to +0.2 ns and
+31,043 above +0.2 ns. The worst paths of the failing stages are given in
+the following table. Depth counts the cells of the data path, and the
+data path is the clock-to-output of the first register and the cells and
+wires after it.
+
+========================= ==================================== ======= ===== =========== =========
+Stage                     Worst path                           Slack   Depth Cells (ns)  Wires (ns)
+========================= ==================================== ======= ===== =========== =========
+6 residual                ``select_second_y`` to a lane's      -0.412  40    5.89        0.10
+                          ``lane_residual``
+2-3 vertical six-tap      ``vertical_valid`` to ``left_sum``   -0.294  29    5.64        0.05
+3-4 horizontal filters    ``second_half`` to ``centre_second`` -0.239  38    5.75        0.08
+9 absolute sum            ``column_magnitude`` to ``satd``     -0.137  26    5.59        0.02
+10-11 cost pipeline       ``pointer`` to ``difference_y``      -0.127  37    5.69        0.05
+8 Hadamard columns        ``row_transform`` to                 -0.118  23    5.72        0.04
+                          ``column_magnitude``
+0 read issue              ``pass_index`` to ``centre``         -0.040  32    5.64        0.04
+========================= ==================================== ======= ===== =========== =========
+
+Every failing path is logic, 23 to 40 cells deep with at most 0.13 ns of
+wire, and starts at a control register (the scheduler's block select, the
+interpolator's ``vertical_valid`` and ``second_half``, the scheduler's
+``pointer``) or a Hadamard register. None runs across the die. The read
+paths have between +0.232 and +0.346 ns and the paths into the SRAMs
++0.575 ns or more, so the read is not what limits 6.25 ns, and the read
+budget of about 0.25 to 0.30 ns for the wire from the macro pin holds with
+the capture registers fenced at the pins (section 8.2), where the wire
+takes at most 0.01 ns. The full tables are kept in
+``runs/timing_profile.rst``.
+
+14.3 Levers and Estimates
+-------------------------
+
+Release 3.0's layout was sized for 7.142 ns, so the repair stopped once
+every path had its 0.05 ns margin at that period, and the paths above were
+left 0.4 to 0.9 ns inside the old period with small cells. The levers and
+the gain that the profile gives each are listed in the following table,
+in the order of their cost. The area room is the 25,000 um2 of synthesized
+area that the outline leaves at 48% (about 390 scan flops), and the shift
+power room the 0.34 mW under 54.40 mW (about 225 scan flops at about
+1.5 uW each).
+
+=============================================== ================================ ============================
+Lever                                           Estimate from the profile        Cost against the room
+=============================================== ================================ ============================
+Layout sized at 6.25 ns (the clock in every     every failing path, -0.41 ns at  no register, no synthesized
+stage's repair)                                 worst, met with about 0.1 ns:    area; about 0.5% more cell
+                                                the repair gains 0.5 to 0.8 ns   area after placement and
+                                                on 23 to 40 cells of small       1 to 2 mW at 160 MHz
+                                                gates                            (about 0.1 mW in shift)
+Setup margin in the repair (0.15 ns at the      0.1 ns more at the worst paths   about 0.5 mW, no register
+tree, 0.10 ns at global route)
+SRAM clock advance within 0.3 to 0.7 ns         none on the worst path; read     none
+                                                and input slack both positive
+Capture registers at the SRAM pins              none; already fenced, wire       none
+                                                0.01 ns
+Scheduler's block select decoded a cycle early  0.3 to 0.4 ns on stage 6         about 40 flops, 2,500 um2
+``second_half`` duplicated by interpolator half 0.1 to 0.2 ns on stages 3-4      about 8 flops, 500 um2
+Cost unit's predictor selected a cycle early    0.1 to 0.2 ns on stages 10-11    about 34 flops, 2,100 um2
+(DR-36)
+Carry-save filter sums                          0.1 to 0.2 ns on stages 2-4      none
+=============================================== ================================ ============================
+
+The first lever alone was estimated to reach 6.25 ns, since no failing
+path needs more than 0.41 ns and none is bound by wire, and the RTL
+levers were kept in hand in case it did not. The layout sized at 6.25 ns
+was built beside the profile's reading (run lever_clock), so its result
+was not predicted without knowing it.
