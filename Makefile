@@ -483,12 +483,15 @@ signoff-shift-power:
 GRADE_PERIOD    ?= 7.142
 GRADE_POWER_MAX ?= 68.7
 GRADE_DIR       := $(INTEGRATION_DIR)/grade_140
+# The power check holds the workload's clock to the mode's period.
+GRADE_WORKLOAD  := +test=workload +period_ns=$(GRADE_PERIOD)
 
 .PHONY: grade-140 signoff-grade
 grade-140:
 	mkdir -p $(INTEGRATION_DIR)
 	signoff run $(SIGNED_CONFIG) --only slack,power,ir -D build=$(POWER_BUILD) -D clk_period=$(GRADE_PERIOD) \
-	  -D power_corner=$(CORNER_typ) -j $(POWER_THREADS) --out $(GRADE_DIR) > $(INTEGRATION_DIR)/grade_140.log 2>&1; \
+	  -D power_corner=$(CORNER_typ) -D power_workload="$(GRADE_WORKLOAD)" \
+	  -j $(POWER_THREADS) --out $(GRADE_DIR) > $(INTEGRATION_DIR)/grade_140.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|figures|SIGNOFF)' $(INTEGRATION_DIR)/grade_140.log; exit $$status
 
 signoff-grade:

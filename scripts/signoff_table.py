@@ -91,22 +91,6 @@ def write_clocks(path, report, report_path, run):
         "the largest distance of a port register's arrival from that mean. The scan shift mode, "
         "which also clocks the spare flops, has the same arrivals within 2 ps."))
     parts.append(table(["Clock", "Corner", "Mean arrival (ns)", "Port register spread (ns)"], rows))
-    if grade is not None:
-        parts.append(paragraph(
-            f"The same layout serves parts whose core clock runs at {grade['period']:g} ns. Its power and "
-            f"drop were taken by the same checks in run {grade_run}, with that clock in the functional "
-            f"constraints, at {CORNERS['typ']} on the same workload. The following table gives it beside "
-            f"the figures at {figure(report, 'period_clk_ns'):g} ns."))
-        rows = []
-        for figures, period in ((corners["typ"], figure(report, "period_clk_ns")), (grade, grade["period"])):
-            power = figures["power"]
-            drops = {net: millivolts for net, _, millivolts, _ in figures["drops"]}
-            rows.append([f"{period:g} ns ({1000 / period:.0f} MHz)", f"{power['internal']:.2f}",
-                         f"{power['switching']:.2f}", f"{power['leakage']:.3f}", f"{power['total']:.2f}",
-                         f"{drops['VDD']:.2f}", f"{drops['VSS']:.2f}"])
-        parts.append(table(
-            ["Core clock", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
-             "``VDD`` drop (mV)", "``VSS`` drop (mV)"], rows))
     with open(path, "w") as handle:
         handle.write("\n".join(parts))
 
