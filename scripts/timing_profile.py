@@ -192,7 +192,7 @@ def report(folder, period):
         counts[label] += 1
     order = [f"below {edges[0]:+.1f}"] + [f"{l:+.1f} to {h:+.1f}" for l, h in zip(edges, edges[1:])] + [f"{edges[-1]:+.1f} and above"]
     print("Histogram of setup slack (ns)\n")
-    print(table(["slack", "endpoints", ""], [(o, counts[o], "#" * min(60, (counts[o] + 99) // 100)) for o in order]))
+    print(table(["slack", "endpoints", ""], [(o, counts[o], "x" * min(60, (counts[o] + 99) // 100)) for o in order]))
     print()
 
     # Worst paths of each stage
