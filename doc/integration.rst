@@ -144,6 +144,19 @@ than release 2.1 at every corner (section 8), so the top's power and
 static drop figures for the block must be taken again from the tables of
 section 8.
 
+Release 4.0 is a new layout of release 3.0's function, closed at 6.25 ns
+on the same outline, so every mask differs from release 3.0's, and so do
+the LEF's obstructions, the netlists, the SPEF and the timing models of
+every mode and corner, which the top must read again. The ports, pins,
+layers, places, supply pins and port budgets in ns are release 1.2's,
+unchanged, and the synthesized netlist is release 3.0's. The functional
+models are written at 6.25 ns and their arcs do not depend on the period,
+so a 140 MHz top reads the same models with its own clock. The functional
+SDC clocks ``clk`` at 6.25 ns and bounds ``rst_n`` at 3.125 ns. The block
+draws about 14% more power at 160 MHz than release 3.0 at 140 MHz, and at
+140 MHz about what release 3.0 drew, so the top's power and drop figures
+must be taken again from section 8 for the grade that it runs.
+
 The SDC files are stand-alone copies of the constraints that the block was
 closed to. The functional SDC clocks ``clk`` at 6.25 ns (160 MHz), written
 out as a number, with the bound on ``rst_n`` at half of it. A top that runs
@@ -241,8 +254,10 @@ fall under TM2.b and TM2.bR against the chip's own straps.
 5. Clocks
 =========
 
-The block has two clock pins. ``clk`` (140 MHz) clocks the engine, the port
-units and the seven SRAMs. ``fab_clk`` (100 MHz) clocks only the feedthrough
+The block has two clock pins. ``clk`` (160 MHz, 6.25 ns) clocks the engine,
+the port units and the seven SRAMs. A chip that runs the core at 140 MHz
+uses the same views with its own period of 7.142 ns, at which the block's
+slack and power are checked too (section 8). ``fab_clk`` (100 MHz) clocks only the feedthrough
 and its reset synchronizer, and is asynchronous to ``clk`` with no path
 between them. The uncertainties of the block's constraints are 0.21 ns
 (setup) and 0.05 ns (hold) on ``clk``, and 0.30 ns and 0.05 ns on
@@ -385,6 +400,12 @@ before the next one.
 ========================
 
 .. include:: integration_power.rst
+
+The functional figures above are at the block's 6.25 ns clock. ``make
+grade-140`` runs the same checks at the typical corner with the core clock
+at 7.142 ns, for a chip that runs the block at 140 MHz, and the last table
+gives them beside those at 160 MHz. Scan shift runs at 40 ns in either
+grade.
 
 ``make power-corners`` runs the sign-off's power and static drop checks
 alone at each corner, which the configuration takes as the variable

@@ -19,11 +19,11 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-3.0     8554130    4beae66    signoff_release30, sign-off and own checks passed on a
-                              release_check_30a  clean clone of 169ed76; the release
-                                                 commit's whole run in one piece is
-                                                 still to be made
-                                                 (``runs/release_check_30.rst``)
+4.0     tag v4.0   a760531    signoff_release40  run after the release commit
+                                                 (``runs/release_check_40.rst``)
+3.0     8554130    4beae66    signoff_release30, 95 minutes, every check passed
+                              release_check_30a  (run release_check_30c,
+                                                 ``runs/release_check_30.rst``)
 2.1     e781766    df6f683    signoff_release21  97 minutes, every check passed
                                                  (``runs/release_check_21.rst``)
 2.0     decc6cd    8e6c621    signoff_release20  91 minutes, every check passed
@@ -37,9 +37,12 @@ Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
 
 Each release is rebuilt from its own commit, in a clone beside the
-project folder. Release 3.0 (tag v3.0) is built from its own commit with
-``make signoff handoff handoff-check``, and its ``build/fme`` holds the
-layout, sign-off and views. Release 1.2 (commit 6e2d1c2, tag v1.2) is built as
+project folder. Release 3.0 (commit 8554130, tag v3.0) is built from its
+own commit with ``make signoff handoff handoff-check``, in 95 minutes in
+run release_check_30c, and its ``build/fme`` holds the layout, sign-off
+and views. Only that commit rebuilds release 3.0: from release 4.0 on, the
+functional constraints clock the core at 6.25 ns and the layout flow
+repairs to that clock, so the same sources build release 4.0's layout. Release 1.2 (commit 6e2d1c2, tag v1.2) is built as
 follows, from the project folder. The whole build took 85 minutes in run
 release_check_12, of which the read-back of the views (``handoff-check``,
 which can be left out) took 23. The clone's ``build/fme`` then holds the
@@ -79,7 +82,38 @@ sign-off configuration and its CI step are gone from that commit on. The
 steps that a later change on a released layout can reuse are described in
 fme Netlist Change Steps.
 
-2. Changes in Release 3.0
+2. Changes in Release 4.0
+=========================
+
+Release 4.0 is release 3.0's function closed at 6.25 ns (160 MHz) on the
+same outline and pins, and the same layout serves 140 MHz parts. It is a
+new layout, so every mask may change. The RTL and the synthesized netlist
+are release 3.0's. The changes are listed below, each with its reason.
+
+- Core clock. The functional constraints clock ``clk`` at 6.25 ns, with
+  the uncertainty, derates and port budgets in ns unchanged, and derive
+  the bound on ``rst_n`` (half the period) again. A variable gives the
+  period, so synthesis keeps its 7.142 ns setting and the 140 MHz grade is
+  timed on the same layout. The design's clock target and a period goal
+  hold 6.25 ns in the sign-off, and ``make signoff`` checks the 140 MHz
+  grade's slack at every corner and its power (fme Specification,
+  section 14).
+- Layout sizing. The layout's repair meets the 6.25 ns clock without an
+  RTL change. Setup is repaired in small timed steps, since the layout
+  tool's default final sizing raised scan shift power over its bound
+  (``runs/speed_grade_levers.rst``).
+- Scan enable trees. ``scan_en`` and ``test_mode`` are built as designed
+  buffer trees at placement, with every sink within 0.27 ns at the slow
+  corner (``runs/scan_enable_tree.rst``).
+- Timing models. They are written with each gate input timed alone, as
+  the sign-off times it, so ``cmd_valid``'s hold and the shift models'
+  ``res_ready`` setup equal the flat block's, and the read-back needs no
+  allowance (``runs/handoff_views.rst``, section 13).
+- Targets. Power at most 78.5 mW at 160 MHz and 490 cycles per macroblock
+  are the sign-off configuration's goals; power at 140 MHz (68.7 mW) and
+  scan shift power (54.40 mW) are own checks of ``make signoff``.
+
+3. Changes in Release 3.0
 =========================
 
 Release 3.0 is a new base layout of release 2.1's function for the camera
@@ -113,7 +147,7 @@ below, each with its reason.
   that uses a flop moves the enable to the cluster's tie-high and maps the
   partner as held at 0 (design review DR-31).
 
-3. Changes in Release 2.1
+4. Changes in Release 2.1
 =========================
 
 Release 2.1 is release 2.0 with ECO 2, made in metal alone on release
@@ -142,7 +176,7 @@ The changes are listed below, each with its reason.
   map of used spares. ``make signoff`` builds release 2.0, then the
   change, and signs off the change's layout.
 
-4. Changes in Release 2.0
+5. Changes in Release 2.0
 =========================
 
 Release 2.0 is a new base of the block for the next tape-out of the
@@ -174,7 +208,7 @@ changes are listed below, each with its reason.
   fast one, as the sign-off does. On the nominal values the first layout
   missed setup at the sign-off by 38 ps (``runs/corner_capacitance.rst``).
 
-5. Changes in Release 1.2
+6. Changes in Release 1.2
 =========================
 
 Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
@@ -205,7 +239,7 @@ changes are listed below, each with its reason.
   definition. It took the place of the second core reset run, which moved
   to the extra bench, since the bench takes twelve runs at most.
 
-6. Changes in Release 1.1
+7. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -238,7 +272,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-7. Contents
+8. Contents
 ===========
 
 The release holds the following parts.
@@ -263,8 +297,12 @@ Metal-only changes     ``eco/change.mk``, ``flow/change_*.tcl``,
                        spares ``doc/eco2_spares.csv``
 Activity monitor       ``tb/monitor``, ``scripts/monitor_runs.py``, its
                        register table from ``scripts/gate_registers.py``
-Power breakdown        ``scripts/power_breakdown.py``, release 2.1's tables
-                       ``doc/power_release21.rst``
+Power breakdown        ``scripts/power_breakdown.py``, the tables of
+                       releases 2.1, 3.0 and 4.0 (``doc/power_release*.rst``)
+Timing profile         ``scripts/timing_profile.tcl`` and ``.py``,
+                       ``runs/timing_profile.rst``
+Scan enable trees      ``flow/scan_enable_tree.tcl``,
+                       ``scripts/scan_enable_report.tcl``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -274,7 +312,7 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-8. Views
+9. Views
 ========
 
 ``make handoff`` writes the views below from the final layout into
@@ -302,8 +340,37 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-9. Figures
-==========
+10. Figures
+===========
+
+The main figures of release 4.0 are given below beside release 3.0's.
+Those of 4.0 are from the whole sign-off of the layout of commit a760531
+and its power runs (runs signoff_release40, power_corners_40,
+shift_power_40 and grade_140).
+
+================================ ========================= =========================
+Figure                           Release 4.0               Release 3.0
+================================ ========================= =========================
+Core clock                       6.25 ns (160 MHz)         7.142 ns (140 MHz)
+Power, typical, workload         76.24 mW at 160 MHz,      66.60 mW
+                                 67.29 mW at 140 MHz
+Power, slow / fast, workload     64.06 / 93.62 mW at       56.01 / 81.74 mW
+                                 160 MHz
+Power of scan shift, typical     54.25 mW                  54.06 mW
+Setup slack, slow, ``clk``       +0.067 ns at 6.25 ns,     +0.480 ns
+                                 +0.959 ns at 7.142 ns
+Setup slack, slow, ``fab_clk``   +3.103 ns                 +3.122 ns
+Hold slack, fast                 +0.061 ns                 +0.047 ns
+Scan shift mode, setup / hold    +14.491 / +0.061          +13.826 / +0.047
+Scan capture mode, setup / hold  +8.349 / +0.061           +7.679 / +0.047
+Worst data transition, slow      0.791 ns                  0.993 ns
+Clock skew, insertion (own)      0.274 / 2.028 ns          0.305 / 2.007 ns
+Synthesized cells                78,492, the same netlist  78,492
+Utilization                      59.7%                     58.8%
+Hold buffers                     320                       230
+Static drop, worst rail          0.11%                     0.11%
+Masks changed from the last      all, new layout           all, new layout
+================================ ========================= =========================
 
 The main figures of release 3.0 are given below beside release 2.1's.
 Those of 3.0 are from the sign-off's slack, electrical, clock and power
@@ -378,15 +445,22 @@ flops' clock pins and the tree that reaches them. ECO 2 moved no worst
 path of release 2.0 by more than 0.2 ps and its power by under 0.01 mW.
 Every figure stays inside its limit.
 
-10. Known Weaknesses
+11. Known Weaknesses
 ====================
+
+- Release 4.0: setup keeps +0.067 ns at 6.25 ns and scan shift power
+  0.15 mW under its bound, and the RTL levers that would give more were
+  not tried. The metal-only change steps have not been run on a layout
+  with the dont_touch scan enable trees.
 
 - Release 3.0: the activity monitor runs in the project's own runs, since
   the sign-off's bench refuses a bench that binds into the design, so the
   sign-off's mutants do not reach it and one mutant of the capture enable
   survives there (caught by the monitor). The data transition limit is met
-  with 7 ps in hand at a clock gate's ``SCE``, and its slew repair added
-  about 1,350 buffers. The metal-only steps with the spare gates were run
+  with 7 ps in hand at a clock gate's ``SCE`` on ``test_mode``, and its
+  slew repair added about 1,350 buffers. Its timing models ask up to
+  37.9 ps more of the top than the block needs on ``cmd_valid`` and
+  ``res_ready``. The metal-only steps with the spare gates were run
   once on a trial layout, not on the release layout.
 
 - Release 2.1: two spare muxes under another net's Metal2 wire could not
@@ -424,7 +498,7 @@ Every figure stays inside its limit.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-11. Items Left Open
+12. Items Left Open
 ===================
 
 The items below are open in releases 1.1, 1.2, 2.0 and 2.1, each with its

@@ -1606,3 +1606,43 @@ path needs more than 0.41 ns and none is bound by wire, and the RTL
 levers were kept in hand in case it did not. The layout sized at 6.25 ns
 was built beside the profile's reading (run lever_clock), so its result
 was not predicted without knowing it.
+
+14.4 Results
+------------
+
+Each lever was tried on a layout of its own and judged at global route
+and by the sign-off's slack, electrical and power checks
+(``runs/speed_grade_levers.rst``). The layout built with the 6.25 ns clock
+met every path, 0.1 ns above the profile's worst miss of 0.41 ns, and the
+RTL levers were not needed. The layout tool's default setup repair ends
+by sizing every cell together, which put 0.5 mW of remapped and
+rebuffered logic into the interpolator and the former, where it toggles
+while scan shifts, and took scan shift power to 54.55 mW. Setup repair in
+small timed steps brought it to 54.12 mW. The designed trees of
+``scan_en`` and ``test_mode`` hold every sink within 0.27 ns at the slow
+corner, where repair had built chains 23 and 10 cells deep and left a
+clock gate's ``SCE`` at 0.993 ns. The release layout's figures are given
+in the following table beside release 3.0's.
+
+============================== ======================== ========================
+Figure                         Release 3.0              Release 4.0
+============================== ======================== ========================
+Setup, ``func``, slow          +0.480 ns at 7.142 ns    +0.067 ns at 6.25 ns
+Hold, every mode, fast         +0.047 ns                +0.061 ns
+Setup at 7.142 ns, slow        +0.480 ns                +0.959 ns
+Worst stage at 6.25 ns         -0.412 ns (residual)     +0.067 ns (residual)
+SRAM read, worst               +0.232 ns at 6.25 ns     +0.222 ns
+Power, typ, 160 MHz            \-                       76.24 mW
+Power, typ, 140 MHz            66.60 mW                 67.29 mW
+Scan shift power, typ          54.06 mW                 54.25 mW
+Synthesized cells, registers   78,492, 16,086 flops     78,492, 16,086 flops
+Cell area                      1,819,201 um2             1,854,442 um2
+Worst data transition, slow    0.993 ns                 0.791 ns
+============================== ======================== ========================
+
+No register was added, so the area and shift power rooms of section 14.3
+were spent by the layout alone: 35,241 um2 more cell area after
+placement and repair, and 0.19 mW of scan shift power. The worst path at
+6.25 ns runs from the scheduler's block select into a lane's residual in
+the former, 25 cells deep (40 in release 3.0), the path that the profile
+put first.

@@ -134,3 +134,8 @@ lever40_few_cells,0a22da2,lever40_clock with setup repair in small timed steps (
 lever40_trees,673eb20,lever40_clock with the scan_en and test_mode trees (sign-off slack and electrical pass; worst sink 0.231 and 0.253 ns; kept),0.042,0.000,0.028,0,0,
 candidate40,a760531,release candidate: lever40_few_cells and lever40_trees; sign-off slack and electrical pass; 76.24 mW at typ and 160 MHz; shift 54.25 mW,0.067,0.000,0.061,0,0,2463014
 ci40,aecb7a1,CI on a clean clone with HOME unset (4 passed; 0 failed; 10.9 min),,,,,,
+signoff_release40,aecb7a1,make signoff of the layout of a760531 in the project folder (SIGNOFF PASS 31; wrote runs/signoff.csv; every own check passed but the 140 MHz grade's step, whose workload ran at 6.25 ns; 76 min),0.067,0.000,0.061,0,0,1854442
+grade_140,6fae3c4,the 140 MHz grade's step run again with its workload at 7.142 ns (pass: func setup +0.959 hold +0.061 at every corner met; 67.29 mW at typ; 8.5 min),0.959,0.000,0.061,,,
+power_corners_40,aecb7a1,sign-off power and drop at the slow and fast corners on the release layout at 160 MHz (64.06 and 93.62 mW; typ 76.24 mW from signoff_release40),,,,,,
+shift_power_40,aecb7a1,sign-off scan shift power and drop on the release layout in make signoff (54.25 mW),,,,,,
+handoff_release40,aecb7a1,hand-off views of release 4.0 and their read-back (pass with no allowance; every port within 4.5 ps; 22 min),0.067,0.000,0.061,,,

@@ -1,18 +1,18 @@
 name,figure,value
 fme,bench_cycles_per_mb,485
-fme,cell_area_um2,1.81901e+06
+fme,cell_area_um2,1.85444e+06
 fme,core_area_um2,4.12859e+06
 fme,die_area_um2,4.24454e+06
 fme,excepted_endpoints,2350
 fme,exceptions,19
-fme,hold_slack_ns,0.048483
-fme,max_delays_ns,28.5
-fme,period_ns,7.142
-fme,power_mw,66.5463
-fme,setup_slack_ns,0.481461
+fme,hold_slack_ns,0.060951
+fme,max_delays_ns,28.125
+fme,period_ns,6.25
+fme,power_mw,76.2403
+fme,setup_slack_ns,0.067127
 fme,synth_cells,78492
 fme,timed_endpoints,100591
-fme,wire_length_um,6.85654e+06
+fme,wire_length_um,6.90825e+06
 fme_eco1,bench_cycles_per_mb,485
 fme_eco1,cell_area_um2,1.75e+06
 fme_eco1,core_area_um2,4.12859e+06
