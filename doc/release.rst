@@ -19,7 +19,7 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
-4.0     tag v4.0   a760531    signoff_release40  run after the release commit
+4.0     32712be    a760531    signoff_release40  106 minutes, every check passed
                                                  (``runs/release_check_40.rst``)
 3.0     8554130    4beae66    signoff_release30, 95 minutes, every check passed
                               release_check_30a  (run release_check_30c,

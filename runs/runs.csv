@@ -139,3 +139,5 @@ grade_140,6fae3c4,the 140 MHz grade's step run again with its workload at 7.142 
 power_corners_40,aecb7a1,sign-off power and drop at the slow and fast corners on the release layout at 160 MHz (64.06 and 93.62 mW; typ 76.24 mW from signoff_release40),,,,,,
 shift_power_40,aecb7a1,sign-off scan shift power and drop on the release layout in make signoff (54.25 mW),,,,,,
 handoff_release40,aecb7a1,hand-off views of release 4.0 and their read-back (pass with no allowance; every port within 4.5 ps; 22 min),0.067,0.000,0.061,,,
+release_check_40,32712be,clean clone of the release commit make signoff handoff handoff-check in one piece with no other sign-off beside it (SIGNOFF PASS 31; every own check and the 140 MHz grade passed; read-back passed with no allowance; 106 min),0.067,0.000,0.061,0,0,1854442
+ci_release40,32712be,CI on a clean clone of the release commit with HOME unset (4 passed; 0 failed; 6.8 min),,,,,,
