@@ -22,6 +22,7 @@ GATE_KIND = "gate"
 HELD_AT_0 = "held at 0"
 BUFFER_CELLS = ("sg13g2_buf_*", "sg13g2_clkbuf_*", "sg13g2_dlygate*")
 INVERTER_CELLS = ("sg13g2_inv_*", "sg13g2_clkinv_*")
+CONE_PINS = ("D", "SCD")
 
 
 class Unreadable(Exception):
@@ -792,16 +793,19 @@ def check_distance(layout, cells, centres, max_distance, failures, free_only=Fal
                         f"(max {nearest.max():.1f} um at {names[farthest]})")
 
 
-def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures, free_only=False):
+def read_eco_cells(path):
     try:
-        with open(eco_path) as handle:
+        with open(path) as handle:
             rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
         eco = numpy.array([(float(row["centre_x"]), float(row["centre_y"])) for row in rows])
     except (OSError, KeyError, ValueError) as error:
-        raise Unreadable(f"cannot read the ECO 1 cells from {eco_path}: {error}")
+        raise Unreadable(f"cannot read the ECO 1 cells from {path}: {error}")
     if not len(eco):
-        raise Unreadable(f"no ECO 1 cells in {eco_path}")
+        raise Unreadable(f"no ECO 1 cells in {path}")
+    return eco
 
+
+def check_eco_reach(spares, eco, label, radius, minimum, buffer_kinds, failures, free_only=False):
     def role(spare):
         if spare["kind"] == "flop":
             return "flops"
@@ -817,7 +821,7 @@ def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures, f
     near_centroid = Counter(role(spare) for spare, distance in zip(usable, to_centroid) if distance <= radius)
     clusters = len({spare["cluster"] for spare, distance in zip(usable, to_cells) if distance <= radius})
 
-    print(("free spares" if free_only else "spares") + f" within {radius:g} um of the {len(eco)} ECO 1 cells:")
+    print(("free spares" if free_only else "spares") + f" within {radius:g} um of the {len(eco)} {label}:")
     print(f"  {'':<12} {'flops':>6} {'gates':>6} {'buffers':>8}")
     print(f"  {'needed':<12} {minimum['flops']:>6} {minimum['gates']:>6} {minimum['buffers']:>8}")
     print(f"  {'any cell':<12} {near_cells['flops']:>6} {near_cells['gates']:>6} {near_cells['buffers']:>8}"
@@ -828,6 +832,161 @@ def check_eco_reach(spares, eco_path, radius, minimum, buffer_kinds, failures, f
              if near_cells[role_name] < count]
     if short:
         failures.append(f"within {radius:g} um of ECO 1's cells only {', '.join(short)}")
+
+
+# ----------------------------------------------------------------------------
+# ECO 1 registers and their fan-in
+# ----------------------------------------------------------------------------
+
+def read_registers(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    registers = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 2)
+        if len(words) != 3 or not re.match(r"^\d+(\.\d+)*$", words[1]):
+            raise Unreadable(f"{path} line {number} is not REGISTER SECTION CHANGE: {line.strip()[:80]}")
+        if words[0] in registers:
+            raise Unreadable(f"{path} lists {words[0]} twice")
+        registers[words[0]] = {"section": words[1], "change": words[2].strip()}
+    if not registers:
+        raise Unreadable(f"no registers in {path}")
+    return registers
+
+
+def is_flop(master, cells):
+    pins = cells[master]["pins"]
+    return "CLK" in pins and "D" in pins
+
+
+def stops_cone(master, cells):
+    """A macro, flop, latch or clock gate ends a fan-in cone."""
+    cell = cells[master]
+    return cell["class"].startswith("BLOCK") or any(pin in cell["pins"] for pin in ("CLK", "GATE", "GATE_N"))
+
+
+def find_registers(layout, cells, registers):
+    # Synthesis names a flop after its register with a suffix such as
+    # $_DFF_P_ or $_DFFE_PP0P_. A tie made for a flop's reset pin adds a
+    # number behind that suffix, so it never matches here.
+    suffix = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
+    flops = defaultdict(list)
+    for name, master, status, location in layout["components"]:
+        if is_flop(master, cells):
+            flops[suffix.sub("", name.replace("\\", ""))].append(name)
+    found, missing, doubled = {}, [], []
+    for register in registers:
+        names = flops.get(register, [])
+        if not names:
+            missing.append(register)
+        elif len(names) > 1:
+            doubled.append(f"{register} ({len(names)} flops)")
+        else:
+            found[register] = names[0]
+    if missing:
+        raise Unreadable(f"{len(missing)} of {len(registers)} ECO 1 registers have no flop in the DEF "
+                         f"(first {missing[0]})")
+    if doubled:
+        raise Unreadable(f"ECO 1 registers matching more than one flop: {' '.join(doubled[:3])}")
+    return found
+
+
+def net_source(net, nets, masters, cells):
+    strangers = [instance for instance, _ in nets.get(net, []) if instance != "PIN" and instance not in masters]
+    if strangers:
+        raise Unreadable(f"net {net} names {strangers[0]}, which is not a component")
+    drivers = [(instance, pin) for instance, pin in nets.get(net, []) if instance != "PIN"
+               and cells[masters[instance]]["pins"].get(pin) == "OUTPUT"]
+    if len(drivers) > 1:
+        raise Unreadable(f"net {net} has {len(drivers)} drivers")
+    if drivers:
+        return drivers[0]
+    ports = [pin for instance, pin in nets.get(net, []) if instance == "PIN"]
+    if ports:
+        return "PIN", ports[0]
+    raise Unreadable(f"net {net} has no driver")
+
+
+def fan_in(flop, pins_on, nets, masters, cells, ends):
+    """Combinational cells behind a flop's D and SCD, back to the first
+    register, macro pin, port or tie."""
+    cones = {}
+    for pin in CONE_PINS:
+        if pin not in cells[masters[flop]]["pins"]:
+            continue
+        net = pins_on[flop].get(pin)
+        if net is None:
+            raise Unreadable(f"ECO 1 register {flop} has no net on {pin}")
+        cone, front = set(), [net]
+        while front:
+            instance, output = net_source(front.pop(), nets, masters, cells)
+            if instance == "PIN":
+                ends["ports"].add(output)
+                continue
+            master = masters[instance]
+            if stops_cone(master, cells):
+                kind = "macro pins" if cells[master]["class"].startswith("BLOCK") else "register outputs"
+                ends[kind].add((instance, output))
+                continue
+            inputs = [name for name, direction in cells[master]["pins"].items() if direction == "INPUT"]
+            if not inputs:
+                ends["ties"].add(instance)
+                continue
+            if instance in cone:
+                continue
+            cone.add(instance)
+            for name in inputs:
+                if name not in pins_on[instance]:
+                    raise Unreadable(f"{instance} {name} in the fan-in of {flop} is on no net")
+                front.append(pins_on[instance][name])
+        cones[pin] = cone
+    return cones
+
+
+def eco_register_cells(layout, cells, path, most):
+    """Centres of ECO 1's registers and their fan-in in this DEF."""
+    registers = read_registers(path)
+    found = find_registers(layout, cells, registers)
+    masters = {name: master for name, master, _, _ in layout["components"]}
+    places = {name: location for name, _, _, location in layout["components"]}
+    pins_on = pins_by_instance(layout["nets"])
+
+    ends = defaultdict(set)
+    by_pin = defaultdict(set)
+    sections = sorted({row["section"] for row in registers.values()})
+    print(f"ECO 1 registers: {len(registers)} in {path} (section {', '.join(sections)}), "
+          f"{len(found)} found in the DEF")
+    print(f"  {'register':<40} {'D cone':>7} {'SCD cone':>9}")
+    for register, flop in found.items():
+        cones = fan_in(flop, pins_on, layout["nets"], masters, cells, ends)
+        for pin, cone in cones.items():
+            by_pin[pin] |= cone
+        print(f"  {register:<40} {len(cones.get('D', ())):>7} {len(cones.get('SCD', ())):>9}")
+    cone = set().union(*by_pin.values())
+    kinds = Counter("buffers" if is_physical(masters[name], BUFFER_CELLS) else
+                    "inverters" if is_physical(masters[name], INVERTER_CELLS) else "gates" for name in cone)
+    print(f"  fan-in: {len(cone)} cells ({', '.join(f'{pin} {len(by_pin[pin])}' for pin in CONE_PINS)}), "
+          f"{kinds['gates']} gates, {kinds['inverters']} inverters and {kinds['buffers']} buffers, "
+          f"from {', '.join(f'{len(sources)} {end}' for end, sources in sorted(ends.items())) or 'nothing'}")
+
+    chosen = list(found.values()) + sorted(cone)
+    if len(chosen) > most:
+        raise Unreadable(f"ECO 1's registers and fan-in are {len(chosen)} cells, more than {most}, "
+                         f"so the cone does not stop where it should")
+    points = []
+    for name in chosen:
+        if places[name] is None:
+            raise Unreadable(f"ECO 1 cell {name} is not placed")
+        points.append(centre(places[name], cells[masters[name]]["size"], layout["dbu"]))
+    eco = numpy.array(points)
+    print(f"  {len(found)} registers and {len(cone)} fan-in cells, centroid at "
+          f"{eco.mean(axis=0)[0]:.1f} {eco.mean(axis=0)[1]:.1f}")
+    return eco
 
 
 # ----------------------------------------------------------------------------
@@ -880,8 +1039,14 @@ def run(args):
         free = [spare for spare in free if spare["cluster"] in usable]
     centres = cluster_centres(free)
     check_distance(layout, cells, centres, args.max_distance, failures, spare_map is not None)
+    # ECO 1's cells as placed in release 1.2, or its registers and their fan-in in this DEF
+    if args.eco_cells:
+        eco, label = read_eco_cells(args.eco_cells), "ECO 1 cells"
+    else:
+        eco = eco_register_cells(layout, cells, args.eco_registers, args.eco_most_cells)
+        label = "ECO 1 registers and fan-in cells"
     minimum = {"flops": args.eco_needs[0], "gates": args.eco_needs[1], "buffers": args.eco_needs[2]}
-    check_eco_reach(free, args.eco_cells, args.eco_radius, minimum, args.buffers, failures, spare_map is not None)
+    check_eco_reach(free, eco, label, args.eco_radius, minimum, args.buffers, failures, spare_map is not None)
     return failures, len(clusters), len(spares), len(gates), spare_map
 
 
@@ -896,7 +1061,12 @@ def main():
     parser.add_argument("--feed-clusters", nargs="*", default=["ft1", "ft2"])
     parser.add_argument("--max-tie-loads", type=int, default=8)
     parser.add_argument("--max-distance", type=float, default=200.0, help="um")
-    parser.add_argument("--eco-cells", required=True, help="CSV of the cells that ECO 1 added")
+    eco_source = parser.add_mutually_exclusive_group(required=True)
+    eco_source.add_argument("--eco-cells", metavar="CSV", help="cells that ECO 1 added, with their places")
+    eco_source.add_argument("--eco-registers", metavar="FILE",
+                     help="registers of ECO 1, whose cells and fan-in are found in the DEF")
+    parser.add_argument("--eco-most-cells", type=int, default=146,
+                        help="most registers and fan-in cells that --eco-registers may find")
     parser.add_argument("--eco-radius", type=float, default=300.0, help="um")
     parser.add_argument("--eco-needs", nargs=3, type=int, default=[18, 53, 17],
                         metavar=("FLOPS", "GATES", "BUFFERS"))

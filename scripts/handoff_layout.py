@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import decimal
 import pathlib
 import re
 import sys
@@ -167,6 +168,27 @@ def read_def(path):
     return die, pins
 
 
+def read_liberty_area(path, cell):
+    # Area attribute of the cell's own group, as written
+    text = re.sub(r"/\*.*?\*/", "", path.read_text(), flags=re.S)
+    starts = list(re.finditer(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)\s*\{{', text))
+    if len(starts) != 1:
+        return None, f"{len(starts)} cells named {cell}"
+    depth, areas = 1, []
+    for match in re.finditer(r"[{}]|\barea\s*:\s*([^;\s]+)\s*;", text[starts[0].end():]):
+        if match.group(0) == "{":
+            depth += 1
+        elif match.group(0) == "}":
+            depth -= 1
+            if depth == 0:
+                break
+        elif depth == 1:
+            areas.append(match.group(1))
+    if len(areas) != 1:
+        return None, f"{len(areas)} area attributes in cell {cell}"
+    return areas[0], None
+
+
 def layer_numbers(map_path):
     # Kit layer name to its drawing, pin and label numbers
     numbers = {}
@@ -202,8 +224,11 @@ def main():
     parser.add_argument("--layer-map", required=True, type=pathlib.Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--liberty", nargs="+", default=[], type=pathlib.Path,
+                        help="timing models whose area of the top cell must be the LEF's size")
     arguments = parser.parse_args()
-    for path in (arguments.lef, arguments.def_path, arguments.gds, arguments.tech_lef, arguments.layer_map):
+    for path in (arguments.lef, arguments.def_path, arguments.gds, arguments.tech_lef, arguments.layer_map,
+                 *arguments.liberty):
         if not path.is_file():
             fail(f"{path} does not exist")
 
@@ -261,6 +286,32 @@ def main():
         misses.append(f"LEF size {size} differs from the DEF die {die}")
     if (bbox.left, bbox.bottom, bbox.right, bbox.top) != die:
         misses.append(f"GDS extent {bbox} differs from the DEF die {die}")
+
+    # Area of every timing model against the LEF's size. Both layouts name
+    # their views fme, so the area is what tells a compact model from one of
+    # the 3:2 block. The tolerance is 0.01 um2, or half the last digit
+    # written where the model rounds more coarsely.
+    lef_area = size[0] * size[1] / 1e6
+    for liberty in arguments.liberty:
+        written, problem = read_liberty_area(liberty, arguments.top)
+        if problem is None:
+            try:
+                area = decimal.Decimal(written.strip('"'))
+                if not area.is_finite():
+                    raise decimal.InvalidOperation
+            except decimal.InvalidOperation:
+                problem = f"area '{written}' is not a number"
+        if problem is not None:
+            note(f"area {liberty.name}: no area of cell {arguments.top} ({problem})")
+            misses.append(f"{liberty.name} gives no area of cell {arguments.top}")
+            continue
+        tolerance = max(0.01, 0.5 * 10.0 ** area.as_tuple().exponent)
+        difference = float(area) - lef_area
+        mark = "" if abs(difference) <= tolerance else "  MISS"
+        note(f"area {liberty.name}: Liberty {written} um2, LEF {size[0] / 1000:.3f} x {size[1] / 1000:.3f} um "
+             f"= {lef_area:.6f} um2, difference {difference:+.3f} um2 (tolerance {tolerance:g}){mark}")
+        if mark:
+            misses.append(f"{liberty.name} has area {written} um2, the LEF's size is {lef_area:.6f} um2")
 
     # Pins: names, layers and boxes. The GDS labels each supply net once, so
     # its labels must lie on the pin's shapes and every pin shape must exist.
@@ -328,7 +379,8 @@ def main():
         for miss in misses:
             print(f"miss: {miss}")
         fail(f"{len(misses)} differences")
-    print("abstract and GDS agree with the DEF")
+    models = f", and {len(arguments.liberty)} timing models give its area" if arguments.liberty else ""
+    print(f"abstract and GDS agree with the DEF{models}")
 
 
 if __name__ == "__main__":
