@@ -6,8 +6,22 @@
 DESIGN_TOP   := fme
 SATD_LANES   ?= 2
 
+# The layout to build: fme, the specification's 3:2 block, or compact, the
+# 4:3 layout of the same synthesized netlist, whose settings are read over
+# the block's.
+LAYOUT       ?= fme
+ifeq ($(LAYOUT),fme)
 BUILD        ?= build/fme
-SYNTH_DIR    := $(BUILD)/synth
+LAYOUT_SETTINGS :=
+else ifeq ($(LAYOUT),compact)
+BUILD        ?= build/fme_compact
+LAYOUT_SETTINGS := flow/settings_compact.tcl
+else
+$(error LAYOUT is fme or compact, not $(LAYOUT))
+endif
+# One synthesis feeds both layouts.
+SYNTH_DIR    ?= $(if $(filter compact,$(LAYOUT)),build/fme,$(BUILD))/synth
+LAYOUT_CONFIG := signoff/$(if $(filter compact,$(LAYOUT)),fme_compact,fme).toml
 FLOOR_DIR    := $(BUILD)/floorplan
 PDN_DIR      := $(BUILD)/pdn
 SCAN_DIR     := $(BUILD)/scan
@@ -69,8 +83,8 @@ $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v: $(RTL_FILES) $(FUNC_SDC) constraints/fme_por
 
 LAYOUT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
              SLOW_LIBS="$(TIMING_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FUNC_SDC=$(FUNC_SDC) \
-             SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC)
-FLOW_TCL   = flow/settings.tcl flow/open.tcl
+             SHIFT_SDC=$(SHIFT_SDC) CAPTURE_SDC=$(CAPTURE_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+FLOW_TCL   = flow/settings.tcl $(LAYOUT_SETTINGS) flow/open.tcl
 CHECKED_DB ?= $(PLACE_DIR)/fme_stitched.odb
 CHECKED_STAGE ?= global
 
@@ -146,7 +160,7 @@ EARLY_STAGE ?= placed
 
 .PHONY: early
 early: $(PLACE_DIR)/fme_$(EARLY_STAGE).odb
-	signoff run signoff/fme.toml --early $(PLACE_DIR)/fme_$(EARLY_STAGE).def --out $(EARLY_DIR)
+	signoff run $(LAYOUT_CONFIG) --early $(PLACE_DIR)/fme_$(EARLY_STAGE).def --out $(EARLY_DIR)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
@@ -191,7 +205,9 @@ include eco/masks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-function monitor ci-flow ci-early
+# Both layouts are placed, stitched and proved. The compact one's steps run
+# in its own build folder.
+CI_STEPS := ci-function monitor ci-flow ci-early ci-flow-compact ci-early-compact
 
 .PHONY: ci ci-function ci-early
 ci:
@@ -212,15 +228,24 @@ ci-function:
 ci-early:
 	$(MAKE) --no-print-directory early EARLY_STAGE=stitched
 
+.PHONY: ci-flow-compact ci-early-compact
+ci-flow-compact:
+	$(MAKE) --no-print-directory ci-flow LAYOUT=compact
+
+ci-early-compact:
+	$(MAKE) --no-print-directory early EARLY_STAGE=stitched LAYOUT=compact
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The layout that the sign-off, its checks, the hand-off and the integration
-# notes judge: the block's own. A metal-only change on it is judged with
-# SIGNED_BUILD=$(CHANGE_BUILD) and a configuration of its own.
+# notes judge: the one that LAYOUT names. A metal-only change on it is judged
+# by signoff-layout with SIGNED_BUILD=$(CHANGE_BUILD) and a configuration of
+# its own.
 SIGNED_BUILD  ?= $(BUILD)
-SIGNED_CONFIG ?= signoff/fme.toml
+SIGNED_CONFIG ?= $(LAYOUT_CONFIG)
+SIGNED_NAME    = $(basename $(notdir $(SIGNED_CONFIG)))
 SIGNED_ECO     = $(filter $(CHANGE_BUILD),$(SIGNED_BUILD))
 SIGNED_RTL    ?= $(if $(SIGNED_ECO),$(CHANGE_RTL),$(RTL_FILES))
 
@@ -237,27 +262,54 @@ SIM_MODELS    := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares signoff-monitor \
-                 signoff-shift-power signoff-grade \
+# Own checks of each layout. The activity monitor and the digests of release
+# 4.0 judge what the layouts share and the 3:2 layout, so they run with it.
+SIGNOFF_CHECKS = signoff-scan signoff-reset signoff-clocks signoff-topmetal signoff-slew signoff-spares \
+                 signoff-net-names signoff-pins signoff-shift-power signoff-grade \
+                 $(if $(filter fme,$(LAYOUT)),signoff-monitor signoff-digest) \
                  $(if $(SIGNED_ECO),signoff-equiv signoff-masks)
+
+# The 3:2 layout is signed off only by SIGNOFF PASS. The compact layout may
+# end OPEN, which the sign-off gives only when every miss is a row of
+# signoff/pending under fme_compact.
+SIGNOFF_ACCEPT ?= $(if $(filter compact,$(LAYOUT)),PASS OPEN,PASS)
+VERDICT_FILE   := $(SIGNED_BUILD)/verdict.txt
+
+# Both layouts, one after the other, since two sign-offs side by side do not
+# fit the memory. Each prints its verdict line, and the target fails if the
+# 3:2 layout is not SIGNOFF PASS or an own check of either fails.
+.PHONY: signoff signoff-layout signoff-run $(SIGNOFF_CHECKS)
+signoff:
+	@failed=""; \
+	for layout in fme compact; do \
+	  $(MAKE) --no-print-directory signoff-layout LAYOUT=$$layout || failed="$$failed $$layout"; \
+	done; \
+	echo "verdicts:"; \
+	cat build/fme/verdict.txt build/fme_compact/verdict.txt 2>/dev/null || echo "a verdict is missing"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
+	test -s build/fme/verdict.txt && test -s build/fme_compact/verdict.txt; \
+	echo "sign-off and its checks passed"
 
 # Every check runs, whatever came before it, and the target fails at the end
 # if any of them did.
-.PHONY: signoff signoff-run $(SIGNOFF_CHECKS)
-signoff: $(SIGNED_BUILD)/synth/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(SIGNED_BUILD)/final/fme_pins.csv
-	@failed=""; \
+signoff-layout: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v $(FINAL_GDS) $(SIGNED_BUILD)/final/fme_pins.csv
+	@rm -f $(VERDICT_FILE); failed=""; \
 	for step in signoff-run $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off and its checks passed"
+	verdict=$$(tail -n 1 $(SIGNED_BUILD)/signoff.log 2>/dev/null | grep '^SIGNOFF' || echo "no verdict"); \
+	if [ -n "$$failed" ]; then \
+	  echo "$(SIGNED_NAME): $$verdict; failed:$$failed" | tee $(VERDICT_FILE); exit 1; \
+	fi; \
+	echo "$(SIGNED_NAME): $$verdict; every own check passed" | tee $(VERDICT_FILE)
 
-# Only SIGNOFF PASS counts here. OPEN and PARTIAL end with exit 0.
+# A verdict outside SIGNOFF_ACCEPT fails. PARTIAL never passes here.
 signoff-run:
 	mkdir -p $(SIGNED_BUILD)
 	signoff run $(SIGNED_CONFIG) --record --out $(SIGNOFF_DIR) > $(SIGNED_BUILD)/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|figures|SIGNOFF)' $(SIGNED_BUILD)/signoff.log; \
-	  [ $$status -eq 0 ] && tail -n 1 $(SIGNED_BUILD)/signoff.log | grep -q '^SIGNOFF PASS'
+	  verdict=$$(tail -n 1 $(SIGNED_BUILD)/signoff.log | awk '$$1 == "SIGNOFF" { print $$2 }'); \
+	  [ $$status -eq 0 ] && [ -n "$$verdict" ] && echo " $(SIGNOFF_ACCEPT) " | grep -q " $$verdict "
 
 signoff-scan:
 	mkdir -p $(CHECKS_DIR)/scan
@@ -280,6 +332,31 @@ signoff-clocks:
 
 signoff-topmetal:
 	python3 scripts/check_topmetal2.py $(FINAL_GDS) --top $(DESIGN_TOP)
+
+# The sign-off's timer drops the wires of a net named like an instance and
+# then passes the pins on it, so no final layout may hold one.
+.PHONY: signoff-net-names signoff-pins signoff-digest release-digest
+signoff-net-names:
+	python3 scripts/check_net_names.py $(FINAL_DEF)
+
+# Pin rows against release 1.2's, on each edge, moved with the die
+signoff-pins: $(SIGNED_BUILD)/final/fme_pins.csv
+	python3 scripts/check_pin_table.py signoff/release12_pins.csv $<
+
+# Release 4.0's synthesized netlist and final DEF of the 3:2 layout, byte for
+# byte. The digests were written once from a rebuild of the v4.0 tag with
+# release-digest RELEASE_BUILD=FOLDER RELEASE_RUN=NAME.
+RELEASE_DIGESTS ?= signoff/release40_digests.txt
+RELEASE_BUILD   ?=
+RELEASE_RUN     ?=
+
+signoff-digest:
+	python3 scripts/release_digest.py check --build build/fme --digests $(RELEASE_DIGESTS)
+
+release-digest:
+	@test -n "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name the build folder of a rebuild of v4.0"; exit 1; }
+	python3 scripts/release_digest.py write --build $(RELEASE_BUILD) --release 4.0 --commit 32712be \
+	  --source "$(RELEASE_RUN)" -o $(RELEASE_DIGESTS)
 
 # The testbench runs with the activity monitor bound, which counts SRAM
 # accesses and clock gate duty and holds the rules of the power levers. The
@@ -319,10 +396,14 @@ SPARE_MAX_DISTANCE ?= 200
 SPARE_MAP         ?= $(if $(SIGNED_ECO),$(CHANGE_MAP_DIR)/spare_map.csv)
 SPARE_RELEASE_DEF ?= $(if $(SIGNED_ECO),$(FINAL_DIR)/fme_final.def)
 
+# ECO 1's cells for the sizing rule: its registers and their fan-in, found by
+# name in the layout that is checked
+SPARE_ECO ?= --eco-registers doc/eco1_registers.txt
+
 signoff-spares:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEF) $(MACRO_LEFS) --mix $(SPARE_MIX) \
-	  --max-distance $(SPARE_MAX_DISTANCE) --eco-cells doc/eco1_cells.csv \
+	  --max-distance $(SPARE_MAX_DISTANCE) $(SPARE_ECO) \
 	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) $(if $(SPARE_RELEASE_DEF),--release $(SPARE_RELEASE_DEF)) \
 	  > $(CHECKS_DIR)/spares.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/spares.log; exit $$status

@@ -30,7 +30,7 @@ comma          := ,
 space          := $(empty) $(empty)
 
 BACKEND_ENV    = $(LAYOUT_ENV) FAST_LIBS="$(FAST_LIBS)"
-BACKEND_TCL    = flow/settings.tcl flow/rc.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) \
+BACKEND_TCL    = flow/settings.tcl $(LAYOUT_SETTINGS) flow/rc.tcl flow/modes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) \
                  constraints/fme_ports.sdc
 
 # ----------------------------------------------------------------------------

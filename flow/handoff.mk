@@ -170,7 +170,7 @@ handoff-check-layout:
 	rm -f $(HANDOFF_CHECKS)/layout.txt
 	python3 scripts/handoff_layout.py --lef $(HANDOFF_DIR)/fme.lef --def $(HANDOFF_DEF) \
 	  --gds $(HANDOFF_DIR)/fme.gds --tech-lef $(TECH_LEF) --layer-map $(LAYER_MAP) --top $(DESIGN_TOP) \
-	  --out $(HANDOFF_CHECKS)/layout.txt
+	  --liberty $(HANDOFF_MODELS) --out $(HANDOFF_CHECKS)/layout.txt
 
 # Hand-off SDC with the netlist and the SPEF against the sign-off's slacks
 HANDOFF_SLACK_TOLERANCE ?= 0.002

@@ -26,6 +26,10 @@ set core_margin_x   12.00
 set core_margin_y   15.12
 set target_util     48.0
 
+# The floorplan check holds the die to this width for each unit of height:
+# the specification's 3:2 outline.
+set outline_ratio   1.5
+
 # Row heights from south to north, in um
 set sram_height     118.78
 set channel_height  100.00
@@ -187,3 +191,13 @@ set spare_cells {
 # loads on a tie
 set spare_tie_high      {nand and}
 set spare_tie_fanout    7
+
+# ----------------------------------------------------------------------------
+# Derivative layouts
+# ----------------------------------------------------------------------------
+
+# A derivative layout of the same netlist reads its own settings on top of
+# these, so that no setting of this layout changes with it.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}

@@ -65,6 +65,22 @@ if {[info exists env(VIEWS_HOOK)]} {
 
 write_timing_model -library_name $view_name -cell_name fme $env(OUT_DIR)/$view_name.lib
 
+# The model gives the area of the placed cells, while a chip places the
+# block by its outline. The die's area goes in its place, so that a model
+# of one layout cannot pass beside the abstract of another.
+set die [$block getDieArea]
+set units [$block getDefUnits]
+set die_area [format %.6f [expr {double([$die dx]) * [$die dy] / ($units * $units)}]]
+set file [open $env(OUT_DIR)/$view_name.lib]
+set text [read $file]
+close $file
+if {[regsub {(cell \("?fme"?\) \{\s*area : )[^;]+;} $text "\\1$die_area;" text] != 1} {
+    error "no area of cell fme in $view_name.lib"
+}
+set file [open $env(OUT_DIR)/$view_name.lib w]
+puts -nonewline $file $text
+close $file
+
 # The abstract is the same in every view, so the functional slow session
 # writes it.
 if {$mode eq "func" && $corner eq "slow"} {

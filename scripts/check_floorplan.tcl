@@ -33,8 +33,9 @@ proc um {value} { expr {$value / double($::dbu)} }
 # ----------------------------------------------------------------------------
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
-if {abs($aspect - 1.5) > 0.005} {
-    fault [format "outline is %.4f wide for each unit of height, not 3:2" $aspect]
+puts [format "outline: %.2f x %.2f um, %.4f wide for each unit of height (target %.4f)" [um [$die dx]] [um [$die dy]] $aspect $outline_ratio]
+if {abs($aspect - $outline_ratio) > 0.005} {
+    fault [format "outline is %.4f wide for each unit of height, not %.4f" $aspect $outline_ratio]
 }
 if {abs([um [$die dx]] - $die_width) > 0.01 || abs([um [$die dy]] - $die_height) > 0.01} {
     fault "die differs from the settings"
