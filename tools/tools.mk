@@ -59,7 +59,9 @@ SIM_COMMAND    = $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS
 # Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_THREADS ?= 8
+# Every layout stage runs on 8 threads, so that a trial compares with the
+# release stage by stage. A command line cannot change it.
+override LAYOUT_THREADS := 8
 
 VIEWS_HOOK_FILE := tools/hooks/views.tcl
 LAYOUT_HOOKS  ?= REPAIR_HOOK=tools/hooks/repair.tcl HOLD_HOOK=tools/hooks/hold.tcl \
