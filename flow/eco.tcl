@@ -153,7 +153,7 @@ foreach net [$block getNets] {
 }
 puts "clock slew: $clock_drivers_upsized tree drivers sized up"
 
-set setup_margin 0.0
+set setup_margin $eco_setup_margin
 set hold_margin  0.05
 set setup_options [list -setup_margin $setup_margin]
 # Hooks of the layout tool may replace the plain setup repair

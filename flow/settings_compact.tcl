@@ -28,6 +28,16 @@ set outline_ratio   [expr {4.0 / 3.0}]
 set place_density   0.80
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+# With no margin the ECO stage stopped at -0.030 ns on its own extraction,
+# and sign-off read one endpoint from the scheduler's select into a lane's
+# residual 0.006 ns short at the slow corner. The margin is that of the
+# speed grade's trials, which gained +0.042 ns.
+set eco_setup_margin 0.05
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 

@@ -128,14 +128,82 @@ Not kept:
 The candidate (commit a760531, run candidate40) met setup by +0.067 ns
 and hold by +0.061 ns at the sign-off, passed the electrical check, drew
 76.24 mW at 160 MHz and 54.25 mW in scan shift. Its global route had no
-gcell over capacity. The spread between trials of one commit was about
-0.05 ns of setup and 0.05 mW of power, so the setup margin of the small
-steps and the trees is read as one figure, not two.
+gcell over capacity.
+
+No two trials were built from the same inputs, so the trials give no
+spread between runs. The differences of about 0.05 ns of setup and 0.05 mW
+between trials of one commit are those of the two pairs of runs in the
+following table, and in each pair the second run carried a change of its
+own. The synthesized netlist is equal byte for byte in every build folder,
+and every trial's sign-off report lists the same digests of the three
+constraint files.
+
+================== ========== ========== ====================================
+Run                Setup (ns) Shift (mW) Change against the run above
+================== ========== ========== ====================================
+lever40_clock      +0.097     54.552     \-
+lever40_recover    +0.154     54.598     power recovery after the tree, which
+                                         removed 2,559 buffers and resized
+                                         12,330 cells
+se_signoff_first   +0.051     \-         first draft of the tree script
+se_signoff_second  +0.108     \-         second draft (Run: Scan Enable
+                                         Trees, section 4)
+================== ========== ========== ====================================
+
+The clock tree stage of lever40_recover started from the placed database
+of lever40_clock, which is equal byte for byte in both build folders, and
+its log gives the same figures as that of lever40_clock up to the recovery
+step, although it ran on 4 threads against 6. Where the inputs were equal,
+the layouts were equal byte for byte, also at different thread counts, as
+the following table shows. Release 3.0 was compared between the project
+folder, whose ECO and final stages ran on 4 threads, and a second build in
+a folder of its own on 8 threads.
+
+=================== ====================================== ===========
+Stage               Runs with equal DEFs                   Threads
+=================== ====================================== ===========
+Global placement    release 3.0, lever40_clock,            8, 6, 4, 8
+                    lever40_trees, candidate40
+Detailed placement  lever40_trees, candidate40             4, 8
+Route               release 3.0, its second build          8, 8
+ECO and final       release 3.0, its second build          4, 8
+Every stage         candidate40, release_check_40          8, 8
+=================== ====================================== ===========
+
+A trial's figures are therefore exact for its own layout. A change before
+the clock tree still moves the worst setup by tens of ps, as the three
+tree drafts (+0.051, +0.108 and +0.042 ns) show, so the margins of the
+small steps (+0.033 ns) and of the trees (+0.042 ns) are not added. The
+candidate's +0.067 ns is measured on its own layout.
 
 4. Unchecked
 ============
 
-The trials were not taken through DRC, LVS, equivalence or the own
-checks; the release's sign-off does that (``runs/signoff_release40.rst``).
-Each trial was built once, so the spread above comes from two pairs of
-runs only.
+The trials were not taken through DRC, LVS, equivalence or the own checks.
+The release's sign-off does that (Run: Release 4.0 Sign-off). Each trial
+was built once in its final form, with its change in the working tree, and
+the run table names only the commit. The build folders and logs of
+lever40_advance, lever40_margin, lever40_skip_remap and lever40_few_cells
+were not kept, so their thread counts and inputs could not be read and
+their figures stand as recorded. The route stage was compared at 8 threads
+only, so it was not shown to repeat at another thread count.
+
+Every trial's layout stages must run with the thread count pinned, and at
+the flow's default of 8 threads (``LAYOUT_THREADS`` in ``tools/tools.mk``)
+where the trial is compared stage by stage with a release build. The
+trials of this record ran with the thread counts in the following table,
+read from the layout logs of each build.
+
+================== ============== ==========================================
+Run                Built as       Threads of the layout stages
+================== ============== ==========================================
+lever40_clock      t625           6 at every stage
+lever40_advance    not kept       not known
+lever40_margin     not kept       not known
+lever40_recover    t_r            6 up to placement (those of lever40_clock),
+                                  4 from the clock tree on
+lever40_skip_remap not kept       not known
+lever40_few_cells  not kept       not known
+lever40_trees      scan_tree      4 at every stage, also in the two drafts
+candidate40        project folder 8 at every stage
+================== ============== ==========================================

@@ -52,3 +52,17 @@ max = 78.5
 [[goal]]
 figure = "bench_cycles_per_mb"
 max = 490
+
+# The compact layout's pins and outline, written by scripts/pin_outline.py
+# from the final DEF of its first layout that passed the sign-off's slack and
+# electrical checks (run compact_a6), and checked against release 1.2's rows
+# by scripts/check_pin_table.py
+[[rebuilt]]
+committed = "signoff/fme_compact_pins.csv"
+built     = "$build/final/fme_pins.csv"
+
+# One pin of the committed table moved by a track
+[[fault]]
+name  = "compact_pin_moved"
+patch = "tests/faults/compact_pin_moved.patch"
+fails = "rebuilt"
