@@ -246,6 +246,10 @@ ci-early-compact:
 SIGNED_BUILD  ?= $(BUILD)
 SIGNED_CONFIG ?= $(LAYOUT_CONFIG)
 SIGNED_NAME    = $(basename $(notdir $(SIGNED_CONFIG)))
+
+# Generated documents of the layout: the 3:2 layout's keep their names, the
+# compact layout's carry its name.
+DOC_SUFFIX    := $(if $(filter compact,$(LAYOUT)),_compact)
 SIGNED_ECO     = $(filter $(CHANGE_BUILD),$(SIGNED_BUILD))
 SIGNED_RTL    ?= $(if $(SIGNED_ECO),$(CHANGE_RTL),$(RTL_FILES))
 
@@ -424,7 +428,7 @@ eco1-cells:
 .PHONY: spare-table
 spare-table:
 	python3 scripts/spare_table.py $(FINAL_DEF) --lef $(CELL_LEF) --run $(SIGNOFF_RUN) \
-	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) -o doc/spare_cells.rst
+	  $(if $(SPARE_MAP),--map $(SPARE_MAP)) -o doc/spare_cells$(DOC_SUFFIX).rst
 
 # Each mode at each corner in a session of its own
 SLEW_LIBS_slow := $(TIMING_SLOW_LIBS)
@@ -479,7 +483,7 @@ capture-hold:
 
 .PHONY: readme-picture
 readme-picture: $(FINAL_DEF) flow/picture.tcl
-	$(LAYOUT_ENV) IN_DEF=$< IMAGE=doc/images/fme_layout.png RESOLUTION=3.5 \
+	$(LAYOUT_ENV) IN_DEF=$< IMAGE=doc/images/fme$(DOC_SUFFIX)_layout.png RESOLUTION=3.5 \
 	  $(call run_picture,flow/picture.tcl,$(SIGNED_BUILD)/final/readme_picture.log)
 
 # ----------------------------------------------------------------------------
@@ -598,16 +602,16 @@ power-breakdown: $(FINAL_DEF) scripts/power_breakdown.py scripts/cell_units.py
 .PHONY: integration-tables unit-picture
 integration-tables:
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
-	  --pins doc/integration_pins.rst --supply doc/integration_supply.rst
+	  --pins doc/integration$(DOC_SUFFIX)_pins.rst --supply doc/integration$(DOC_SUFFIX)_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
 	  --limits signoff/fme.limits.toml --def $(FINAL_DEF) --power $(POWER_REPORTS) --power-run $(POWER_RUN) \
 	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
 	  --grade $(GRADE_DIR)/report.json --grade-run $(GRADE_RUN) --grade-period $(GRADE_PERIOD) \
-	  --clocks-out doc/integration_clocks.rst --power-out doc/integration_power.rst
+	  --clocks-out doc/integration$(DOC_SUFFIX)_clocks.rst --power-out doc/integration$(DOC_SUFFIX)_power.rst
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py scripts/cell_units.py
 	python3 scripts/unit_picture.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --out doc/images/fme_units.png --caption "fme, final DEF of run $(SIGNOFF_RUN), cells coloured by unit"
+	  --out doc/images/fme$(DOC_SUFFIX)_units.png --caption "$(SIGNED_NAME), final DEF of run $(SIGNOFF_RUN), cells coloured by unit"
 
 # ----------------------------------------------------------------------------
 # Size of each unit

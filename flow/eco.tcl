@@ -103,6 +103,37 @@ extract_and_report fme_route
 
 set before [net_signatures]
 
+# A spare cell that legalizing left in a channel mouth moves out of it, away
+# from the spine, since no cluster may lie in a mouth. It stands FIRM on the
+# site grid there, so that legalizing moves its neighbours: a cell moved
+# without that was put back into the mouth.
+set core [$block getCoreArea]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set spares_moved 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set mouth [$blockage getBBox]
+    set westward [expr {[$mouth xMin] + [$mouth xMax] < [$core xMin] + [$core xMax]}]
+    set next [expr {$westward ? [$mouth xMin] : [$mouth xMax]}]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$mouth xMin] || [$mouth xMax] <= [$box xMin] ||
+            [$box yMax] <= [$mouth yMin] || [$mouth yMax] <= [$box yMin]} continue
+        if {$westward} {
+            set next [expr {[$core xMin] + ($next - [$box dx] - [$core xMin]) / $site * $site}]
+            set x $next
+        } else {
+            set x [expr {[$core xMin] + ($next - [$core xMin] + $site - 1) / $site * $site}]
+            set next [expr {$x + [$box dx]}]
+        }
+        $inst setLocation $x [lindex [$inst getLocation] 1]
+        $inst setPlacementStatus FIRM
+        incr spares_moved
+    }
+}
+puts "spare cells moved out of channel mouths: $spares_moved"
+
 # Sign-off's slow corner takes the extracted capacitance times 1.12, which
 # put a repair buffer at 309 fF against its limit of 300 fF. Slew and
 # capacitance keep 15% in hand.

@@ -146,3 +146,12 @@ compact_a2,6d3a056,"compact attempt 2: density 0.72 (0 overflow; +0.037 ns at gl
 compact_a3,6d3a056,"compact attempt 3: attempt 2 with the window channel's middle under the macros capped at 60% density (2,395 gcells over capacity, -6.326 ns at global route; stopped; not kept)",-6.326,,,2395,,,2445118
 compact_a4,6d3a056,"compact attempt 4: attempt 2 with capture fences of 10 um (detailed placement failed, DPL-0036, 1,622 sites short in the fences; stopped; not kept)",,,,,,,
 compact_a5,d5f773e,"compact attempt 5: density 0.80 (0 overflow; +0.091 ns at global route after repair; -0.165 at detailed route; -0.030 after the ECO stage; sign-off slack and electrical: electrical pass, setup -0.006 ns on one endpoint from the scheduler's select_first_x into a lane's residual, hold +0.052)",-0.006,-0.006,0.052,0,0,,2440551
+compact_a2_skip_place,6d3a056,"compact_a2's tree stage again with setup repair that does not place a crowded die again (tools hook in a scratch copy): same figures as compact_a2 (-0.190 ns), channel cells still moved across row B; not kept",-0.190,-6.380,0.012,,,,
+compact_a2_no_moves,6d3a056,"compact_a2's tree stage again with setup repair that moves no cells: channel buffer kept in place, setup not repaired (-0.237 ns); not kept",-0.237,-6.975,0.014,,,,
+compact_a6,4ff9b0b,"compact attempt 6: compact_a5 with the ECO stage aiming for 0.05 ns of setup (ECO stage -0.052; sign-off slack and electrical pass: setup +0.0007 ns at 6.25 ns, hold +0.052; its whole sign-off was stopped when the spare check found spare_c102_buf0 legalized into the north strip's west mouth; not kept)",0.0007,0.000,0.052,0,0,,2440671
+compact_m10,4ff9b0b,"compact_a6 with the ECO stage aiming for 0.10 ns (ECO stage -0.067 ns, worse than 0.05; no sign-off run; not kept)",-0.067,-0.235,0.054,0,,,
+compact_a7,4ff9b0b,"compact_a6 with every spare cluster kept 7.56 um clear of every keep-out, for spare_c102's cells that legalizing had pushed into the north strip's west mouth (10 grid points dropped, 99 clusters; -0.399 ns behind the tree, 1 gcell over capacity; stopped; not kept)",-0.132,,,1,,,
+compact_a8,4ff9b0b,"compact_a6 with the ECO stage moving spare cells out of the channel mouths (3 moved; legalizing put 2 back into the mouth, spare check failed; ECO stage -0.066 ns; not kept)",-0.066,-0.300,,0,,,
+compact_a9,4ff9b0b,"compact_a6 with spare clusters kept 15 um clear of the channel mouths alone (one cluster moved; -0.259 ns behind the tree; 17 gcells over capacity on TopMetal1 over u_org0; stopped; not kept)",-0.099,,,17,,,
+compact_a10,4ff9b0b,"compact_a6 with the ECO stage moving spare cells out of the channel mouths and holding them FIRM there (3 moved, spare check passes; ECO stage -0.050 ns; sign-off slack and electrical pass: setup +0.0064 ns at 6.25 ns, hold +0.052; kept)",0.0064,0.000,0.052,0,0,,
+signoff_compact_a6,4ff9b0b,"make signoff-layout LAYOUT=compact on compact_a6, stopped after 26 min in DRC when the spare check was found to fail on it (passed before the stop: rebuilt, lock, design, size, bench, placement, structure, grid, antenna, coverage, crossings, macros, equiv, parasitics, electrical, corners, slack, mutants, exceptions, constrained, clocks, sdc, gatesim, power, ir, routing, lvs, rtl)",0.0007,,0.052,0,,,
