@@ -395,3 +395,76 @@ DR-37 Period-derived constraint values go stale      low      The functional SDC
 The fixes of DR-32 to DR-37 are part of release 4.0. The RTL levers of
 the plan (control a cycle ahead, stage balance, carry-save sums) were not
 needed, so DR-32's and DR-36's fixes stand as rules for a later change.
+
+10. Release 5.0 Review
+======================
+
+Release 5.0 adds the compact layout ``fme_compact`` of the same
+synthesized netlist on the 1080p40 chip's slot of 2,222.40 x 1,666.98 um
+(datasheet, section 15), beside release 4.0's unchanged 3:2 layout. The
+plan was reviewed before the first compact layout. Its findings are listed
+in the following table.
+
+===== ============================================== ======== ============================================== ==========================================
+ID    Failing case                                   Severity Fix                                            Covered by
+===== ============================================== ======== ============================================== ==========================================
+DR-38 The floorplan check held every outline to 3:2  medium   The check reads the ratio and the utilization  The floorplan check of both layouts in
+      and 48%, so the compact failed it on every              target from the layout's settings (1.5 and     CI (``ci-flow``, ``ci-flow-compact``);
+      landing                                                 48% for ``fme``, 4:3 and 55% for               run with the 3:2 ratio on the compact
+                                                              ``fme_compact``, same tolerances)              floorplan, it failed
+                                                                                                             (``runs/compact_layout.rst``)
+DR-39 A compact pin table written from the           medium   The table is written once by                   The compact's ``[[rebuilt]]`` item and
+      floorplan has no supply pins, and the pin               ``scripts/pin_outline.py`` from the final DEF  its fault ``compact_pin_moved`` in the
+      fault patches release 1.2's table only                  of the first compact layout that passed        compact sign-off; ``make signoff-pins``
+                                                              (compact_a6), checked against release 1.2's    on both layouts
+                                                              rows by ``scripts/check_pin_table.py`` and
+                                                              held by a fault that moves one of its pins
+DR-40 The area goal alone does not hold the slot     medium   The die's width and height stand in the        The compact's ``[[rebuilt]]`` item and
+                                                              compact pin and outline table, with the area   its ``die_area_um2`` goal
+                                                              goal of 3,705,000 um2 beside it
+DR-41 One failing layout would fail the other's      medium   ``make signoff`` signs off each layout in      The verdict lines of ``make signoff``
+      sign-off                                                turn, prints a verdict line for each, and      and of the release's clean clone
+                                                              fails if ``fme`` is not SIGNOFF PASS or an
+                                                              own check fails; the compact may end OPEN
+                                                              only with its misses pending
+DR-42 Nothing held the 3:2 layout to release 4.0's   medium   The compact's settings stand in a file of      ``make signoff-digest`` in ``make
+                                                              their own, and ``make signoff`` compares the   signoff``; it failed on a DEF with one
+                                                              3:2 layout's synthesized netlist and final     component moved by a site
+                                                              DEF with digests written once from the clean-
+                                                              clone rebuild of v4.0 (run release_check_40)
+DR-43 CI proved only the 3:2 layout's stitched       low      CI runs the floorplan and placement checks,    ``ci-flow-compact`` and
+      netlist                                                 the proof and the spare fault's proof, and the ``ci-early-compact`` in ``make ci``
+                                                              early sign-off on the compact too
+DR-44 ECO 1's reach on the compact was measured at   low      The spare check finds ECO 1's 22 registers by  The spare check of both layouts; with
+      the 3:2 layout's positions                              their RTL names in the checked DEF, follows    the reach cut to 60 um (3:2) and 40 um
+                                                              their fan-in back to the first register, port  (compact) it failed
+                                                              or macro (89 cells on the 3:2 layout, 97 on
+                                                              the compact) and measures 300 um from those
+                                                              cells; the compact's control areas come from
+                                                              its own placement
+DR-45 The release run doubles                        low      The layouts run one after the other in         The release's clean-clone record with
+                                                              ``make signoff``, and the clean clone of the   its time
+                                                              release runs alone, started early in a
+                                                              session
+DR-46 The two view sets could not be told apart      low      Each timing model carries the die's area in    The hand-off read-back of each layout
+                                                              place of the placed cells' sum, and the
+                                                              read-back holds each model's area to its
+                                                              abstract's size and the abstract to the DEF
+===== ============================================== ======== ============================================== ==========================================
+
+The review of release 4.0 raised four more findings, which are fixed as
+follows. The run table's area column held two figures, the cell and
+macro area of a trial's ECO database and the sign-off's cell area without
+the macros. It is split into ``cell_area_um2`` and ``layout_area_um2``,
+each with one definition. The speed grade's record read a spread of
+about 0.05 ns between trials of one commit. Each pair of those trials
+carried a change of its own, layouts of equal inputs were equal byte for
+byte at 4, 6 and 8 threads, and every layout stage now runs on 8 threads
+fixed in the make include (``runs/speed_grade_levers.rst``). The
+sign-off's timer drops the wires of a net named like an instance and its
+electrical check then passes the pins on it. ``make signoff-net-names``
+fails on any net so named in a final DEF and stands in for the missing
+check; it failed on a DEF with one net renamed, and passes on both
+released layouts. Release 4.0's setup margin of +0.067 ns stays listed
+with the compact's figure beside it, and its next step is named in the
+README.

@@ -82,7 +82,48 @@ sign-off configuration and its CI step are gone from that commit on. The
 steps that a later change on a released layout can reuse are described in
 fme Netlist Change Steps.
 
-2. Changes in Release 4.0
+2. Changes in Release 5.0
+=========================
+
+Release 5.0 adds a second layout of release 4.0's block, ``fme_compact``,
+for the 1080p40 chip's slot of 2,222.40 x 1,666.98 um, beside release
+4.0's 3:2 layout, which is unchanged. The RTL, the synthesized netlist and
+every proof are release 4.0's. The changes are listed below, each with
+its reason.
+
+- Compact layout. ``make LAYOUT=compact`` builds the same netlist on the
+  slot's die into ``build/fme_compact``, with its settings in
+  ``flow/settings_compact.tcl`` read over the 3:2 layout's (fme
+  Specification, section 15; ``runs/compact_layout.rst``). Its own
+  sign-off configuration ``signoff/fme_compact.toml`` holds the slot's die
+  area, release 4.0's clock, power and throughput goals, and its pin and
+  outline table.
+- 3:2 layout held. ``make signoff`` compares the 3:2 layout's synthesized
+  netlist and final DEF with digests of release 4.0's, written once from
+  a clean-clone rebuild of v4.0, and fails on any difference. The flow
+  changes of this release (the layout settings file, the ECO stage's
+  margin setting and its step for spare cells in a channel mouth) leave
+  the 3:2 layout equal byte for byte.
+- Sign-off of both layouts. ``make signoff`` signs off each layout in
+  turn with its own checks and prints a verdict line for each. CI places,
+  stitches and proves both layouts.
+- Checks. The floorplan check reads the ratio and utilization target from
+  the layout's settings. The spare check finds ECO 1's registers and
+  their fan-in by name in the checked layout. New own checks hold every
+  final layout free of nets named like instances and its pin rows to
+  release 1.2's, and the read-back holds each timing model's area to its
+  abstract.
+- Views. Every timing model carries the die's area, so that the two view
+  sets cannot be mixed (fme Integration Notes, section 10).
+- Threads. Every layout stage runs on 8 threads, fixed in
+  ``tools/tools.mk``.
+
+Release 4.0's layout is the 3:2 layout of this release, and the same
+sources build it byte for byte. Release 4.0 (commit 32712be, tag v4.0) is
+also rebuilt from its own commit with ``make signoff handoff
+handoff-check``, as in run release_check_40.
+
+3. Changes in Release 4.0
 =========================
 
 Release 4.0 is release 3.0's function closed at 6.25 ns (160 MHz) on the
@@ -113,7 +154,7 @@ are release 3.0's. The changes are listed below, each with its reason.
   are the sign-off configuration's goals; power at 140 MHz (68.7 mW) and
   scan shift power (54.40 mW) are own checks of ``make signoff``.
 
-3. Changes in Release 3.0
+4. Changes in Release 3.0
 =========================
 
 Release 3.0 is a new base layout of release 2.1's function for the camera
@@ -147,7 +188,7 @@ below, each with its reason.
   that uses a flop moves the enable to the cluster's tie-high and maps the
   partner as held at 0 (design review DR-31).
 
-4. Changes in Release 2.1
+5. Changes in Release 2.1
 =========================
 
 Release 2.1 is release 2.0 with ECO 2, made in metal alone on release
@@ -176,7 +217,7 @@ The changes are listed below, each with its reason.
   map of used spares. ``make signoff`` builds release 2.0, then the
   change, and signs off the change's layout.
 
-5. Changes in Release 2.0
+6. Changes in Release 2.0
 =========================
 
 Release 2.0 is a new base of the block for the next tape-out of the
@@ -208,7 +249,7 @@ changes are listed below, each with its reason.
   fast one, as the sign-off does. On the nominal values the first layout
   missed setup at the sign-off by 38 ps (``runs/corner_capacitance.rst``).
 
-6. Changes in Release 1.2
+7. Changes in Release 1.2
 =========================
 
 Release 1.2 is release 1.1 with ECO 1, made on its routed database. The
@@ -239,7 +280,7 @@ changes are listed below, each with its reason.
   definition. It took the place of the second core reset run, which moved
   to the extra bench, since the bench takes twelve runs at most.
 
-7. Changes in Release 1.1
+8. Changes in Release 1.1
 =========================
 
 The RTL and the function did not change. The changes are listed below,
@@ -272,7 +313,7 @@ each with its reason.
   of its registers, which also cut the register skew from 0.346 to
   0.254 ns.
 
-8. Contents
+9. Contents
 ===========
 
 The release holds the following parts.
@@ -303,6 +344,11 @@ Timing profile         ``scripts/timing_profile.tcl`` and ``.py``,
                        ``runs/timing_profile.rst``
 Scan enable trees      ``flow/scan_enable_tree.tcl``,
                        ``scripts/scan_enable_report.tcl``
+Compact layout         ``flow/settings_compact.tcl``,
+                       ``signoff/fme_compact.toml`` and its pin and outline
+                       table ``signoff/fme_compact_pins.csv``
+Release 4.0 digests    ``signoff/release40_digests.txt`` and
+                       ``scripts/release_digest.py``
 Constraints            ``constraints/``, functional, scan shift and scan
                        capture modes
 Flow                   ``flow/``, ``tools/``, ``Makefile``
@@ -312,12 +358,14 @@ Documents              ``doc/``: specification, interface, function, units,
 Run records            ``runs/``
 ====================== =====================================================
 
-9. Views
-========
+10. Views
+=========
 
 ``make handoff`` writes the views below from the final layout into
 ``build/fme/handoff`` (``build/eco2/handoff`` in release 2.1,
-``build/seed/handoff`` in release 1.2). The
+``build/seed/handoff`` in release 1.2), and ``make LAYOUT=compact
+handoff`` writes the compact layout's views under the same names into
+``build/fme_compact/handoff`` (release 5.0). The
 integration notes give their corners, pins, supplies, clocks and budgets.
 
 ======================== ==========================================================
@@ -340,7 +388,7 @@ File                     Contents
 ``fme_capture.sdc``      Scan capture mode constraints, stand-alone (1.1)
 ======================== ==========================================================
 
-10. Figures
+11. Figures
 ===========
 
 The main figures of release 4.0 are given below beside release 3.0's.
@@ -445,7 +493,7 @@ flops' clock pins and the tree that reaches them. ECO 2 moved no worst
 path of release 2.0 by more than 0.2 ps and its power by under 0.01 mW.
 Every figure stays inside its limit.
 
-11. Known Weaknesses
+12. Known Weaknesses
 ====================
 
 - Release 4.0: setup keeps +0.067 ns at 6.25 ns and scan shift power
@@ -498,7 +546,7 @@ Every figure stays inside its limit.
 - Some code is repeated between the two load ports, and between the
   opening blocks of the back-end scripts.
 
-12. Items Left Open
+13. Items Left Open
 ===================
 
 The items below are open in releases 1.1, 1.2, 2.0 and 2.1, each with its

@@ -1646,3 +1646,100 @@ placement and repair, and 0.19 mW of scan shift power. The worst path at
 6.25 ns runs from the scheduler's block select into a lane's residual in
 the former, 25 cells deep (40 in release 3.0), the path that the profile
 put first.
+
+15. Compact Outline
+===================
+
+15.1 Target
+-----------
+
+The 1080p40 chip places the encoder beside a second image pipe, and its
+floorplan gives this block a slot of exactly 2,222.40 x 1,666.98 um (4:3,
+3,704,696 um2, 12.7% less than the 3:2 outline's 4,244,544 um2). Release
+5.0 adds a second layout of the same synthesized netlist for that slot,
+``fme_compact``, beside the unchanged 3:2 layout ``fme``. The 3:2 layout
+alone carries this specification's outline (3:2 at 48% starting
+utilization). The compact outline is the slot's own target and is
+reported beside it. A chip uses one of the two view sets, and both carry
+the cell name ``fme``. Every other target of release 4.0 holds for the
+compact layout (section 14.1), and the lock's limits hold both layouts.
+
+15.2 Outline
+------------
+
+The slot was drawn for 55% starting utilization of the synthesized area
+with the seven macros (1,977,600 um2). With the 3:2 layout's margins of
+12.00 um across and 15.12 um up, 4,580 sites by 433 rows give a core of
+2,198.40 x 1,636.74 um (3,598,211 um2) at 54.96%. The floorplan check read
+55.10% on the compact floorplan, where tie cells already stand. The 70%
+limit on final utilization sets the 55%. Release 4.0 added about
+485,400 um2 after synthesis, which is 13.5 points of the compact core, so
+the compact starts with about 1.5 points in hand. The outline is fixed: a
+miss of the 70% limit is met by cells, never by the die, which the
+compact's pin and outline table holds.
+
+15.3 Regions
+------------
+
+The rows keep the order and heights of section 7 (row A 118.78 um, channel
+100 um, row B 118.78 um, original row 118.78 um, north strip 100 um), so
+the datapath band is 1,080.40 um tall (1,095.52 um in the 3:2 layout). The
+width shrinks: the spine between the west and east macros is 629.12 um
+wide after the east macros snap to the sites (930.08 um). The macros stay
+flush west and east with the same orientations and halo, ``u_bres`` at the
+east end of the band, and the capture fences, the channel mouths' soft
+blockages and the feedthrough fences at a third of the width from each
+edge are kept. The rows left after the halos fall to about 2,779,000 um2,
+so global placement starts at 57.7% of them (48.4% in the 3:2 layout).
+The placement density is 0.80 in place of 0.60, since at 0.60 the placer
+spread cells into the window channel, the north strip and the die's
+margin, global routing overflowed and repair moved channel cells across
+row B (``runs/compact_layout.rst``).
+
+15.4 Pins
+---------
+
+Each edge keeps release 1.2's pin order, layers, pitch and sizes, placed
+by the same rules: ``clk`` at the centre of the north edge, the load row
+centred on the south edge and the feedthrough rows centred on the north
+strip on the west and east edges. The north and south rows therefore move
+by half the width difference (150.48 um, within a track) and the west and
+east rows by the height difference (15.12 um). The TopMetal1 supply pins
+come from the grid stage (58 shapes against 66). The compact pin and
+outline table is ``signoff/fme_compact_pins.csv``, and the integration
+notes give it in full.
+
+15.5 Results
+------------
+
+The compact layout took ten attempts, each judged at placement and global
+route (``runs/compact_layout.rst``). Its settings over the 3:2 layout's
+are the die, the utilization target and ratio, a placement density of
+0.80 and a setup margin of 0.05 ns in the ECO stage, and its spare
+control areas come from its own placement (109 clusters). The ECO stage
+also moves spare cells that legalizing left in a channel mouth out of it.
+Its figures are given in the following table beside the 3:2 layout's
+(``runs/signoff_release50.rst``).
+
+============================== ======================== ========================
+Figure                         3:2 layout               Compact layout
+============================== ======================== ========================
+Die                            2,523.36 x 1,682.10 um   2,222.40 x 1,666.98 um
+Utilization at the floorplan   47.90%                   55.10%
+Final utilization              59.7%                    67.8%
+Cell area                      1,854,442 um2            1,832,105 um2
+Routed wire length             6.91 mm                  6.22 mm
+Setup, ``func``, slow, 6.25 ns +0.067 ns                +0.006 ns
+Setup at 7.142 ns, slow        +0.959 ns                +0.898 ns
+Hold, every mode, fast         +0.061 ns                +0.052 ns
+Power, typ, 160 MHz            76.24 mW                 74.62 mW
+Power, typ, 140 MHz            67.29 mW                 65.84 mW
+Scan shift power, typ          54.25 mW                 53.64 mW
+Worst data transition, slow    0.791 ns                 0.936 ns
+Spare clusters and cells       113, 2,486               109, 2,398
+============================== ======================== ========================
+
+Both layouts are limited by the same path, from the scheduler's block
+select into a lane's residual in the former. The compact's shorter wires
+save 1.4 mW of combinational power at 160 MHz, and its denser band takes
+margin from the long datapath stages.

@@ -155,3 +155,8 @@ compact_a8,4ff9b0b,"compact_a6 with the ECO stage moving spare cells out of the 
 compact_a9,4ff9b0b,"compact_a6 with spare clusters kept 15 um clear of the channel mouths alone (one cluster moved; -0.259 ns behind the tree; 17 gcells over capacity on TopMetal1 over u_org0; stopped; not kept)",-0.099,,,17,,,
 compact_a10,4ff9b0b,"compact_a6 with the ECO stage moving spare cells out of the channel mouths and holding them FIRM there (3 moved, spare check passes; ECO stage -0.050 ns; sign-off slack and electrical pass: setup +0.0064 ns at 6.25 ns, hold +0.052; kept)",0.0064,0.000,0.052,0,0,,
 signoff_compact_a6,4ff9b0b,"make signoff-layout LAYOUT=compact on compact_a6, stopped after 26 min in DRC when the spare check was found to fail on it (passed before the stop: rebuilt, lock, design, size, bench, placement, structure, grid, antenna, coverage, crossings, macros, equiv, parasitics, electrical, corners, slack, mutants, exceptions, constrained, clocks, sdc, gatesim, power, ir, routing, lvs, rtl)",0.0007,,0.052,0,,,
+signoff_compact50,492649e,"make signoff-layout LAYOUT=compact on the layout of compact_a10 in the project folder (SIGNOFF PASS 31; every own check passed; wrote the fme_compact row of runs/signoff.csv; 81 min)",0.0064,0.000,0.052,0,0,1832105,
+function_compact50,492649e,"the compact configuration's bench, coverage and mutants with the 3:2 layout's extra bench runs added (coverage 99.862/99.006%; mutants 28 of 30, 19 of 20)",,,,,,,
+power_corners_compact50,492649e,"sign-off power and drop of the compact at the slow, typical and fast corners at 160 MHz (62.69, 74.62 and 91.73 mW)",,,,,,,
+handoff_fme50,492649e,"hand-off views of the 3:2 layout written again with the die's area in every model, and their read-back (pass; every port within 4.5 ps; model areas equal to the abstract's size; 22 min)",0.067,0.000,0.061,,,,
+ci50,492649e,"CI on a clean clone with HOME unset (6 passed; 0 failed; 12.7 min)",,,,,,,

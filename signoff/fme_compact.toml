@@ -35,6 +35,20 @@ corner   = "$power_corner"
 mode     = "$power_mode"
 workload = "$power_workload"
 
+# The 3:2 layout's extra bench runs, so that both layouts' function checks
+# read the same runs
+[[extra_bench]]
+top      = "fme_tb"
+files    = ["tb/fme_tb.sv"]
+plusargs = [
+  "+test=reset_core +seed=2",
+  "+test=mixed +seed=2",
+  "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+12",
+  "+test=reset_both +seed=4 +verilator+rand+reset+2 +verilator+seed+13",
+  "+test=fab_release +seed=6 +verilator+rand+reset+2 +verilator+seed+14",
+]
+
 # Targets of the slot: its die area, release 4.0's clock, power and
 # throughput
 [[goal]]
