@@ -488,7 +488,56 @@ routed on Metal1, so taking an input off its tie will often change Metal1.
 A change's route should reach the spare pins from Metal2 through Via1
 wherever it can, so that it changes Metal1 as little as possible.
 
-10. Not Checked
+10. Compact Layout
+==================
+
+10.1 Two View Sets
+------------------
+
+Release 5.0 gives the block two layouts of one synthesized netlist. The
+3:2 layout of the sections above (``make handoff``, views in
+``build/fme/handoff``) carries the specification's outline. The compact
+layout (``make LAYOUT=compact handoff``, views in
+``build/fme_compact/handoff``) fits the 1080p40 chip's slot of 2,222.40 x
+1,666.98 um (fme Specification, section 15). A chip uses one set. Both
+name the cell ``fme`` under the same file names, and they are told apart
+by the die: the abstract's ``SIZE`` is 2523.36 BY 1682.1 for the 3:2
+layout and 2222.4 BY 1666.98 for the compact, and every timing model
+gives the die's area as the cell's ``area`` (4,244,543.856 and
+3,704,696.352 um2). The read-back of each set holds every model's area to
+its abstract's size and the abstract to the layout's DEF. A top should
+check the same pairing before it places the block.
+
+The compact keeps the 3:2 layout's functions, ports, clocks, resets, scan
+chains, port budgets, drivers and loads, supplies and layers, so sections
+5 to 7 hold for it with its own clock arrivals. Its pins keep release
+1.2's order, layers and sizes on each edge: the north and south rows sit
+150.48 um further west (``clk`` at the centre of the north edge), and the
+west and east rows 15.12 um lower, so a neighbour's routes keep their
+shape. Its spare clusters lie on its own grid (109 clusters,
+``doc/spare_cells_compact.rst``).
+
+10.2 Outline and Pins
+---------------------
+
+.. include:: integration_compact_pins.rst
+
+10.3 Supply Pins
+----------------
+
+.. include:: integration_compact_supply.rst
+
+10.4 Clocks
+-----------
+
+.. include:: integration_compact_clocks.rst
+
+10.5 Static Drop and Power
+--------------------------
+
+.. include:: integration_compact_power.rst
+
+11. Not Checked
 ===============
 
 - The static drop was computed with ideal supplies at the block's TopMetal1

@@ -19,6 +19,8 @@ only documents, run records and targets that read the layout.
 ======= ========== ========== ================== =====================================
 Release Commit     Layout of  Sign-off run       Clean-clone check
 ======= ========== ========== ================== =====================================
+5.0     tag v5.0   492649e    signoff_release40, not run yet
+                              signoff_compact50
 4.0     32712be    a760531    signoff_release40  106 minutes, every check passed
                                                  (``runs/release_check_40.rst``)
 3.0     8554130    4beae66    signoff_release30, 95 minutes, every check passed
@@ -391,6 +393,40 @@ File                     Contents
 11. Figures
 ===========
 
+The main figures of release 5.0 are given below, for its two layouts. The
+3:2 layout is release 4.0's, byte for byte, and keeps its figures (runs
+signoff_release40, power_corners_40, shift_power_40 and grade_140). Those
+of the compact layout are from the whole sign-off of the layout of commit
+492649e and its power runs (runs signoff_compact50, power_corners_compact50
+and function_compact50).
+
+================================ ========================= =========================
+Figure                           Release 5.0, compact      Release 5.0, 3:2 (4.0)
+================================ ========================= =========================
+Die                              2,222.40 x 1,666.98 um    2,523.36 x 1,682.10 um
+Core clock                       6.25 ns (160 MHz)         6.25 ns (160 MHz)
+Power, typical, workload         74.62 mW at 160 MHz,      76.24 mW at 160 MHz,
+                                 65.84 mW at 140 MHz       67.29 mW at 140 MHz
+Power, slow / fast, workload     62.69 / 91.73 mW at       64.06 / 93.62 mW at
+                                 160 MHz                   160 MHz
+Power of scan shift, typical     53.64 mW                  54.25 mW
+Setup slack, slow, ``clk``       +0.006 ns at 6.25 ns,     +0.067 ns at 6.25 ns,
+                                 +0.898 ns at 7.142 ns     +0.959 ns at 7.142 ns
+Setup slack, slow, ``fab_clk``   +3.160 ns                 +3.103 ns
+Hold slack, fast                 +0.052 ns                 +0.061 ns
+Scan shift mode, setup / hold    +14.425 / +0.052          +14.491 / +0.061
+Scan capture mode, setup / hold  +7.811 / +0.052           +8.349 / +0.061
+Worst data transition, slow      0.936 ns                  0.791 ns
+Clock skew, insertion (own)      0.275 / 1.774 ns          0.274 / 2.028 ns
+Synthesized cells                78,492, the same netlist  78,492
+Utilization                      67.8%                     59.7%
+Cell area, routed wire length    1,832,105 um2, 6.22 mm    1,854,442 um2, 6.91 mm
+Hold buffers                     329                       320
+Spare cells, gates               2,398, 109 gates          2,486, 113 gates
+Static drop, worst rail          0.12%                     0.11%
+Masks changed from the last      all, new layout           none
+================================ ========================= =========================
+
 The main figures of release 4.0 are given below beside release 3.0's.
 Those of 4.0 are from the whole sign-off of the layout of commit a760531
 and its power runs (runs signoff_release40, power_corners_40,
@@ -495,6 +531,14 @@ Every figure stays inside its limit.
 
 12. Known Weaknesses
 ====================
+
+- Release 5.0: the compact layout keeps +0.006 ns of setup at 6.25 ns on
+  the scheduler's block select into a lane's residual, 0.197 ns of
+  clock-path slew against 0.20 ns and 0.936 ns of data transition against
+  1.0 ns, on one exact layout that small changes before the ECO stage
+  moved by 0.1 to 0.3 ns. Three of its spare cells stand FIRM outside a
+  channel mouth. The whole release has not yet been rebuilt from a clean
+  clone in one piece.
 
 - Release 4.0: setup keeps +0.067 ns at 6.25 ns and scan shift power
   0.15 mW under its bound, and the RTL levers that would give more were

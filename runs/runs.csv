@@ -160,3 +160,4 @@ function_compact50,492649e,"the compact configuration's bench, coverage and muta
 power_corners_compact50,492649e,"sign-off power and drop of the compact at the slow, typical and fast corners at 160 MHz (62.69, 74.62 and 91.73 mW)",,,,,,,
 handoff_fme50,492649e,"hand-off views of the 3:2 layout written again with the die's area in every model, and their read-back (pass; every port within 4.5 ps; model areas equal to the abstract's size; 22 min)",0.067,0.000,0.061,,,,
 ci50,492649e,"CI on a clean clone with HOME unset (6 passed; 0 failed; 12.7 min)",,,,,,,
+handoff_compact50,492649e,"hand-off views of the compact layout and their read-back (pass with no allowance; every port within 2.5 ps; model areas equal to the abstract's size; 24 min)",0.0064,0.000,0.052,,,,
