@@ -438,7 +438,7 @@ DR-43 CI proved only the 3:2 layout's stitched       low      CI runs the floorp
 DR-44 ECO 1's reach on the compact was measured at   low      The spare check finds ECO 1's 22 registers by  The spare check of both layouts; with
       the 3:2 layout's positions                              their RTL names in the checked DEF, follows    the reach cut to 60 um (3:2) and 40 um
                                                               their fan-in back to the first register, port  (compact) it failed
-                                                              or macro (89 cells on the 3:2 layout, 97 on
+                                                              or macro (89 cells on the 3:2 layout, 98 on
                                                               the compact) and measures 300 um from those
                                                               cells; the compact's control areas come from
                                                               its own placement

@@ -980,6 +980,17 @@ the final DEF. It fails unless all of the following hold:
 The check was seen to fail on a copy of the DEF with one mux removed and on
 one with a tie driving a functional pin.
 
+From release 5.0 the check takes ECO 1's cells from the layout that it
+checks, since the compact layout places the units elsewhere and the 3:2
+layout was laid out again from synthesis in release 2.0. It finds the 22
+registers of section 10.2 by their RTL names in the final DEF
+(``doc/eco1_registers.txt``) and follows their data and scan inputs back
+through combinational cells to the first register, port or macro pin. That
+gives 89 cells on the 3:2 layout and 98 on the compact, under the 146 of
+section 10.4, and the 300 um reach is measured from them. Within 300 um
+of them the 3:2 layout has 68 flops, 453 gates and 68 buffers, the compact
+80, 514 and 79.
+
 11.5 Use in a Change
 --------------------
 
