@@ -66,9 +66,12 @@ The 3:2 layout is release 4.0's. It was rebuilt from synthesis with this
 release's flow, and ``make signoff-digest`` found its synthesized netlist
 and final DEF equal to the digests of release 4.0's
 (``signoff/release40_digests.txt``, written from the clean clone of v4.0,
-run release_check_40). Its sign-off was not run again, since its layout
-did not change; its figures stay those of run signoff_release40. Its new
-own checks passed on it: net names (102,209 nets, 245,814 instances),
+run release_check_40). ``make signoff-layout`` judged it whole again at
+commit 503e48a (run signoff_fme50, 99 minutes): SIGNOFF PASS fme with 31
+checks and every own check, with every figure of run signoff_release40
+again (``runs/signoff.csv`` unchanged, 54.25 mW in scan shift, +0.959 ns
+and 67.29 mW at 7.142 ns, the monitor's 12 of 12 runs, the digests
+equal). Its new own checks passed on it: net names (102,209 nets, 245,814 instances),
 pin rows (offsets 0), and ECO 1's reach from its registers and their
 fan-in (22 registers, 67 fan-in cells, 68 flops, 453 gates and 68 buffers
 within 300 um). Its views were written again with the die's area in
@@ -207,8 +210,8 @@ Each own check of this release was run once on a bad input, and failed:
 5. Unchecked
 ============
 
-The 3:2 layout's sign-off, power runs and 140 MHz grade were not run again
-in this release; its final DEF is release 4.0's byte for byte. The whole
+The 3:2 layout's power runs at the slow and fast corners were not run
+again; its final DEF is release 4.0's byte for byte. The whole
 ``make signoff handoff handoff-check`` of both layouts from a clean clone
 of the release commit has not been run. The compact's power was taken on
 the same testbench activity as the 3:2 layout's, and its scan shift and
