@@ -207,7 +207,7 @@ include eco/masks.mk
 
 # Both layouts are placed, stitched and proved. The compact one's steps run
 # in its own build folder.
-CI_STEPS := ci-function monitor ci-flow ci-early ci-flow-compact ci-early-compact
+CI_STEPS := ci-function monitor monitor-lanes3 ci-flow ci-early ci-flow-compact ci-early-compact
 
 .PHONY: ci ci-function ci-early
 ci:
@@ -375,6 +375,14 @@ monitor:
 
 signoff-monitor:
 	$(MAKE) --no-print-directory monitor MONITOR_DIR=$(CHECKS_DIR)/monitor
+
+# The same runs on a scratch copy of the RTL built with three SATD lanes, so
+# that the engine's read-to-cost check holds its three-lane limit too. The
+# clock gate table is the two-lane netlist's and is not judged there.
+.PHONY: monitor-lanes3
+monitor-lanes3:
+	python3 scripts/monitor_runs.py --models $(SIM_MODELS) --simulator "$(SIM_COMMAND)" \
+	  --work $(BUILD)/monitor_lanes3 --lanes 3
 
 # Registers behind each clock gate, from the synthesized netlist
 gate-table: $(SYNTH_DIR)/$(DESIGN_TOP)_synth.v scripts/gate_registers.py

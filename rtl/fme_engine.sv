@@ -377,4 +377,73 @@ module fme_engine
                    && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
                    |-> satd_valid[0] && $past(rd_block_last, 10));
 
+  // Every block, queued for a lane or not, must reach its partition
+  // accumulation (satd_valid) at most READ_TO_COST_LIMIT cycles after the
+  // window read that completed its block row (rd_block_last). Block rows
+  // issue in the order in which their reads complete, so the cycle of each
+  // such read waits in a queue until the last group of its block row has
+  // issued (shift_four or shift_five). Each issued group carries its block
+  // row's read cycle through the four stages to the accumulators, where the
+  // lanes that accumulate must be the lanes that it issued to. The limit is
+  // the schedule's worst case: 37 cycles with two lanes and 25 with three
+  // (specification section 5.2), against the ten cycles of a block issued
+  // without a wait. A reset empties the queue and the stages, and the
+  // worst latency seen since the first reset is kept for the activity
+  // monitor's report.
+  localparam int READ_TO_COST_LIMIT = (L == 2) ? 37 : 25;
+
+  logic [15:0]  check_cycle = 16'd0;
+  logic [15:0]  read_cycle [4];
+  logic [1:0]   read_head;
+  logic [1:0]   read_tail;
+  logic [2:0]   read_count;
+  logic         block_row_end;
+  logic [L-1:0] group_lanes [4];
+  logic [15:0]  group_read [4];
+  logic [15:0]  read_to_cost;
+  logic [15:0]  read_to_cost_worst = 16'd0;
+
+  assign block_row_end = shift_four || shift_five;
+  assign read_to_cost  = check_cycle - group_read[3];
+
+  always_ff @(posedge clk) begin
+    check_cycle <= check_cycle + 16'd1;
+    if (!rst_n) begin
+      read_head          <= 2'd0;
+      read_tail          <= 2'd0;
+      read_count         <= 3'd0;
+      for (int stage = 0; stage < 4; stage++) begin
+        group_lanes[stage] <= '0;
+        group_read[stage]  <= 16'd0;
+      end
+    end else begin
+      if (rd_block_last) begin
+        read_cycle[read_tail] <= check_cycle;
+        read_tail             <= read_tail + 2'd1;
+      end
+      if (block_row_end) begin
+        read_head <= read_head + 2'd1;
+      end
+      read_count     <= read_count + {2'd0, rd_block_last} - {2'd0, block_row_end};
+      group_lanes[0] <= issue_valid;
+      group_read[0]  <= read_cycle[read_head];
+      for (int stage = 1; stage < 4; stage++) begin
+        group_lanes[stage] <= group_lanes[stage - 1];
+        group_read[stage]  <= group_read[stage - 1];
+      end
+      if (reset_seen && group_lanes[3] != '0 && read_to_cost > read_to_cost_worst) begin
+        read_to_cost_worst <= read_to_cost;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(issue_valid != '0 && read_count == 3'd0));
+      assert (!(rd_block_last && read_count == 3'd4));
+      assert (satd_valid == group_lanes[3]);
+      assert (group_lanes[3] == '0 || read_to_cost <= 16'(READ_TO_COST_LIMIT));
+    end
+  end
+
 endmodule

@@ -81,6 +81,13 @@ name  = "tid_other_slot"
 patch = "tests/faults/tid_other_slot.patch"
 fails = "bench"
 
+# The engine's read-to-cost check with its limit one cycle below the stated
+# worst case (36 cycles with two lanes), so that the workload run fails
+[[fault]]
+name  = "read_to_cost_one_below"
+patch = "tests/faults/read_to_cost_one_below.patch"
+fails = "bench"
+
 # Targets of release 4.0: power on the workload run at the typical corner
 # with the core clock at 6.25 ns, and the workload's throughput
 [[goal]]

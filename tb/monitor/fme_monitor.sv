@@ -142,6 +142,22 @@ module fme_gate_monitor (
 endmodule
 
 // ============================================================================
+// Read-to-cost latency
+// ============================================================================
+
+// The engine's own check measures every block from the window read that
+// completed its block row to its partition accumulation and keeps the worst
+// figure since the first reset; the run reports it.
+module fme_latency_monitor (
+  input logic [15:0] worst
+);
+
+  final
+    $display("MONITOR latency read_to_cost_worst %0d", worst);
+
+endmodule
+
+// ============================================================================
 // Binds
 // ============================================================================
 
@@ -155,6 +171,8 @@ bind fme_sched fme_macroblock_counter u_macroblock_counter (
   .rst_n    (rst_n),
   .finished (mb_state == MB_RUN && mb_done)
 );
+
+bind fme_engine fme_latency_monitor u_latency_monitor (.worst(read_to_cost_worst));
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist fme_sram_monitor u_sram_monitor (
   .clk (A_CLK),
