@@ -30,10 +30,12 @@ ID    Failing case                                   Severity Fix               
 DR-1  A phase buffer one block row deep idles the    high     Phase buffer of two block rows, ping-ponged;   Workload run, ``cycles_per_mb``; cycle
       lanes about 10 cycles at each block row, for                the budget recounted from a cycle model        model of the schedule
       600 to 656 cycles per macroblock
-DR-2  Candidates queued for a lane reach their cost  high     Ten pipeline stages from window read to cost;  RTL assertion on an unqueued block's
-      up to 27 cycles after their window read, so no          the phase buffer wait adds to that, and the    latency; workload run
-      schedule keeps every sample within 10 cycles            interleave of partitions hides the decision
-                                                              turnaround
+DR-2  Candidates queued for a lane reach their cost  high     None that keeps the throughput: ten pipeline   RTL check of every block's latency
+      up to 37 cycles after the read that completed           stages from window read to cost, the wait      against 37 (two lanes) and 25 (three
+      their block row with two lanes and 25 with              for a lane adds to that, and the interleave    lanes) cycles in every run; fault
+      three, so no schedule keeps every sample                of partitions hides the decision turnaround.   ``read_to_cost_one_below``; ``make
+      within 10 cycles                                        The ten-cycle requirement is listed as missed  monitor`` and ``make monitor-lanes3``
+                                                              for queued blocks
 DR-3  The upsampled base residual has no source      medium   The former holds the 256 x 9-bit upsampled     Workload run with residual prediction;
       during quarter-pel passes                               residual of the current macroblock; the next   RTL assertion on the store
                                                               one is staged and upsampled at its start

@@ -44,6 +44,10 @@ Macroblock rate at 160 MHz     326,400 per second (1080p40) at 490 cycles
 Window                         64 x 64 integer pixels per macroblock
 SATD lanes                     ``SATD_LANES``, 2 or 3
 Datapath depth                 10 stages from window read to partition cost
+Read-to-cost latency           10 cycles at most required; 10 for a block
+                               issued without a wait, up to 37 with two lanes
+                               and 25 with three for a queued block (missed,
+                               section 5.2)
 SRAM macros                    six 256 x 64 and one 256 x 32
 Scan                           full scan, eight chains
 ============================== =================================================
@@ -241,14 +245,48 @@ Cycle Stage
 
 Compare-and-update takes one cycle for each partition. All nine candidates
 of a block row are formed from the same reads, so a block that waits in the
-phase buffer for a lane adds its wait to this latency. In a 16x16 pass the
-last block of a block row waits up to 18 cycles. No schedule with two or
-three lanes and 16-pixel reads keeps every sample within ten cycles of its
-read and also meets 560 cycles a macroblock (design review DR-2). The block
-therefore meets the ten-cycle latency for every block that is issued
-without a wait, which an RTL assertion checks in every run, and the
-interleave of partitions hides the longer decision turnaround of queued
-blocks.
+phase buffer for a lane adds its wait to this latency. The requirement of at
+most ten cycles from a window read to the updated partition cost is met only
+by a block that is issued in the cycle after its block row's last pair is
+written. For a queued block it is missed, as the following table gives.
+
+============ =============== ================= ================= ============
+Lanes        Block issued    Longest wait for  Worst read-to-    Requirement
+             without a wait  a lane            cost latency
+============ =============== ================= ================= ============
+2            10 cycles       27 cycles         37 cycles         10 cycles
+3            10 cycles       15 cycles         25 cycles         10 cycles
+============ =============== ================= ================= ============
+
+The cause is the ratio of reads to lane work. With two lanes a 16x16 block
+row needs 18 issue cycles (4 block columns of 9 candidates, two a cycle)
+while its reads take 8, so the lanes fall further behind the reads from one
+block row to the next, until the phase buffer's nine pairs stop the reads.
+For example, in a 16x16 pass with two lanes:
+
+- Cycle t - 8: the second read of the last row of block row 0. Block row 0
+  issues its 36 blocks from t - 2 to t + 15.
+- Cycle t: the second read of the last row of block row 1. Its pairs are
+  written by t + 5, but the lanes are busy with block row 0.
+- Cycles t + 16 to t + 33: block row 1 issues. Its last block reaches the
+  partition accumulation at t + 37.
+
+No schedule with two or three lanes and 16-pixel reads keeps every sample
+within ten cycles of its read and also meets 560 cycles a macroblock (design
+review DR-2); meeting both would take a change of the schedule or the
+architecture. The interleave of partitions hides the longer decision
+turnaround of queued blocks from the throughput.
+
+An RTL check in ``fme_engine`` measures every block, queued or not, from the
+window read that completed its block row to its partition accumulation, and
+fails any run in which a block takes longer than the table's worst case for
+the built lane count. It runs in every run of the testbench, and the
+activity monitor's runs (``make monitor`` and, on a copy of the RTL built
+with three lanes, ``make monitor-lanes3``) report the worst figure of each
+run: 37 and 25 cycles in each of the twelve runs. With the limit set one
+cycle lower, the workload run fails (the sign-off's fault
+``read_to_cost_one_below``). A second check holds a block issued without a
+wait to exactly ten cycles.
 
 6. Clocks, Resets and Scan
 ==========================
@@ -1489,8 +1527,10 @@ Uncertainty, derates           0.21 / 0.05 ns, 5%       unchanged
 Setup and hold, 3 modes,       +0.480 / +0.047 ns       at least 0 at 6.25 ns;
 3 corners                                               shift and capture at 40 ns
 Throughput, workload run       485 cycles per MB        490 at most
-Read-to-cost latency           10 cycles, compare-and-  unchanged
-                               update in 1 cycle
+Read-to-cost latency           10 cycles required; 37   unchanged (missed for
+                               with two lanes for a     queued blocks, section
+                               queued block; compare-   5.2)
+                               and-update in 1 cycle
 Power, func, typ, workload     66.60 mW at 140 MHz      78.5 mW at most at 160 MHz
 Power of the same layout at    66.60 mW                 68.7 mW at most
 140 MHz, typ
