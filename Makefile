@@ -607,8 +607,8 @@ power-breakdown: $(FINAL_DEF) scripts/power_breakdown.py scripts/cell_units.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --run $(POWER_BREAKDOWN_RUN) \
 	  -o $(POWER_BREAKDOWN_OUT) --csv $(POWER_BREAKDOWN_OUT:.rst=.csv)
 
-.PHONY: integration-tables unit-picture
-integration-tables:
+.PHONY: integration-tables unit-picture chain-table
+integration-tables: chain-table
 	python3 scripts/pin_table.py $(FINAL_DEF) --run $(SIGNOFF_RUN) \
 	  --pins doc/integration$(DOC_SUFFIX)_pins.rst --supply doc/integration$(DOC_SUFFIX)_supply.rst
 	python3 scripts/signoff_table.py --report $(SIGNOFF_DIR)/report.json --run $(SIGNOFF_RUN) \
@@ -616,6 +616,13 @@ integration-tables:
 	  --shift $(SHIFT_DIR)/report.json --shift-run $(SHIFT_RUN) \
 	  --grade $(GRADE_DIR)/report.json --grade-run $(GRADE_RUN) --grade-period $(GRADE_PERIOD) \
 	  --clocks-out doc/integration$(DOC_SUFFIX)_clocks.rst --power-out doc/integration$(DOC_SUFFIX)_power.rst
+
+# Scan chains traced through the final netlist
+chain-table: $(FINAL_NETLIST) scripts/scan_shift.py
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --top $(DESIGN_TOP) \
+	  --liberty $(word 1,$(SLOW_LIBS)) --bench tb/scan/fme_scan_tb.sv --models $(SIM_MODELS) \
+	  --simulator "$(SIM_COMMAND)" --work $(CHECKS_DIR)/chain_table --trace-only \
+	  --table doc/integration$(DOC_SUFFIX)_chains.rst --run $(SIGNOFF_RUN) --layout $(SIGNED_NAME)
 
 unit-picture: $(FINAL_DEF) scripts/unit_picture.py scripts/cell_units.py
 	python3 scripts/unit_picture.py $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
