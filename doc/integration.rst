@@ -367,18 +367,16 @@ deblocking filter must not send before edge 3. A passed beat leaves on
 7.2 Scan
 --------
 
-The block has full scan in the eight chains listed below. The chain lengths
-are those of the layout of run signoff_release20, and include the spare
-flops (section 9).
+The block has full scan in eight chains. Chains 0 to 6 hold the ``clk``
+flops and chain 7 the ``fab_clk`` flops alone. The scan inputs
+``scan_in[0]`` to ``scan_in[6]`` and outputs ``scan_out[0]`` to
+``scan_out[6]`` are on the north edge, ``scan_in[7]`` on the west edge and
+``scan_out[7]`` on the east edge. The chain lengths differ between the two
+layouts, since each is stitched by location after its own placement. The
+3:2 layout's chains are given below, and the compact layout's in section
+10.6.
 
-========== ========= ================ ================= ====================
-Chain      Clock     Input            Output            Flops
-========== ========= ================ ================= ====================
-0 to 6     clk       ``scan_in[n]``,  ``scan_out[n]``,  2,290 or 2,291 each
-                     north            north
-7          fab_clk   ``scan_in[7]``,  ``scan_out[7]``,  264
-                     west             east
-========== ========= ================ ================= ====================
+.. include:: integration_chains.rst
 
 Both clocks shift at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` at 1,
 and the tester drives and samples the scan ports 10 ns from the clock edge.
@@ -424,8 +422,9 @@ clocks, with both clocks at 40 ns. The sign-off simulates it on the final
 netlist, as it does the functional workload.
 
 The sign-off starts every register at 0, so a flop toggles only once the
-data from its chain's input has reached it. The 2,291 shifts that fill the
-longest chain carry about half the toggles of later ones, and the run takes
+data from its chain's input has reached it. The shifts that fill the
+longest chain (2,293 flops on the 3:2 layout, 2,292 on the compact) carry
+about half the toggles of later ones, and the run takes
 50,000 shifts (``SHIFT_CYCLES``) so that they lower the average by about
 1%. In trial runs on the first layout of release 1.1 (run library_first),
 3,257 and 20,000 shifts read 18% and 2% below 50,000.
@@ -509,8 +508,8 @@ its abstract's size and the abstract to the layout's DEF. A top should
 check the same pairing before it places the block.
 
 The compact keeps the 3:2 layout's functions, ports, clocks, resets, scan
-chains, port budgets, drivers and loads, supplies and layers, so sections
-5 to 7 hold for it with its own clock arrivals. Its pins keep release
+port budgets, drivers and loads, supplies and layers, so sections 5 to 7
+hold for it with its own clock arrivals and scan chain lengths. Its pins keep release
 1.2's order, layers and sizes on each edge: the north and south rows sit
 150.48 um further west (``clk`` at the centre of the north edge), and the
 west and east rows 15.12 um lower, so a neighbour's routes keep their
@@ -536,6 +535,11 @@ shape. Its spare clusters lie on its own grid (109 clusters,
 --------------------------
 
 .. include:: integration_compact_power.rst
+
+10.6 Scan Chains
+----------------
+
+.. include:: integration_compact_chains.rst
 
 11. Not Checked
 ===============

@@ -21,7 +21,7 @@ may change in any cycle. The table lists every port.
 ============== ===== ======= ======= ============================================
 Port           Width Dir     Clock   Function
 ============== ===== ======= ======= ============================================
-clk            1     in              Core clock, 140 MHz
+clk            1     in              Core clock, 160 MHz (140 MHz parts)
 rst_n          1     in              Core reset, asynchronous, active low
 fab_clk        1     in              Fabric clock, 100 MHz, feedthrough only
 fab_rst_n      1     in              Fabric reset, asynchronous, active low
@@ -178,7 +178,8 @@ k / 2, columns 8 (k mod 2) to 8 (k mod 2) + 7, column 8 (k mod 2) + i in bits
 8i + 7 to 8i. Data beats 32 to 47 carry the 8 x 8 base layer residual that
 lies under the macroblock: beat 32 + m holds base row m / 2, base columns
 4 (m mod 2) to 4 (m mod 2) + 3, sample 4 (m mod 2) + i in bits 16i + 8 to
-16i as a 9-bit signed value (bits 16i + 15 to 16i + 9 are ignored). The
+16i as a 9-bit signed value (bits 16i + 15 to 16i + 9 may hold any value
+and are ignored). The
 residual beats are always sent, and ignored when the command's ``rp`` is 0.
 ``org_last`` must be set on data beat 47 and on no other beat of the load.
 
@@ -186,10 +187,11 @@ residual beats are always sent, and ignored when the command's ``rp`` is 0.
 =============================
 
 Each macroblock command takes one of two command slots at decode. A slot is
-freed when the result record of its macroblock has been handed to the result
-stream, or when the macroblock has failed and both load ports have passed
+freed once at most the last two beats of its result record remain to be
+taken, or when the macroblock has failed and both load ports have passed
 it. ``cmd_ready`` is low while a decoded macroblock command waits for a free
-slot.
+slot, so with ``res_ready`` low from reset the block takes three macroblock
+commands.
 
 Each load port serves the slots in command order. The slot that a port
 serves next is the oldest one that the port has not yet passed; it is the
@@ -198,7 +200,9 @@ Loads and commands come from different units, and a load may arrive before
 its command. A load header is held, with ready low, until the port has a
 due slot, and is then compared with the due slot's tag. A header that does
 not match is held further until the port also has a next slot, so that the
-outcome never depends on arrival times. The table gives the outcomes.
+outcome never depends on arrival times. Consecutive macroblock commands
+must carry different tags, since a load is matched by its tag alone. The
+table gives the outcomes.
 
 ========================================== =====================================================
 Case                                       Outcome
@@ -216,12 +220,16 @@ Length wrong                               The macroblock fails (code 3 or 6); a
 Load for a macroblock that already failed  Taken and discarded without an error record
 ========================================== =====================================================
 
-A macroblock fails at most once and gives exactly one error record. Where
+A macroblock fails at most once and gives exactly one error record. A
+failed macroblock gives no result record. Where
 both ports fault the same macroblock, the record carries the code of the
 fault that is seen first, and which of the two codes it carries is free. Its
 other load is still passed in order, and discarded when it arrives, so every
 later macroblock keeps its own loads. A port that passes a slot moves on to
-the next command's tag.
+the next command's tag. The block recovers from one missing load at a time
+on a port. After two in a row it discards later loads on that port (code 4
+or 7) and takes no command until one of the missing loads arrives or a core
+reset.
 
 A window load writes the window set of its slot (set A for slot 0, set B for
 slot 1). The engine reads only the set of the macroblock that it is
@@ -283,8 +291,9 @@ Code  Fault
 ===== =================================================================
 
 Result records come out in command order. The position of an error record
-among result records depends on when the fault is seen, and is free: a
-receiver must match records by tag. Result backpressure holds the engine at
+among result records depends on when the fault is seen, and is free, and
+so is the order of error records among themselves. A receiver must match
+records by tag. Result backpressure holds the engine at
 the end of its macroblock; it never drops a record or a load beat.
 
 7. Feedthrough
@@ -298,7 +307,8 @@ hold 0 while ``fab_rst_n`` is low and for two edges after it rises. Let edge
 1 be the first rising edge of ``fab_clk`` after ``fab_rst_n`` rises. A beat
 sampled at edge 3 or later is passed; a beat sampled at edge 2 or earlier is
 dropped. The release latency is therefore three ``fab_clk`` edges, and the
-deblocking filter must not send before it.
+deblocking filter must not send before it. ``ft_out_data`` is free while
+``ft_out_valid`` is 0.
 
 8. Resets
 =========

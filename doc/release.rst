@@ -89,9 +89,9 @@ fme Netlist Change Steps.
 
 Release 5.0 adds a second layout of release 4.0's block, ``fme_compact``,
 for the 1080p40 chip's slot of 2,222.40 x 1,666.98 um, beside release
-4.0's 3:2 layout, which is unchanged. The RTL, the synthesized netlist and
-every proof are release 4.0's. The changes are listed below, each with
-its reason.
+4.0's 3:2 layout, which is unchanged. The RTL's logic, the synthesized
+netlist and every proof are release 4.0's. The changes are listed below,
+each with its reason.
 
 - Compact layout. ``make LAYOUT=compact`` builds the same netlist on the
   slot's die into ``build/fme_compact``, with its settings in
@@ -119,6 +119,24 @@ its reason.
   sets cannot be mixed (fme Integration Notes, section 10).
 - Threads. Every layout stage runs on 8 threads, fixed in
   ``tools/tools.mk``.
+- Read-to-cost latency. The requirement of ten cycles from a window read
+  to the updated partition cost holds only for a block issued to a lane
+  without a wait. A queued block takes up to 37 cycles with two lanes and
+  25 with three, and the documents now list this as a miss (fme
+  Specification, section 5.2). The engine's check, which held only
+  unqueued blocks, now measures every block against those figures in
+  every run, and ``make monitor-lanes3`` runs it with three lanes in CI.
+  The check is not synthesized, so the netlist is unchanged.
+- Port rules. The interface description states the rules that a port-level
+  test needs and that were missing or stale: the core clock's 160 MHz,
+  the residual bits that may hold any value, no result record for a
+  failed macroblock, when a slot is freed, the block's behaviour after
+  two missing loads in a row on one port, distinct tags on consecutive
+  commands, the free order of error records and ``ft_out_data`` while not
+  valid. The specification gives the result latency bound and the
+  functional bound of ``rst_n``, and the integration notes and the
+  specification give each layout's scan chain lengths from its final
+  layout.
 
 Release 4.0's layout is the 3:2 layout of this release, and the same
 sources build it byte for byte. Release 4.0 (commit 32712be, tag v4.0) is

@@ -219,6 +219,10 @@ Pass  Kind          Reads       Lane issues
 The model gives 481 cycles a macroblock back to back with two lanes, and 421
 with three. The budget of the requirement is 560, and the plan's target 525.
 
+With ``res_ready`` at 1, a result record ends at most 487 cycles (two lanes)
+or 427 cycles (three lanes) after the later of its macroblock's last command
+or load beat and the end of the previous result record.
+
 5.2 Latency
 -----------
 
@@ -350,17 +354,15 @@ flops end. Skew between gated branches would otherwise need hold buffers on
 the shift paths. Each chain ends on a flop that the reset clears, so that
 every scan output is known after reset. Many gates hold no such flop, so
 each chain's end is chosen first, as the nearest such flop to the end of a
-trial cut, and the rest is cut into chains of 2,290 or 2,291 flops. Spare
-flops are cleared by the reset, so they may end a chain. No chain ends on
-a synchronizer's first stage. The chains are given in the following table.
+trial cut, and the rest is cut into chains within one flop of each other.
+Spare flops are cleared by the reset, so they may end a chain. No chain
+ends on a synchronizer's first stage. Each layout is stitched after its own
+placement, so each has its own chain lengths. The chains of the 3:2 layout
+are given first, then those of the compact layout.
 
-========== ========= ================================ =============================
-Chains     Clock     Flops in release 2.0             Flops in release 1.2
-========== ========= ================================ =============================
-0 to 6     clk       six of 2,291 and one of 2,290,   six of 2,259 and one of 2,260
-                     222 spare flops among them
-7          fab_clk   264, four spare flops among them 260
-========== ========= ================================ =============================
+.. include:: integration_chains.rst
+
+.. include:: integration_compact_chains.rst
 
 The scan modes are set by ``test_mode`` and ``scan_en``, which are both 1
 in the shift mode. In test modes the reset synchronizers pass the reset
@@ -385,7 +387,7 @@ Clock gates         test input at 0, each gate       test input held at 1, every
                     was high, enable setup and hold  every edge, the enable no longer
                     timed                            decides
 Reset pins          reach the synchronizers' first   reach every flop's asynchronous
-                    stages only, bounded to 3.5 ns   pin and the port readies through
+                    stages only, bounded to 3.125 ns pin and the port readies through
                     (``rst_n``) and 5.0 ns           the bypass and the reset tree,
                     (``fab_rst_n``)                  bounded to 20 ns
 Reset tree          timed from the second stage on   timed from the pins, recovery
