@@ -287,7 +287,8 @@ fails any run in which a block takes longer than the table's worst case for
 the built lane count. It runs in every run of the testbench, and the
 activity monitor's runs (``make monitor`` and, on a copy of the RTL built
 with three lanes, ``make monitor-lanes3``) report the worst figure of each
-run: 37 and 25 cycles in each of the twelve runs. With the limit set one
+run: 37 and 25 cycles in each of the twelve runs (run read_to_cost_35,
+``runs/read_to_cost.rst``). With the limit set one
 cycle lower, the workload run fails (the sign-off's fault
 ``read_to_cost_one_below``). A second check holds a block issued without a
 wait to exactly ten cycles.
