@@ -1531,9 +1531,10 @@ Setup and hold, 3 modes,       +0.480 / +0.047 ns       at least 0 at 6.25 ns;
 3 corners                                               shift and capture at 40 ns
 Throughput, workload run       485 cycles per MB        490 at most
 Read-to-cost latency           10 cycles required; 37   unchanged (missed for
-                               with two lanes for a     queued blocks, section
-                               queued block; compare-   5.2)
-                               and-update in 1 cycle
+                               with two lanes and 25    queued blocks, section
+                               with three for a queued  5.2)
+                               block; compare-and-
+                               update in 1 cycle
 Power, func, typ, workload     66.60 mW at 140 MHz      78.5 mW at most at 160 MHz
 Power of the same layout at    66.60 mW                 68.7 mW at most
 140 MHz, typ
