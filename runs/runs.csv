@@ -163,3 +163,4 @@ ci50,492649e,"CI on a clean clone with HOME unset (6 passed; 0 failed; 12.7 min)
 handoff_compact50,492649e,"hand-off views of the compact layout and their read-back (pass with no allowance; every port within 2.5 ps; model areas equal to the abstract's size; 24 min)",0.0064,0.000,0.052,,,,
 signoff_fme50,503e48a,"make signoff-layout LAYOUT=fme on the 3:2 layout rebuilt with this release's flow (digests equal to release 4.0's; SIGNOFF PASS 31; every own check passed with the new ones; runs/signoff.csv unchanged; 99 min)",0.067,0.000,0.061,0,0,1854442,
 ci50b,503e48a,"CI on a clean clone with HOME unset (6 passed; 0 failed; 12.8 min)",,,,,,,
+ci_rtc,f603fea,"CI on a clean clone with HOME unset, beside a whole sign-off (7 passed with monitor-lanes3; 0 failed; 19.5 min)",,,,,,,
