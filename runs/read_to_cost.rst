@@ -82,6 +82,30 @@ The synthesized netlist of commit e421b77 is byte-equal to release 4.0's
 (sha256 e1bba3ef...), so both layouts stay as they were and no change to
 the layout or its scripts is needed.
 
+Both layouts were then signed off with the check in place by ``make
+signoff`` in one target, from a clean clone of commit d629a78 with an
+empty build folder (run signoff_rtc, 3 hours 50 minutes, largest process
+11.6 GB).
+The flow rebuilt both layouts, and their final DEFs and netlists equal
+those of runs signoff_release40 and signoff_compact50. The lock is not
+compared outside the project folder, so each run counts 30 checks, and
+``runs/signoff.csv`` was left unchanged.
+
+.. code-block:: text
+
+   fme: SIGNOFF PASS fme: 30 passed; not applicable: lock, frozen, levels,
+        record; every own check passed
+   fme_compact: SIGNOFF PASS fme_compact: 30 passed; not applicable: lock,
+        frozen, levels, record; every own check passed
+   read-to-cost latency: worst 37 cycles over 12 runs
+   release digest: PASS, 2 files equal to signoff/release40_digests.txt
+
+Every figure of the README's targets table came out again: setup at 6.25 ns
++0.067 and +0.006 ns, hold +0.061 and +0.052 ns, power 76.24 and 74.62 mW,
+scan shift power 54.25 and 53.64 mW, 140 MHz grade power 67.29 and 65.84
+mW (3:2 and compact). Coverage read 99.865% of lines and 99.025% of
+branches, and the mutants 28 of 30 and 19 of 20 with the same survivors.
+
 4. Not Done
 ===========
 

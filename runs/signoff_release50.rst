@@ -213,6 +213,8 @@ Each own check of this release was run once on a bad input, and failed:
 The 3:2 layout's power runs at the slow and fast corners were not run
 again; its final DEF is release 4.0's byte for byte. The whole
 ``make signoff handoff handoff-check`` of both layouts from a clean clone
-of the release commit has not been run. The compact's power was taken on
+of the release commit has not been run. ``make signoff`` of both layouts
+in one target was run later from a clean clone of commit d629a78 (run
+signoff_rtc, ``runs/read_to_cost.rst``). The compact's power was taken on
 the same testbench activity as the 3:2 layout's, and its scan shift and
 140 MHz power at the typical corner only.
