@@ -86,8 +86,11 @@ Both layouts were then signed off with the check in place by ``make
 signoff`` in one target, from a clean clone of commit d629a78 with an
 empty build folder (run signoff_rtc, 3 hours 50 minutes, largest process
 11.6 GB).
-The flow rebuilt both layouts, and their final DEFs and netlists equal
-those of runs signoff_release40 and signoff_compact50. The lock is not
+The flow rebuilt both layouts. The 3:2 layout's synthesized netlist and
+final DEF equal release 4.0's digests, and the compact layout's final DEF
+and netlist equal those that the project folder built from the same
+sources; no digest of run signoff_compact50's DEF was kept, so that
+comparison rests on its figures, which are equal. The lock is not
 compared outside the project folder, so each run counts 30 checks, and
 ``runs/signoff.csv`` was left unchanged.
 
