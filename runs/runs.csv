@@ -166,3 +166,4 @@ ci50b,503e48a,"CI on a clean clone with HOME unset (6 passed; 0 failed; 12.8 min
 ci_rtc,f603fea,"CI on a clean clone with HOME unset, beside a whole sign-off (7 passed with monitor-lanes3; 0 failed; 19.5 min)",,,,,,,
 signoff_rtc,d629a78,"make signoff of both layouts in one target from a clean clone with an empty build folder, with the read-to-cost check of every block (3:2: SIGNOFF PASS 30, lock not compared in the clone; every own check passed; digests equal to release 4.0's; 3 h 50 min for both)",0.067,0.000,0.061,0,0,1854442,
 signoff_rtc,d629a78,"the compact layout in the same run (SIGNOFF PASS 30; every own check passed; every figure equal to signoff_compact50's)",0.006,0.000,0.052,0,0,1832105,
+ci_rtc_b,5905f99,"CI on a clean clone with HOME unset (7 passed with monitor-lanes3; 0 failed; 15.9 min)",,,,,,,
