@@ -219,9 +219,14 @@ Pass  Kind          Reads       Lane issues
 The model gives 481 cycles a macroblock back to back with two lanes, and 421
 with three. The budget of the requirement is 560, and the plan's target 525.
 
-With ``res_ready`` at 1, a result record ends at most 487 cycles (two lanes)
-or 427 cycles (three lanes) after the later of its macroblock's last command
-or load beat and the end of the previous result record.
+With ``res_ready`` at 1, a result record ends at most 489 cycles (two lanes)
+or 429 cycles (three lanes) after the later of its macroblock's last command
+or load beat and the end of the previous result record. The bound is reached
+when the original load ends last or in the same cycle as the window load
+(run result_latency_39). The original port writes its last residual beat
+into the 256 x 32 macro in two halves behind its two-entry buffer, so it
+hands a load to the engine two cycles later, counted from the last beat,
+than the window port does.
 
 5.2 Latency
 -----------

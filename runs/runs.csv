@@ -167,3 +167,4 @@ ci_rtc,f603fea,"CI on a clean clone with HOME unset, beside a whole sign-off (7 
 signoff_rtc,d629a78,"make signoff of both layouts in one target from a clean clone with an empty build folder, with the read-to-cost check of every block (3:2: SIGNOFF PASS 30, lock not compared in the clone; every own check passed; digests equal to release 4.0's; 3 h 50 min for both)",0.067,0.000,0.061,0,0,1854442,
 signoff_rtc,d629a78,"the compact layout in the same run (SIGNOFF PASS 30; every own check passed; every figure equal to signoff_compact50's)",0.006,0.000,0.052,0,0,1832105,
 ci_rtc_b,5905f99,"CI on a clean clone with HOME unset (7 passed with monitor-lanes3; 0 failed; 15.9 min)",,,,,,,
+result_latency_39,cfe4a63,"port-level probe of the result latency bound on a scratch testbench copy, in both load orders (66 runs at each lane count; worst 489 cycles with two lanes and 429 with three where the original load ends last, 487 and 427 where the window load ends last; 65 of 66 runs passed, the order run failing by the probe hold)",,,,,,,
