@@ -168,3 +168,4 @@ signoff_rtc,d629a78,"make signoff of both layouts in one target from a clean clo
 signoff_rtc,d629a78,"the compact layout in the same run (SIGNOFF PASS 30; every own check passed; every figure equal to signoff_compact50's)",0.006,0.000,0.052,0,0,1832105,
 ci_rtc_b,5905f99,"CI on a clean clone with HOME unset (7 passed with monitor-lanes3; 0 failed; 15.9 min)",,,,,,,
 result_latency_39,cfe4a63,"port-level probe of the result latency bound on a scratch testbench copy, in both load orders (66 runs at each lane count; worst 489 cycles with two lanes and 429 with three where the original load ends last, 487 and 427 where the window load ends last; 65 of 66 runs passed, the order run failing by the probe hold)",,,,,,,
+ci_rl,26a6d1f,"CI on a clean clone with HOME unset (7 passed with monitor-lanes3; 0 failed; 19.0 min)",,,,,,,
