@@ -14,19 +14,19 @@ fme,synth_cells,78492
 fme,timed_endpoints,100591
 fme,wire_length_um,6.90842e+06
 fme_compact,bench_cycles_per_mb,485
-fme_compact,cell_area_um2,1.8321e+06
+fme_compact,cell_area_um2,1.83214e+06
 fme_compact,core_area_um2,3.59821e+06
 fme_compact,die_area_um2,3.7047e+06
 fme_compact,excepted_endpoints,2334
 fme_compact,exceptions,19
-fme_compact,hold_slack_ns,0.052278
+fme_compact,hold_slack_ns,0.068054
 fme_compact,max_delays_ns,28.125
 fme_compact,period_ns,6.25
-fme_compact,power_mw,74.6227
-fme_compact,setup_slack_ns,0.006372
+fme_compact,power_mw,74.648
+fme_compact,setup_slack_ns,0.021934
 fme_compact,synth_cells,78492
 fme_compact,timed_endpoints,100563
-fme_compact,wire_length_um,6.22182e+06
+fme_compact,wire_length_um,6.22327e+06
 fme_eco1,bench_cycles_per_mb,485
 fme_eco1,cell_area_um2,1.75e+06
 fme_eco1,core_area_um2,4.12859e+06
