@@ -182,3 +182,8 @@ signoff_slew_fme,0b6c37c,"make signoff-layout of the 3:2 layout with the clock-p
 signoff_slew_compact,8465156,"make signoff-layout of the compact layout, layout of 65063e3: the sign-off process was ended by the out-of-memory killer 25 minutes in, beside the 3:2 run (24 groups passed; ir, routing, drc, lvs, rtl, goals, faults and record not run; no verdict); every own check passed (shift power 53.65 mW, 140 MHz grade +0.914 ns and 65.86 mW)",0.022,0.000,0.068,,,,
 ci_slew_a,8465156,"CI on a clean clone with HOME unset, beside the 3:2 sign-off (6 passed, 1 failed: the compact stitched-netlist proof was INCONCLUSIVE on its 1,200 s wall budget; 41 min)",,,,,,,
 ci_slew_b,8465156,"CI on a clean clone with HOME unset, beside the 3:2 layout's own checks (7 passed, 0 failed; 27.6 min)",,,,,,,
+signoff_slew_compact_b,1ba7989,"make signoff-layout of the compact layout, layout of 65063e3, run alone (SIGNOFF PASS 31; design rule decks 6,755 s; drop 0.122%; every own check passed; 2 h 28 min)",0.022,0.000,0.068,0,0,1832141,
+power_corners_slew,1ba7989,"sign-off power and drop of the 3:2 layout of 7e8acdf at the slow, typical and fast corners at 160 MHz (64.10, 76.30 and 93.69 mW)",,,,,,,
+power_corners_compact_slew,1ba7989,"sign-off power and drop of the compact layout of 65063e3 at the slow, typical and fast corners at 160 MHz (62.71, 74.65 and 91.76 mW)",,,,,,,
+handoff_fme_slew,1ba7989,"hand-off views of the 3:2 layout of 7e8acdf and their read-back (pass; every port within 4.6 ps; slacks within 2 ps of the sign-off's; 35 min)",0.067,0.000,0.071,,,,
+handoff_compact_slew,1ba7989,"hand-off views of the compact layout of 65063e3 and their read-back (pass; every port within 2.6 ps; slacks within 2 ps of the sign-off's; 36 min)",0.022,0.000,0.068,,,,
