@@ -16,29 +16,29 @@ block as its release commit builds it. A release commit builds the same
 layout as the commit named beside it, since the commits between them change
 only documents, run records and targets that read the layout.
 
-======= ========== ========== ==================== =====================================
-Release Commit     Layout of  Sign-off run         Clean-clone check
-======= ========== ========== ==================== =====================================
-5.0     tag v5.0   7e8acdf    signoff_slew_fme,    not run yet
-                   (3:2),     signoff_slew_compact
+======= ========== ========== ====================== =====================================
+Release Commit     Layout of  Sign-off run           Clean-clone check
+======= ========== ========== ====================== =====================================
+5.0     tag v5.0   7e8acdf    signoff_slew_fme,      not run yet
+                   (3:2),     signoff_slew_compact_b
                    65063e3
                    (compact)
-4.0     32712be    a760531    signoff_release40    106 minutes, every check passed
-                                                   (``runs/release_check_40.rst``)
-3.0     8554130    4beae66    signoff_release30,   95 minutes, every check passed
-                              release_check_30a    (run release_check_30c,
-                                                   ``runs/release_check_30.rst``)
-2.1     e781766    df6f683    signoff_release21    97 minutes, every check passed
-                                                   (``runs/release_check_21.rst``)
-2.0     decc6cd    8e6c621    signoff_release20    91 minutes, every check passed
-                                                   (``runs/release_check_20.rst``)
-1.2     6e2d1c2    dc1da33    signoff_release12    85 minutes, every check passed
-                                                   (``runs/release_check_12.rst``)
-1.1     7b084d5    7306f7a    signoff_release11    85 minutes, every check passed
-                                                   (``runs/release_check_11.rst``)
-1.0     a1299cd    1021752    signoff_closure      77 minutes, every check passed
-                                                   (``runs/release_check.rst``)
-======= ========== ========== ==================== =====================================
+4.0     32712be    a760531    signoff_release40      106 minutes, every check passed
+                                                     (``runs/release_check_40.rst``)
+3.0     8554130    4beae66    signoff_release30,     95 minutes, every check passed
+                              release_check_30a      (run release_check_30c,
+                                                     ``runs/release_check_30.rst``)
+2.1     e781766    df6f683    signoff_release21      97 minutes, every check passed
+                                                     (``runs/release_check_21.rst``)
+2.0     decc6cd    8e6c621    signoff_release20      91 minutes, every check passed
+                                                     (``runs/release_check_20.rst``)
+1.2     6e2d1c2    dc1da33    signoff_release12      85 minutes, every check passed
+                                                     (``runs/release_check_12.rst``)
+1.1     7b084d5    7306f7a    signoff_release11      85 minutes, every check passed
+                                                     (``runs/release_check_11.rst``)
+1.0     a1299cd    1021752    signoff_closure        77 minutes, every check passed
+                                                     (``runs/release_check.rst``)
+======= ========== ========== ====================== =====================================
 
 Each release is rebuilt from its own commit, in a clone beside the
 project folder. Release 3.0 (commit 8554130, tag v3.0) is built from its
@@ -432,24 +432,20 @@ File                     Contents
 The main figures of release 5.0 are given below, for its two layouts with
 the clock-path ECO. Those of the 3:2 layout are from the whole sign-off of
 the layout of commit 7e8acdf (run signoff_slew_fme) and its own checks;
-its power at the slow and fast corners is release 4.0's layout's (run
-power_corners_40). The compact layout's whole sign-off on the layout of
-commit 65063e3 did not complete (run signoff_slew_compact,
-``runs/signoff_slew.rst``): its slack, electrical and power groups and its
-own checks passed, and the figures that need the rest are those of its
-first layout (commit 492649e, runs signoff_compact50 and
-power_corners_compact50), marked so.
+and those of the compact layout from the whole sign-off of the layout of
+commit 65063e3 (run signoff_slew_compact_b) and its own checks. The power
+at the slow and fast corners is from runs power_corners_slew and
+power_corners_compact_slew (``runs/signoff_slew.rst``).
 
 ================================ ========================= =========================
 Figure                           Release 5.0, compact      Release 5.0, 3:2
 ================================ ========================= =========================
 Die                              2,222.40 x 1,666.98 um    2,523.36 x 1,682.10 um
 Core clock                       6.25 ns (160 MHz)         6.25 ns (160 MHz)
-Power, typical, workload         74.62 mW at 160 MHz       76.30 mW at 160 MHz,
-                                 (first layout),           67.34 mW at 140 MHz
-                                 65.86 mW at 140 MHz
-Power, slow / fast, workload     62.69 / 91.73 mW at       64.06 / 93.62 mW at
-                                 160 MHz (first layout)    160 MHz (release 4.0)
+Power, typical, workload         74.65 mW at 160 MHz,      76.30 mW at 160 MHz,
+                                 65.86 mW at 140 MHz       67.34 mW at 140 MHz
+Power, slow / fast, workload     62.71 / 91.76 mW at       64.10 / 93.69 mW at
+                                 160 MHz                   160 MHz
 Power of scan shift, typical     53.65 mW                  54.26 mW
 Setup slack, slow, ``clk``       +0.022 ns at 6.25 ns,     +0.067 ns at 6.25 ns,
                                  +0.914 ns at 7.142 ns     +0.959 ns at 7.142 ns
@@ -462,10 +458,9 @@ Worst clock-path slew, slow      0.185 ns                  0.179 ns
 Clock skew, insertion (own)      0.268 / 1.766 ns          0.274 / 2.029 ns
 Synthesized cells                78,492, the same netlist  78,492
 Utilization                      67.8%                     59.7%
-Cell area, routed wire length    1,832,105 um2, 6.22 mm    1,854,525 um2, 6.91 mm
-                                 (first layout)
+Cell area, routed wire length    1,832,141 um2, 6.22 mm    1,854,525 um2, 6.91 mm
 Spare cells, gates               2,398, 109 gates          2,486, 113 gates
-Static drop, worst rail          0.12% (first layout)      0.11%
+Static drop, worst rail          0.12%                     0.11%
 Masks changed from the last      all, new layout           all (the ECO stage's new
                                                            cells)
 ================================ ========================= =========================
@@ -579,9 +574,7 @@ Every figure stays inside its limit.
   the scheduler's block select into a lane's residual, with the ECO
   stage's second repair round and the layout tool's higher price of area
   there, on one exact layout that small changes before the ECO stage
-  moved by 0.1 to 0.3 ns. Its whole sign-off on the layout with the
-  clock-path ECO did not complete (its DRC, LVS, drop and 160 MHz power
-  are not measured on it). Three of its spare cells stand FIRM outside a
+  moved by 0.1 to 0.3 ns. Three of its spare cells stand FIRM outside a
   channel mouth. The sign-off's electrical check does not hold the
   constraints' clock-path limit; the project's clock slew check stands in.
   The band's SRAM is 0.325 ns ahead of the registers' mean on the 3:2
